@@ -1,0 +1,548 @@
+Interface
+=========
+
+This document gives what is seen at the ports of ``dmc_top`` and in the
+registers of its ring node. The arithmetic that turns an input pixel into a
+corrected one is in the specification (sections Pixel arithmetic and Plane
+format). Times are in cycles of the clock named for each port.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Default
+     - Range
+     - Meaning
+   * - ``LANES``
+     - 4
+     - 2 to 5
+     - Pixels per cycle. A line takes 2,880 / ``LANES`` cycles (rounded up).
+   * - ``RING_NODE``
+     - 7'h01
+     - 7'h00 to 7'h7f
+     - Node number of the block on the register ring.
+
+``LANES`` is set at the top. ``dmc_sw`` takes it from its own default, so the
+two defaults are kept equal. The scan port width ``SCAN_CHAINS`` is 20: chains
+0 to 11 lie in ``dmc_sw``, 12 to 17 on ``clk_pix`` at the top and 18 to 19 on
+``clk_ring``.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - ``clk_pix``
+     - in
+     - 1
+     -
+     - north, middle
+     - Pixel clock, 125 MHz (25 MHz in shift)
+   * - ``clk_ring``
+     - in
+     - 1
+     -
+     - north, west end
+     - Ring clock, 20 MHz, asynchronous to ``clk_pix`` (25 MHz in shift)
+   * - ``rst_pix_n``
+     - in
+     - 1
+     - async
+     - north, west end
+     - Reset of the pixel clock domain, active low
+   * - ``rst_ring_n``
+     - in
+     - 1
+     - async
+     - north, west end
+     - Reset of the ring clock domain, active low
+   * - ``pix_i_data``
+     - in
+     - 30 x ``LANES``
+     - ``clk_pix``
+     - west
+     - Input pixels, lane l in bits 30l+29 to 30l
+   * - ``pix_i_valid``
+     - in
+     - 1
+     - ``clk_pix``
+     - west
+     - The cycle carries pixels
+   * - ``pix_i_line``
+     - in
+     - 1
+     - ``clk_pix``
+     - west
+     - First cycle of a line
+   * - ``pix_i_frame``
+     - in
+     - 1
+     - ``clk_pix``
+     - west
+     - First cycle of a frame
+   * - ``pix_i_slot``
+     - in
+     - 1
+     - ``clk_pix``
+     - west
+     - First cycle of the first line after a touch-sense slot
+   * - ``pix_o_data``
+     - out
+     - 30 x ``LANES``
+     - ``clk_pix``
+     - east
+     - Output pixels
+   * - ``pix_o_valid``, ``pix_o_line``, ``pix_o_frame``, ``pix_o_slot``
+     - out
+     - 1 each
+     - ``clk_pix``
+     - east
+     - The input markers, 12 cycles later
+   * - ``plane_valid``
+     - in
+     - 1
+     - ``clk_pix``
+     - north
+     - The loader offers a plane-store word
+   * - ``plane_ready``
+     - out
+     - 1
+     - ``clk_pix``
+     - north
+     - The block takes the word offered in this cycle
+   * - ``plane_data``
+     - in
+     - 64
+     - ``clk_pix``
+     - north
+     - Plane-store word
+   * - ``plane_last``
+     - in
+     - 1
+     - ``clk_pix``
+     - north
+     - The word offered is the last of a load
+   * - ``ring_i_valid``
+     - in
+     - 1
+     - ``clk_ring``
+     - north
+     - A ring byte arrives; low ends a ring frame
+   * - ``ring_i_data``
+     - in
+     - 8
+     - ``clk_ring``
+     - north
+     - Ring byte
+   * - ``ring_o_valid``
+     - out
+     - 1
+     - ``clk_ring``
+     - north
+     - A ring byte leaves
+   * - ``ring_o_data``
+     - out
+     - 8
+     - ``clk_ring``
+     - north
+     - Ring byte
+   * - ``pwr_sw_en``
+     - out
+     - 1
+     - async
+     - south, east end
+     - Turns on the external load switch of VDD_SW
+   * - ``pwr_sw_good``
+     - in
+     - 1
+     - async
+     - south, east end
+     - VDD_SW is within range
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - north, west end
+     - Scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - north, west end
+     - Test mode (see the specification, section Test)
+   * - ``scan_in``
+     - in
+     - ``SCAN_CHAINS``
+     - both
+     - north, west end
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - ``SCAN_CHAINS``
+     - both
+     - north, west end
+     - Scan chain outputs
+
+In functional use ``scan_en`` and ``test_mode`` are low. All outputs are driven
+by flip-flops, except ``scan_out`` in test mode.
+
+Pixel stream
+------------
+
+A line is 2,880 pixels. Lane l carries pixel x = ``LANES`` x c + l in the c-th
+cycle with ``pix_i_valid`` high since the line began, so a line is 2,880 /
+``LANES`` cycles with ``pix_i_valid`` high, normally consecutive. A pixel holds
+R in bits 29 to 20, G in bits 19 to 10 and B in bits 9 to 0, each 10 bits
+unsigned.
+
+The markers are read only in a cycle with ``pix_i_valid`` high:
+
+- ``pix_i_line`` starts a line. The column count restarts at 0 and the line
+  count advances by one.
+- ``pix_i_frame`` goes with ``pix_i_line`` and starts a frame. The line count
+  restarts at 0.
+- ``pix_i_slot`` goes with ``pix_i_line`` and says that a touch-sense slot lay
+  before this line. Its rows-since-slot count r is 0, and r advances by one at
+  each later line, up to 16.
+
+``pix_i_frame`` or ``pix_i_slot`` without ``pix_i_line``, and any marker while
+``pix_i_valid`` is low, are ignored. Pixels with x of 2,880 or more (a line
+that is too long) pass uncorrected.
+
+Every input cycle appears at the output exactly 12 cycles later, whatever the
+configuration and state: ``pix_o_valid``, ``pix_o_line``, ``pix_o_frame`` and
+``pix_o_slot`` equal ``pix_i_valid`` and ``pix_i_valid`` AND each marker of 12
+cycles before. While ``pix_o_valid`` is low, ``pix_o_data`` is zero. While
+``pix_o_valid`` is high, ``pix_o_data`` is either the input data unchanged (the
+bypass) or the corrected pixels. The source changes only on the output cycle
+that carries ``pix_o_frame``, except after a supply fault (section Power
+switch). The corrected path selects itself at a frame start once the switched
+domain is on and its node rows are ready, and the bypass is selected at a frame
+start after the ring asks for the domain to go off.
+
+A line that comes through the corrected path is corrected only if it is ready:
+
+- the plane store holds a complete load and the decoder has been in step since
+  a frame start (``STATUS.planes_valid``),
+- the line count is below ``FRAME_LINES``,
+- at least 24 cycles with ``pix_i_valid`` low lie between the last pixel of
+  the previous line and this line's ``pix_i_line``, and
+- the node rows that the line needs have been decoded.
+
+Any other line leaves unchanged (gain 1, offset 0, no slot correction), and
+``NOTREADY`` counts it. The sustained rate is one pixel per lane in every cycle
+of a line, with lines of 2,880 / ``LANES`` cycles and 24-cycle gaps.
+
+Plane load port
+---------------
+
+The port is a valid/ready channel on ``clk_pix``. A word is taken in a cycle
+with ``plane_valid`` and ``plane_ready`` both high. The loader must hold
+``plane_valid``, ``plane_data`` and ``plane_last`` until the word is taken.
+
+After ``rst_pix_n`` and after a ring ``LOAD`` command, the block takes words
+into the plane store in order, from word 0. A taken word with ``plane_last``
+high ends the load: the plane store then counts as loaded, and ``plane_ready``
+stays low until the next ``LOAD`` command or reset. Words beyond word 5,119 are
+taken and dropped. A load shorter than 5,120 words leaves the rest of the store
+as it was.
+
+``plane_ready`` is low while ``rst_pix_n`` is asserted and can go low for any
+cycle in which the decoder reads the macro that the next word goes to. The
+decoder reads the store only while it counts as loaded, so this happens only
+in the few cycles after a ``LOAD`` command.
+
+Ring
+----
+
+The ring carries bytes on ``clk_ring``. A ring frame is a run of cycles with
+``ring_i_valid`` high, ended by a cycle with it low. A well-formed frame has
+four bytes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Bits
+     - Content
+   * - 0
+     - 7
+     - 1 for a write, 0 for a read
+   * - 0
+     - 6 to 0
+     - Node number
+   * - 1
+     - 7 to 0
+     - Register address
+   * - 2
+     - 7 to 0
+     - Data bits 15 to 8
+   * - 3
+     - 7 to 0
+     - Data bits 7 to 0
+
+Every byte leaves on ``ring_o_valid`` and ``ring_o_data`` exactly one cycle
+after it arrived, so the ring is never stalled. A read whose node number is
+``RING_NODE`` leaves with bytes 2 and 3 replaced by the register's value at
+the address in byte 1. A write whose node number is ``RING_NODE`` leaves
+unchanged and takes effect in the cycle after the frame's idle cycle. A frame
+with more or fewer than four bytes is forwarded, and it is never executed as a
+write. Reads have no side effects.
+
+After ``rst_ring_n`` is released the node forwards nothing and executes
+nothing until it has seen one cycle with ``ring_i_valid`` low, so a reset in
+the middle of a frame never misaligns the byte count. While ``rst_ring_n`` is
+asserted ``ring_o_valid`` is low.
+
+Register map
+~~~~~~~~~~~~
+
+Registers are 16 bits. Unused bits read 0. Addresses not listed read 0 and
+ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x00
+     - ``ID``
+     - read
+     - 0xDC00 + ``LANES``
+     - Block code and lane count
+   * - 0x01
+     - ``CTRL``
+     - read, write
+     - 0x0000
+     - Bit 0 ``domain_req``: the switched domain should be on
+   * - 0x02
+     - ``LOAD``
+     - write
+     -
+     - Any write starts a plane reload
+   * - 0x03
+     - ``COMMIT``
+     - write
+     -
+     - Any write commits the configuration set
+   * - 0x04
+     - ``STATUS``
+     - read
+     - 0x0000
+     - See below
+   * - 0x05
+     - ``NOTREADY``
+     - read
+     - 0x0000
+     - Lines passed uncorrected by the corrected path, saturating at 0xFFFF
+   * - 0x06
+     - ``CLEAR``
+     - write
+     -
+     - Bit 0 clears ``STATUS.power_error``, bit 1 clears ``NOTREADY``
+   * - 0x10
+     - ``FRAME_LINES``
+     - read, write
+     - 1,080
+     - Bits 10 to 0: lines in a frame, 48 to 1,080 (others are taken as the
+       nearest end)
+   * - 0x11
+     - ``PLANE_RANGE``
+     - read, write
+     - 0x0000
+     - Two bits a plane: gain R (1 to 0), gain G, gain B, offset R, offset G,
+       offset B (11 to 10). Left shift of the decoded code, 0 to 2 (3 is
+       taken as 2).
+   * - 0x12
+     - ``PWR_DELAY``
+     - read, write
+     - 256
+     - ``clk_pix`` cycles from a good supply to the release of the clamps
+   * - 0x20 to 0x2F
+     - ``ZONE_GAIN[0..15]``
+     - read, write
+     - 0x0000
+     - Bits 7 to 0: zone gain Z, unsigned
+   * - 0x30 to 0x3F
+     - ``DECAY[0..15]``
+     - read, write
+     - 0x0000
+     - Bits 7 to 0: decay value K for r = 0 to 15, unsigned
+
+``STATUS`` bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Meaning
+   * - 0
+     - ``domain_on``
+     - The sequencer is in its on state (clamps released, domain out of reset)
+   * - 1
+     - ``corrected``
+     - The output selects the corrected path
+   * - 2
+     - ``planes_loaded``
+     - The plane store holds a complete load
+   * - 3
+     - ``planes_valid``
+     - The decoder is in step with the frames and holds rows of the current load
+   * - 4
+     - ``commit_pending``
+     - A committed set has not yet been copied to the pixel clock domain
+   * - 5
+     - ``power_error``
+     - ``pwr_sw_good`` fell while the domain was on (sticky)
+   * - 6
+     - ``supply_good``
+     - ``pwr_sw_good`` as synchronized
+   * - 7
+     - ``seq_busy``
+     - A power-up or power-down is in progress
+
+Bits 0 to 3, 5 to 7 and ``NOTREADY`` come from the pixel clock domain and are
+at most 16 ``clk_ring`` cycles old when read.
+
+Configuration set
+~~~~~~~~~~~~~~~~~
+
+``FRAME_LINES``, ``PLANE_RANGE``, ``PWR_DELAY``, ``ZONE_GAIN`` and ``DECAY``
+form the configuration set. A write changes only the ring's working copy,
+which reads back at once. A write to ``COMMIT`` takes a snapshot of the whole
+working set, and only snapshots reach the pixel clock domain, always whole:
+
+- While the domain is off, a snapshot is in force at most 16 ``clk_ring``
+  cycles after the idle cycle that ends the ``COMMIT`` frame.
+- While the domain is on, the snapshot is copied once per frame, at the copy
+  point, which comes when the decoder has decoded the last node row that the
+  frame needs. It is in force from the next frame start: the decoder decodes
+  node row 0 of the next frame with the new ranges, and every line of that
+  frame uses the whole new set. A snapshot taken after the copy point waits
+  for the next one, and ``STATUS.commit_pending`` shows it. The copy point of
+  a frame of n lines comes after line 16 x (L - 2) begins, where L is the last
+  node row that the frame needs (L = ceil((n - 1) / 16)), and before line
+  16 x (L - 1) begins.
+- After ``rst_pix_n`` the pixel clock domain starts from the reset values and
+  takes the last snapshot again, as while the domain is off, unless the ring
+  has been reset since that snapshot.
+- A second ``COMMIT`` while a copy is running waits for its end, so a copy
+  never mixes two snapshots.
+
+``CTRL``, ``LOAD`` and ``CLEAR`` are carried to the pixel clock domain by the
+same transfer, in the order written, at most 16 ``clk_ring`` cycles after the
+frame's idle cycle. Only a completed write changes the domain request. A
+``COMMIT`` written before a ``CTRL`` write is in force before the power-up
+that the ``CTRL`` write starts.
+
+Power switch
+------------
+
+``pwr_sw_en`` goes high when a ``CTRL`` write sets ``domain_req`` while the
+domain is off. The block then waits for ``pwr_sw_good`` (through a
+synchronizer) and for ``PWR_DELAY`` cycles, releases the clamps with the
+domain still in reset, releases the domain's reset and starts its clock. The
+decoder fills node rows 0 and 1, and the corrected path is selected at the
+first frame start after that.
+
+When ``domain_req`` is cleared, the bypass is selected at the next frame start
+(at once if no frame is running through the corrected path), and then the
+clamps close, the domain's reset and its clock stop are asserted and
+``pwr_sw_en`` goes low. A request that changes during a power-up or
+power-down is acted on once that sequence has ended.
+
+If ``pwr_sw_good`` falls while the domain is on, the clamps close and the
+bypass is selected at once, without a synchronizer, so the next output cycle
+already comes from the bypass. The block then asserts the domain's reset,
+stops its clock, drops ``pwr_sw_en`` and sets ``STATUS.power_error``. It powers
+up again only after a new ``CTRL`` write with ``domain_req`` set.
+
+Resets
+------
+
+Each reset acts on its own clock domain alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - While asserted
+     - After release
+   * - ``rst_pix_n``
+     - 4 ``clk_pix`` cycles
+     - ``pix_o_*`` low, ``plane_ready`` low, ``pwr_sw_en`` low, the domain
+       in reset and clamped
+     - The domain is off, the planes count as not loaded, and the loader
+       takes words from word 0. The configuration is reloaded from the ring's
+       last snapshot. Pixels pass through the bypass from the third cycle.
+   * - ``rst_ring_n``
+     - 4 ``clk_ring`` cycles
+     - ``ring_o_valid`` low, ring registers at reset values
+     - The node waits for an idle cycle. The pixel clock domain keeps its
+       configuration, its domain request and its state, and no configuration
+       is copied until a new ``COMMIT``.
+
+Both resets are asserted asynchronously and released through a synchronizer.
+Neither port takes a transfer while the logic behind it is in reset.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Loader and decoder on one plane-store macro in one cycle
+     - The decoder's read goes first and ``plane_ready`` is low for that
+       cycle. No word is lost, doubled or misplaced.
+   * - Ring write to the working set during a copy
+     - The copy carries the last snapshot. The write goes into the next
+       snapshot only after a ``COMMIT``.
+   * - ``COMMIT`` during a copy
+     - The new snapshot is taken when the copy ends, and reaches the pixel
+       domain at the next copy point (or at once while the domain is off).
+   * - ``COMMIT`` and a frame start that meet
+     - The snapshot is in force from the frame after the next copy point.
+       Whether a commit between the copy point and the frame start waits a
+       whole frame is fixed by the copy point given above.
+   * - ``rst_ring_n`` during a ring frame
+     - The frame is lost. After release the node waits for an idle cycle.
+   * - ``rst_ring_n`` during a copy
+     - The pixel domain keeps its set, or takes the whole snapshot that was
+       being copied. It never takes part of one.
+   * - ``rst_pix_n`` during a plane load
+     - The load is lost. After release the loader starts again from word 0.
+   * - ``LOAD`` while the corrected path runs
+     - From the next line on, lines pass uncorrected (and are counted) until
+       the new load ends with ``plane_last`` and node row 0 of a frame has been
+       decoded from it. Corrected lines start again at that frame start. No
+       line uses rows of both loads.
+   * - ``pix_i_line`` before the previous line's last pixel
+     - The new line starts. It is corrected only if the 24-cycle gap rule
+       holds.
+   * - ``pix_i_frame`` before ``FRAME_LINES`` lines
+     - The frame starts. Its lines pass uncorrected until node rows 0 and 1 of
+       the new frame are decoded, then corrected as normal.
+   * - More than ``FRAME_LINES`` lines in a frame
+     - Lines at and after ``FRAME_LINES`` pass uncorrected and are counted.
+   * - ``domain_req`` set during a power-down, or cleared during a power-up
+     - The running sequence ends first, then the new request is followed.
+   * - ``pwr_sw_good`` falling during a power-up
+     - The power-up ends at once with the domain off and
+       ``STATUS.power_error`` set.

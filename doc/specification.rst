@@ -1,0 +1,453 @@
+Specification
+=============
+
+``dmc_top`` corrects the pixel stream of a 2,880 x 1,080 TDDI source driver at
+60 Hz. Each pixel is scaled and offset by gain and offset planes that are
+interpolated bilinearly from a node grid of 16 pixels, and the rows that follow
+a touch-sense slot are then corrected for the charge that the source outputs
+lost during the slot. The block runs at 125 MHz in IHP SG13G2 and has two power
+domains: the always-on top and the switched partition ``dmc_sw``. The ports,
+the register ring and the order of events that meet are given in the interface
+document. This document gives the arithmetic, the memory formats, the pipeline
+and the structure that the layout follows.
+
+Pixel arithmetic
+----------------
+
+Node column j lies at x = 16j (j = 0 to 180) and node row i at y = 16i (i = 0
+to 68). For a pixel at column x of line y, with jx = x / 16, fx = x mod 16,
+iy = y / 16 and fy = y mod 16, the four nodes are (iy, jx), (iy, jx+1),
+(iy+1, jx) and (iy+1, jx+1), with the weights
+
+.. list-table::
+   :header-rows: 1
+
+   * - Node
+     - Weight
+   * - (iy, jx)
+     - (16 - fx)(16 - fy)
+   * - (iy, jx + 1)
+     - fx (16 - fy)
+   * - (iy + 1, jx)
+     - (16 - fx) fy
+   * - (iy + 1, jx + 1)
+     - fx fy
+
+The weights add up to 256. Where fy is 0 the row iy + 1 terms are taken as
+zero without reading the row. Each node holds six signed 10-bit values n_p,
+for p = 0 to 5 in the order gain R, gain G, gain B, offset R, offset G and
+offset B. The interpolated value of plane p is
+
+    v_p = (sum of weight x n_p over the four nodes + 128) >>> 8
+
+where >>> is an arithmetic shift (rounding towards minus infinity). v_p lies
+in -512 to 511. For color c with input value p_c (10 bits, unsigned), gain
+G = v_c and offset O = v_(c+3):
+
+    a_c = clamp((p_c x (2048 + G) + 128 x O + 1024) >>> 11, 0, 1023)
+
+so that the gain is 1 + G / 2048 and the offset O / 16, rounded to the
+nearest step. The gray level of the pixel is
+
+    g = (a_R + 2 a_G + a_B) >> 4
+
+an 8-bit value. In the rows after a slot, with r below 16, the pre-slot gray
+level q of the same column, the zone z = x / 180 (0 to 15), the zone gain
+Z[z] and the decay value K[r] (8-bit unsigned register values):
+
+    d = ((q - g) x Z[z] x K[r]) >>> 12
+
+    out_c = clamp(a_c + d, 0, 1023)
+
+and otherwise out_c = a_c. The same d is added to all three colors. The
+gray level g of every line that passes ``dmc_sw`` is stored as the
+line's pre-slot gray level, before the slot correction. Storing g in
+place of the gray level of the output saves a second gray sum at the end of
+the pipeline, and the two differ only in the 16 rows after a slot, which are
+never the last row before the next slot unless slots come less than 16 rows
+apart.
+
+A line that is not ready (interface document, section Pixel stream) leaves
+with out_c = p_c. Its gray level is still stored.
+
+Slot correction needs a valid pre-slot line. The pre-slot store holds a valid
+line once a complete line (all 2,880 gray levels) has been written into it
+since the domain's reset. A slot whose preceding line is not valid in the
+store sets r to 16, so that the rows after it are not slot-corrected. This
+covers a power-up during a slot, when the store still holds whatever the
+macros powered up with.
+
+Plane format
+------------
+
+The plane store holds 5,120 words of 64 bits. Node row i (0 to 68) takes the
+69 words from 69i to 69i + 68. Word 0 of a row holds the six codes of node 0,
+each an 8-bit two's-complement number, plane p in bits 8p + 7 to 8p. Bits 63
+to 48 of word 0 are ignored. Words 1 to 68 hold a stream of 4-bit
+two's-complement deltas: for node j (1 to 180) and plane p, the delta lies at
+stream bit 24(j - 1) + 4p, where stream bit s is bit s mod 64 of word
+1 + s / 64. Bits 63 to 32 of word 68 are ignored.
+
+The code of node j is the code of node j - 1 plus the delta, modulo 256. The
+node value is the code, sign-extended to 10 bits and shifted left by the
+plane's range (``PLANE_RANGE``, 0 to 2). Word w of the store lies in macro
+w / 512, at address w mod 512.
+
+Pipeline
+--------
+
+A pixel is captured at the west edge by the input registers and leaves from
+the output registers at the east edge 12 cycles after it arrived. The bypass
+and the corrected path share both. The bypass delay between them has 10
+stages, as deep as the corrected path through ``dmc_sw``, so that the output
+keeps its timing when the source changes. Both depths come from the one
+parameter ``LATENCY`` (12). The requirements allow 14 cycles, so two stages
+are kept for repairs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Level
+     - Work
+   * - 0
+     - top
+     - Input registers (``pix_input``), markers masked with valid
+   * - 1
+     - ``dmc_sw``
+     - Partition input registers, column, line and slot counts
+   * - 2 to 3
+     - ``dmc_sw``
+     - Node selection, weights, six carry-save weighted sums
+   * - 4 to 5
+     - ``dmc_sw``
+     - Gain multiply, offset add, rounding and clamp
+   * - 6 to 9
+     - ``dmc_sw``
+     - Gray level, pre-slot gray level aligned, slot correction multiply, add
+       and clamp
+   * - 10
+     - ``dmc_sw``
+     - Partition output registers
+   * - 11
+     - top
+     - Clamps, source select, output registers
+
+Node values depend only on position, so ``node_fetch`` reads the node window
+ahead of the pixels. The window for a line's first pixels is read during the
+gap before it (24 cycles are enough for any ``LANES``). The window holds three
+node columns of the two node rows in use, and moves on by one node column
+every 16 / ``LANES`` cycles. With ``LANES`` of 3 or 5, the lanes of one cycle
+can straddle a node column, and each lane selects its own pair from the
+window.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Store
+     - Macros
+     - Organisation
+     - Access
+   * - Plane store (top)
+     - 10 x RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 5,120 x 64 coded words
+     - The loader writes in order from word 0; the decoder reads in order
+   * - Node-row buffers (``dmc_sw``)
+     - 12 x RM_IHPSG13_1P_256x32_c2_bm_bist
+     - Three buffers, each two banks (even and odd node columns) of 64-bit
+       node words, each bank two macros wide
+     - The decoder writes one buffer while ``node_fetch`` reads the other two
+   * - Pre-slot store (``dmc_sw``)
+     - 2 x RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 360 words of eight gray levels, byte b of word w for column 8w + b
+     - One macro is written with the current line and the other is read as
+       the line before the slot. The roles change at each slot.
+
+A node word holds the six 10-bit values, plane p in bits 10p + 9 to 10p, and
+bits 63 to 60 are written as zero. The even bank holds node columns 0, 2, ...,
+180 (91 words), the odd bank 1, 3, ..., 179 (90 words).
+
+The decoder keeps two node rows ahead of the lines. During the lines of node
+band i (lines 16i to 16i + 15, which use rows i and i + 1) it decodes row
+i + 2 into the third buffer. At a frame start the rows of the previous frame's
+last band are no longer needed: line 0 uses row 0 alone, which was decoded
+before the frame start, and rows 1 and 2 are decoded during line 0. After the
+last row that a frame needs, the decoder asks for the configuration copy, and
+once it is done it decodes node row 0 of the next frame with the new ranges
+into the buffer that the band before last has freed.
+
+A ``LOAD`` command or a reset of the pixel domain makes every decoded row
+invalid. Once the new load has ended the decoder decodes rows 0 and 1 of the
+next frame and reports them ready, and ``STATUS.planes_valid`` is set at the
+next frame start. While the store is not loaded the decoder reads nothing.
+
+The loader and the decoder can meet on a plane-store macro only in the few
+cycles after a ``LOAD`` command, while reads that were already issued
+complete. The decoder then wins and ``plane_ready`` is low for that cycle.
+
+Every SRAM sits behind a wrapper (``sram_512x64``, ``sram_256x32``) that ties
+``A_DLY`` high, the BIST inputs low and the bit mask high, and captures the
+read data in flip-flops in the next cycle, with no logic between the macro and
+them. A read therefore takes two cycles from the address register to the
+captured data, and a multiplexer or a long wire comes a cycle later. At the
+slow corner the 512x64 macro gives read data 6.4 to 6.6 ns after its clock
+and the 256x32 macro 5.1 to 5.3 ns.
+
+The plane-store read path is: the decoder's address register in ``dmc_sw``,
+the clamp, a top-level request register, the macro, the capture registers, a
+10:1 multiplexer and a return register. The decoder sees the data with a
+valid flag, five cycles after its request.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional
+     - Shift
+     - Domain
+   * - ``clk_pix``
+     - 8.0 ns
+     - 40 ns
+     - Pixel path, plane store, ``cfg_sync``, ``power_seq``, ``dmc_sw``
+   * - ``clk_ring``
+     - 50 ns
+     - 40 ns
+     - Ring node and register file
+
+The two clocks are asynchronous. The top's clock tree feeds the plane store,
+the always-on registers and the root clock gate of ``dmc_sw`` (a
+``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper). The root gate opens
+while ``dmc_sw`` has work: a pixel in the top's input register, pixels in its
+pipeline, the node-window fetch, the decoder and pre-slot writes. It closes
+during a slot, when no line arrives, and while the domain is off. Synthesis
+adds clock gates for the registers of each unit.
+
+Each reset is asserted asynchronously and released through a two-stage
+``reset_sync`` in its own clock. ``rst_sw_n``, the reset of ``dmc_sw``, comes
+from a flip-flop of ``power_seq``.
+
+Crossings between the clocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Scheme
+   * - Transfer request
+     - ``cfg_sync`` (``clk_pix``)
+     - ``reg_ring`` (``clk_ring``)
+     - Two-flop synchronizer of a four-phase handshake
+   * - Transfer acknowledge
+     - ``reg_ring``
+     - ``cfg_sync``
+     - Two-flop synchronizer
+   * - Ring mailbox (snapshot, ``CTRL``, commands)
+     - ``reg_ring``
+     - ``cfg_sync``
+     - Held while the request is high, taken under the synchronized request
+   * - Status
+     - ``cfg_sync``
+     - ``reg_ring``
+     - Held while the acknowledge is high, taken under the synchronized
+       acknowledge
+   * - ``pwr_sw_good``
+     - outside
+     - ``power_seq``
+     - Two-flop synchronizer, and a reset-type path for the fault clamp
+
+The transfer runs continuously. The pixel side raises its request with its
+status and with a flag saying whether it takes a configuration now (while the
+domain is off, or between the copy point and node row 0 of the next frame). The
+ring side answers with its mailbox: the ``CTRL`` value and a flag if ``CTRL``
+was written, flags for ``LOAD`` and ``CLEAR`` commands, and the snapshot with a
+flag if a snapshot is to be delivered. The ring side clears each flag once the
+transfer that carried it has been acknowledged, and takes a new snapshot only
+between transfers. The mailbox registers have no reset, so a reset of the ring
+during a transfer can leave it whole but never half written. A round trip
+takes about four ``clk_ring`` cycles.
+
+Power domains and sequencing
+----------------------------
+
+PD_SW (supply VDD_SW) contains all of ``dmc_sw``. PD_AON (VDD_AON) contains
+the rest. Every output of ``dmc_sw`` passes an AND clamp (``sg13g2_and2_1``,
+``dont_touch``) in the always-on region, which holds it at 0 while
+``iso_en`` is high. Inputs of ``dmc_sw`` are not clamped. The UPF file
+describes both domains, the isolation strategy and the power states.
+
+``power_seq`` states:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - ``pwr_sw_en``
+     - ``iso_en``
+     - ``rst_sw_n``
+     - Root gate
+     - Leaves when
+   * - OFF
+     - 0
+     - 1
+     - 0
+     - closed
+     - ``domain_req`` set
+   * - SUPPLY
+     - 1
+     - 1
+     - 0
+     - closed
+     - synchronized ``pwr_sw_good`` high
+   * - SETTLE
+     - 1
+     - 1
+     - 0
+     - closed
+     - ``PWR_DELAY`` cycles
+   * - RELEASE
+     - 1
+     - 0
+     - 0
+     - closed
+     - next cycle
+   * - ON
+     - 1
+     - 0
+     - 1
+     - by activity
+     - ``domain_req`` cleared, or ``pwr_sw_good`` falls
+   * - DRAIN
+     - 1
+     - 0
+     - 1
+     - by activity
+     - bypass selected and the pipeline empty
+   * - DOWN
+     - 1
+     - 1
+     - 0
+     - closed
+     - next cycle, to OFF
+
+The fall of ``pwr_sw_good`` in SETTLE, RELEASE, ON or DRAIN sets ``iso_en``
+and the bypass select at once, through a flip-flop pair with an asynchronous
+set and a synchronized release, because a synchronizer would let three or four
+cycles of a collapsing supply reach the outputs and the plane-store requests.
+The sequencer then passes through DOWN to OFF and records the error.
+
+Test
+----
+
+Every flip-flop is a scan flip-flop (``sg13g2_sdfrbpq_1``), swapped in after
+the floorplan and stitched by placement after the first global placement.
+Each chain stays inside one power domain and one clock, so no lockup latches
+are needed. The scan ports of ``dmc_sw`` are declared in its RTL with the
+outputs tied low before stitching, and its scan outputs pass the clamps like
+every other output.
+
+``test_mode`` bypasses the reset synchronizers, forces ``pwr_sw_en`` high,
+makes ``rst_sw_n`` follow ``rst_pix_n``, holds ``iso_en`` low and opens the
+clock gates' test enables. These gates sit after the sequencer's flip-flops,
+because shifting through ``power_seq`` would otherwise reset and power off
+``dmc_sw`` in the middle of its own chains. The shift mode runs both clocks at
+25 MHz with ``scan_en`` and ``test_mode`` high, held by case analysis.
+
+Partition boundary
+------------------
+
+``dmc_sw`` is instance ``u_sw`` of ``dmc_top``. All its ports are on
+``clk_pix`` (its gated clock), apart from the scan ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk_pix``
+     - in
+     - 1
+     - Gated pixel clock from the root gate
+   * - ``rst_sw_n``
+     - in
+     - 1
+     - Domain reset, active low
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     - Test controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 12 each
+     - Scan chains 0 to 11
+   * - ``in_valid``, ``in_line``, ``in_frame``, ``in_slot``
+     - in
+     - 1 each
+     - From the top's input registers (stage 0), markers masked with valid
+   * - ``in_data``
+     - in
+     - 30 x ``LANES``
+     - From the top's input registers
+   * - ``frame_lines``
+     - in
+     - 11
+     - Active set, clamped to 48 to 1,080 by ``cfg_sync``
+   * - ``zone_gain``, ``decay``
+     - in
+     - 128 each
+     - Active set, entry k in bits 8k + 7 to 8k
+   * - ``next_range``
+     - in
+     - 12
+     - Ranges of the pending set, taken by the decoder at node row 0
+   * - ``planes_loaded``
+     - in
+     - 1
+     - The plane store holds a complete load
+   * - ``cfg_done``
+     - in
+     - 1
+     - One-cycle pulse: the copy that ``cfg_req`` asked for has ended
+   * - ``ps_rd_valid``, ``ps_rd_data``
+     - in
+     - 1, 64
+     - Plane-store read data, five cycles after the request
+   * - ``out_data``
+     - out
+     - 30 x ``LANES``
+     - Corrected pixels, stage 10 registers, zero where the stage holds no
+       valid pixel
+   * - ``ps_rd_req``, ``ps_rd_addr``
+     - out
+     - 1, 13
+     - Plane-store read request and word address
+   * - ``cfg_req``
+     - out
+     - 1
+     - The decoder waits at the copy point, until ``cfg_done``
+   * - ``rows_ready``
+     - out
+     - 1
+     - The decoder holds rows of the current load and is in step, or holds
+       rows 0 and 1 of the next frame
+   * - ``line_skip``
+     - out
+     - 1
+     - One-cycle pulse for each line that passes uncorrected
+   * - ``busy``
+     - out
+     - 1
+     - The partition has work: the root gate stays open
+
+The active set (``frame_lines``, ``zone_gain``, ``decay``) changes only in the
+cycle in which a frame start enters stage 0, and lines are at least 24 cycles
+apart, so no pixel of the previous frame is still in stages 1 to 10 then.
