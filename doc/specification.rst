@@ -198,8 +198,9 @@ and the 256x32 macro 5.1 to 5.3 ns.
 
 The plane-store read path is: the decoder's address register in ``dmc_sw``,
 the clamp, a top-level request register, the macro, the capture registers, a
-10:1 multiplexer and a return register. The decoder sees the data with a
-valid flag, five cycles after its request.
+10:1 multiplexer and a return register. A request that ``dmc_sw``'s
+registers hold after clock edge n returns, with a valid flag, from the top's
+return register after edge n + 4.
 
 Clocks and resets
 -----------------
@@ -223,10 +224,17 @@ Clocks and resets
 The two clocks are asynchronous. The top's clock tree feeds the plane store,
 the always-on registers and the root clock gate of ``dmc_sw`` (a
 ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper). The root gate opens
-while ``dmc_sw`` has work: a pixel in the top's input register, pixels in its
-pipeline, the node-window fetch, the decoder and pre-slot writes. It closes
-during a slot, when no line arrives, and while the domain is off. Synthesis
-adds clock gates for the registers of each unit.
+while ``dmc_sw`` has work, and closes during a slot, when no line arrives,
+and while the domain is off. Its enable, in the ON and DRAIN states, is
+
+    ``in_valid`` (stage 0) OR ``busy`` OR (``planes_loaded`` XOR ``rows_ready``)
+
+where ``busy`` covers pixels in the pipeline, the node-window fetch, decoder
+work, a pending configuration copy and pre-slot writes. The last term wakes
+the partition when a load has ended and rows must be decoded, and when a
+``LOAD`` command has made its rows invalid, because a partition without a
+clock would miss both. Synthesis adds clock gates for the registers of each
+unit.
 
 Each reset is asserted asynchronously and released through a two-stage
 ``reset_sync`` in its own clock. ``rst_sw_n``, the reset of ``dmc_sw``, comes
@@ -420,7 +428,7 @@ Partition boundary
    * - ``ps_rd_valid``, ``ps_rd_data``
      - in
      - 1, 64
-     - Plane-store read data, five cycles after the request
+     - Plane-store read data, four cycles after the request
    * - ``out_data``
      - out
      - 30 x ``LANES``

@@ -1,0 +1,321 @@
+Design review
+=============
+
+The table holds the faults that were shown by working concrete cases through
+the design, first as planned and then as written in the specification and the
+interface document, each with its severity, the fix that followed and the test
+or run that covers it. A fix marked as proposed is not yet part of the
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 38 20
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - At power-up the decoder fills node rows 0 and 1 with requests that
+       leave ``dmc_sw`` while the clamps are still closed, so the rows are
+       built from a stale word or the sequencer never sees them ready.
+     - high
+     - The clamps open in the RELEASE state while ``rst_sw_n`` still holds
+       every output at its reset value, and the reset is released after
+       them. The corrected path is taken at the first frame start after the
+       rows are ready.
+     - Testbench run ``power`` (power-up, row fill and the first corrected
+       frame against the reference model).
+   * - In scan shift, data passing through the flip-flops of ``power_seq``
+       pulses ``rst_sw_n`` and toggles ``pwr_sw_en``, which clears the chains
+       of ``dmc_sw`` or cuts its supply in the middle of a shift.
+     - high
+     - ``test_mode`` forces ``pwr_sw_en`` high, makes ``rst_sw_n`` follow
+       ``rst_pix_n``, holds ``iso_en`` low and opens the clock gates, through
+       gates placed after the sequencer's flip-flops. The shift mode holds
+       these values by case analysis.
+     - Scan shift simulation through every chain of both levels, and timing
+       sign-off in the shift mode.
+   * - ``pwr_sw_good`` falls in the middle of a line. A synchronizer and the
+       sequencer take three or four cycles, so 12 to 16 pixels, false markers
+       and unknown plane-store requests leave the collapsing domain.
+     - high
+     - The fall sets the clamp enable and the bypass select at once, through
+       flip-flops with an asynchronous set and a synchronized release. The
+       output markers always come from the bypass delay. The sequencer then
+       resets and stops the domain, drops the switch and records the error.
+     - Testbench run ``fault``, and the four-state netlist simulation with
+       the switched domain unknown and the clamps on.
+   * - Utilization counted over the area that the macros leave free put
+       ``dmc_sw`` at about 91% and the top at 22%, and a larger outline keeps
+       that ratio.
+     - high
+     - Utilization is the cell and SRAM area of both levels over the top's
+       core (62% gives 5.8 mm2). Each level is sized for its own content, the
+       cell density of ``dmc_sw`` stays at about 65% or below, and the
+       floorplan script reports both levels.
+     - Trial placement of both levels, and the floorplan check in CI.
+   * - The north band, with the hub and three macros of 784 um in one row,
+       ran to x = 3,013 um and overlapped the east column from x = 2,350 um.
+     - medium
+     - The band takes the full width east of the hub, and the east column
+       with its four macros lies under it.
+     - Floorplan check in CI (no overlap, every macro inside its region).
+   * - An always-on channel 60 um high would be 82 to 98% full with the
+       bypass registers alone.
+     - medium
+     - The channel is about 100 um high, the bypass delay has 10 stages and
+       its last stages are placed in the east column.
+     - Placement density report of the always-on channel.
+   * - The read budget of the 512x64 macro counted 0.1 ns of capture setup,
+       where the scan flip-flop needs 0.29 ns, and left out the derate on a
+       separate macro clock branch. Clock latencies of 2.4 and 2.9 ns, both
+       inside the clock targets, give -0.12 ns.
+     - medium
+     - Each SRAM shares one clock leaf with its capture and input registers,
+       with the macro pin 0.1 to 0.3 ns early. About 0.5 ns of margin
+       remains.
+     - Slow-corner timing of every SRAM read path after routing, recorded in
+       runs/.
+   * - The three rows of node-row buffers cannot all face one channel, and
+       the buses of the third row cannot cross a macro row inside
+       ``dmc_sw``.
+     - medium
+     - Two rows face the ``node_fetch`` channel and the third faces a second
+       channel beside the lanes. ``node_fetch`` reaches both past the ends of
+       the rows.
+     - Global-route congestion map of ``dmc_sw``.
+   * - With 12 bypass stages between the common input and output registers
+       the bypass takes 14 cycles against the corrected path's 12, so a
+       change of source drops or repeats two cycles.
+     - medium
+     - The bypass delay has 10 stages, and both depths come from the one
+       parameter ``LATENCY``.
+     - Every testbench run checks each output cycle against the model at a
+       latency of 12, and ``power`` does so across the changes of source at
+       frame starts.
+   * - A configuration copied at the frame start arrives 16 to 23 cycles
+       into line 0, after node row 0 of the new frame was decoded with the
+       old range.
+     - medium
+     - The copy is made at the copy point, after the last node row that the
+       frame needs. The decoder takes the new ranges when it starts node row
+       0 of the next frame, and the lanes take their set at the frame start.
+     - Testbench run ``config`` (ranges and slot tables changed in
+       mid-frame, next frame against the model).
+   * - Writing 16 decay values takes at least 3.2 us on the ring, so a frame
+       start in between applies a table that is half new.
+     - medium
+     - A write to ``COMMIT`` takes a snapshot of the whole working set. Only
+       snapshots are copied, and ``STATUS.commit_pending`` shows one that is
+       waiting.
+     - Testbench run ``config`` (decay values written across a frame start
+       without a ``COMMIT``, then committed).
+   * - A reload while the decoder reads catches up with it inside a row, so
+       new deltas are added to old running codes, which can wrap.
+     - medium
+     - A ``LOAD`` command or a pixel reset makes every decoded row invalid.
+       The decoder reads nothing until the new load has ended, lines pass
+       uncorrected and counted meanwhile, and rows 0 and 1 are then decoded
+       from the new load.
+     - Testbench run ``reload`` (``LOAD`` during a corrected frame, a short
+       load and a load past the end of the store).
+   * - A ring reset in the middle of a ring frame can leave the node's byte
+       count out of step for good.
+     - medium
+     - A cycle with ``ring_i_valid`` low ends a frame, and after its reset
+       the node forwards and executes nothing until it has seen such a cycle.
+     - Testbench run ``ring`` (ring reset in mid-frame, a frame in the
+       first cycle after the reset, then a read and a write).
+   * - A configuration committed while the switched domain is off never
+       reaches the pixel clock domain, because the copy waited for the
+       decoder to finish a frame. The next power-up then runs with the reset
+       values of ``PWR_DELAY`` and ``FRAME_LINES``.
+     - high
+     - The transfer between the clocks runs all the time, and while the
+       domain is off a snapshot is in force at most 16 ``clk_ring`` cycles
+       after its ``COMMIT`` frame. Proposed: the specification names the
+       sequencer states that count as off (OFF, SUPPLY, SETTLE and DOWN).
+     - Testbench run ``power`` (configuration committed while the domain is
+       off, first frame after the power-up against the model).
+   * - After a plane reload the first corrected frame uses node row 0 from
+       the old load with node row 1 from the new one.
+     - medium
+     - A ``LOAD`` makes every decoded row invalid, and rows 0 and 1 are
+       decoded from the new load before the frame start at which
+       ``STATUS.planes_valid`` is set. No line uses rows of two loads.
+     - Testbench run ``reload`` (``LOAD`` during a corrected frame).
+   * - The first slot after power-up is corrected with pre-slot gray levels
+       that the SRAM held at power-up, since no line had been written there.
+     - medium
+     - A slot whose preceding line has not been written completely since the
+       domain's reset sets r to 16, so the rows after it are not
+       slot-corrected.
+     - Testbench run ``power`` (power-up during a touch slot).
+   * - Ring writes made after a ``COMMIT`` change the set that is waiting to
+       be copied, so the pixel domain receives a set that was never
+       committed.
+     - medium
+     - ``COMMIT`` takes a snapshot, and later writes reach only the next
+       snapshot. A ``COMMIT`` that meets a transfer is snapshotted when that
+       transfer ends, at most four ``clk_ring`` cycles later, while the next
+       ring write cannot take effect in less than five.
+     - Testbench run ``config`` (committed values written over before the
+       copy, and commits in a burst around the copy point).
+   * - A reset of the ring domain alone clears the domain request and so
+       powers the switched domain down.
+     - high
+     - The domain request is held in the pixel clock domain and changes only
+       on a completed ``CTRL`` write. A ring reset leaves the pixel domain's
+       configuration, domain request and state as they were.
+     - Testbench runs ``ring`` (corrected video across a ring reset) and
+       ``resets`` (``rst_ring_n`` swept over the transfer of a ``CTRL``
+       write).
+   * - The root-gate enable, as specified, cannot meet the gap rule.
+       ``busy`` covers the pipeline, the window fetch, the decoder, the copy
+       and the pre-slot writes, so it falls about 12 cycles after the last
+       pixel and the gate closes. A gap count in ``dmc_sw``, which decides
+       ``line_skip`` and has no port for a gap flag, then stops below 24,
+       and every line is passed uncorrected and counted.
+     - medium
+     - Proposed: the specification adds the gap count to ``busy``, which
+       stays high until 24 cycles without a pixel have been counted. The
+       partition's RTL already does this.
+     - Testbench runs ``workload`` (lines 24 cycles apart, all corrected)
+       and ``markers`` (a line after 23 idle cycles passes unchanged).
+   * - The east column's four macros fill x = 2,335 to 3,120 um and y = 385
+       to 1,340 um, so the bypass (124 bits with four lanes, 154 with five)
+       and the write, address and read-data buses of both macro pairs must
+       pass down a 35 um corridor beside ``dmc_sw``. That is about 290 to
+       450 nets against about 160 vertical tracks on Metal2 and Metal4. Over
+       the macros Metal5 carries horizontal supply stripes, and the top
+       routes no signal on TopMetal1.
+     - high
+     - Proposed: a corridor of at least 100 um (about 470 tracks) between
+       ``dmc_sw`` and the column's macros, taken from the width of
+       ``dmc_sw`` or added to the die (3,240 um, 6.35 mm2). Placing the
+       output group at the top of the column takes the bypass out of the
+       corridor.
+     - Global-route congestion map of the top, and the floorplan check in CI
+       for the corridor width.
+   * - A copy point exists only while the decoder is in step. After
+       ``PLANE_RANGE``, ``COMMIT`` and ``LOAD`` are written, the load stops
+       the decoder before the frame's copy point, so the first frame from the
+       new load is decoded with the old ranges (codes scaled up to four times
+       wrong). With frames shorter than ``FRAME_LINES`` no copy point is ever
+       reached, so no ``COMMIT`` arrives while the domain is on, including
+       the one that would correct ``FRAME_LINES``.
+     - medium
+     - Proposed: while no line is corrected (planes not loaded, rows 0 and 1
+       not yet decoded, or a frame started before ``FRAME_LINES`` lines) a
+       snapshot is taken at once, as while the domain is off. A frame that
+       starts early passes uncorrected, and the decoder decodes rows 0 and 1
+       with the ranges then in force.
+     - Not yet covered. Proposed runs: a reload with a new ``PLANE_RANGE``
+       committed before ``LOAD``, and short frames with a ``COMMIT`` of
+       ``FRAME_LINES``.
+   * - A copy waits for a transfer that the ring side does not answer while
+       ``rst_ring_n`` is held (or ``clk_ring`` stops). Node row 0 of the next
+       frame is never decoded, every later line passes uncorrected, and
+       ``busy`` holds the root gate open through the slots, which breaks the
+       idle-power target.
+     - medium
+     - Proposed: ``cfg_sync`` ends the copy without a snapshot while it sees
+       the ring domain in reset, through a two-flop synchronizer of
+       ``rst_ring_n`` on ``clk_pix``. The integration notes require
+       ``clk_ring`` to run while the domain is on.
+     - Not yet covered (``ring`` resets the ring for five cycles only).
+       Proposed run: ``rst_ring_n`` held across a copy point.
+   * - ``rst_pix_n`` held for its minimum of 4 ``clk_pix`` cycles (32 ns) ends
+       before ``reg_ring`` can see the request fall (100 to 150 ns). If
+       ``cfg_sync`` took a ``CTRL`` write just before the reset, it restarts
+       with its synchronizer at 0, raises a new request, sees the old
+       acknowledge and takes the same mailbox again. The domain then powers
+       up after a reset that leaves it off, and a ``LOAD`` or ``CLEAR`` is
+       repeated.
+     - medium
+     - Proposed: a minimum ``rst_pix_n`` of 32 ``clk_pix`` cycles (256 ns,
+       more than five ``clk_ring`` periods), and after reset ``cfg_sync``
+       raises its first request only once it has seen the acknowledge low.
+     - Not yet covered (``resets`` applies ``rst_pix_n`` during video and
+       ring reads). Proposed run: ``rst_pix_n`` at its minimum length in
+       each cycle of a transfer that carries a ``CTRL`` write.
+   * - The description of the transfer is inexact. The crossing table has
+       ``cfg_sync`` take the mailbox under the request that it drives itself,
+       and lets the status change before ``reg_ring`` samples it (a
+       ``NOTREADY`` of 0x00FF moving to 0x0100 can be read as 0x01FF). Its
+       text clears each command flag only after the transfer is acknowledged,
+       from a mailbox without reset, so a ring reset between the take and
+       the clear leaves a ``LOAD`` set and it is delivered again. The repeated
+       ``LOAD`` restarts the store at word 0 while the loader is past it.
+     - medium
+     - Proposed: commands move from their pending flags into the mailbox in
+       the cycle in which ``reg_ring`` raises the acknowledge. The mailbox,
+       flags included, has no reset and is loaded once with no flags after a
+       ring reset, and ``cfg_sync`` takes it when its synchronized
+       acknowledge is high. The status is loaded with the request, held until
+       the next one, and taken in the cycle that raises the acknowledge. A
+       command that ``cfg_sync`` has taken before a ring reset is executed
+       once, and any other is lost.
+     - Testbench run ``resets`` sweeps ``rst_ring_n`` over the transfer of a
+       snapshot and of a ``CTRL`` write. A sweep over a ``LOAD`` is still
+       needed. The clock-domain crossing check covers the qualifiers.
+   * - Power-down waits for a frame start. If the stream stops in mid-frame,
+       or frames are shorter than ``FRAME_LINES``, and ``domain_req`` is then
+       cleared, the DRAIN state never ends and ``pwr_sw_en`` stays high.
+       Reading "no frame is running" as an idle input instead would change
+       the source inside a frame during a slot.
+     - medium
+     - Proposed: DRAIN also ends when no pixel has been valid for 65,536
+       cycles, longer than any slot inside a frame, and the interface states
+       this limit.
+     - Not yet covered. Proposed run: stream stopped in mid-frame, then
+       ``domain_req`` cleared.
+   * - The active set changes when a frame start enters stage 0, on the
+       grounds that lines are 24 cycles apart. The gap rule only decides
+       correction, so a frame start 5 cycles after the last pixel of a
+       slot-corrected line gives that line's last pixels the new zone gains
+       and decay values.
+     - low
+     - Proposed: the active set changes in the first cycle at or after the
+       frame start in which stages 1 to 10 hold no pixel of the previous
+       frame. Line 0 of such a frame fails the gap rule and is not corrected.
+     - Not yet covered. Proposed run in ``markers``: a frame start 5 cycles
+       after the last pixel of a line inside the 16 rows after a slot.
+   * - When ``pwr_sw_good`` falls just before a clock edge, the clamp enable
+       and the bypass select reach the output registers inside their setup
+       window, so the next output cycle is a mixture and not the bypass that
+       the interface promises.
+     - low
+     - Proposed: the interface states that ``pix_o_data`` of the first
+       output cycle after the fall may carry either source bit by bit, and
+       that every later cycle comes from the bypass.
+     - Not yet covered (``fault`` drops ``pwr_sw_good`` a quarter cycle
+       after an edge). Proposed run: the drop within the last nanosecond
+       before an edge, with that one cycle left out of the comparison.
+   * - The pre-slot valid rule reads both per macro and per line. After a
+       complete line, a line cut short by an early ``pix_i_line`` and then
+       a slot, the store holds the front of one line and the rest of the
+       line before it. Per macro it is valid, per line it is not.
+     - low
+     - Proposed: a line before a slot counts as valid only if all 2,880 of
+       its gray levels were written since the domain's reset. Otherwise r is
+       set to 16.
+     - Not yet covered. Proposed run in ``markers``: a slot right after a
+       truncated line.
+   * - The UPF names the clamp enable ``iso_en``, active high, as the
+       specification does. The RTL of ``dmc_top`` carries only its complement
+       ``iso_n``, and the synthesized netlist of the top keeps neither name,
+       so no power-aware tool can bind the isolation strategy to the clamps.
+     - medium
+     - Proposed: ``dmc_top`` keeps a net named ``iso_en`` through synthesis,
+       as the input of a ``dont_touch`` kit inverter that drives the clamps'
+       ``iso_n``.
+     - UPF read into OpenROAD against the synthesized netlist of the top.
+   * - The specification has no floorplan, power-grid, clock-tree or budget
+       sections. The fixes of the utilization, band, channel, SRAM-leaf and
+       node-row faults above, the IR-drop split (1.1% and 0.5%) and the
+       insertion-delay split have no place in the project's documents.
+     - medium
+     - Proposed: sections on the floorplan, the power grid, the clock tree
+       and the budgets, derived from the macro sizes and the data flow.
+     - Floorplan check in CI against the figures of those sections.
