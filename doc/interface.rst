@@ -426,8 +426,10 @@ form the configuration set. A write changes only the ring's working copy,
 which reads back at once. A write to ``COMMIT`` takes a snapshot of the whole
 working set, and only snapshots reach the pixel clock domain, always whole:
 
-- While the domain is off, a snapshot is in force at most 16 ``clk_ring``
-  cycles after the idle cycle that ends the ``COMMIT`` frame.
+- While the domain is off (sequencer states OFF and DOWN), a snapshot is in
+  force at most 16 ``clk_ring`` cycles after the idle cycle that ends the
+  ``COMMIT`` frame. A ``COMMIT`` during a power-up waits for the first copy
+  point.
 - While the domain is on, the snapshot is copied once per frame, at the copy
   point, which comes when the decoder has decoded the last node row that the
   frame needs. It is in force from the next frame start: the decoder decodes
@@ -436,7 +438,8 @@ working set, and only snapshots reach the pixel clock domain, always whole:
   for the next one, and ``STATUS.commit_pending`` shows it. The copy point of
   a frame of n lines comes after line 16 x (L - 2) begins, where L is the last
   node row that the frame needs (L = ceil((n - 1) / 16)), and before line
-  16 x (L - 1) begins.
+  16 x (L - 1) begins. A ``COMMIT`` less than 8 ``clk_ring`` cycles before
+  the copy point may wait for the next one.
 - After ``rst_pix_n`` the pixel clock domain starts from the reset values and
   takes the last snapshot again, as while the domain is off, unless the ring
   has been reset since that snapshot.
@@ -459,15 +462,20 @@ domain still in reset, releases the domain's reset and starts its clock. The
 decoder fills node rows 0 and 1, and the corrected path is selected at the
 first frame start after that.
 
-When ``domain_req`` is cleared, the bypass is selected at the next frame start
-(at once if no frame is running through the corrected path), and then the
+When ``domain_req`` is cleared, the bypass is selected at the next frame start,
+or at once if no frame is running through the corrected path. A frame counts
+as ended once ``FRAME_LINES`` lines have started and the last of them has had
+2,880 / ``LANES`` valid cycles, or once 4,096 cycles have passed without a
+valid input pixel. Then the
 clamps close, the domain's reset and its clock stop are asserted and
 ``pwr_sw_en`` goes low. A request that changes during a power-up or
 power-down is acted on once that sequence has ended.
 
 If ``pwr_sw_good`` falls while the domain is on, the clamps close and the
 bypass is selected at once, without a synchronizer, so the next output cycle
-already comes from the bypass. The block then asserts the domain's reset,
+already comes from the bypass. A fall within the setup window of a
+``clk_pix`` edge can leave the data of that one output cycle mixed between
+the two sources. The block then asserts the domain's reset,
 stops its clock, drops ``pwr_sw_en`` and sets ``STATUS.power_error``. It powers
 up again only after a new ``CTRL`` write with ``domain_req`` set.
 
@@ -484,7 +492,7 @@ Each reset acts on its own clock domain alone.
      - While asserted
      - After release
    * - ``rst_pix_n``
-     - 4 ``clk_pix`` cycles
+     - 40 ``clk_pix`` cycles
      - ``pix_o_*`` low, ``plane_ready`` low, ``pwr_sw_en`` low, the domain
        in reset and clamped
      - The domain is off, the planes count as not loaded, and the loader

@@ -260,27 +260,38 @@ Crossings between the clocks:
    * - Ring mailbox (snapshot, ``CTRL``, commands)
      - ``reg_ring``
      - ``cfg_sync``
-     - Held while the request is high, taken under the synchronized request
+     - Held while the synchronized request is high, taken under the
+       synchronized acknowledge
    * - Status
      - ``cfg_sync``
      - ``reg_ring``
-     - Held while the acknowledge is high, taken under the synchronized
-       acknowledge
+     - Held while the request is high, taken under the synchronized request
    * - ``pwr_sw_good``
      - outside
      - ``power_seq``
      - Two-flop synchronizer, and a reset-type path for the fault clamp
 
-The transfer runs continuously. The pixel side raises its request with its
-status and with a flag saying whether it takes a configuration now (while the
-domain is off, or between the copy point and node row 0 of the next frame). The
-ring side answers with its mailbox: the ``CTRL`` value and a flag if ``CTRL``
-was written, flags for ``LOAD`` and ``CLEAR`` commands, and the snapshot with a
-flag if a snapshot is to be delivered. The ring side clears each flag once the
-transfer that carried it has been acknowledged, and takes a new snapshot only
-between transfers. The mailbox registers have no reset, so a reset of the ring
-during a transfer can leave it whole but never half written. A round trip
-takes about four ``clk_ring`` cycles.
+The transfer runs continuously, one round trip in about six ``clk_ring``
+cycles. The pixel side raises its request together with its status and two
+flags: whether it takes a snapshot now, and whether it holds a set taken since
+its own reset. It takes a snapshot while the sequencer is in OFF or DOWN, and
+while ``dmc_sw`` waits at its copy point (``cfg_req``). The ring side loads
+its mailbox when it sees the request and holds it until it sees the request
+fall. The mailbox carries the ``CTRL`` value with a flag if ``CTRL`` was
+written, flags for ``LOAD`` and ``CLEAR`` commands, the snapshot with a flag if
+one is delivered, a flag that a committed snapshot is waiting and a flag that
+the ring has held no snapshot since its reset. Command flags move into the
+mailbox when it is loaded, so a command taken by the pixel side runs exactly
+once and any other is lost with a reset. A ``COMMIT`` is snapshotted only
+while the ring sees no request, which delays it by at most three ``clk_ring``
+cycles, and the next write to the working set needs at least five.
+
+The mailbox registers have no reset. They are filled once after a ring reset,
+without any flag, so they are never unknown and never deliver reset values.
+After ``rst_pix_n`` the pixel side asks for the last snapshot until one
+arrives or the ring reports that it holds none. A copy point is answered at
+once when the last transfer found nothing committed, so a ring held in reset
+never stalls the decoder.
 
 Power domains and sequencing
 ----------------------------
