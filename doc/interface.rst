@@ -547,6 +547,9 @@ Requests that meet
    * - ``pix_i_frame`` before ``FRAME_LINES`` lines
      - The frame starts. Its lines pass uncorrected until node rows 0 and 1 of
        the new frame are decoded, then corrected as normal.
+   * - A frame start while the decoder waits at the copy point
+     - That frame passes uncorrected, and the next one is corrected from
+       line 0, so no frame mixes two configuration sets.
    * - More than ``FRAME_LINES`` lines in a frame
      - Lines at and after ``FRAME_LINES`` pass uncorrected and are counted.
    * - ``domain_req`` set during a power-down, or cleared during a power-up

@@ -71,8 +71,8 @@ A line that is not ready (interface document, section Pixel stream) leaves
 with out_c = p_c. Its gray level is still stored.
 
 Slot correction needs a valid pre-slot line. The pre-slot store holds a valid
-line once a complete line (all 2,880 gray levels) has been written into it
-since the domain's reset. A slot whose preceding line is not valid in the
+line once a complete line (all 2,880 gray levels, counted per line) has been
+written into it since the domain's reset. A slot whose preceding line is not valid in the
 store sets r to 16, so that the rows after it are not slot-corrected. This
 covers a power-up during a slot, when the store still holds whatever the
 macros powered up with.
@@ -136,7 +136,7 @@ are kept for repairs.
 Node values depend only on position, so ``node_fetch`` reads the node window
 ahead of the pixels. The window for a line's first pixels is read during the
 gap before it (24 cycles are enough for any ``LANES``). The window holds three
-node columns of the two node rows in use, and moves on by one node column
+node columns (two where ``LANES`` divides 16) of the two node rows in use, and moves on by one node column
 every 16 / ``LANES`` cycles. With ``LANES`` of 3 or 5, the lanes of one cycle
 can straddle a node column, and each lane selects its own pair from the
 window.
@@ -179,7 +179,10 @@ last row that a frame needs, the decoder asks for the configuration copy, and
 once it is done it decodes node row 0 of the next frame with the new ranges
 into the buffer that the band before last has freed.
 
-A ``LOAD`` command or a reset of the pixel domain makes every decoded row
+Before it decodes node row 0 after the domain's reset or after a load, the
+decoder asks for the configuration copy as at the copy point, so that a set
+committed before a ``LOAD`` applies to the first frame of the new load. A
+``LOAD`` command or a reset of the pixel domain makes every decoded row
 invalid. Once the new load has ended the decoder decodes rows 0 and 1 of the
 next frame and reports them ready, and ``STATUS.planes_valid`` is set at the
 next frame start. While the store is not loaded the decoder reads nothing.
@@ -230,7 +233,9 @@ and while the domain is off. Its enable, in the ON and DRAIN states, is
     ``in_valid`` (stage 0) OR ``busy`` OR (``planes_loaded`` XOR ``rows_ready``)
 
 where ``busy`` covers pixels in the pipeline, the node-window fetch, decoder
-work, a pending configuration copy and pre-slot writes. The last term wakes
+work, a pending configuration copy and pre-slot writes. It stays high for 23
+cycles after the last pixel of a line, so that the partition counts the gap
+that the 24-cycle rule needs and prefetches the next line's window. The last term wakes
 the partition when a load has ended and rows must be decoded, and when a
 ``LOAD`` command has made its rows invalid, because a partition without a
 clock would miss both. Synthesis adds clock gates for the registers of each
