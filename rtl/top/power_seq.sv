@@ -76,6 +76,7 @@ module power_seq #(
   logic                   corrected_q;
   logic [10:0]            line_count;
   logic [COLUMN_BITS-1:0] column_count;
+  logic [12:0]            idle_count;
   logic                   frame_over;
 
   // supply fault
@@ -197,7 +198,13 @@ module power_seq #(
     if (!rst_n) begin
       line_count <= '0;
       column_count <= '0;
+      idle_count <= '0;
     end else begin
+      if (in_valid) begin
+        idle_count <= '0;
+      end else if (!idle_count[12]) begin
+        idle_count <= idle_count + 13'd1;
+      end
       if (in_valid & in_line & in_frame) begin
         line_count <= 11'd1;
       end else if (in_valid & in_line & (line_count != 11'h7ff)) begin
@@ -211,7 +218,8 @@ module power_seq #(
     end
   end
 
-  assign frame_over = (line_count >= frame_lines) & (column_count == COLUMN_BITS'(LINE_CYCLES));
+  // a stream that stops mid-frame ends it after 4,096 empty cycles
+  assign frame_over = ((line_count >= frame_lines) & (column_count == COLUMN_BITS'(LINE_CYCLES))) | idle_count[12];
 
   // source of the frame entering stage 0
   // the corrected path stays through frame starts until DRAIN, so that the
