@@ -72,15 +72,16 @@ Asynchronous ports
      - Functional and domain off
      - Shift
    * - ``rst_pix_n``, ``rst_ring_n``
-     - Reach only their reset synchronizers: bounded to 8.0 ns, no hold
+     - Reach only their reset synchronizers. Bounded to 8.0 ns, no hold.
      - Reach every flip-flop of their domain past the bypassed
-       synchronizers, held released during shift: bounded to 20 ns, no hold
+       synchronizers, and are held released during shift. Bounded to 20 ns,
+       no hold.
    * - ``pwr_sw_good``
-     - Reaches the fault reset synchronizer: bounded to 8.0 ns, no hold
-     - Cut off by ``test_mode``, no path
+     - Clears only the fault reset synchronizer. Bounded to 8.0 ns, no hold.
+     - Cut off by ``test_mode``, so no path
    * - ``pwr_sw_en``
-     - Driven by a flip-flop: bounded to 8.0 ns, no hold
-     - Held high by ``test_mode``, no path
+     - Driven by a flip-flop. Bounded to 8.0 ns, no hold.
+     - Held high by ``test_mode``, so no path
 
 Port budgets of the top
 -----------------------

@@ -17,7 +17,7 @@ Parameters
      - Range
      - Meaning
    * - ``LANES``
-     - 4
+     - 5
      - 2 to 5
      - Pixels per cycle. A line takes 2,880 / ``LANES`` cycles (rounded up).
    * - ``RING_NODE``

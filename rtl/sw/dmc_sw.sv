@@ -1,5 +1,5 @@
 module dmc_sw #(
-  parameter int LANES = 4
+  parameter int LANES = 5
 ) (
   input  logic                clk_pix,
   input  logic                rst_sw_n,

@@ -1,5 +1,5 @@
 module dmc_top #(
-  parameter int         LANES = 4,
+  parameter int         LANES = 5,
   parameter logic [6:0] RING_NODE = 7'h01,
   localparam int        SCAN_CHAINS = 20
 ) (

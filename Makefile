@@ -1,0 +1,118 @@
+SHELL := bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+include tools/tools.mk
+
+# A stamp holds the hash of a step's inputs and is touched only when that hash
+# changes, so a step is redone for new content and never for a new date.
+STAMPS := build/stamps
+STAMP := python3 scripts/stamp.py
+json = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))$(2)))' $(1))
+
+SW_RTL := $(call json,designs/dmc_sw.json,["files"])
+TOP_RTL := $(call json,designs/dmc_top.json,["files"])
+BENCH_FILES := $(call json,designs/dmc_top.json,["bench"]["files"])
+
+# synthesis and layout are driven by the functional constraints
+SW_SDC := constraints/dmc_sw_drive.sdc constraints/dmc_sw_func.sdc
+TOP_SDC := constraints/dmc_top_drive.sdc constraints/dmc_top_func.sdc
+
+SW_SYNTH := build/syn/dmc_sw
+TOP_SYNTH := build/syn/dmc_top
+SW_NETLIST := $(SW_SYNTH)/dmc_sw.v
+TOP_NETLIST := $(TOP_SYNTH)/dmc_top.v
+
+COMMA := ,
+
+.PHONY: all check synth equiv bench layout signoff signoff-sw signoff-top ci clean FORCE
+
+all: synth layout
+
+check: equiv bench
+
+# synthesis
+
+synth: $(SW_NETLIST) $(TOP_NETLIST)
+
+SYNTH_SCRIPTS := tools/synth.tcl tools/connect_test_enable.py
+
+SW_SYNTH_RUN = $(call synthesize,dmc_sw,$(SW_SYNTH),$(SW_RTL),$(SW_SDC),)
+TOP_SYNTH_RUN = $(call synthesize,dmc_top,$(TOP_SYNTH),$(TOP_RTL),$(TOP_SDC),dmc_sw)
+
+$(STAMPS)/synth_dmc_sw: FORCE
+	@$(STAMP) $@ --text '$(SYNTH_VERSION)' --text '$(SW_SYNTH_RUN)' $(SYNTH_SCRIPTS) $(SW_RTL) $(SW_SDC)
+
+$(SW_NETLIST): $(STAMPS)/synth_dmc_sw
+	$(SW_SYNTH_RUN)
+
+$(STAMPS)/synth_dmc_top: FORCE
+	@$(STAMP) $@ --text '$(SYNTH_VERSION)' --text '$(TOP_SYNTH_RUN)' $(SYNTH_SCRIPTS) $(TOP_RTL) $(TOP_SDC)
+
+$(TOP_NETLIST): $(STAMPS)/synth_dmc_top
+	$(TOP_SYNTH_RUN)
+
+# equivalence of the synthesized netlists with the RTL
+
+equiv: build/syn/equiv/dmc_sw/passed build/syn/equiv/dmc_top/passed
+
+SW_EQUIV_RUN = $(call equiv,dmc_sw,$(SW_SYNTH),build/syn/equiv/dmc_sw,'clk_pix',$(SW_RTL))
+TOP_EQUIV_RUN = $(call equiv,dmc_top,$(TOP_SYNTH),build/syn/equiv/dmc_top,'clk_pix'$(COMMA) 'clk_ring',$(TOP_RTL))
+
+$(STAMPS)/equiv_dmc_sw: FORCE $(SW_NETLIST)
+	@$(STAMP) $@ --text '$(EQUIV_VERSION)' --text '$(SW_EQUIV_RUN)' tools/equiv.sh $(SW_NETLIST) $(SW_RTL)
+
+build/syn/equiv/dmc_sw/passed: $(STAMPS)/equiv_dmc_sw
+	$(SW_EQUIV_RUN)
+	touch $@
+
+$(STAMPS)/equiv_dmc_top: FORCE $(TOP_NETLIST)
+	@$(STAMP) $@ --text '$(EQUIV_VERSION)' --text '$(TOP_EQUIV_RUN)' tools/equiv.sh $(TOP_NETLIST) $(TOP_RTL)
+
+build/syn/equiv/dmc_top/passed: $(STAMPS)/equiv_dmc_top
+	$(TOP_EQUIV_RUN)
+	touch $@
+
+# testbench on the RTL
+
+BENCH_RUN = $(call bench,designs/dmc_top.json,build/bench)
+
+bench: build/bench/passed
+
+$(STAMPS)/bench: FORCE
+	@$(STAMP) $@ --text '$(SIM_VERSION)' --text '$(BENCH_RUN)' tools/bench.py designs/dmc_top.json $(TOP_RTL) $(BENCH_FILES) model
+
+build/bench/passed: $(STAMPS)/bench
+	$(BENCH_RUN)
+	touch $@
+
+# layout of both levels, from flow/layout.mk
+
+include flow/layout.mk
+
+# supply taps of the top's grid as the sign-off's power sources; the
+# result is committed as signoff/dmc_top_power.toml
+
+$(STAMPS)/power_sources: FORCE $(TOP_PNR)/2_pdn.odb
+	@$(STAMP) $@ scripts/power_sources.py $(TOP_PNR)/supply_taps.json
+
+$(TOP_PNR)/power_sources.toml: $(STAMPS)/power_sources
+	python3 scripts/power_sources.py $(TOP_PNR)/supply_taps.json $@
+
+# sign-off, one whole run a level, the partition first
+
+signoff: signoff-sw signoff-top
+
+signoff-sw: layout
+	signoff run signoff/dmc_sw.toml -j $(TOOL_THREADS)
+
+signoff-top: layout signoff-sw $(TOP_PNR)/power_sources.toml
+	signoff run signoff/dmc_top.toml -j $(TOOL_THREADS)
+
+ci:
+	bash .ci/run
+
+clean:
+	rm -rf build/syn build/bench build/signoff build/signoff_*
+	rm -f $(STAMPS)/synth_* $(STAMPS)/equiv_* $(STAMPS)/bench $(STAMPS)/power_sources

@@ -1,0 +1,4 @@
+# drivers at the inputs
+# Kept apart from the mode files, since the partition's timing views must be
+# written from constraints without a driving cell.
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
