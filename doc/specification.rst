@@ -340,7 +340,7 @@ describes both domains, the isolation strategy and the power states.
      - 1
      - 0
      - 0
-     - closed
+     - one edge
      - next cycle
    * - ON
      - 1

@@ -251,7 +251,10 @@ module power_seq #(
   assign take_open = (state == OFF) | (state == DOWN);
   assign config_open = take_open | (state == SUPPLY) | (state == SETTLE);
 
-  assign gate_enable = running & (in_valid | busy | (planes_loaded ^ rows_ready));
+  // the clock also runs in RELEASE, while rst_sw_n is still low, so that the
+  // partition's flops see an edge under reset even where the reset never fell
+  // (a level-only reset is missed by event-driven and two-state simulation)
+  assign gate_enable = (state == RELEASE) | (running & (in_valid | busy | (planes_loaded ^ rows_ready)));
 
   // test mode forcing after the flops
   assign pwr_sw_en = pwr_en_q | test_mode;
