@@ -1,0 +1,85 @@
+source $::env(FLOW_DIR)/load.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach pattern $::env(DONT_TOUCH_CELLS) {
+  set_dont_touch [get_cells -quiet $pattern]
+}
+
+# first placement, for the order of the scan chains
+global_placement -density $::env(PLACE_DENSITY)
+source $::env(FLOW_DIR)/scan_stitch.tcl
+
+# each SRAM's capture registers go beside its read data pins, on the side
+# that the pins face; the read leaves no time for a wire
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set halo [expr {round([lindex $::env(MACRO_PLACE_HALO) 0] * $dbu)}]
+set capture {}
+foreach macro [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$macro getMaster] getName]]} {
+    continue
+  }
+  set box [$macro getBBox]
+  foreach iterm [$macro getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    if {[$pin yMin] - [$box yMin] < [$box yMax] - [$pin yMax]} {
+      set y [expr {[$box yMin] - $halo - 2 * $row_height}]
+    } else {
+      set y [expr {[$box yMax] + $halo}]
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      set inst [$load getInst]
+      if {[[$load getMTerm] getName] eq "D" && [[$inst getMaster] getName] eq $::env(SCAN_CELL)} {
+        $inst setLocation $x $y
+        lappend capture $inst
+      }
+    }
+  }
+}
+detailed_placement
+foreach inst $capture {
+  $inst setPlacementStatus FIRM
+}
+puts "capture registers: [llength $capture] placed at the SRAM read pins"
+
+# timing-driven placement with the chains in place
+global_placement -incremental -density $::env(PLACE_DENSITY) -timing_driven -routability_driven \
+  -keep_resize_below_overflow 0
+estimate_parasitics -placement
+
+# scan_en and test_mode are held by case analysis in the functional
+# constraints, and repair leaves such nets alone; the case analysis is lifted
+# while repair builds their buffer trees
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 10 -cap_margin 10
+foreach sdc $::env(SDC) {
+  read_sdc $sdc
+}
+
+# the timing-driven placer leaves far-flung gates on long late paths (such as
+# the plane-store read multiplexer); repair moves and buffers them
+foreach inst $capture {
+  $inst setPlacementStatus PLACED
+}
+repair_timing -setup
+detailed_placement
+optimize_mirroring
+check_placement
+global_connect
+
+estimate_parasitics -placement
+report_design_area
+puts "setup [format %.3f [sta::worst_slack -max]] tns [format %.3f [sta::total_negative_slack -max]] hold [format %.3f [sta::worst_slack -min]]"
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+report_checks -path_delay max -group_path_count 20 -format end > $::env(BUILD_DIR)/3_place_endpoints.rpt
+report_checks -path_delay max -group_path_count 5 -fields {fanout} -digits 3 > $::env(BUILD_DIR)/3_place_paths.rpt
+report_checks -path_delay min -group_path_count 5 -digits 3 > $::env(BUILD_DIR)/3_place_hold.rpt
+
+write_db $::env(BUILD_DIR)/3_place.odb
+write_def $::env(BUILD_DIR)/3_place.def

@@ -1,0 +1,47 @@
+set ::env(DESIGN_NAME) dmc_sw
+
+# floorplan
+set ::env(DIE_AREA) "0 0 2240 1320"
+set ::env(CORE_AREA) "2.4 3.78 2237.6 1316.22"
+set ::env(PLACE_SITE) CoreSite
+set ::env(MACRO_PLACE_HALO) "10 10"
+set ::env(MACRO_PIN_CHANNEL) 80
+set ::env(MACRO_ROW_GAP) 20
+set ::env(MACRO_EDGE_MARGIN) 10
+set ::env(PIN_EDGE_MARGIN) 30
+set ::env(IO_PLACER_H) Metal3
+set ::env(IO_PLACER_V) Metal2
+set ::env(DENSITY_MAX) 0.65
+
+# scan
+set ::env(SCAN_CELL) sg13g2_sdfrbpq_1
+set ::env(SCAN_GROUPS) "clk_pix 0 12"
+set ::env(SCAN_DOMAIN) PD_SW
+set ::env(SCAN_CHAIN_MAX_LENGTH) 600
+set ::env(SCAN_SYNC_FIRST_STAGE) {[.]meta[$]}
+
+# power grid
+set ::env(POWER_NET) VDD_SW
+set ::env(GROUND_NET) VSS
+set ::env(PDN_M4_WIDTH) 2.0
+set ::env(PDN_M4_PITCH) 40.0
+set ::env(PDN_M5_WIDTH) 6.0
+set ::env(PDN_M5_PITCH) 30.0
+
+# placement
+set ::env(DONT_TOUCH_CELLS) ""
+set ::env(PLACE_DENSITY) 0.60
+set ::env(TIMING_DERATE) 0.05
+
+# clock tree
+set ::env(CTS_CLUSTER_SIZE) 8
+set ::env(CTS_CLUSTER_DIAMETER) 60
+set ::env(CTS_BUF_DISTANCE) 100
+set ::env(CTS_BUF_LIST) "sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16"
+set ::env(HOLD_SLACK_MARGIN) 0.1
+
+# routing
+set ::env(MIN_ROUTING_LAYER) Metal2
+set ::env(MAX_ROUTING_LAYER) Metal5
+set ::env(GRT_LAYER_ADJUSTMENTS) "Metal2 0.65 Metal3 0.5 Metal4-Metal5 0.15"
+set ::env(FILL_CELLS) "sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8"
