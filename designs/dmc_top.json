@@ -72,7 +72,10 @@
       "+test=reload",
       "+test=ring",
       "+test=resets",
-      "+test=markers"
+      "+test=markers",
+      "+test=config +seed=2",
+      "+test=resets +seed=3",
+      "+test=power +seed=4"
     ]
   },
   "spec": "doc/specification.rst",
