@@ -1,5 +1,4 @@
-"""Structural Verilog of gate-level netlists: modules, ports, instances and
-their connections, bit by bit."""
+"""Structural Verilog of gate-level netlists, bit by bit."""
 
 import re
 from pathlib import Path
@@ -101,14 +100,6 @@ def identifier(name):
     if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name):
         return name
     return "\\" + name + " "
-
-
-def bit_reference(bit):
-    """A bit of a net as SystemVerilog reads it: bus[3] or \\escaped[3] ."""
-    match = re.fullmatch(r"(.+)\[(\d+)\]", bit)
-    if match and re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", match.group(1)):
-        return bit
-    return identifier(bit)
 
 
 class Parser:
