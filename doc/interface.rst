@@ -299,9 +299,11 @@ unchanged and takes effect in the cycle after the frame's idle cycle. A frame
 with more or fewer than four bytes is forwarded, and it is never executed as a
 write. Reads have no side effects.
 
-After ``rst_ring_n`` is released the node forwards nothing and executes
-nothing until it has seen one cycle with ``ring_i_valid`` low, so a reset in
-the middle of a frame never misaligns the byte count. While ``rst_ring_n`` is
+The release of ``rst_ring_n`` takes effect at the third ``clk_ring`` edge
+after it, through the reset synchronizer. From then on the node forwards
+nothing and executes nothing until it has seen one cycle with
+``ring_i_valid`` low, so a reset in the middle of a frame never misaligns the
+byte count. A frame that begins before that idle cycle is lost whole. While ``rst_ring_n`` is
 asserted ``ring_o_valid`` is low.
 
 Register map
