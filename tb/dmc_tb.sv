@@ -1880,6 +1880,8 @@ module dmc_tb;
     int good;
     int frame;
     int prior;
+    real idle_from;
+    real idle_to;
 
     set.frame_lines = 11'd64;
     set.plane_range = 12'hfff;
@@ -1918,6 +1920,17 @@ module dmc_tb;
     $display("FIGURE lane_throughput_pct %0.2f", 100.0 * real'(measured_pixels) / real'(LANES * measured_cycles));
     $display("FIGURE peak_from_ns %0.1f", mark_from);
     $display("FIGURE peak_to_ns %0.1f", mark_to);
+
+    // touch slot after the frames: the domain stays on, no line arrives and
+    // the root gate closes once the partition's work has drained
+    say("slot pause with the domain on");
+    pix_cycles(200);
+    idle_from = $realtime;
+    pix_cycles(2000);
+    idle_to = $realtime;
+    if (power_state != PW_UP) fail("the domain went off during the slot pause");
+    $display("FIGURE idle_from_ns %0.1f", idle_from);
+    $display("FIGURE idle_to_ns %0.1f", idle_to);
   endtask
 
   // one process for each run, so that each is compiled on its own
