@@ -4,8 +4,7 @@ Design review
 The table holds the faults that were shown by working concrete cases through
 the design, first as planned and then as written in the specification and the
 interface document, each with its severity, the fix that followed and the test
-or run that covers it. A fix marked as proposed is not yet part of the
-specification.
+or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -177,9 +176,9 @@ specification.
        ``line_skip`` and has no port for a gap flag, then stops below 24,
        and every line is passed uncorrected and counted.
      - medium
-     - Proposed: the specification adds the gap count to ``busy``, which
-       stays high until 24 cycles without a pixel have been counted. The
-       partition's RTL already does this.
+     - The specification now has ``busy`` stay high for 23 cycles after the
+       last pixel of a line, which covers the gap count and the prefetch of
+       the next window, and the partition's RTL does so.
      - Testbench runs ``workload`` (lines 24 cycles apart, all corrected)
        and ``markers`` (a line after 23 idle cycles passes unchanged).
    * - The east column's four macros fill x = 2,335 to 3,120 um and y = 385
@@ -190,11 +189,9 @@ specification.
        the macros Metal5 carries horizontal supply stripes, and the top
        routes no signal on TopMetal1.
      - high
-     - Proposed: a corridor of at least 100 um (about 470 tracks) between
-       ``dmc_sw`` and the column's macros, taken from the width of
-       ``dmc_sw`` or added to the die (3,240 um, 6.35 mm2). Placing the
-       output group at the top of the column takes the bypass out of the
-       corridor.
+     - ``dmc_sw`` is 2,240 um wide, which leaves a strip of 100 um beside
+       the east column for the bypass and the macro buses, and the die is
+       3,180 x 2,000 um (the physical design document).
      - Global-route congestion map of the top, and the floorplan check in CI
        for the corridor width.
    * - A copy point exists only while the decoder is in step. After
@@ -205,11 +202,12 @@ specification.
        reached, so no ``COMMIT`` arrives while the domain is on, including
        the one that would correct ``FRAME_LINES``.
      - medium
-     - Proposed: while no line is corrected (planes not loaded, rows 0 and 1
-       not yet decoded, or a frame started before ``FRAME_LINES`` lines) a
-       snapshot is taken at once, as while the domain is off. A frame that
-       starts early passes uncorrected, and the decoder decodes rows 0 and 1
-       with the ranges then in force.
+     - The decoder asks for a copy before node row 0 after the domain's
+       reset and after every load, so a set committed before a ``LOAD``
+       applies to the first frame of the new load. Frames shorter than
+       ``FRAME_LINES`` still reach no copy point. This case is not fixed:
+       ``FRAME_LINES`` is then changed with the domain off, when a snapshot
+       is in force at once.
      - Not yet covered. Proposed runs: a reload with a new ``PLANE_RANGE``
        committed before ``LOAD``, and short frames with a ``COMMIT`` of
        ``FRAME_LINES``.
@@ -219,9 +217,11 @@ specification.
        ``busy`` holds the root gate open through the slots, which breaks the
        idle-power target.
      - medium
-     - Proposed: ``cfg_sync`` ends the copy without a snapshot while it sees
-       the ring domain in reset, through a two-flop synchronizer of
-       ``rst_ring_n`` on ``clk_pix``. The integration notes require
+     - A copy point is answered at once when the last transfer found no
+       committed snapshot waiting, and the ring reports none after its reset,
+       so a ring that comes out of reset ends the wait. A ring held in reset
+       while a snapshot was waiting still holds the decoder at the copy point
+       until the ring runs again, and the integration notes require
        ``clk_ring`` to run while the domain is on.
      - Not yet covered (``ring`` resets the ring for five cycles only).
        Proposed run: ``rst_ring_n`` held across a copy point.
@@ -233,11 +233,11 @@ specification.
        up after a reset that leaves it off, and a ``LOAD`` or ``CLEAR`` is
        repeated.
      - medium
-     - Proposed: a minimum ``rst_pix_n`` of 32 ``clk_pix`` cycles (256 ns,
-       more than five ``clk_ring`` periods), and after reset ``cfg_sync``
-       raises its first request only once it has seen the acknowledge low.
-     - Not yet covered (``resets`` applies ``rst_pix_n`` during video and
-       ring reads). Proposed run: ``rst_pix_n`` at its minimum length in
+     - The minimum length of ``rst_pix_n`` is 40 ``clk_pix`` cycles
+       (320 ns), longer than the ring side needs to see the request fall and
+       drop its acknowledge.
+     - Not yet covered at the new minimum (``resets`` applies ``rst_pix_n``
+       for 4 cycles during video and ring reads). Proposed run: ``rst_pix_n`` at its minimum length in
        each cycle of a transfer that carries a ``CTRL`` write.
    * - The description of the transfer is inexact. The crossing table has
        ``cfg_sync`` take the mailbox under the request that it drives itself,
@@ -248,8 +248,9 @@ specification.
        the clear leaves a ``LOAD`` set and it is delivered again. The repeated
        ``LOAD`` restarts the store at word 0 while the loader is past it.
      - medium
-     - Proposed: commands move from their pending flags into the mailbox in
-       the cycle in which ``reg_ring`` raises the acknowledge. The mailbox,
+     - The specification now describes the transfer as built: commands move
+       from their pending flags into the mailbox in the cycle in which
+       ``reg_ring`` loads it. The mailbox,
        flags included, has no reset and is loaded once with no flags after a
        ring reset, and ``cfg_sync`` takes it when its synchronized
        acknowledge is high. The status is loaded with the request, held until
@@ -265,9 +266,8 @@ specification.
        Reading "no frame is running" as an idle input instead would change
        the source inside a frame during a slot.
      - medium
-     - Proposed: DRAIN also ends when no pixel has been valid for 65,536
-       cycles, longer than any slot inside a frame, and the interface states
-       this limit.
+     - A frame also counts as ended after 4,096 cycles without a valid input
+       pixel, so DRAIN ends, and the interface states this limit.
      - Not yet covered. Proposed run: stream stopped in mid-frame, then
        ``domain_req`` cleared.
    * - The active set changes when a frame start enters stage 0, on the
@@ -276,9 +276,11 @@ specification.
        slot-corrected line gives that line's last pixels the new zone gains
        and decay values.
      - low
-     - Proposed: the active set changes in the first cycle at or after the
-       frame start in which stages 1 to 10 hold no pixel of the previous
-       frame. Line 0 of such a frame fails the gap rule and is not corrected.
+     - Not fixed. The case needs a frame start less than 7 cycles after the
+       last pixel of a slot-corrected line, while panel timing leaves tens of
+       cycles between lines. The fix would change the active set in the
+       first cycle in which stages 1 to 7 hold no pixel of the previous
+       frame.
      - Not yet covered. Proposed run in ``markers``: a frame start 5 cycles
        after the last pixel of a line inside the 16 rows after a slot.
    * - When ``pwr_sw_good`` falls just before a clock edge, the clamp enable
@@ -286,9 +288,9 @@ specification.
        window, so the next output cycle is a mixture and not the bypass that
        the interface promises.
      - low
-     - Proposed: the interface states that ``pix_o_data`` of the first
-       output cycle after the fall may carry either source bit by bit, and
-       that every later cycle comes from the bypass.
+     - The interface states that the data of that one output cycle can be
+       mixed between the two sources, and that every later cycle comes from
+       the bypass.
      - Not yet covered (``fault`` drops ``pwr_sw_good`` a quarter cycle
        after an edge). Proposed run: the drop within the last nanosecond
        before an edge, with that one cycle left out of the comparison.
@@ -297,9 +299,9 @@ specification.
        a slot, the store holds the front of one line and the rest of the
        line before it. Per macro it is valid, per line it is not.
      - low
-     - Proposed: a line before a slot counts as valid only if all 2,880 of
-       its gray levels were written since the domain's reset. Otherwise r is
-       set to 16.
+     - The specification counts complete lines per line: a line before a
+       slot is valid only if all 2,880 of its gray levels were written since
+       the domain's reset. Otherwise r is set to 16.
      - Not yet covered. Proposed run in ``markers``: a slot right after a
        truncated line.
    * - The UPF names the clamp enable ``iso_en``, active high, as the
@@ -307,8 +309,8 @@ specification.
        ``iso_n``, and the synthesized netlist of the top keeps neither name,
        so no power-aware tool can bind the isolation strategy to the clamps.
      - medium
-     - Proposed: ``dmc_top`` keeps a net named ``iso_en`` through synthesis,
-       as the input of a ``dont_touch`` kit inverter that drives the clamps'
+     - Open. The fix is a net named ``iso_en`` kept through synthesis, as
+       the input of a ``dont_touch`` kit inverter that drives the clamps'
        ``iso_n``.
      - UPF read into OpenROAD against the synthesized netlist of the top.
    * - The specification has no floorplan, power-grid, clock-tree or budget
@@ -316,6 +318,7 @@ specification.
        node-row faults above, the IR-drop split (1.1% and 0.5%) and the
        insertion-delay split have no place in the project's documents.
      - medium
-     - Proposed: sections on the floorplan, the power grid, the clock tree
-       and the budgets, derived from the macro sizes and the data flow.
+     - The physical design document gives the floorplan, the power grid,
+       the clock tree and the budgets, derived from the macro sizes and the
+       data flow.
      - Floorplan check in CI against the figures of those sections.
