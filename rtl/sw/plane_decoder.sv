@@ -243,8 +243,14 @@ module plane_decoder (
     if (claim && row == 7'd0) begin
       range <= next_range;
     end
+    // fixed slices, because the flattened form of a variable part-select write is an
+    // oversized select at a negative offset, which verilator takes as offset zero
     if (returned && receive_count != 7'd0) begin
-      group[64*group_slot +: 64] <= ps_rd_data;
+      case (group_slot)
+        2'd0: group[63:0] <= ps_rd_data;
+        2'd1: group[127:64] <= ps_rd_data;
+        default: group[191:128] <= ps_rd_data;
+      endcase
     end
     if (first_word) begin
       code <= ps_rd_data[47:0];
