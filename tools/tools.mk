@@ -16,6 +16,10 @@ EQUIV_VERSION := $(shell $(EQCHECK) --version 2>/dev/null)
 # place and route: the layout flow runs OpenROAD's commands on this executable
 PNR_EXE := $(LAYPNR)
 
+# The tree builder spends skew on data paths unless a bound is given, which at
+# dmc_sw spread the registers over 945 ps.
+PNR_CTS_ARGS := -max_skew 0.3
+
 # synthesis of one level
 # $(call synthesize,TOP,OUT,FILES,SDC,BLACKBOXES)
 synthesize = mkdir -p $(2) && \
@@ -31,3 +35,9 @@ bench = python3 tools/bench.py --design $(1) --out $(2) --simulator "$(POPPY) si
 # equivalence of a synthesized netlist with the RTL
 # $(call equiv,TOP,SYNTH_FOLDER,OUT,CLOCKS,FILES)
 equiv = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) bash tools/equiv.sh $(1) $(2) $(3) "$(4)" $(5)
+
+# One testbench run that also writes the switching activity of a window as
+# SAIF, for the own idle power check. The check fills in the fields in braces
+# and adds the plusargs; times are in ticks of 1 ps.
+SIM_ACTIVITY = $(POPPY) sim -nospecify --timescale 1ns/1ps --seed 1 --threads {threads} -f {files} --top {top} \
+	--activity {saif} --activity-scope {scope} --activity-from {start} -timeout {end}
