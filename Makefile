@@ -26,7 +26,7 @@ TOP_NETLIST := $(TOP_SYNTH)/dmc_top.v
 
 COMMA := ,
 
-.PHONY: all check synth equiv bench layout signoff signoff-sw signoff-top ci clean FORCE
+.PHONY: all check synth equiv bench layout signoff signoff-sw signoff-top ci ci-layout clean clean-layout FORCE
 
 all: synth layout
 
@@ -100,19 +100,30 @@ $(STAMPS)/power_sources: FORCE $(TOP_PNR)/2_pdn.odb
 $(TOP_PNR)/power_sources.toml: $(STAMPS)/power_sources
 	python3 scripts/power_sources.py $(TOP_PNR)/supply_taps.json $@
 
-# sign-off, one whole run a level, the partition first
+# sign-off, one whole run a level, the partition first, then the project's
+# own checks where another makefile brings them
+-include scripts/checks.mk
+CHECK_TARGETS ?= $(if $(wildcard scripts/checks.mk),checks)
 
-signoff: signoff-sw signoff-top
+signoff: signoff-sw signoff-top $(CHECK_TARGETS)
 
-signoff-sw: layout
+signoff-sw: $(SW_PNR)/6_final.gds
 	signoff run signoff/dmc_sw.toml -j $(TOOL_THREADS)
 
-signoff-top: layout signoff-sw $(TOP_PNR)/power_sources.toml
+signoff-top: signoff-sw $(TOP_PNR)/6_final.gds $(TOP_PNR)/power_sources.toml
 	signoff run signoff/dmc_top.toml -j $(TOOL_THREADS)
+
+# the layout part of CI: both levels through routing and the ECO, the routed
+# checks, sign-off's early checks on the placed DEFs and the floorplan check
+ci-layout: route-check early layout-check
 
 ci:
 	bash .ci/run
 
-clean:
+clean-layout:
+	rm -rf $(PNR_DIR)/dmc_sw $(PNR_DIR)/dmc_top $(VIEWS_DIR)
+	rm -f $(STAMPS)/pnr_* $(STAMPS)/views_* $(STAMPS)/floorplan_data_*
+
+clean: clean-layout
 	rm -rf build/syn build/bench build/signoff build/signoff_*
 	rm -f $(STAMPS)/synth_* $(STAMPS)/equiv_* $(STAMPS)/bench $(STAMPS)/power_sources

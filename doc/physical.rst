@@ -1,21 +1,75 @@
 Physical design
 ===============
 
-``dmc_top`` is laid out in two levels. ``dmc_sw`` is floorplanned, placed and
-given its clock tree as a block of its own, and its abstract (LEF and one
-Liberty view a corner) then stands as instance ``u_sw`` in the top. Both levels
-run the same stage scripts in ``flow/`` with their own settings
+``dmc_top`` is laid out in two levels. ``dmc_sw`` is floorplanned, placed,
+given its clock tree, routed and streamed to GDS as a block of its own, and
+its abstract (LEF and one Liberty view a corner, written from the routed
+database) then stands as instance ``u_sw`` in the top. Both levels run the
+same stage scripts in ``flow/`` with their own settings
 (``flow/settings_sw.tcl``, ``flow/settings_top.tcl``). The regions, macro
 slots, pin spans and supply taps are computed by ``flow/floorplan.py`` from the
 macro sizes in the kit's LEF files and the outlines below, and the layout
 scripts find the instances that fill them by query (macros by cell and name
 order, capture registers by their connection to the read pins, scan cells by
-their clock). Every stage saves its database and a DEF, so that a stage can be
-redone alone.
+their clock, the clock root by name). Every stage saves its database and a
+DEF, so that a stage can be redone alone.
 
-All figures below come from the trial layout of the present RTL, synthesized
-with the project's script at the slow corner. Run records and the stage table
-are in ``runs/``.
+The figures below come from run 8 of ``runs/runs.csv`` (``LANES`` = 5, the
+netlists of ``make synth``) unless another run is named. Timing is at the slow
+corner for setup and the fast corner for hold, with 5% derates, on extracted
+wires once a level is routed.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Script
+     - Database
+     - Work
+   * - Floorplan
+     - ``floorplan.tcl``, ``scan_swap.tcl``
+     - ``1_floorplan``
+     - Outline, tracks, partition and macro slots, keep-outs, pins, scan cells
+   * - Power grid
+     - ``pdn_sw.tcl``, ``pdn_top.tcl``
+     - ``2_pdn``
+     - Rails, straps, SRAM and partition grids, supply taps of the top
+   * - Placement
+     - ``place.tcl``, ``scan_stitch.tcl``
+     - ``3_place``
+     - Clock root gate, chains, capture registers at the SRAM pins, timing
+       repair
+   * - Clock tree
+     - ``cts.tcl``
+     - ``4_cts``
+     - Register tree, SRAM clocks on it, the top's balance to the partition,
+       hold and setup repair
+   * - Route
+     - ``route.tcl``, ``boundary_diodes.tcl``
+     - ``5_route``
+     - Global route, repair, antenna diodes, fill cells, detailed route
+   * - ECO
+     - ``eco.tcl``, ``eco_fix.tcl``
+     - ``6_final``
+     - Extraction, then a repair round only where slack, limits, router
+       violations or antennas call for one
+   * - GDS
+     - ``gds_merge.py``
+     - ``6_final.gds``
+     - KLayout stream of the final DEF with the cells' own layouts
+   * - Views
+     - ``views.tcl``
+     - ``build/views/``
+     - ``dmc_sw`` abstract, Liberty of each corner in a session of its own,
+       mean register clock arrival
+
+``make layout`` runs both levels to GDS, ``make route-check`` holds the final
+databases to the routing targets, and ``make layout-images`` draws the
+pictures in ``runs/``. ``flow/metrics.py`` collects each stage's slack, area,
+run time and memory from the logs.
 
 Outline and utilization
 -----------------------
@@ -33,23 +87,24 @@ keep-outs, with an upper bound of 65%.
      - Core (um)
      - Core area
    * - ``dmc_top``
-     - 3,180 x 2,000
-     - (20.16, 22.68) to (3,159.84, 1,976.94)
-     - 6.136 mm2
+     - 3,300 x 2,060
+     - (20.16, 22.68) to (3,279.84, 2,037.42)
+     - 6.567 mm2
    * - ``dmc_sw``
-     - 2,240 x 1,320
-     - (2.40, 3.78) to (2,237.28, 1,315.44)
-     - 2.942 mm2
+     - 2,360 x 1,380
+     - (2.40, 3.78) to (2,357.28, 1,375.92)
+     - 3.232 mm2
 
-The core corners lie on the site (0.48 um) and row (3.78 um) grid, so the
-top's core starts 20.16 um and 22.68 um inside the die. The trial placement
-gave 0.968 mm2 of cells in ``dmc_sw`` and 0.451 mm2 in the top, scan cells and
-repair buffers included, and the 24 SRAMs take 2.395 mm2. At 62% these need
-6.15 mm2 of core, which at 1.6:1 is 3,140 x 1,960 um of core and 3,180 x 2,000
-um (6.36 mm2) of die. The first outline of 3,140 x 1,960 um gave 64.1%. The
-floorplan script's estimate from the synthesized netlists, with every
-flip-flop counted as a scan cell, is 59.1% and a ``dmc_sw`` density of 49.1%;
-placement adds the repair buffers. The placed figures are:
+The core corners lie on the site (0.48 um) and row (3.78 um) grid. At five
+lanes synthesis gives 1.119 mm2 of cells in ``dmc_sw`` and 0.347 mm2 in the
+top, every flip-flop counted as a scan cell. In the trial layouts placement
+added 6% to the partition's cells and 43% to the top's (repair buffers on the
+long bypass and read paths), which gives about 1.18 and 0.50 mm2. With the
+2.395 mm2 of the 24 SRAMs, 62% asks for 6.57 mm2 of core, which at 1.6:1 is
+3,260 x 2,015 um of core and 3,300 x 2,060 um (6.80 mm2) of die. ``dmc_sw``
+takes the core's width less the east column and a 100 um strip (2,360 um), and
+its height less the north band and the always-on channel (1,380 um). The
+placed figures:
 
 .. list-table::
    :header-rows: 1
@@ -57,11 +112,14 @@ placement adds the repair buffers. The placed figures are:
    * - Figure
      - Value
      - Bound
+   * - Die area
+     - 6.80 mm2, 1.60:1
+     - at most 7 mm2
    * - Utilization (both levels)
-     - 62.1%
+     - 60.3%
      - 57% to 67%
    * - ``dmc_sw`` density
-     - 51.9% (0.968 of 1.864 mm2)
+     - 54.4% (1.176 of 2.164 mm2)
      - at most 65%
 
 Regions
@@ -74,33 +132,33 @@ Regions
      - Box (um, top coordinates)
      - Contents
    * - West hub
-     - (20.16, 1,514.26) to (636.40, 1,976.94)
+     - (20.16, 1,574.74) to (756.40, 2,037.42)
      - ``pix_input``, ``reg_ring``, ``cfg_sync``, the loader, test control
    * - North band
-     - (636.40, 1,504.26) to (3,159.84, 1,976.94)
+     - (756.40, 1,564.74) to (3,279.84, 2,037.42)
      - Six plane-store macros in rows A and B, their capture and input
        registers in the 80 um pin channel
    * - Always-on channel
-     - (20.16, 1,342.68) to (3,159.84, 1,504.26)
-     - Clock root and root gate, ``bypass_delay``, request clamps
+     - (20.16, 1,402.68) to (3,279.84, 1,564.74)
+     - Clock root gate, ``bypass_delay``, request clamps
    * - East column
-     - (2,359.84, 22.68) to (3,159.84, 1,342.68)
-     - Four plane-store macros as two facing pairs; below 387.32 um the
+     - (2,479.84, 22.68) to (3,279.84, 1,402.68)
+     - Four plane-store macros as two facing pairs; below 447.32 um the
        pixel clamps, ``out_select``, ``power_seq`` and the last bypass stages
    * - ``dmc_sw``
-     - (20.16, 22.68) to (2,260.16, 1,342.68)
+     - (20.16, 22.68) to (2,380.16, 1,402.68)
      - The partition
 
 The band's height is two macro heights and the pin channel (2 x 191.34 + 80 =
 462.68 um). Its width is three macros and two 80 um gaps (2,513.44 um), and the
-hub takes the rest of the north edge (616 um). The gaps carry the captured
+hub takes the rest of the north edge (736 um). The gaps carry the captured
 read data of row B's macros down to the always-on channel: with 30 um gaps the
-top's global route was 238% full there. The channel is 161.6 um tall,
+top's global route was 238% full there (trial 5). The channel is 162 um tall,
 above the 100 um that the bypass registers need. The east column is one macro
 width and a 15.5 um margin (800 um), and its two pairs (2 x 462.68 + 20 um)
-leave 365 um below them for the output logic and the east pixel pins. The 100
+leave 425 um below them for the output logic and the east pixel pins. The 100
 um strip between ``dmc_sw`` and the east column carries the bypass and the
-corrected pixels (about 250 signals) down to the output registers.
+corrected pixels (about 310 signals) down to the output registers.
 
 Inside ``dmc_sw`` (block coordinates):
 
@@ -111,21 +169,21 @@ Inside ``dmc_sw`` (block coordinates):
      - Box (um)
      - Contents
    * - North-west corner
-     - (2.40, 829.10) to (320.72, 1,315.44)
+     - (2.40, 889.58) to (440.72, 1,375.92)
      - ``frame_timing`` and the partition's input registers
    * - Node rows
-     - (320.72, 819.10) to (2,067.28, 1,295.44)
+     - (440.72, 879.58) to (2,187.28, 1,355.92)
      - Three rows of four 256x32 macros; the ``node_fetch`` channel between
        rows 0 and 1
    * - North-east corner
-     - (2,067.28, 829.10) to (2,237.28, 1,315.44)
+     - (2,187.28, 889.58) to (2,357.28, 1,375.92)
      - ``plane_decoder``, under the request clamps of the top
    * - Lanes
-     - (2.40, 205.12) to (2,237.28, 819.10)
-     - Four pixel lanes from west to east, the second node channel along
+     - (2.40, 205.12) to (2,357.28, 879.58)
+     - Five pixel lanes from west to east, the second node channel along
        their north side
    * - Pre-slot store
-     - (628.32, 3.78) to (2,237.28, 205.12)
+     - (748.32, 3.78) to (2,357.28, 205.12)
      - Two 512x64 macros along the south edge
 
 Macros
@@ -133,11 +191,11 @@ Macros
 
 Every macro keeps a 10 um keep-out on all sides, written as the instance's
 halo and as a hard placement blockage, and the partition keeps 10 um too.
-Facing rows have an 80 um pin channel between them, which holds two rows of capture
-registers for each macro (64 flip-flops of 16.8 um against a 784 um pin edge)
-and the input registers. Macros side by side are 80 um apart in the band and
-20 um in ``dmc_sw``, and back-to-back rows and pairs 20 um. Pins face their logic: R0
-puts the pins at the bottom edge and MX at the top.
+Facing rows have an 80 um pin channel between them, which holds two rows of
+capture registers for each macro (64 flip-flops of 16.8 um against a 784 um
+pin edge) and the input registers. Macros side by side are 80 um apart in the
+band and 20 um in ``dmc_sw``, and back-to-back rows and pairs 20 um. Pins face
+their logic: R0 puts the pins at the bottom edge and MX at the top.
 
 .. list-table::
    :header-rows: 1
@@ -150,22 +208,22 @@ puts the pins at the bottom edge and MX at the top.
    * - top
      - band A0, A1, A2
      - 512x64
-     - (646.08, 1,785.60), (1,510.56, 1,785.60), (2,375.04, 1,785.60)
+     - (766.08, 1,846.08), (1,630.56, 1,846.08), (2,495.04, 1,846.08)
      - R0
    * - top
      - band B0, B1, B2
      - 512x64
-     - (646.08, 1,514.26), (1,510.56, 1,514.26), (2,375.04, 1,514.26)
+     - (766.08, 1,574.74), (1,630.56, 1,574.74), (2,495.04, 1,574.74)
      - MX
    * - top
      - east 0 and 2
      - 512x64
-     - (2,375.04, 1,151.34), (2,375.04, 668.66)
+     - (2,495.04, 1,211.34), (2,495.04, 728.66)
      - R0
    * - top
      - east 1 and 3
      - 512x64
-     - (2,375.04, 880.00), (2,375.04, 397.32)
+     - (2,495.04, 940.00), (2,495.04, 457.32)
      - MX
    * - top
      - partition
@@ -175,37 +233,37 @@ puts the pins at the bottom edge and MX at the top.
    * - ``dmc_sw``
      - node row 0 (buffer 0)
      - 256x32
-     - x = 330.72, 767.04, 1,203.84, 1,640.64; y = 1,166.66
+     - x = 450.72, 887.04, 1,323.84, 1,760.64; y = 1,227.14
      - R0
    * - ``dmc_sw``
      - node row 1 (buffer 1)
      - 256x32
-     - same x; y = 967.88
+     - same x; y = 1,028.36
      - MX
    * - ``dmc_sw``
      - node row 2 (buffer 2)
      - 256x32
-     - same x; y = 829.10
+     - same x; y = 889.58
      - R0
    * - ``dmc_sw``
      - pre-slot 0 and 1
      - 512x64
-     - (637.92, 3.78), (1,442.40, 3.78)
+     - (757.92, 3.78), (1,562.40, 3.78)
      - MX
 
 Each kind of macro takes its slots in the order of its instance names, so the
 four macros of one node-row buffer lie in one row. After the first global
 placement each SRAM's capture registers (the flip-flops whose D input is a
 read data pin) are put beside their pins and held there while the rest is
-placed, because the 512x64 read leaves about 0.6 ns for wire.
+placed, because the 512x64 read leaves about 0.5 ns for wire.
 
 Pins
 ----
 
 The top's pins follow the edges of the interface document. ``clk_pix`` is a
-TopMetal1 pin at x = 1,590.80 um on the north edge, on the track in the
-centre of the 6 um gap between a VDD_AON and a VDD_SW strap. The other pins
-are on Metal2 (north and south) and Metal3 (east and west).
+TopMetal1 pin of 1.64 x 3.28 um at x = 1,654.64 um on the north edge, on the
+track in the centre of the 6 um gap between a VDD_AON and a VDD_SW strap. The
+other pins are on Metal2 (north and south) and Metal3 (east and west).
 
 .. list-table::
    :header-rows: 1
@@ -229,19 +287,19 @@ are on Metal2 (north and south) and Metal3 (east and west).
    * - top
      - ``plane_*``
      - north
-     - 400 to 626
+     - 400 to 746
    * - top
      - ``pix_i_*``
      - west
-     - 1,363 to 1,967
+     - 1,423 to 2,027
    * - top
      - ``pix_o_*``
      - east
-     - 23 to 387
+     - 23 to 447
    * - top
      - ``pwr_sw_en``, ``pwr_sw_good``
      - south
-     - 2,960 to 3,060
+     - 3,080 to 3,180
    * - ``dmc_sw``
      - scan ports, ``test_mode``, ``rst_sw_n``
      - north
@@ -253,40 +311,111 @@ are on Metal2 (north and south) and Metal3 (east and west).
    * - ``dmc_sw``
      - configuration inputs, ``cfg_done``, ``planes_loaded``
      - north
-     - 690 to 1,500
+     - 690 to 1,580
    * - ``dmc_sw``
      - ``clk_pix``
      - north
-     - 1,530 to 1,570
+     - 1,615 to 1,655 (placed at 1,615.68)
    * - ``dmc_sw``
      - ``ps_rd_*``
      - north
-     - 1,600 to 2,140
+     - 1,690 to 2,260
    * - ``dmc_sw``
      - ``cfg_req``, ``rows_ready``, ``line_skip``, ``busy``
      - north
-     - 2,160 to 2,227
+     - 2,280 to 2,347
    * - ``dmc_sw``
      - ``out_data``
      - east
      - 10 to 410
 
 The ``dmc_sw`` spans are in block coordinates, 20.16 um west of the top's.
-The 124 east pixel pins of the top stand at a pitch of 2.9 um, because the
-east column's macros take the east edge above 387 um.
+``dmc_sw``'s ``clk_pix`` lies right under the top's ``clk_pix`` port, so that
+the port, the root gate and the partition pin stand on one vertical line.
 
 Clocking
 --------
 
-``clk_pix`` drops on TopMetal1 from the north edge to the clock root in the
-always-on channel. The root gate is placed in the channel (at x = 2,168 um in
-the trial), and ``dmc_sw``'s own ``clk_pix`` pin lies under the middle of the
-north edge (block x 1,530 to 1,570). Clock trees are built with clusters
-of at most 8 sinks, because the kit's fanout limit of 8 holds on clock nets
-too, from ``sg13g2_buf_4``, ``_8`` and ``_16``. The partition's views are
-written from its database after the tree, so that the top sees the tree's
-input capacitance at ``clk_pix`` and its insertion delay. The top routes
-clock nets up to TopMetal1 and signals up to Metal5.
+The insertion delay target of 3.0 ns and the skew of 0.6 ns hold over every
+register and macro clock pin of both levels, from the ``clk_pix`` port. The
+tree is built in three parts:
+
+- ``dmc_sw`` builds its own register tree from its ``clk_pix`` pin.
+- The top's root gate (``u_root_gate.u_cell``, ``sg13g2_slgcp_1``) is placed
+  in the always-on channel on the first row above the partition's clock pin,
+  before placement, and held there.
+- The top's tree drives the root gate and its own registers, and is balanced
+  to the partition's registers as its routed views give them.
+
+Trees are built from ``sg13g2_buf_4``, ``_8`` and ``_16`` (``_16`` at the
+root) with clusters of at most 8 sinks of at most 60 um, because the kit's
+fanout limit of 8 holds on clock nets too. The tree builder gets a skew bound
+of 0.3 ns (``tools/tools.mk``), and no distance between buffers: with the
+trial's 100 um (taken as 151 um) the partition's tree was 24 to 27 buffers
+deep and 3.01 to 3.28 ns long, and without it 8 to 9 deep and 1.41 to 1.67 ns
+(estimates at the clock tree stage, run 7). Clock nets are routed on Metal4
+and Metal5 (TopMetal1 at the top, where ``clk_pix`` comes down between the
+straps), and their upper half gets the tree builder's non-default rule of
+double width and spacing. Routing the tree on Metal2 to Metal5 estimated
+1.81 to 2.09 ns, on Metal4 and Metal5 1.21 to 1.49 ns.
+
+**SRAM clocks.** Each macro's clock pin is taken off the clock net while the
+tree is built, so that the tree builder gives the SRAMs no tree of their own
+that splits near the root. Afterwards each macro is hung on the tree net,
+upstream of its capture registers and never below a clock gate, whose arrival
+lies nearest to 0.2 ns (``CTS_SRAM_EARLY``) before the capture registers' mean
+and that still has a load to spare under the fanout limit of 8. The capture
+registers sit behind the clock gates of their read enable, so the nearest such
+net is 0.35 to 0.40 ns early; where a net is over 0.1 ns earlier than the
+target, the macro is fed through one ``sg13g2_buf_4`` beside the net's driver.
+The macros then arrive 0.02 to 0.21 ns before their capture registers
+(estimate at the clock tree stage).
+
+**Balance of the levels.** The top's tree builder balances its registers to
+the partition's longest clock path (the view's ``max_clock_tree_path``) and
+does so with a chain of single-fanout buffers on the top's trunk. Run 7 left
+the top's registers at 2.91 to 3.31 ns, while the partition's registers lay
+at 2.27 to 2.70 ns. The views stage therefore writes the mean clock arrival at
+the partition's registers and macros (``build/views/dmc_sw_latency.txt``,
+1.77 ns from the pin in run 8, 1.57 to 2.00 ns), and after the top's tree is
+built buffers of the chain are taken out until the top's mean register
+arrival, grown by the 8% that routing added to the partition's tree
+(``CTS_ROUTE_GROWTH``, 1.80 to 1.96 ns mean in run 7), meets the pin
+arrival plus that mean. Run 8 took out 4 of 9 chain buffers.
+
+Clock arrival at the slow corner without derates, on extracted wires (the
+partition's registers as the top's arrival at ``u_sw/clk_pix`` plus the
+views' range, so an estimate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Run 7 (ns)
+     - Run 8 (ns)
+   * - Top ``clk_pix`` registers (3,454)
+     - 2.91 to 3.31
+     - 2.43 to 2.98
+   * - Top SRAMs (10)
+     - 2.75 to 3.14
+     - 2.33 to 2.71
+   * - ``u_sw/clk_pix``
+     - 0.70
+     - 0.75
+   * - ``dmc_sw`` registers and SRAMs (6,047)
+     - 2.27 to 2.70
+     - 2.32 to 2.75
+   * - Both levels
+     - 2.27 to 3.31 (skew 1.04)
+     - 2.32 to 2.98 (skew 0.66)
+
+Inside ``dmc_sw`` routing moved the registers from 1.72 to 1.87 ns at the
+clock tree stage to 1.83 to 2.18 ns on extracted wires (driven through
+``sg13g2_buf_4`` as the partition's constraints give it), about 0.15 ns on
+average and 0.34 ns at most. The latest registers are the capture registers
+of the node-row buffers, behind clock gates (``sg13g2_slgcp_1``, about 0.5 ns
+at the slow corner) whose leaf nets grew most. ``clk_ring`` has its own tree
+(0.98 to 1.13 ns at the top).
 
 Power grid
 ----------
@@ -343,14 +472,14 @@ stripes run across the block to its edges and are its supply pins.
 The TopMetal1 straps of VDD_AON, VDD_SW and VSS have their centres at 30.80,
 46.80 and 62.80 um plus multiples of 48 um. Over ``dmc_sw`` the VDD_SW and VSS
 straps join its Metal5 pins through TopVia1, and the VDD_AON straps pass over.
-VDD_SW straps are kept only across the partition's width. TopMetal1 covers
-62.5% of the area over ``dmc_sw`` and 41.7% elsewhere, inside the layer's
-density window of 25% to 70%. TopMetal2 carries nothing.
+VDD_SW straps are kept only across the partition's width. TopMetal2 carries
+nothing.
 
 The supplies enter at these taps, which are the ``power.sources`` of the top's
-sign-off. Each lies on the strap of its net nearest the planned point: the
-quarter points of the die's width for VDD_AON and VSS, and the odd eighth
-points of the partition's width for VDD_SW.
+sign-off (``signoff/dmc_top_power.toml``, written by
+``scripts/power_sources.py``). Each lies on the strap of its net nearest the
+planned point: the quarter points of the die's width for VDD_AON and VSS, and
+the odd eighth points of the partition's width for VDD_SW.
 
 .. list-table::
    :header-rows: 1
@@ -361,49 +490,100 @@ points of the partition's width for VDD_SW.
      - y (um)
    * - VDD_AON
      - TopMetal1
-     - 798.80, 2,382.80
-     - 5.00 and 1,995.00
+     - 846.80, 2,478.80
+     - 5.00 and 2,055.00
    * - VSS
      - TopMetal1
-     - 782.80, 2,366.80
-     - 5.00 and 1,995.00
+     - 830.80, 2,462.80
+     - 5.00 and 2,055.00
    * - VDD_SW
      - TopMetal1
-     - 286.80, 862.80, 1,438.80, 1,966.80
+     - 334.80, 910.80, 1,486.80, 2,062.80
      - 5.00
 
 The static drop allowed at peak power is 1.6% (2% at 1.25 times peak), of
 which the top takes 1.1% (13.2 mV at 1.2 V) and ``dmc_sw`` 0.5% (6.0 mV).
 Inside ``dmc_sw`` every Metal5 stripe is fed, so its drop lies in the rails and
-vias: a rail between Metal4 straps 40 um apart drops under 0.1 mV. At the top
-the only horizontal layer is Metal5, so the current of every strap without a
-tap crosses to a tapped strap on Metal5, over ``dmc_sw`` on its pins. TopMetal1
-was widened from 8 to 10 um after the first estimate. The top's Metal5
-stripes stay 4 um wide: at 8 um they left too little of the only horizontal
-layer over the band's macros for the top's signals (with the band's first
-30 um gaps the global route was 296% full there, and 238% at 4 um). A vectorless estimate (``flow/ir.tcl``) at an activity of
-0.3, with ``dmc_sw`` as one 132 mW load at its centre, gives 21.5 mV on
-VDD_AON (1.79%), 9.4 mV on VDD_SW (0.78%) and 29.4 mV on VSS (2.45%); with
-8 um Metal5 stripes it gave 1.17%, 0.78% and 1.93%. Both the activity and the
-point load lie well above the workload's, but the VDD_AON and VSS figures
-exceed the top's share, and the sign-off's IR check with the workload's
-activity decides whether the grid needs wider stripes over the always-on cell
-regions.
+vias. At the top the only horizontal layer is Metal5, so the current of every
+strap without a tap crosses to a tapped strap on Metal5, over ``dmc_sw`` on
+its pins. The top's Metal5 stripes stay 4 um wide: at 8 um they left too
+little of the only horizontal layer over the band's macros for the top's
+signals (trial 5).
+
+Routing
+-------
+
+Signals use Metal2 to Metal5 at both levels. The global router keeps 30% of
+Metal2, 20% of Metal3 and 10% of Metal4 and Metal5 in reserve at the top, and
+65%, 50% and 15% in ``dmc_sw``, whose cell pins crowd Metal2. After the global
+route the timing is repaired on its estimate, antenna faults are cured with
+``sg13g2_antennanp`` diodes and jumpers (10% below the LEF's ratios), the rows
+are filled with ``sg13g2_fill_1`` to ``_8`` (decap cells break Metal1
+spacing), and the detailed route runs. Up to two more rounds of diodes and
+routing follow while an antenna fault is left.
+
+The partition's abstract carries no antenna values, so the wires of the top
+that reach into it are unchecked at the top. Before the top's global route a
+diode is put just outside every input pin of ``u_sw`` and beside every gate
+that an output of ``u_sw`` drives (695 diodes in run 8).
+
+The ECO stage extracts the routed level and reads its slack, slew, load and
+fanout limits, the router's last violations and the antennas. Where all are
+clean the routed database becomes ``6_final`` unchanged. Otherwise a second
+session repairs on the extracted wires, removes the wires of every net whose
+pins were added, removed or moved, routes those again and repeats diodes and
+routing until no antenna or router violation is left. The database and DEF are
+written before any extraction, which drops the router's patches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Global route (setup, hold)
+     - Extracted before ECO
+     - After ECO
+     - Router violations
+   * - ``dmc_sw``
+     - +0.322, -0.143 ns
+     - +0.266, +0.059 ns
+     - no round
+     - 0
+   * - ``dmc_top``
+     - +0.467, +0.100 ns
+     - +0.351, -0.002 ns
+     - +0.350, +0.129 ns (283 nets routed again)
+     - 0
+
+In run 7 the top's global-route estimate gave +0.42 ns where the extraction
+found -0.56 ns on the plane-store read multiplexer, whose weak gates drove up
+to 0.22 pF with slews of 2 ns. The ECO round repaired it.
+
+GDS
+---
+
+``flow/gds_merge.py`` streams the final DEF with KLayout, using the kit's
+layer map (``sg13g2.map`` of the platform's ``sg13g2.lyt``), and reads the
+kit's GDS of the standard cells and SRAMs (and, at the top, ``dmc_sw``'s own
+GDS) over the LEF views, so that each component's master is its drawn layout.
+It fails if any master has no layout. Pin shapes land on datatype 2 of their
+metal and their labels on datatype 25, as the map gives them (Metal2 10/2 and
+10/25, for example).
 
 Scan
 ----
 
-Every flip-flop is replaced by ``sg13g2_sdfrbpq_1`` right after the floorplan,
-with its scan enable on ``scan_en``, since the grid must not exist yet. After
-the first global placement the chains are stitched by location: each clock's
-flip-flops are cut into strips of equal count from west to east, and each
-strip is walked northwards in rows of 20 um, alternately east and west. A
-chain never ends on the first stage of a synchronizer (a register named
-``meta`` in ``sync_2ff`` and ``reset_sync``, or one fed from another clock).
-The tie that held each scan output low is replaced by a buffer from the
-chain's last flip-flop. Repair then builds the buffer tree of ``scan_en``. The
-chain order goes to ``build/pnr/LEVEL/scan_chains.json`` for the shift
-simulation.
+Every flip-flop is replaced by the scan cell of its drive strength
+(``sg13g2_sdfrbpq_1``, or ``_2`` for the 27 ``sg13g2_dfrbpq_2`` that synthesis
+chose in ``dmc_sw``) right after the floorplan, with its scan enable on
+``scan_en``, since the grid must not exist yet. After the first global
+placement the chains are stitched by location: each clock's flip-flops are cut
+into strips of equal count from west to east, and each strip is walked
+northwards in rows of 20 um, alternately east and west. A chain never ends on
+the first stage of a synchronizer (a register named ``meta`` in ``sync_2ff``
+and ``reset_sync``, or one fed from another clock). The tie that held each
+scan output low is replaced by a buffer from the chain's last flip-flop.
+Repair then builds the buffer tree of ``scan_en``. The chain order goes to
+``build/pnr/LEVEL/scan_chains.json`` for the shift simulation.
 
 .. list-table::
    :header-rows: 1
@@ -418,14 +598,14 @@ simulation.
      - PD_SW
      - ``clk_pix``
      - 0 to 11
-     - 5,100
-     - 425
+     - 6,033
+     - 502 to 503
    * - top
      - PD_AON
      - ``clk_pix``
      - 12 to 17
-     - 3,081
-     - 513 to 514
+     - 3,454
+     - 575 to 576
    * - top
      - PD_AON
      - ``clk_ring``
@@ -435,6 +615,14 @@ simulation.
 
 A chain may hold at most 600 flip-flops. The scan outputs of ``dmc_sw`` reach
 the top's ``scan_out[11:0]`` through the clamps of the RTL.
+
+Cells kept as placed
+--------------------
+
+The isolation clamps (``u_iso_*``, ``sg13g2_and2_1``) and the instantiated
+clock gate (``u_root_gate``) are marked ``dont_touch`` before placement, since
+the netlist carries no attributes. The mark is kept in the database, so no
+later repair resizes or moves them.
 
 Floorplan check
 ---------------
@@ -457,3 +645,16 @@ flow's settings and ``flow/floorplan.py``, and fails on any of:
 ``make layout-check`` runs it on the placed levels, and first on the small
 faulty layout in ``tests/cases/floorplan_bad``, where it must find each kind
 of fault.
+
+Route check
+-----------
+
+``flow/route_check.tcl`` reads each level's final database and fails on an
+SDC line that matches nothing, an unconstrained endpoint, an illegal placement
+or a macro that is not fixed, a supply pin on no net or a supply net that fails
+the grid check, a signal net without wire, a router violation left by the last
+route, or negative setup or hold slack on extracted wires, unless
+``signoff/pending`` lists the level's check (``LEVEL:CHECK`` or
+``LEVEL:CHECK:ITEM``). ``make ci-layout`` runs both levels through the ECO
+stage, this check, the sign-off's early checks on each placed DEF and the
+floorplan check.

@@ -1,17 +1,373 @@
 source $::env(FLOW_DIR)/load.tcl
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_CLOCK_ROUTING_LAYER)
 foreach pattern $::env(DONT_TOUCH_CELLS) {
   set_dont_touch [get_cells -quiet $pattern]
+}
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# SRAM clock pins leave the clock net while the tree is built, because the tree
+# builder would give them a tree of their own that splits near the root; each
+# is hung on the register tree afterwards
+set srams {}
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set iterm [$inst findITerm A_CLK]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  $iterm disconnect
+  lappend srams [list $inst [$net getName]]
 }
 
 # the kit's fanout limit of 8 binds the tree too, so clusters stay at 8 sinks
 # or fewer; CTS_ARGS adds the options of a particular tree builder
 set extra_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
-clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) \
+clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -distance_between_buffers $::env(CTS_BUF_DISTANCE) {*}$extra_args
+  -apply_ndr $::env(CTS_NDR) {*}$extra_args
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# clock pins, their arrival and the tree cells that drive them
+proc pin_arrival {iterm} {
+  return [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
+}
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+proc tree_input {inst} {
+  foreach pin {A CLK} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# A tree net whose driver and sink lie on either side of a macro is routed
+# round it, which in dmc_sw made one leaf net of 0.54 pF and a clock gate
+# 0.3 ns late. A macro blocks a direction where its obstructions cover every
+# clock layer of that direction (an SRAM's Metal4 stops upright wires in
+# dmc_sw). Sinks that no L-shaped path reaches get a copy of the driver beside
+# them.
+set tech [ord::get_db_tech]
+set clock_levels [list [[$tech findLayer $::env(MIN_CLOCK_ROUTING_LAYER)] getRoutingLevel] \
+  [[$tech findLayer $::env(MAX_CLOCK_ROUTING_LAYER)] getRoutingLevel]]
+set obstacles {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set covered {}
+  foreach box [$master getObstructions] {
+    lappend covered [[$box getTechLayer] getName]
+  }
+  set blocks {HORIZONTAL 1 VERTICAL 1}
+  foreach layer [$tech getLayers] {
+    set level [$layer getRoutingLevel]
+    if {$level >= [lindex $clock_levels 0] && $level <= [lindex $clock_levels 1] && [$layer getName] ni $covered} {
+      dict set blocks [$layer getDirection] 0
+    }
+  }
+  set box [$inst getBBox]
+  lappend obstacles [list [expr {[$box xMin] + $dbu}] [expr {[$box yMin] + $dbu}] \
+    [expr {[$box xMax] - $dbu}] [expr {[$box yMax] - $dbu}] [dict get $blocks HORIZONTAL] [dict get $blocks VERTICAL]]
+}
+proc crosses {obstacles x0 y0 x1 y1} {
+  foreach box $obstacles {
+    lassign $box left bottom right top horizontal vertical
+    if {$vertical && $x0 == $x1 && $left < $x0 && $x0 < $right && min($y0, $y1) < $top && max($y0, $y1) > $bottom} {
+      return 1
+    }
+    if {$horizontal && $y0 == $y1 && $bottom < $y0 && $y0 < $top && min($x0, $x1) < $right && max($x0, $x1) > $left} {
+      return 1
+    }
+  }
+  return 0
+}
+proc blocked {obstacles x0 y0 x1 y1} {
+  set first [expr {[crosses $obstacles $x0 $y0 $x1 $y0] || [crosses $obstacles $x1 $y0 $x1 $y1]}]
+  set second [expr {[crosses $obstacles $x0 $y0 $x0 $y1] || [crosses $obstacles $x0 $y1 $x1 $y1]}]
+  return [expr {$first && $second}]
+}
+proc centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# tree nets by the gate or port above them, with their driver's place and arrival
+proc tree_source {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      return [$net getName]
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+set tree_nets {}
+foreach net [$block getNets] {
+  set driver [driver_of $net]
+  if {[$net getSigType] eq "CLOCK" && $driver ne "NULL"
+      && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    lappend tree_nets [list $net [tree_source $net] {*}[centre $driver] [pin_arrival $driver]]
+  }
+}
+
+# each sink behind a macro moves to the nearest net of its own branch that
+# reaches it freely, arrives within 0.1 ns of its own, has a load to spare and
+# lies within two cluster diameters
+set moved 0
+set stranded 0
+foreach item $tree_nets {
+  lassign $item net source x0 y0 arrival
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal] || ![blocked $obstacles $x0 $y0 {*}[centre $load]]} {
+      continue
+    }
+    lassign [centre $load] x y
+    set best ""
+    set best_distance 1e18
+    foreach other $tree_nets {
+      lassign $other candidate other_source x1 y1 other_arrival
+      set distance [expr {abs($x1 - $x) + abs($y1 - $y)}]
+      if {$candidate ne $net && $other_source eq $source && abs($other_arrival - $arrival) < 0.1
+          && [llength [$candidate getITerms]] - 1 < $::env(CTS_MAX_FANOUT) && $distance < $best_distance
+          && $distance < 2 * $::env(CTS_CLUSTER_DIAMETER) * $::dbu
+          && ![blocked $obstacles $x1 $y1 $x $y]} {
+        set best $candidate
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      puts "clock sink behind a macro: [[$load getInst] getName] on [$net getName] has no other net"
+      incr stranded
+      continue
+    }
+    $load disconnect
+    $load connect $best
+    incr moved
+  }
+}
+puts "clock sinks behind macros: $moved moved to a net on their side, $stranded left"
+estimate_parasitics -placement
+
+# SRAM clocks on the register tree: each macro takes the tree net, upstream of
+# its capture registers and inside its own clock's branch, that reaches it
+# CTS_SRAM_EARLY before their mean arrival and still has a load to spare
+set early $::env(CTS_SRAM_EARLY)
+set sram_buffer_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+set hung {}
+foreach item $srams {
+  lassign $item sram branch
+  set captures {}
+  foreach iterm [$sram getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[[$load getMTerm] getName] eq "D"} {
+        lappend captures [[$load getInst] findITerm CLK]
+      }
+    }
+  }
+  if {$captures eq {}} {
+    error "cts: [$sram getName] has no capture registers"
+  }
+  set total 0.0
+  foreach clock_pin $captures {
+    set total [expr {$total + [pin_arrival $clock_pin]}]
+  }
+  set target [expr {$total / [llength $captures] - $early}]
+
+  # nets from each capture register up to the macro's own clock net; nets
+  # below a clock gate on the way are dropped, since the macro must not follow
+  # the capture enable
+  set candidates [dict create]
+  foreach clock_pin $captures {
+    set net [$clock_pin getNet]
+    set path {}
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+      set driver [driver_of $net]
+      if {[$net getName] eq $branch} {
+        dict set candidates $branch [expr {$driver eq "NULL" ? 0.0 : [pin_arrival $driver]}]
+        foreach {name arrival} $path {
+          dict set candidates $name $arrival
+        }
+        break
+      }
+      if {$driver eq "NULL"} {
+        break
+      }
+      if {[string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        lappend path [$net getName] [pin_arrival $driver]
+      } else {
+        set path {}
+      }
+      set input [tree_input [$driver getInst]]
+      if {$input eq ""} {
+        break
+      }
+      set net [$input getNet]
+    }
+  }
+
+  # nearest arrival to the target among nets with a load to spare
+  set best ""
+  set best_error 1e9
+  dict for {name arrival} $candidates {
+    set net [$block findNet $name]
+    if {[llength [$net getITerms]] - 1 >= $::env(CTS_MAX_FANOUT)} {
+      continue
+    }
+    set error [expr {abs($arrival - $target)}]
+    if {$error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no tree net with a spare load for [$sram getName]"
+  }
+  # a net that is still over 0.1 ns ahead feeds the macro through a buffer
+  # beside the net's driver
+  set arrival [dict get $candidates [$best getName]]
+  set clock_net $best
+  if {$target - $arrival > 0.1} {
+    set buffer [odb::dbInst_create $block $sram_buffer_master "sram_clock_buffer_[llength $hung]"]
+    set clock_net [odb::dbNet_create $block "sram_clock_[llength $hung]"]
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm X] connect $clock_net
+    set driver [driver_of $best]
+    if {$driver ne "NULL"} {
+      $buffer setLocation {*}[[$driver getInst] getLocation]
+    } else {
+      $buffer setLocation [[$sram getBBox] xMin] [[$sram getBBox] yMin]
+    }
+    $buffer setPlacementStatus PLACED
+  }
+  [$sram findITerm A_CLK] connect $clock_net
+  lappend hung [list $sram $captures]
+  puts [format "sram clock: %s on %s from %s, %.3f ns before a target of %.3f (captures %.3f)" \
+    [$sram getName] [$clock_net getName] [$best getName] $arrival $target [expr {$target + $early}]]
+}
+detailed_placement
+estimate_parasitics -placement
+foreach item $hung {
+  lassign $item sram captures
+  set total 0.0
+  foreach clock_pin $captures {
+    set total [expr {$total + [pin_arrival $clock_pin]}]
+  }
+  puts [format "sram clock: %s at %.3f ns, captures %.3f ns" [$sram getName] \
+    [pin_arrival [$sram findITerm A_CLK]] [expr {$total / [llength $captures]}]]
+}
+
+# The top's tree builder balances its registers to the partition's longest
+# clock path, which its routed views give, while the top's own tree is still
+# estimated and grows by CTS_ROUTE_GROWTH once routed. Buffers of the trunk's
+# single-fanout chain are taken out until the top's mean register arrival, as
+# it will be routed, meets the partition's (pin arrival plus the views' mean).
+if {[info exists ::env(PARTITION_VIEWS)]} {
+  set file [open $::env(PARTITION_VIEWS)/dmc_sw_latency.txt]
+  set partition_mean [lindex [read $file] 1]
+  close $file
+  set_timing_derate -early 1.0
+  set_timing_derate -late 1.0
+  proc top_mean {block} {
+    set total 0.0
+    set count 0
+    foreach inst [$block getInsts] {
+      foreach pin {CLK A_CLK} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        set sta_pin [sta::db_to_sta_pin $iterm]
+        if {[get_property $sta_pin is_register_clock] && [get_full_name [get_property $sta_pin clocks]] eq $::env(CLOCK_PORT)} {
+          set total [expr {$total + [get_property $sta_pin arrival_max_rise]}]
+          incr count
+        }
+      }
+    }
+    return [expr {$total / $count}]
+  }
+  set partition_pin [[$block findInst $::env(PARTITION_INSTANCE)] findITerm $::env(CLOCK_PORT)]
+  set growth [expr {1.0 + $::env(CTS_ROUTE_GROWTH)}]
+  set excess [expr {([top_mean $block] - [pin_arrival $partition_pin]) * $growth - $partition_mean}]
+  puts [format "clock balance: top registers %.3f ns, partition registers %.3f ns" [top_mean $block] \
+    [expr {[pin_arrival $partition_pin] + $partition_mean}]]
+
+  # the trunk of the top's own registers: from the port down, past the branch
+  # to the partition, as long as one buffer alone carries on; single-fanout
+  # links of it are the chain
+  set partition_path {}
+  set net [$partition_pin getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    lappend partition_path [$driver getInst]
+    set input [tree_input [$driver getInst]]
+    set net [expr {$input eq "" ? "NULL" : [$input getNet]}]
+  }
+  set net [[$block findBTerm $::env(CLOCK_PORT)] getNet]
+  set chain {}
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set loads [lsearch -all -inline -not -exact [$net getITerms] [driver_of $net]]
+    set others [lmap iterm $loads {expr {[$iterm getInst] in $partition_path ? [continue] : $iterm}}]
+    set shared [expr {$others eq {} && [llength $loads] == 1}]
+    set next [expr {$shared ? [lindex $loads 0] : [lindex $others 0]}]
+    if {!$shared && [llength $others] != 1 || ![string match sg13g2_buf_* [[[$next getInst] getMaster] getName]]} {
+      break
+    }
+    set buffer [$next getInst]
+    set output [[$buffer findITerm X] getNet]
+    if {!$shared && [llength $loads] == 1 && [llength [$output getITerms]] == 2} {
+      lappend chain $buffer
+    }
+    set net $output
+  }
+  set removed 0
+  foreach buffer $chain {
+    set delay [expr {[pin_arrival [$buffer findITerm X]] - [pin_arrival [$buffer findITerm A]]}]
+    if {$excess - $delay / 2 < 0} {
+      break
+    }
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $buffer} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    set excess [expr {$excess - $delay}]
+    incr removed
+    estimate_parasitics -placement
+  }
+  puts [format "clock balance: %d of %d chain buffers taken out, top registers now %.3f ns" \
+    $removed [llength $chain] [top_mean $block]]
+  set_timing_derate -early [expr {1.0 - $::env(TIMING_DERATE)}]
+  set_timing_derate -late [expr {1.0 + $::env(TIMING_DERATE)}]
+}
 
 # port budgets count from the mean arrival of the built tree, so the
 # constraints are read again
@@ -20,13 +376,14 @@ foreach sdc $::env(SDC) {
   read_sdc $sdc
 }
 estimate_parasitics -placement
-repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement
 global_connect
 
 estimate_parasitics -placement
 puts "setup [format %.3f [sta::worst_slack -max]] tns [format %.3f [sta::total_negative_slack -max]] hold [format %.3f [sta::worst_slack -min]]"
+report_clock_latency -include_internal_latency
 report_clock_skew
 report_checks -path_delay max -group_path_count 5 -fields {fanout} -digits 3 > $::env(BUILD_DIR)/4_cts_paths.rpt
 report_checks -path_delay min -group_path_count 5 -digits 3 > $::env(BUILD_DIR)/4_cts_hold.rpt

@@ -141,10 +141,10 @@ def plan_sw(settings):
     pins = [
         pin_group("scan_in* scan_out* scan_en test_mode rst_sw_n", "top", 10, 150, "Metal2"),
         pin_group("in_valid in_line in_frame in_slot in_data*", "top", 160, 680, "Metal2"),
-        pin_group("frame_lines* zone_gain* decay* next_range* cfg_done planes_loaded", "top", 690, 1500, "Metal2"),
-        pin_group("clk_pix", "top", 1530, 1570, "Metal2", order=False),
-        pin_group("ps_rd_valid ps_rd_data* ps_rd_req ps_rd_addr*", "top", 1600, 2140, "Metal2"),
-        pin_group("cfg_req rows_ready line_skip busy", "top", 2160, core[2] - 10, "Metal2"),
+        pin_group("frame_lines* zone_gain* decay* next_range* cfg_done planes_loaded", "top", 690, 1580, "Metal2"),
+        pin_group("clk_pix", "top", 1615, 1655, "Metal2", order=False),
+        pin_group("ps_rd_valid ps_rd_data* ps_rd_req ps_rd_addr*", "top", 1690, 2260, "Metal2"),
+        pin_group("cfg_req rows_ready line_skip busy", "top", 2280, core[2] - 10, "Metal2"),
         pin_group("out_data*", "right", 10, east_pixel_top, "Metal3"),
     ]
     return {"level": "dmc_sw", "die": die, "core": core, "halo": halo, "regions": regions,

@@ -87,7 +87,10 @@ foreach group $floorplan_pins {
 }
 if {[info exists floorplan_clock_pin]} {
   lassign $floorplan_clock_pin clock_name clock_x clock_layer
-  place_pin -pin_name $clock_name -layer $clock_layer -location [list $clock_x [expr {[$die yMax] / double($dbu)}]] -force_to_die_boundary
+  set width [[[ord::get_db_tech] findLayer $clock_layer] getMinWidth]
+  set width [expr {$width / double($dbu)}]
+  place_pin -pin_name $clock_name -layer $clock_layer -location [list $clock_x [expr {[$die yMax] / double($dbu)}]] \
+    -pin_size [list $width [expr {2 * $width}]] -force_to_die_boundary
 }
 place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -min_distance 2 -min_distance_in_tracks
 

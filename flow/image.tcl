@@ -19,9 +19,14 @@ set view {
   gui::set_display_controls "Misc/Scale bar" visible true
   foreach layer $::env(IMAGE_LAYERS) {
     gui::set_display_controls "Layers/$layer" visible true
+    gui::set_display_controls "Shape Types/Routing/*" visible true
+  }
+  foreach kind {Signal Clock} {
+    gui::set_display_controls "Nets/$kind" visible true
+  }
+  if {[info exists ::env(IMAGE_SUPPLIES)]} {
     gui::set_display_controls "Nets/Power" visible true
     gui::set_display_controls "Nets/Ground" visible true
-    gui::set_display_controls "Shape Types/Routing/*" visible true
   }
   save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE_PNG)
 }

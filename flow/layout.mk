@@ -2,6 +2,7 @@ PNR_DIR := build/pnr
 VIEWS_DIR := build/views
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 PDK_ROOT ?= /opt/pdk
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 SW_PNR := $(PNR_DIR)/dmc_sw
 TOP_PNR := $(PNR_DIR)/dmc_top
@@ -10,12 +11,13 @@ SW_VIEW_SDC := constraints/dmc_sw_func.sdc
 
 LAYOUT_COMMON := flow/load.tcl
 FLOORPLAN_SCRIPTS := flow/floorplan.py flow/settings_sw.tcl flow/settings_top.tcl
-SW_SCRIPTS := $(LAYOUT_COMMON) flow/settings_sw.tcl
-TOP_SCRIPTS := $(LAYOUT_COMMON) flow/settings_top.tcl
+SW_SCRIPTS := $(LAYOUT_COMMON) flow/settings_sw.tcl flow/extract.tcl flow/spef_corners.py
+TOP_SCRIPTS := $(LAYOUT_COMMON) flow/settings_top.tcl flow/extract.tcl flow/spef_corners.py
 
-.PHONY: layout floorplan place views cts route layout-check floorplan-check-case layout-images
+.PHONY: layout floorplan place views cts route final gds layout-check floorplan-check-case layout-images \
+	route-check early early-sw early-top ci-layout
 
-layout: route layout-check
+layout: gds layout-check
 
 floorplan: $(SW_PNR)/1_floorplan.odb $(TOP_PNR)/1_floorplan.odb
 
@@ -27,14 +29,39 @@ cts: $(SW_PNR)/4_cts.odb $(TOP_PNR)/4_cts.odb
 
 route: $(SW_PNR)/5_route.odb $(TOP_PNR)/5_route.odb
 
-# one stage of one level: $(call pnr_run,FOLDER,SCRIPT,SETTINGS,NETLIST,SDC,INPUT_DB,EXTRA)
+final: $(SW_PNR)/6_final.odb $(TOP_PNR)/6_final.odb
+
+gds: $(SW_PNR)/6_final.gds $(TOP_PNR)/6_final.gds
+
+# one stage of one level: $(call pnr_run,FOLDER,SCRIPT,SETTINGS,NETLIST,SDC,INPUT_DB,EXTRA,LOG)
 # each stage reads the database that the one before saved, so it can be redone alone
-pnr_run = mkdir -p $(1) && cd $(1) && \
+pnr_run = (mkdir -p $(1) && cd $(1) && \
 	FLOW_DIR=$(CURDIR)/flow BUILD_DIR=$(CURDIR)/$(1) SETTINGS=$(3) THREADS=$(TOOL_THREADS) \
 	PLATFORM_DIR=$(PLATFORM_DIR) PDK_ROOT=$(PDK_ROOT) CTS_ARGS="$(PNR_CTS_ARGS)" \
 	NETLIST="$(abspath $(4))" SDC="$(abspath $(5))" $(if $(6),LOAD_DB=$(CURDIR)/$(6)) $(7) \
 	/usr/bin/time -v -o $(or $(8),$(notdir $(basename $(2)))).time \
-	$(PNR_EXE) -exit $(CURDIR)/$(2) > $(or $(8),$(notdir $(basename $(2)))).log 2>&1
+	$(PNR_EXE) -exit $(CURDIR)/$(2) > $(or $(8),$(notdir $(basename $(2)))).log 2>&1 || \
+	{ tail -5 $(or $(8),$(notdir $(basename $(2)))).log; false; })
+
+# one stage with its stamp: $(call stage,LEVEL_DIR,NAME,SCRIPT,RUN,INPUTS)
+define stage
+$(STAMPS)/pnr_$(notdir $(1))_$(2): FORCE $(5)
+	@$$(STAMP) $$@ --text '$$(PNR_VERSION)' --text '$(4)' $(3) $(5)
+
+$(1)/$(2).odb: $(STAMPS)/pnr_$(notdir $(1))_$(2)
+	$(4)
+endef
+
+# GDS of a level from its final DEF, with the cells' own layouts
+GDS_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	$(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+	$(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+GDS_CELLS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	$(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds \
+	$(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds
+gds_run = python3 flow/gds_merge.py --def $(1)/6_final.def --tech $(PLATFORM_DIR)/sg13g2.lyt \
+	$(addprefix --lef ,$(GDS_LEF) $(3)) $(addprefix --gds ,$(GDS_CELLS) $(4)) --out $(1)/6_final.gds \
+	> $(1)/gds.log 2>&1 || { cat $(1)/gds.log; false; }
 
 # floorplan data of both levels
 
@@ -59,47 +86,25 @@ $(TOP_PNR)/floorplan_data.tcl: $(STAMPS)/floorplan_data_top
 SW_FLOORPLAN_RUN = $(call pnr_run,$(SW_PNR),flow/floorplan.tcl,settings_sw.tcl,$(SW_NETLIST),$(SW_SDC))
 SW_PDN_RUN = $(call pnr_run,$(SW_PNR),flow/pdn_sw.tcl,settings_sw.tcl,,$(SW_SDC),$(SW_PNR)/1_floorplan.odb)
 SW_PLACE_RUN = $(call pnr_run,$(SW_PNR),flow/place.tcl,settings_sw.tcl,,$(SW_SDC),$(SW_PNR)/2_pdn.odb)
-
-$(STAMPS)/pnr_sw_floorplan: FORCE $(SW_NETLIST) $(SW_PNR)/floorplan_data.tcl
-	@$(STAMP) $@ --text '$(PNR_VERSION)' --text '$(SW_FLOORPLAN_RUN)' $(SW_SCRIPTS) flow/floorplan.tcl \
-		flow/scan_swap.tcl $(SW_PNR)/floorplan_data.tcl $(SW_NETLIST) $(SW_SDC)
-
-$(SW_PNR)/1_floorplan.odb: $(STAMPS)/pnr_sw_floorplan
-	$(SW_FLOORPLAN_RUN)
-
-$(STAMPS)/pnr_sw_pdn: FORCE $(SW_PNR)/1_floorplan.odb
-	@$(STAMP) $@ --text '$(PNR_VERSION)' --text '$(SW_PDN_RUN)' $(SW_SCRIPTS) flow/pdn_sw.tcl $(SW_PNR)/1_floorplan.odb
-
-$(SW_PNR)/2_pdn.odb: $(STAMPS)/pnr_sw_pdn
-	$(SW_PDN_RUN)
-
-$(STAMPS)/pnr_sw_place: FORCE $(SW_PNR)/2_pdn.odb
-	@$(STAMP) $@ --text '$(PNR_VERSION)' --text '$(SW_PLACE_RUN)' $(SW_SCRIPTS) flow/place.tcl \
-		flow/scan_stitch.tcl $(SW_PNR)/2_pdn.odb
-
-$(SW_PNR)/3_place.odb: $(STAMPS)/pnr_sw_place
-	$(SW_PLACE_RUN)
-
 SW_CTS_RUN = $(call pnr_run,$(SW_PNR),flow/cts.tcl,settings_sw.tcl,,$(SW_SDC),$(SW_PNR)/3_place.odb)
 SW_ROUTE_RUN = $(call pnr_run,$(SW_PNR),flow/route.tcl,settings_sw.tcl,,$(SW_SDC),$(SW_PNR)/4_cts.odb)
+SW_ECO_RUN = $(call pnr_run,$(SW_PNR),flow/eco.tcl,settings_sw.tcl,,$(SW_SDC),$(SW_PNR)/5_route.odb) && \
+	if [ -f $(SW_PNR)/eco_needed ]; then \
+	$(call pnr_run,$(SW_PNR),flow/eco_fix.tcl,settings_sw.tcl,,$(SW_SDC),$(SW_PNR)/5_route.odb); fi
 
-$(STAMPS)/pnr_sw_cts: FORCE $(SW_PNR)/3_place.odb
-	@$(STAMP) $@ --text '$(PNR_VERSION)' --text '$(SW_CTS_RUN)' $(SW_SCRIPTS) flow/cts.tcl $(SW_PNR)/3_place.odb
+$(eval $(call stage,$(SW_PNR),1_floorplan,$(SW_SCRIPTS) flow/floorplan.tcl flow/scan_swap.tcl,$(SW_FLOORPLAN_RUN),$(SW_NETLIST) $(SW_PNR)/floorplan_data.tcl $(SW_SDC)))
+$(eval $(call stage,$(SW_PNR),2_pdn,$(SW_SCRIPTS) flow/pdn_sw.tcl,$(SW_PDN_RUN),$(SW_PNR)/1_floorplan.odb))
+$(eval $(call stage,$(SW_PNR),3_place,$(SW_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl,$(SW_PLACE_RUN),$(SW_PNR)/2_pdn.odb))
+$(eval $(call stage,$(SW_PNR),4_cts,$(SW_SCRIPTS) flow/cts.tcl,$(SW_CTS_RUN),$(SW_PNR)/3_place.odb))
+$(eval $(call stage,$(SW_PNR),5_route,$(SW_SCRIPTS) flow/route.tcl,$(SW_ROUTE_RUN),$(SW_PNR)/4_cts.odb))
+$(eval $(call stage,$(SW_PNR),6_final,$(SW_SCRIPTS) flow/eco.tcl flow/eco_fix.tcl,$(SW_ECO_RUN),$(SW_PNR)/5_route.odb))
 
-$(SW_PNR)/4_cts.odb: $(STAMPS)/pnr_sw_cts
-	$(SW_CTS_RUN)
+$(SW_PNR)/6_final.gds: $(SW_PNR)/6_final.odb flow/gds_merge.py
+	$(call gds_run,$(SW_PNR))
 
-$(STAMPS)/pnr_sw_route: FORCE $(SW_PNR)/4_cts.odb
-	@$(STAMP) $@ --text '$(PNR_VERSION)' --text '$(SW_ROUTE_RUN)' $(SW_SCRIPTS) flow/route.tcl $(SW_PNR)/4_cts.odb
+# partition views, one corner a session, from the routed partition
 
-$(SW_PNR)/5_route.odb: $(STAMPS)/pnr_sw_route
-	$(SW_ROUTE_RUN)
-
-# partition views, one corner a session, from the database with the clock
-# tree: before the tree the view's clk_pix pin carries the whole clock net's
-# capacitance and no insertion delay, and the top's tree is built to both
-
-SW_VIEW_SOURCE := $(SW_PNR)/4_cts.odb
+SW_VIEW_SOURCE := $(SW_PNR)/6_final.odb
 SW_VIEW_RUN = $(call pnr_run,$(SW_PNR),flow/views.tcl,settings_sw.tcl,,$(SW_SDC),$(SW_VIEW_SOURCE),\
 	VIEWS_DIR=$(CURDIR)/$(VIEWS_DIR) VIEW_SDC=$(abspath $(SW_VIEW_SDC)) VIEW=$(1) CORNER=$(2),views_$(1)_$(2))
 
@@ -119,41 +124,21 @@ TOP_VIEWS_ENV := PARTITION_VIEWS=$(CURDIR)/$(VIEWS_DIR)
 TOP_FLOORPLAN_RUN = $(call pnr_run,$(TOP_PNR),flow/floorplan.tcl,settings_top.tcl,$(TOP_NETLIST),$(TOP_SDC),,$(TOP_VIEWS_ENV))
 TOP_PDN_RUN = $(call pnr_run,$(TOP_PNR),flow/pdn_top.tcl,settings_top.tcl,,$(TOP_SDC),$(TOP_PNR)/1_floorplan.odb,$(TOP_VIEWS_ENV))
 TOP_PLACE_RUN = $(call pnr_run,$(TOP_PNR),flow/place.tcl,settings_top.tcl,,$(TOP_SDC),$(TOP_PNR)/2_pdn.odb,$(TOP_VIEWS_ENV))
-
-$(STAMPS)/pnr_top_floorplan: FORCE $(TOP_NETLIST) $(TOP_PNR)/floorplan_data.tcl $(SW_VIEWS)
-	@$(STAMP) $@ --text '$(PNR_VERSION)' --text '$(TOP_FLOORPLAN_RUN)' $(TOP_SCRIPTS) flow/floorplan.tcl \
-		flow/scan_swap.tcl $(TOP_PNR)/floorplan_data.tcl $(TOP_NETLIST) $(TOP_SDC) $(SW_VIEWS)
-
-$(TOP_PNR)/1_floorplan.odb: $(STAMPS)/pnr_top_floorplan
-	$(TOP_FLOORPLAN_RUN)
-
-$(STAMPS)/pnr_top_pdn: FORCE $(TOP_PNR)/1_floorplan.odb
-	@$(STAMP) $@ --text '$(PNR_VERSION)' --text '$(TOP_PDN_RUN)' $(TOP_SCRIPTS) flow/pdn_top.tcl $(TOP_PNR)/1_floorplan.odb
-
-$(TOP_PNR)/2_pdn.odb: $(STAMPS)/pnr_top_pdn
-	$(TOP_PDN_RUN)
-
-$(STAMPS)/pnr_top_place: FORCE $(TOP_PNR)/2_pdn.odb
-	@$(STAMP) $@ --text '$(PNR_VERSION)' --text '$(TOP_PLACE_RUN)' $(TOP_SCRIPTS) flow/place.tcl \
-		flow/scan_stitch.tcl $(TOP_PNR)/2_pdn.odb
-
-$(TOP_PNR)/3_place.odb: $(STAMPS)/pnr_top_place
-	$(TOP_PLACE_RUN)
-
 TOP_CTS_RUN = $(call pnr_run,$(TOP_PNR),flow/cts.tcl,settings_top.tcl,,$(TOP_SDC),$(TOP_PNR)/3_place.odb,$(TOP_VIEWS_ENV))
 TOP_ROUTE_RUN = $(call pnr_run,$(TOP_PNR),flow/route.tcl,settings_top.tcl,,$(TOP_SDC),$(TOP_PNR)/4_cts.odb,$(TOP_VIEWS_ENV))
+TOP_ECO_RUN = $(call pnr_run,$(TOP_PNR),flow/eco.tcl,settings_top.tcl,,$(TOP_SDC),$(TOP_PNR)/5_route.odb,$(TOP_VIEWS_ENV)) && \
+	if [ -f $(TOP_PNR)/eco_needed ]; then \
+	$(call pnr_run,$(TOP_PNR),flow/eco_fix.tcl,settings_top.tcl,,$(TOP_SDC),$(TOP_PNR)/5_route.odb,$(TOP_VIEWS_ENV)); fi
 
-$(STAMPS)/pnr_top_cts: FORCE $(TOP_PNR)/3_place.odb
-	@$(STAMP) $@ --text '$(PNR_VERSION)' --text '$(TOP_CTS_RUN)' $(TOP_SCRIPTS) flow/cts.tcl $(TOP_PNR)/3_place.odb
+$(eval $(call stage,$(TOP_PNR),1_floorplan,$(TOP_SCRIPTS) flow/floorplan.tcl flow/scan_swap.tcl,$(TOP_FLOORPLAN_RUN),$(TOP_NETLIST) $(TOP_PNR)/floorplan_data.tcl $(TOP_SDC) $(SW_VIEWS)))
+$(eval $(call stage,$(TOP_PNR),2_pdn,$(TOP_SCRIPTS) flow/pdn_top.tcl,$(TOP_PDN_RUN),$(TOP_PNR)/1_floorplan.odb))
+$(eval $(call stage,$(TOP_PNR),3_place,$(TOP_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl,$(TOP_PLACE_RUN),$(TOP_PNR)/2_pdn.odb))
+$(eval $(call stage,$(TOP_PNR),4_cts,$(TOP_SCRIPTS) flow/cts.tcl,$(TOP_CTS_RUN),$(TOP_PNR)/3_place.odb))
+$(eval $(call stage,$(TOP_PNR),5_route,$(TOP_SCRIPTS) flow/route.tcl flow/boundary_diodes.tcl,$(TOP_ROUTE_RUN),$(TOP_PNR)/4_cts.odb))
+$(eval $(call stage,$(TOP_PNR),6_final,$(TOP_SCRIPTS) flow/eco.tcl flow/eco_fix.tcl,$(TOP_ECO_RUN),$(TOP_PNR)/5_route.odb))
 
-$(TOP_PNR)/4_cts.odb: $(STAMPS)/pnr_top_cts
-	$(TOP_CTS_RUN)
-
-$(STAMPS)/pnr_top_route: FORCE $(TOP_PNR)/4_cts.odb
-	@$(STAMP) $@ --text '$(PNR_VERSION)' --text '$(TOP_ROUTE_RUN)' $(TOP_SCRIPTS) flow/route.tcl $(TOP_PNR)/4_cts.odb
-
-$(TOP_PNR)/5_route.odb: $(STAMPS)/pnr_top_route
-	$(TOP_ROUTE_RUN)
+$(TOP_PNR)/6_final.gds: $(TOP_PNR)/6_final.odb $(SW_PNR)/6_final.gds $(VIEWS_DIR)/dmc_sw.lef flow/gds_merge.py
+	$(call gds_run,$(TOP_PNR),,$(VIEWS_DIR)/dmc_sw.lef,$(SW_PNR)/6_final.gds)
 
 # floorplan and scan targets of the placed levels
 
@@ -170,12 +155,31 @@ floorplan-check-case:
 	! python3 scripts/check_floorplan.py --sw $(PNR_DIR)/floorplan_case --quiet > $(PNR_DIR)/floorplan_case.txt
 	for fault in $(FLOORPLAN_CASE_FAULTS); do grep -q "^FAIL $$fault:" $(PNR_DIR)/floorplan_case.txt || exit 1; done
 
-# pictures of the placed levels
+# routed levels against what CI refuses: unconstrained endpoints, constraints
+# that match nothing, illegal macros, open supplies, unrouted nets, router
+# violations and negative slack that the open items don't list
+ROUTE_CHECK_RUN = $(call pnr_run,$(1),flow/route_check.tcl,$(2),,$(3),$(1)/6_final.odb,$(4) PENDING=$(CURDIR)/signoff/pending LEVEL=$(notdir $(1)),route_check)
+
+route-check: $(SW_PNR)/6_final.odb $(TOP_PNR)/6_final.odb
+	$(call ROUTE_CHECK_RUN,$(SW_PNR),settings_sw.tcl,$(SW_SDC))
+	$(call ROUTE_CHECK_RUN,$(TOP_PNR),settings_top.tcl,$(TOP_SDC),$(TOP_VIEWS_ENV))
+	grep -h "^route check" $(SW_PNR)/route_check.log $(TOP_PNR)/route_check.log
+
+# sign-off's early checks on each level's placed DEF
+early: early-sw early-top
+
+early-sw: $(SW_PNR)/3_place.odb
+	signoff run signoff/dmc_sw.toml --early $(SW_PNR)/3_place.def --out build/signoff/dmc_sw.early -j $(TOOL_THREADS)
+
+early-top: $(TOP_PNR)/3_place.odb
+	signoff run signoff/dmc_top.toml --early $(TOP_PNR)/3_place.def --out build/signoff/dmc_top.early -j $(TOOL_THREADS)
+
+# pictures of the routed levels and of the top's straps
 IMAGE_RUN = cd $(1) && QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PDK_ROOT=$(PDK_ROOT) $(2) \
-	IMAGE_DEF=$(CURDIR)/$(1)/$(3).def IMAGE_PNG=$(CURDIR)/$(1)/$(3).png IMAGE_LAYERS="$(4)" IMAGE_WIDTH=$(5) \
+	IMAGE_DEF=$(CURDIR)/$(1)/$(3).def IMAGE_PNG=$(CURDIR)/$(5) IMAGE_LAYERS="$(4)" IMAGE_WIDTH=$(6) \
 	openroad -no_init -exit $(CURDIR)/flow/image.tcl > image.log 2>&1
 
-layout-images: $(SW_PNR)/3_place.odb $(TOP_PNR)/3_place.odb
-	$(call IMAGE_RUN,$(SW_PNR),,3_place,,640)
-	$(call IMAGE_RUN,$(TOP_PNR),$(TOP_VIEWS_ENV),3_place,,900)
-	$(call IMAGE_RUN,$(TOP_PNR),$(TOP_VIEWS_ENV),2_pdn,TopMetal1,640)
+layout-images: $(SW_PNR)/6_final.odb $(TOP_PNR)/6_final.odb
+	$(call IMAGE_RUN,$(SW_PNR),,6_final,Metal4 Metal5,runs/dmc_sw_route.png,640)
+	$(call IMAGE_RUN,$(TOP_PNR),$(TOP_VIEWS_ENV),6_final,Metal4 Metal5 TopMetal1,runs/dmc_top_route.png,900)
+	$(call IMAGE_RUN,$(TOP_PNR),$(TOP_VIEWS_ENV) IMAGE_SUPPLIES=1,2_pdn,TopMetal1,runs/dmc_top_grid.png,640)

@@ -6,15 +6,21 @@ set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set sram_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
 set corner_names {slow slow_1p08V_125C fast fast_1p32V_m55C typ typ_1p20V_25C}
 set cell_corners {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C}
-set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
-
-# libraries of one corner
-read_liberty $platform_dir/lib/sg13g2_stdcell_[dict get $cell_corners $corner].lib
-foreach master $sram_masters {
-  read_liberty $sram_dir/lib/${master}_[dict get $corner_names $corner].lib
+# The layout is timed at the slow corner for setup and the fast one for hold; a
+# view is written in a session with its one corner.
+set corners [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : $::env(TIMING_CORNERS)}]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
 }
-if {[info exists ::env(PARTITION_VIEWS)]} {
-  read_liberty $::env(PARTITION_VIEWS)/dmc_sw_$corner.lib
+foreach corner $corners {
+  set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  read_liberty {*}$scope $platform_dir/lib/sg13g2_stdcell_[dict get $cell_corners $corner].lib
+  foreach master $sram_masters {
+    read_liberty {*}$scope $sram_dir/lib/${master}_[dict get $corner_names $corner].lib
+  }
+  if {[info exists ::env(PARTITION_VIEWS)]} {
+    read_liberty {*}$scope $::env(PARTITION_VIEWS)/dmc_sw_$corner.lib
+  }
 }
 
 if {[info exists ::env(LOAD_DB)]} {

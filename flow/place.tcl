@@ -4,17 +4,42 @@ foreach pattern $::env(DONT_TOUCH_CELLS) {
   set_dont_touch [get_cells -quiet $pattern]
 }
 
+# the root clock gate stands in the always-on channel right above the
+# partition's clock pin, so that its output drops straight onto the pin
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+if {[info exists ::env(CLOCK_ROOT_CELL)]} {
+  set gate [$block findInst $::env(CLOCK_ROOT_CELL)]
+  set partition [$block findInst $::env(PARTITION_INSTANCE)]
+  set pin [[$partition findITerm $::env(CLOCK_PORT)] getBBox]
+  set floor [expr {[[$partition getBBox] yMax] + round($::env(PARTITION_HALO) * $dbu)}]
+  set best ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $floor && [$box xMin] <= [$pin xMin] && [$box xMax] >= [$pin xMax]
+        && ($best eq "" || [$box yMin] < [[$best getBBox] yMin])} {
+      set best $row
+    }
+  }
+  set site [[$best getSite] getWidth]
+  set x0 [[$best getBBox] xMin]
+  set x [expr {$x0 + (([$pin xMin] + [$pin xMax]) / 2 - $x0) / $site * $site}]
+  $gate setLocation $x [[$best getBBox] yMin]
+  $gate setOrient [$best getOrient]
+  $gate setPlacementStatus FIRM
+  puts "clock root: [$gate getName] at [expr {$x / double($dbu)}] [expr {[[$best getBBox] yMin] / double($dbu)}]"
+}
+
 # first placement, for the order of the scan chains
 global_placement -density $::env(PLACE_DENSITY)
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
 # each SRAM's capture registers go beside its read data pins, on the side
 # that the pins face; the read leaves no time for a wire
-set block [ord::get_db_block]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set halo [expr {round([lindex $::env(MACRO_PLACE_HALO) 0] * $dbu)}]
 set capture {}
+set scan_family [string range $::env(SCAN_CELL) 0 [string last _ $::env(SCAN_CELL)]]
 foreach macro [$block getInsts] {
   if {![string match RM_IHPSG13_* [[$macro getMaster] getName]]} {
     continue
@@ -33,7 +58,7 @@ foreach macro [$block getInsts] {
     }
     foreach load [[$iterm getNet] getITerms] {
       set inst [$load getInst]
-      if {[[$load getMTerm] getName] eq "D" && [[$inst getMaster] getName] eq $::env(SCAN_CELL)} {
+      if {[[$load getMTerm] getName] eq "D" && [string match $scan_family* [[$inst getMaster] getName]]} {
         $inst setLocation $x $y
         lappend capture $inst
       }
@@ -51,10 +76,11 @@ global_placement -incremental -density $::env(PLACE_DENSITY) -timing_driven -rou
   -keep_resize_below_overflow 0
 estimate_parasitics -placement
 
-# scan_en and test_mode are held by case analysis in the functional
-# constraints, and repair leaves such nets alone; the case analysis is lifted
-# while repair builds their buffer trees
+# every port gets a buffer of its own; scan_en and test_mode are held by case
+# analysis in the functional constraints, and repair leaves such nets alone, so
+# the case analysis is lifted while their buffers and trees are built
 unset_case_analysis [get_ports {scan_en test_mode}]
+buffer_ports
 repair_design -slew_margin 10 -cap_margin 10
 foreach sdc $::env(SDC) {
   read_sdc $sdc

@@ -5,29 +5,56 @@ foreach sdc $::env(SDC) {
   read_sdc $sdc
 }
 
-# clk_pix comes down from the north edge on TopMetal1 between the straps
-set clock_top [expr {[info exists ::env(MAX_CLOCK_ROUTING_LAYER)] ? $::env(MAX_CLOCK_ROUTING_LAYER) : $::env(MAX_ROUTING_LAYER)}]
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_ROUTING_LAYER)-$clock_top
+# clock nets on the upper layers; at the top clk_pix comes down from the north
+# edge on TopMetal1 between the straps
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_CLOCK_ROUTING_LAYER)
 
 # Metal2 is crowded by the cells' pins, so it keeps most of its room in reserve
 foreach {layers adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layers $adjustment
 }
 
+# the partition's abstract carries no antenna values, so every net that crosses
+# its edge gets a diode beside the partition pin and beside each gate that the
+# partition drives
+if {[info exists ::env(PARTITION_INSTANCE)]} {
+  source $::env(FLOW_DIR)/boundary_diodes.tcl
+}
+
 global_route -congestion_report_file $::env(BUILD_DIR)/5_congestion.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-detailed_placement
 global_route -start_incremental
+repair_design
+repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
 global_route -end_incremental
+estimate_parasitics -global_routing
+puts "global route: setup [format %.3f [sta::worst_slack -max]] tns [format %.3f [sta::total_negative_slack -max]] hold [format %.3f [sta::worst_slack -min]]"
 
-# fill cells only: decap cells break Metal1 spacing
+# antennas by the global route, then fill cells only: decap cells break
+# Metal1 spacing
+repair_antennas $::env(ANTENNA_DIODE) -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
+detailed_placement
+check_placement
 filler_placement $::env(FILL_CELLS)
-detailed_route -output_drc $::env(BUILD_DIR)/5_route_drc.rpt
-repair_antennas
 global_connect
 
+detailed_route -output_drc $::env(BUILD_DIR)/5_route_drc.rpt
+
+# diodes for what the detailed route left, and another route around them
+for {set round 1} {$round <= 2 && [check_antennas] > 0} {incr round} {
+  remove_fillers
+  repair_antennas $::env(ANTENNA_DIODE) -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
+  detailed_placement
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  detailed_route -output_drc $::env(BUILD_DIR)/5_route_drc.rpt
+}
+check_antennas -report_file $::env(BUILD_DIR)/5_route_antenna.rpt
+
 check_placement
+estimate_parasitics -global_routing
 puts "setup [format %.3f [sta::worst_slack -max]] tns [format %.3f [sta::total_negative_slack -max]] hold [format %.3f [sta::worst_slack -min]]"
 
 write_db $::env(BUILD_DIR)/5_route.odb

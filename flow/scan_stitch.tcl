@@ -1,6 +1,7 @@
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_1]
+set scan_family [string range $::env(SCAN_CELL) 0 [string last _ $::env(SCAN_CELL)]]
 
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
@@ -77,7 +78,7 @@ proc port_net {block name} {
 # scan flip-flops by clock
 set flops {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $::env(SCAN_CELL)} {
+  if {![string match $scan_family* [[$inst getMaster] getName]]} {
     continue
   }
   set clock [clock_port [[$inst findITerm CLK] getNet]]

@@ -1,7 +1,7 @@
-# every flip-flop becomes the scan cell; its scan data input stays open until
-# the chains are stitched after the first placement
+# every flip-flop becomes the scan cell of its drive strength; its scan data
+# input stays open until the chains are stitched after the first placement
 set block [ord::get_db_block]
-set scan_master [[ord::get_db] findMaster $::env(SCAN_CELL)]
+set scan_family [string range $::env(SCAN_CELL) 0 [string last _ $::env(SCAN_CELL)]]
 set inverter_master [[ord::get_db] findMaster sg13g2_inv_1]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set swapped 0
@@ -13,6 +13,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
+  set scan_master [[ord::get_db] findMaster $scan_family[lindex [split $master_name _] end]]
   set nets {}
   foreach pin {D Q Q_N CLK RESET_B} {
     set iterm [$inst findITerm $pin]
@@ -44,4 +45,4 @@ foreach inst [$block getInsts] {
   }
   incr swapped
 }
-puts "scan swap: $swapped flip-flops now $::env(SCAN_CELL), $inverted with an inverter for Q_N"
+puts "scan swap: $swapped flip-flops now ${scan_family}N, $inverted with an inverter for Q_N"

@@ -1,8 +1,8 @@
 set ::env(DESIGN_NAME) dmc_top
 
 # floorplan
-set ::env(DIE_AREA) "0 0 3180 2000"
-set ::env(CORE_AREA) "20 20 3160 1980"
+set ::env(DIE_AREA) "0 0 3300 2060"
+set ::env(CORE_AREA) "20 20 3280 2040"
 set ::env(PLACE_SITE) CoreSite
 set ::env(MACRO_PLACE_HALO) "10 10"
 set ::env(MACRO_PIN_CHANNEL) 80
@@ -37,14 +37,25 @@ set ::env(PDN_M5_PITCH) 30.0
 
 # placement
 set ::env(DONT_TOUCH_CELLS) "*u_iso_* *u_root_gate*"
+set ::env(CLOCK_ROOT_CELL) u_root_gate.u_cell
+set ::env(CLOCK_PORT) clk_pix
 set ::env(PLACE_DENSITY) 0.55
 set ::env(TIMING_DERATE) 0.05
+set ::env(TIMING_CORNERS) "slow fast"
+set ::env(EXTRACTION_SCALE) "slow 1.12 typ 1.0 fast 0.88"
+set ::env(SETUP_SLACK_MARGIN) 0.05
 
 # clock tree
 set ::env(CTS_CLUSTER_SIZE) 8
 set ::env(CTS_CLUSTER_DIAMETER) 60
-set ::env(CTS_BUF_DISTANCE) 100
+set ::env(CTS_MAX_FANOUT) 8
 set ::env(CTS_BUF_LIST) "sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16"
+set ::env(CTS_ROOT_BUF) sg13g2_buf_16
+set ::env(CTS_NDR) half
+set ::env(CTS_SRAM_EARLY) 0.2
+set ::env(CTS_ROUTE_GROWTH) 0.08
+set ::env(MIN_CLOCK_ROUTING_LAYER) Metal4
+set ::env(MAX_CLOCK_ROUTING_LAYER) TopMetal1
 set ::env(HOLD_SLACK_MARGIN) 0.1
 
 # routing
@@ -52,4 +63,5 @@ set ::env(MIN_ROUTING_LAYER) Metal2
 set ::env(MAX_ROUTING_LAYER) Metal5
 set ::env(GRT_LAYER_ADJUSTMENTS) "Metal2 0.3 Metal3 0.2 Metal4-Metal5 0.1"
 set ::env(FILL_CELLS) "sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8"
-set ::env(MAX_CLOCK_ROUTING_LAYER) TopMetal1
+set ::env(ANTENNA_DIODE) sg13g2_antennanp
+set ::env(ANTENNA_MARGIN) 10

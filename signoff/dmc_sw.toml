@@ -6,6 +6,11 @@ synth = "build/syn/dmc_sw/dmc_sw.v"
 def = "build/pnr/dmc_sw/6_final.def"
 gds = "build/pnr/dmc_sw/6_final.gds"
 
+# the kit's extra rules run on one core for over an hour at this size, and a
+# release of over 10,000 cells leaves them out too
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dmc_sw_drive.sdc", "constraints/dmc_sw_func.sdc"]

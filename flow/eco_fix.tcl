@@ -1,0 +1,80 @@
+source $::env(FLOW_DIR)/load.tcl
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+foreach sdc $::env(SDC) {
+  read_sdc $sdc
+}
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_CLOCK_ROUTING_LAYER)
+set block [ord::get_db_block]
+foreach corner $corners {
+  read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $corner] : {}}] $::env(BUILD_DIR)/5_route_$corner.spef
+}
+
+# a net keeps its wires unless a pin on it was added, removed or moved
+proc net_pins {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set places {}
+    foreach iterm [$net getITerms] {
+      lappend places [[$iterm getInst] getName]/[[$iterm getMTerm] getName]@[[$iterm getInst] getLocation]
+    }
+    dict set pins [$net getName] [lsort $places]
+  }
+  return $pins
+}
+
+# repair on the extracted wires, then only the touched nets are routed again
+set before [net_pins $block]
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+set rerouted 0
+dict for {name places} [net_pins $block] {
+  if {![dict exists $before $name] || [dict get $before $name] ne $places} {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+}
+global_route -end_incremental
+repair_antennas $::env(ANTENNA_DIODE) -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
+detailed_placement
+filler_placement $::env(FILL_CELLS)
+global_connect
+puts "eco: $rerouted nets routed again"
+
+detailed_route -output_drc $::env(BUILD_DIR)/5_1_eco_drc.rpt
+
+# diodes for what the route left, and another route until it is clean
+proc drc_count {} {
+  set file [open $::env(BUILD_DIR)/5_1_eco_drc.rpt]
+  set count [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+  return $count
+}
+for {set round 1} {$round <= 3 && ([check_antennas] > 0 || [drc_count] > 0)} {incr round} {
+  remove_fillers
+  repair_antennas $::env(ANTENNA_DIODE) -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
+  detailed_placement
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  detailed_route -output_drc $::env(BUILD_DIR)/5_1_eco_drc.rpt
+}
+puts "eco: [check_antennas] antenna and [drc_count] router violations left"
+check_placement
+write_db $::env(BUILD_DIR)/6_final.odb
+write_def $::env(BUILD_DIR)/6_final.def
+
+set spef_name 6_final
+source $::env(FLOW_DIR)/extract.tcl
+puts "setup [format %.3f [sta::worst_slack -max]] tns [format %.3f [sta::total_negative_slack -max]] hold [format %.3f [sta::worst_slack -min]]"
+report_checks -path_delay max -group_path_count 5 -fields {fanout} -digits 3 > $::env(BUILD_DIR)/6_final_paths.rpt
+report_checks -path_delay min -group_path_count 5 -digits 3 > $::env(BUILD_DIR)/6_final_hold.rpt
