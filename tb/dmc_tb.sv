@@ -1535,6 +1535,23 @@ module dmc_tb;
     wait_plans();
     expect_lines(prior, 10 + 40 + 30 + 6, "frames of the reload run");
     read_notready(count);
+
+    // frames of 48 lines read rows 0 to 3, all in macro 0, and this one
+    // reads every macro
+    say("frame of 1,080 short lines that reads every plane-store macro");
+    set.frame_lines = 11'd1080;
+    program_set(set);
+    commit();
+    frame = frames_planned++;
+    for (int number = 0; number < 48; number++)
+      void'(add_line(frame, number, number == 0, 0, number == 0 ? 300 : random.between(4, 12), MIN_GAP));
+    wait_plans();
+    prior = corrected_lines();
+    frame = frames_planned++;
+    for (int number = 0; number < 1080; number++)
+      void'(add_line(frame, number, number == 0, 0, number == 0 ? LINE_CYCLES : random.between(4, 12), number == 0 ? 40 : MIN_GAP));
+    wait_plans();
+    expect_lines(prior, 1080, "frame of 1,080 lines");
   endtask
 
   task automatic run_ring();
@@ -1871,6 +1888,48 @@ module dmc_tb;
     frame = add_frame(48, MIN_GAP, '{20});
     wait_plans();
     expect_lines(prior, 52 - 6 + 30 + 40, "frames of the marker run");
+    read_notready(count);
+
+    // line 64 frees the buffer of row 3 in the cycle in which the next frame
+    // starts, so the row that the decoder claims next belongs to that frame
+    say("frame start right after a one-cycle line at a band boundary past FRAME_LINES");
+    prior = corrected_lines();
+    frame = frames_planned++;
+    for (int number = 0; number < 65; number++)
+      void'(add_line(frame, number, number == 0, 0, number == 0 ? LINE_CYCLES : number == 64 ? 1 : random.between(6, 40), number == 0 ? 40 : MIN_GAP));
+    frame = add_frame(48, MIN_GAP, '{-1}, 0);
+    wait_plans();
+    expect_lines(prior, 48 + 47, "frames around the gapless frame start");
+
+    // each frame ends 4 to 160 cycles after its line 16 starts, while the
+    // decoder still reads row 2 or 3
+    say("frames cut short while the decoder reads node rows");
+    prior = corrected_lines();
+    for (int trial = 0; trial < 17; trial++) begin
+      frame = frames_planned++;
+      for (int number = 0; number < 17; number++) begin
+        int cycles = random.between(1, 8);
+        int gap = MIN_GAP;
+        if (number == 0) begin
+          cycles = trial == 0 ? LINE_CYCLES : random.between(150, 300);
+          gap = trial == 0 ? 40 : random.between(0, 100);
+        end
+        if (number == 16) cycles = random.between(4, 60);
+        void'(add_line(frame, number, number == 0, 0, cycles, gap));
+      end
+    end
+    wait_plans();
+    expect_lines(prior, 16, "frames cut short");
+
+    // rows 0 to 2 of this frame are decoded while no pixel comes, and line 1
+    // starts after the bound for an early frame
+    say("frame cut short, then a pause after its first line");
+    prior = corrected_lines();
+    frame = frames_planned++;
+    for (int number = 0; number < 48; number++)
+      void'(add_line(frame, number, number == 0, 0, number == 0 ? 4 : random.between(6, 40), number == 1 ? EARLY_FRAME_BOUND + 200 : MIN_GAP));
+    wait_plans();
+    expect_lines(prior, 47, "frame after the pause");
     read_notready(count);
   endtask
 
