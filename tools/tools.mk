@@ -41,3 +41,7 @@ equiv = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) bash tools/equiv.sh $(1) $(2) $(3)
 # and adds the plusargs; times are in ticks of 1 ps.
 SIM_ACTIVITY = $(POPPY) sim -nospecify --timescale 1ns/1ps --seed 1 --threads {threads} -f {files} --top {top} \
 	--activity {saif} --activity-scope {scope} --activity-from {start} -timeout {end}
+
+# equivalence of a final, scan-stitched netlist with the RTL, in functional mode
+# $(call equiv_final,TOP,NETLIST,OUT,CLOCKS,FILES)
+equiv_final = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) bash tools/equiv_final.sh $(1) $(2) $(3) "$(4)" $(5)

@@ -1,0 +1,70 @@
+#!/usr/bin/env bash
+# Proves a level's final (scan-stitched, routed) netlist equal to its RTL.
+#   equiv_final.sh TOP NETLIST OUT_FOLDER CLOCKS RTL_FILES...
+# The scan outputs are taken off the reference and off a copy of the netlist,
+# and scan_en and test_mode are held at 0, so the functional mode is compared.
+# eqcheck refuses paths through links and inputs in its working folder, so the
+# inputs go one folder below the real working folder.
+set -euo pipefail
+top=$1 netlist=$2 out=$3 clocks=$4
+shift 4
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+libs=("$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+      "$kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib"
+      "$kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib")
+sources=()
+for file in "$@"; do
+  sources+=("$(realpath "$file")")
+done
+
+mkdir -p "$out"
+work=$(realpath "$out")
+rm -rf "$work/in"
+mkdir -p "$work/in"
+
+# scan outputs become plain wires in the netlist's copy
+python3 - "$netlist" "$work/in/$top.v" "$top" <<'PY'
+import re, sys
+source, target, top = sys.argv[1:4]
+text = open(source).read()
+start = text.index(f"module {top} ")
+end = text.index("endmodule", start)
+body = text[start:end]
+body = re.sub(r"\n\s*scan_out,", "", body, count=1)
+body = re.sub(r",\s*\n\s*scan_out\);", ");", body, count=1)
+body = re.sub(r"\boutput (\[\d+:0\] )?scan_out;", r"wire \1scan_out;", body, count=1)
+open(target, "w").write(text[:start] + body + text[end:])
+PY
+
+boxes=()
+if [ "$top" = dmc_top ]; then
+  boxes=(--blackbox dmc_sw)
+fi
+library_flags=()
+for lib in "${libs[@]}"; do
+  library_flags+=(--lib "$lib")
+done
+"${GATESYN:-gatesyn}" ref --top "$top" "${library_flags[@]}" "${boxes[@]}" --remove-port scan_out \
+  -o "$work/in/ref.v" --findings "$work/in/findings.txt" "${sources[@]}" > "$work/ref.log" 2>&1
+
+quoted=$(printf "'%s', " "${libs[@]}")
+cat > "$work/job.yaml" <<JOB
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/$top.v', 'in/ref.v.boxes']
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
+liberty_files: [${quoted%, }]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: [$clocks]
+control_rule: off
+clock_gates: as_enables
+constants: {test_mode: 0, scan_en: 0}
+budget_wall_s: 1800
+threads: ${TOOL_THREADS:-8}
+JOB
+
+cd "$work"
+"${EQCHECK:-eqcheck}" --config job.yaml > eqcheck.log 2>&1
