@@ -26,7 +26,7 @@ TOP_NETLIST := $(TOP_SYNTH)/dmc_top.v
 
 COMMA := ,
 
-.PHONY: all check synth equiv bench layout signoff signoff-sw signoff-top ci ci-layout clean clean-layout FORCE
+.PHONY: all check synth equiv equiv-final bench layout signoff signoff-sw signoff-top ci ci-layout clean clean-layout FORCE
 
 all: synth layout
 
@@ -118,7 +118,7 @@ signoff-top: signoff-sw $(TOP_PNR)/6_final.gds $(TOP_PNR)/power_sources.toml
 ci-layout: route-check early layout-check
 
 ci:
-	bash .ci/run
+	bash scripts/ci_steps.sh
 
 clean-layout:
 	rm -rf $(PNR_DIR)/dmc_sw $(PNR_DIR)/dmc_top $(VIEWS_DIR)
@@ -127,3 +127,15 @@ clean-layout:
 clean: clean-layout
 	rm -rf build/syn build/bench build/signoff build/signoff_*
 	rm -f $(STAMPS)/synth_* $(STAMPS)/equiv_* $(STAMPS)/bench $(STAMPS)/power_sources
+
+# equivalence of the final netlists with the RTL
+
+equiv-final: build/eqf/dmc_sw/passed build/eqf/dmc_top/passed
+
+build/eqf/dmc_sw/passed: $(SW_PNR)/6_final.v $(SW_RTL) tools/equiv_final.sh
+	$(call equiv_final,dmc_sw,$(SW_PNR)/6_final.v,build/eqf/dmc_sw,'clk_pix',$(SW_RTL))
+	touch $@
+
+build/eqf/dmc_top/passed: $(TOP_PNR)/6_final.v $(TOP_RTL) tools/equiv_final.sh
+	$(call equiv_final,dmc_top,$(TOP_PNR)/6_final.v,build/eqf/dmc_top,'clk_pix'$(COMMA) 'clk_ring',$(TOP_RTL))
+	touch $@
