@@ -10,6 +10,9 @@ export TOOL_THREADS
 # versions, hashed into the stamps of the steps that use each tool
 SYNTH_VERSION := $(shell $(GATESYN) --version 2>/dev/null)
 SIM_VERSION := $(shell $(POPPY) --version 2>/dev/null)
+
+# the simulator command of the own four-state checks
+SIM := $(POPPY) sim
 PNR_VERSION := $(shell $(LAYPNR) -version 2>/dev/null)
 EQUIV_VERSION := $(shell $(EQCHECK) --version 2>/dev/null)
 
