@@ -102,8 +102,9 @@ $(TOP_PNR)/power_sources.toml: $(STAMPS)/power_sources
 
 # sign-off, one whole run a level, the partition first, then the project's
 # own checks where another makefile brings them
--include scripts/checks.mk
-CHECK_TARGETS ?= $(if $(wildcard scripts/checks.mk),checks)
+include scripts/checks.mk
+include scripts/own_checks.mk
+CHECK_TARGETS ?= checks check-own
 
 signoff: signoff-sw signoff-top $(CHECK_TARGETS)
 
