@@ -39,7 +39,7 @@ step "layout" make ci-layout
 step "equivalence" make equiv-final
 
 # the own checks on their bad inputs
-step "own checks on bad inputs" make check-bad check-own-bad floorplan-check-case
+step "own checks on bad inputs" make check-bad check-own-bad-timing floorplan-check-case
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

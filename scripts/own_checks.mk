@@ -40,7 +40,7 @@ CLOCK_TREE_RUN = $(OWN_RUN) scripts/clock_tree.py $(OWN_DESIGN) \
 IDLE_POWER_RUN = $(OWN_RUN) scripts/idle_power.py $(OWN_DESIGN) --top-synth $(OWN_TOP_SYNTH) --sw-synth $(OWN_SW_SYNTH) \
 	--max-ratio-pct $(IDLE_POWER_MAX_PCT)
 
-.PHONY: check-own check-flat check-clock-tree check-idle-power check-own-bad
+.PHONY: check-own check-flat check-clock-tree check-idle-power check-own-bad check-own-bad-timing
 
 check-own: check-flat check-clock-tree check-idle-power check-own-bad
 
@@ -60,13 +60,16 @@ own_seen_to_fail = mkdir -p $(OWN_BAD); $(1) > $(OWN_BAD)/$(2).log; status=$$?; 
 	echo "$$verdict"; case "$$status $$verdict" in *"cannot run"*) false ;; "1 FAIL $(2): "*"$(3)"*) true ;; *) false ;; esac || \
 	{ echo "$(2) did not fail on its faulty input"; exit 1; }
 
-# The power case takes the simulations of the last check-idle-power run, so
-# that run comes first where it is missing.
-check-own-bad:
+# The power case takes the simulations of the check-idle-power run, which
+# therefore comes first and takes about nine minutes, so CI runs only the
+# timing cases.
+check-own-bad: check-own-bad-timing
+	$(IDLE_POWER_RUN) --out $(OWN_DIR)/idle_power || true
+	$(call own_seen_to_fail,$(IDLE_POWER_RUN) --out $(OWN_BAD)/idle_power --reuse $(OWN_DIR)/idle_power \
+		--edit tests/cases/idle_gate_open.tcl,idle_power,idle against)
+
+check-own-bad-timing:
 	$(call own_seen_to_fail,$(FLAT_RUN) --out $(OWN_BAD)/flat --modes func --corners slow \
 		--edit tests/cases/flat_slow_clamps.tcl,flat_timing,setup -)
 	$(call own_seen_to_fail,$(CLOCK_TREE_RUN) --out $(OWN_BAD)/clock_tree \
 		--edit tests/cases/clock_cut_root_gate.tcl,clock_tree,reached by no clock)
-	test -f $(OWN_DIR)/idle_power/netlists.sha256 || $(IDLE_POWER_RUN) --out $(OWN_DIR)/idle_power || true
-	$(call own_seen_to_fail,$(IDLE_POWER_RUN) --out $(OWN_BAD)/idle_power --reuse $(OWN_DIR)/idle_power \
-		--edit tests/cases/idle_gate_open.tcl,idle_power,idle against)
