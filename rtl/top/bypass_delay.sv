@@ -4,6 +4,7 @@ module bypass_delay #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                test_mode,
   input  logic [30*LANES-1:0] in_data,
   input  logic                in_valid,
   input  logic                in_line,
@@ -47,17 +48,38 @@ module bypass_delay #(
   end
 
   // data, moved only with a pixel
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int k = 0; k < DEPTH; k++) begin
-        data[k] <= '0;
+  // each stage has its own clock gate, because the data stages are most of
+  // the top's flip-flops and would otherwise be clocked through every slot
+  for (genvar k = 0; k < DEPTH; k++) begin : g_stage
+    logic stage_clk;
+
+    if (k == 0) begin : g_first
+      clock_gate u_gate (
+        .clk(clk),
+        .enable(in_valid),
+        .test_enable(test_mode),
+        .gated_clk(stage_clk)
+      );
+
+      always_ff @(posedge stage_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          data[k] <= '0;
+        end else begin
+          data[k] <= in_data;
+        end
       end
-    end else begin
-      if (in_valid) begin
-        data[0] <= in_data;
-      end
-      for (int k = 1; k < DEPTH; k++) begin
-        if (valid[k-1]) begin
+    end else begin : g_next
+      clock_gate u_gate (
+        .clk(clk),
+        .enable(valid[k-1]),
+        .test_enable(test_mode),
+        .gated_clk(stage_clk)
+      );
+
+      always_ff @(posedge stage_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          data[k] <= '0;
+        end else begin
           data[k] <= data[k-1];
         end
       end

@@ -171,6 +171,7 @@ module dmc_top #(
   ) u_bypass_delay (
     .clk(clk_pix),
     .rst_n(rst_pix_sync_n),
+    .test_mode(test_mode),
     .in_data(in_data),
     .in_valid(in_valid),
     .in_line(in_line),
