@@ -14,10 +14,13 @@ order, capture registers by their connection to the read pins, scan cells by
 their clock, the clock root by name). Every stage saves its database and a
 DEF, so that a stage can be redone alone.
 
-The figures below come from run 8 of ``runs/runs.csv`` (``LANES`` = 5, the
-netlists of ``make synth``) unless another run is named. Timing is at the slow
-corner for setup and the fast corner for hold, with 5% derates, on extracted
-wires once a level is routed.
+The figures below come from run 12 of ``runs/runs.csv`` (``LANES`` = 5, the
+netlists of ``make synth``; ``dmc_sw`` as routed in run 11) unless another run
+is named. Timing is at the slow corner for setup and the fast corner for hold,
+with 5% derates. Once a level is routed its wires are extracted with the kit's
+nominal rules, and the slow corner reads them with 1.12 times the capacitance
+and the fast corner with 0.88 times, as sign-off does
+(``flow/spef_corners.py``).
 
 Stages
 ------
@@ -347,17 +350,31 @@ tree is built in three parts:
 - The top's tree drives the root gate and its own registers, and is balanced
   to the partition's registers as its routed views give them.
 
-Trees are built from ``sg13g2_buf_4``, ``_8`` and ``_16`` (``_16`` at the
-root) with clusters of at most 8 sinks of at most 60 um, because the kit's
-fanout limit of 8 holds on clock nets too. The tree builder gets a skew bound
-of 0.3 ns (``tools/tools.mk``), and no distance between buffers: with the
-trial's 100 um (taken as 151 um) the partition's tree was 24 to 27 buffers
-deep and 3.01 to 3.28 ns long, and without it 8 to 9 deep and 1.41 to 1.67 ns
-(estimates at the clock tree stage, run 7). Clock nets are routed on Metal4
-and Metal5 (TopMetal1 at the top, where ``clk_pix`` comes down between the
-straps), and their upper half gets the tree builder's non-default rule of
-double width and spacing. Routing the tree on Metal2 to Metal5 estimated
-1.81 to 2.09 ns, on Metal4 and Metal5 1.21 to 1.49 ns.
+Trees are built with clusters of at most 8 sinks of at most 60 um, because the
+kit's fanout limit of 8 holds on clock nets too, from ``sg13g2_buf_4``, ``_8``
+and ``_16`` in ``dmc_sw`` and from ``_8`` and ``_16`` at the top, with
+``_16`` at the root. The tree builder gets a skew bound of 0.3 ns
+(``tools/tools.mk``), and no distance between buffers: with the trial's 100 um
+(taken as 151 um) the partition's tree was 24 to 27 buffers deep and 3.01 to
+3.28 ns long, and without it 8 to 9 deep and 1.41 to 1.67 ns (estimates at the
+clock tree stage, run 7). Clock nets are routed on Metal4 and Metal5
+(TopMetal1 at the top, where ``clk_pix`` comes down between the straps), and
+their upper half gets the tree builder's non-default rule of double width and
+spacing. Routing the tree on Metal2 to Metal5 estimated 1.81 to 2.09 ns, on
+Metal4 and Metal5 1.21 to 1.49 ns. At the top the ``sg13g2_buf_8`` and
+``_16`` alone took the top's latest registers from 3.19 to 3.06 ns (runs 11
+and 12), because the ``_4`` and ``_8`` that the tree builder had put on long
+nets of 0.25 to 0.30 pF gave slews of 0.2 ns and more once routed.
+
+**Sinks behind a macro.** The SRAMs obstruct Metal4, so an upright clock
+wire cannot cross a row of them in ``dmc_sw``. In run 9 one leaf net of
+``dmc_sw`` reached a clock gate on the far side of the node rows and came to
+0.54 pF, which left six registers 0.5 ns behind the rest. After the tree is
+built, every sink that no L-shaped path reaches from its driver without
+crossing such a macro moves to the nearest net of its own branch (never past
+a clock gate) that reaches it, arrives within 0.1 ns and has a load to spare,
+within two cluster diameters. Run 11 moved 9 sinks; 41 others, mostly the
+trunk's own buffers and the leaves of gated branches, have no such net.
 
 **SRAM clocks.** Each macro's clock pin is taken off the clock net while the
 tree is built, so that the tree builder gives the SRAMs no tree of their own
@@ -369,53 +386,48 @@ registers sit behind the clock gates of their read enable, so the nearest such
 net is 0.35 to 0.40 ns early; where a net is over 0.1 ns earlier than the
 target, the macro is fed through one ``sg13g2_buf_4`` beside the net's driver.
 The macros then arrive 0.02 to 0.21 ns before their capture registers
-(estimate at the clock tree stage).
+(estimate at the clock tree stage, run 7).
 
 **Balance of the levels.** The top's tree builder balances its registers to
 the partition's longest clock path (the view's ``max_clock_tree_path``) and
 does so with a chain of single-fanout buffers on the top's trunk. Run 7 left
 the top's registers at 2.91 to 3.31 ns, while the partition's registers lay
 at 2.27 to 2.70 ns. The views stage therefore writes the mean clock arrival at
-the partition's registers and macros (``build/views/dmc_sw_latency.txt``,
-1.77 ns from the pin in run 8, 1.57 to 2.00 ns), and after the top's tree is
-built buffers of the chain are taken out until the top's mean register
-arrival, grown by the 8% that routing added to the partition's tree
-(``CTS_ROUTE_GROWTH``, 1.80 to 1.96 ns mean in run 7), meets the pin
-arrival plus that mean. Run 8 took out 4 of 9 chain buffers.
+the partition's registers and macros (``build/views/dmc_sw_latency.txt``),
+and after the top's tree is built buffers of the chain are taken out until the
+top's mean register arrival, grown by the 8% that routing added to the
+partition's tree (``CTS_ROUTE_GROWTH``, 1.80 to 1.96 ns mean in run 7), meets
+the pin arrival plus that mean. Run 12 took out 3 of 12 chain buffers, and the
+two levels' means came within 0.02 ns of each other once routed.
 
-Clock arrival at the slow corner without derates, on extracted wires (the
-partition's registers as the top's arrival at ``u_sw/clk_pix`` plus the
-views' range, so an estimate):
+``make clock-report`` times both final netlists flat in the static timer at
+the slow corner, on the sign-off's wires and without derates, and writes the
+range at every ``clk_pix`` register and SRAM clock pin
+(``build/pnr/clock_report.txt``):
 
 .. list-table::
    :header-rows: 1
 
    * - Sinks
-     - Run 7 (ns)
-     - Run 8 (ns)
-   * - Top ``clk_pix`` registers (3,454)
-     - 2.91 to 3.31
-     - 2.43 to 2.98
-   * - Top SRAMs (10)
-     - 2.75 to 3.14
-     - 2.33 to 2.71
-   * - ``u_sw/clk_pix``
-     - 0.70
-     - 0.75
+     - Run 11 (ns)
+     - Run 12 (ns)
+   * - Top registers and SRAMs (3,464)
+     - 2.40 to 3.19, mean 2.73
+     - 2.38 to 3.06, mean 2.65
    * - ``dmc_sw`` registers and SRAMs (6,047)
-     - 2.27 to 2.70
-     - 2.32 to 2.75
+     - 2.33 to 2.81, mean 2.64
+     - 2.32 to 2.81, mean 2.64
    * - Both levels
-     - 2.27 to 3.31 (skew 1.04)
-     - 2.32 to 2.98 (skew 0.66)
+     - 2.33 to 3.19 (skew 0.87)
+     - 2.32 to 3.06 (skew 0.74)
 
-Inside ``dmc_sw`` routing moved the registers from 1.72 to 1.87 ns at the
-clock tree stage to 1.83 to 2.18 ns on extracted wires (driven through
-``sg13g2_buf_4`` as the partition's constraints give it), about 0.15 ns on
-average and 0.34 ns at most. The latest registers are the capture registers
-of the node-row buffers, behind clock gates (``sg13g2_slgcp_1``, about 0.5 ns
-at the slow corner) whose leaf nets grew most. ``clk_ring`` has its own tree
-(0.98 to 1.13 ns at the top).
+Both figures miss their targets (3.0 ns and 0.6 ns), and ``signoff/pending``
+lists them. Each level's tree spreads once routed, the top's over 0.68 ns and
+the partition's over 0.49 ns, though both were built within 0.3 ns. The
+latest registers sit behind clock gates (``sg13g2_slgcp_1``, 0.5 ns at the
+slow corner and up to 0.8 ns behind a slow edge), on branches whose long nets
+grew most in routing. ``clk_ring`` has its own tree (1.17 to 1.41 ns at the
+top).
 
 Power grid
 ----------
@@ -527,10 +539,14 @@ that reach into it are unchecked at the top. Before the top's global route a
 diode is put just outside every input pin of ``u_sw`` and beside every gate
 that an output of ``u_sw`` drives (695 diodes in run 8).
 
+Every input and output port gets a buffer of its own after the first global
+placement (``buffer_ports``), because sign-off wants a buffer at each port
+that switches.
+
 The ECO stage extracts the routed level and reads its slack, slew, load and
-fanout limits, the router's last violations and the antennas. Where all are
+fanout limits at both corners, the router's last violations and the antennas. Where all are
 clean the routed database becomes ``6_final`` unchanged. Otherwise a second
-session repairs on the extracted wires, removes the wires of every net whose
+session repairs limits and timing on the extracted wires, removes the wires of every net whose
 pins were added, removed or moved, routes those again and repeats diodes and
 routing until no antenna or router violation is left. The database and DEF are
 written before any extraction, which drops the router's patches.
@@ -543,20 +559,24 @@ written before any extraction, which drops the router's patches.
      - Extracted before ECO
      - After ECO
      - Router violations
-   * - ``dmc_sw``
-     - +0.322, -0.143 ns
-     - +0.266, +0.059 ns
-     - no round
+   * - ``dmc_sw`` (run 11)
+     - +0.214, +0.081 ns
+     - -0.208, +0.061 ns, 1 limit
+     - +0.066, +0.130 ns (1,163 nets routed again)
      - 0
-   * - ``dmc_top``
-     - +0.467, +0.100 ns
-     - +0.351, -0.002 ns
-     - +0.350, +0.129 ns (283 nets routed again)
+   * - ``dmc_top`` (run 12)
+     - +0.121, +0.100 ns
+     - +0.023, +0.097 ns, 3 limits
+     - +0.103, +0.139 ns (306 nets routed again)
      - 0
 
-In run 7 the top's global-route estimate gave +0.42 ns where the extraction
-found -0.56 ns on the plane-store read multiplexer, whose weak gates drove up
-to 0.22 pF with slews of 2 ns. The ECO round repaired it.
+The global route's estimate is no guide to the extracted slack here. In run 7
+the top's estimate gave +0.42 ns where extraction found -0.56 ns on the
+plane-store read multiplexer, whose weak gates drove up to 0.22 pF with slews
+of 2 ns, and in run 11 ``dmc_sw``'s port paths from ``in_line`` lost 0.4 ns
+the same way. The ECO round repaired both. The repair at the global route and
+in the ECO aims 0.05 ns past zero (``SETUP_SLACK_MARGIN``) and 0.1 ns past
+zero for hold, because IHP's SRAM inputs need hold margin.
 
 GDS
 ---

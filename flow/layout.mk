@@ -15,7 +15,7 @@ SW_SCRIPTS := $(LAYOUT_COMMON) flow/settings_sw.tcl flow/extract.tcl flow/spef_c
 TOP_SCRIPTS := $(LAYOUT_COMMON) flow/settings_top.tcl flow/extract.tcl flow/spef_corners.py
 
 .PHONY: layout floorplan place views cts route final gds layout-check floorplan-check-case layout-images \
-	route-check early early-sw early-top ci-layout
+	route-check early early-sw early-top ci-layout clock-report
 
 layout: gds layout-check
 
@@ -164,6 +164,22 @@ route-check: $(SW_PNR)/6_final.odb $(TOP_PNR)/6_final.odb
 	$(call ROUTE_CHECK_RUN,$(SW_PNR),settings_sw.tcl,$(SW_SDC))
 	$(call ROUTE_CHECK_RUN,$(TOP_PNR),settings_top.tcl,$(TOP_SDC),$(TOP_VIEWS_ENV))
 	grep -h "^route check" $(SW_PNR)/route_check.log $(TOP_PNR)/route_check.log
+
+# insertion delay and skew of clk_pix over both levels, timed flat
+NETLIST_RUN = $(call pnr_run,$(1),flow/netlist.tcl,$(2),,$(3),$(1)/6_final.odb,$(4),netlist)
+
+$(SW_PNR)/6_final.v: $(SW_PNR)/6_final.odb flow/netlist.tcl
+	$(call NETLIST_RUN,$(SW_PNR),settings_sw.tcl,$(SW_SDC))
+
+$(TOP_PNR)/6_final.v: $(TOP_PNR)/6_final.odb flow/netlist.tcl
+	$(call NETLIST_RUN,$(TOP_PNR),settings_top.tcl,$(TOP_SDC),$(TOP_VIEWS_ENV))
+
+clock-report: $(SW_PNR)/6_final.v $(TOP_PNR)/6_final.v flow/clock_report.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) PDK_ROOT=$(PDK_ROOT) SW_PNR=$(SW_PNR) TOP_PNR=$(TOP_PNR) SDC="$(TOP_SDC)" \
+		REPORT=$(PNR_DIR)/clock_report.txt TARGET_LATENCY=3.0 TARGET_SKEW=0.6 \
+		sta -exit flow/clock_report.tcl > $(PNR_DIR)/clock_report.log 2>&1 || { tail -5 $(PNR_DIR)/clock_report.log; false; }
+	grep "^clock report" $(PNR_DIR)/clock_report.log
+	cat $(PNR_DIR)/clock_report.txt
 
 # sign-off's early checks on each level's placed DEF
 early: early-sw early-top

@@ -49,7 +49,7 @@ set ::env(SETUP_SLACK_MARGIN) 0.05
 set ::env(CTS_CLUSTER_SIZE) 8
 set ::env(CTS_CLUSTER_DIAMETER) 60
 set ::env(CTS_MAX_FANOUT) 8
-set ::env(CTS_BUF_LIST) "sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16"
+set ::env(CTS_BUF_LIST) "sg13g2_buf_8 sg13g2_buf_16"
 set ::env(CTS_ROOT_BUF) sg13g2_buf_16
 set ::env(CTS_NDR) half
 set ::env(CTS_SRAM_EARLY) 0.2
