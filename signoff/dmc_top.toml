@@ -129,3 +129,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched by placement after the floorplan, and scan outputs 12 to 19 are tied low until then"
+
+# power and static IR drop at the peak draw of the requirements: the corrected
+# rows just after a slot in the sustained workload, at full rate with
+# full-scale planes, whose window the workload run prints
+[power]
+from_ns = "peak_from_ns"
+to_ns = "peak_to_ns"
