@@ -7,13 +7,14 @@ CHECK_PYTHON ?= $(or $(PYTHON_EXE),python3)
 PDK_ROOT ?= /opt/pdk
 SIM_CMD ?= $(SIM)
 
-CHECK_TOP_NETLIST ?= build/syn/dmc_top/dmc_top.v
-CHECK_SW_NETLIST ?= build/syn/dmc_sw/dmc_sw.v
+# the final netlists and GDS of the layout flow
+CHECK_TOP_NETLIST ?= build/pnr/dmc_top/6_final.v
+CHECK_SW_NETLIST ?= build/pnr/dmc_sw/6_final.v
 XRESET_NETLISTS ?= $(CHECK_TOP_NETLIST) $(CHECK_SW_NETLIST)
 ISOLATION_NETLIST ?= $(CHECK_TOP_NETLIST)
-SCAN_TOP_NETLIST ?= $(CHECKS_DIR)/netlists/dmc_top.v
-SCAN_SW_NETLIST ?= $(CHECKS_DIR)/netlists/dmc_sw.v
-TM2_GDS ?= build/pnr/dmc_top/dmc_top.gds build/pnr/dmc_sw/dmc_sw.gds
+SCAN_TOP_NETLIST ?= $(CHECK_TOP_NETLIST)
+SCAN_SW_NETLIST ?= $(CHECK_SW_NETLIST)
+TM2_GDS ?= build/pnr/dmc_top/6_final.gds build/pnr/dmc_sw/6_final.gds
 
 CHECK_RUN = SIM_CMD="$(SIM_CMD)" PDK_ROOT=$(PDK_ROOT) CHECK_THREADS=$(CHECK_THREADS) python3
 
@@ -31,21 +32,6 @@ check-isolation:
 check-scan: $(SCAN_SW_NETLIST) $(SCAN_TOP_NETLIST)
 	$(CHECK_RUN) scripts/scan_shift.py --top dmc_sw --out $(CHECKS_DIR)/scan/dmc_sw $(SCAN_SW_NETLIST)
 	$(CHECK_RUN) scripts/scan_shift.py --top dmc_top --out $(CHECKS_DIR)/scan/dmc_top $(SCAN_TOP_NETLIST) $(SCAN_SW_NETLIST)
-
-# netlists of the routed layouts, until the flow writes its own
-ROUTED_DEF_SW ?= build/pnr/dmc_sw/5_route.def
-ROUTED_DEF_TOP ?= build/pnr/dmc_top/5_route.def
-PARTITION_LEF ?= build/views/dmc_sw.lef
-CHECK_PLATFORM ?= $(or $(PLATFORM_DIR),$(FLOW_HOME)/platforms/ihp-sg13g2)
-SRAM_LEFS := $(foreach size,512x64 256x32,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_$(size)_c2_bm_bist.lef)
-def_netlist = mkdir -p $(dir $(3)) && PLATFORM_DIR=$(CHECK_PLATFORM) MACRO_LEFS="$(2)" DEF=$(1) NETLIST=$(3) \
-	openroad -no_init -threads $(CHECK_THREADS) -exit scripts/def_netlist.tcl > $(basename $(3)).log 2>&1
-
-$(CHECKS_DIR)/netlists/dmc_sw.v: $(ROUTED_DEF_SW) scripts/def_netlist.tcl
-	$(call def_netlist,$<,$(SRAM_LEFS),$@)
-
-$(CHECKS_DIR)/netlists/dmc_top.v: $(ROUTED_DEF_TOP) $(PARTITION_LEF) scripts/def_netlist.tcl
-	$(call def_netlist,$<,$(SRAM_LEFS) $(PARTITION_LEF),$@)
 
 check-tm2:
 	$(CHECK_PYTHON) scripts/check_topmetal2.py $(TM2_GDS)
