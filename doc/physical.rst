@@ -14,10 +14,10 @@ order, capture registers by their connection to the read pins, scan cells by
 their clock, the clock root by name). Every stage saves its database and a
 DEF, so that a stage can be redone alone.
 
-The figures below come from run 12 of ``runs/runs.csv`` (``LANES`` = 5, the
-netlists of ``make synth``; ``dmc_sw`` as routed in run 11) unless another run
-is named. Timing is at the slow corner for setup and the fast corner for hold,
-with 5% derates. Once a level is routed its wires are extracted with the kit's
+The figures below come from the final layouts of ``runs/runs.csv``
+(``LANES`` = 5, the netlists of ``make synth``): both levels of run 18,
+unless another run is named. Timing is at the slow corner for
+setup and the fast corner for hold, with 5% derates. Once a level is routed its wires are extracted with the kit's
 nominal rules, and the slow corner reads them with 1.12 times the capacitance
 and the fast corner with 0.88 times, as sign-off does
 (``flow/spef_corners.py``).
@@ -119,10 +119,10 @@ placed figures:
      - 6.80 mm2, 1.60:1
      - at most 7 mm2
    * - Utilization (both levels)
-     - 60.3%
+     - 59.9% (1.175 + 0.363 mm2 of cells, 2.395 mm2 of SRAMs)
      - 57% to 67%
    * - ``dmc_sw`` density
-     - 54.4% (1.176 of 2.164 mm2)
+     - 54.3% (1.175 of 2.164 mm2)
      - at most 65%
 
 Regions
@@ -350,21 +350,21 @@ tree is built in three parts:
 - The top's tree drives the root gate and its own registers, and is balanced
   to the partition's registers as its routed views give them.
 
-Trees are built with clusters of at most 8 sinks of at most 60 um, because the
-kit's fanout limit of 8 holds on clock nets too, from ``sg13g2_buf_4``, ``_8``
-and ``_16`` in ``dmc_sw`` and from ``_8`` and ``_16`` at the top, with
-``_16`` at the root. The tree builder gets a skew bound of 0.3 ns
-(``tools/tools.mk``), and no distance between buffers: with the trial's 100 um
-(taken as 151 um) the partition's tree was 24 to 27 buffers deep and 3.01 to
-3.28 ns long, and without it 8 to 9 deep and 1.41 to 1.67 ns (estimates at the
-clock tree stage, run 7). Clock nets are routed on Metal4 and Metal5
-(TopMetal1 at the top, where ``clk_pix`` comes down between the straps), and
-their upper half gets the tree builder's non-default rule of double width and
-spacing. Routing the tree on Metal2 to Metal5 estimated 1.81 to 2.09 ns, on
-Metal4 and Metal5 1.21 to 1.49 ns. At the top the ``sg13g2_buf_8`` and
-``_16`` alone took the top's latest registers from 3.19 to 3.06 ns (runs 11
-and 12), because the ``_4`` and ``_8`` that the tree builder had put on long
-nets of 0.25 to 0.30 pF gave slews of 0.2 ns and more once routed.
+Trees are built from ``sg13g2_buf_8`` and ``_16`` (``_16`` at the root)
+with clusters of at most 8 sinks of at most 60 um, because the kit's fanout
+limit of 8 holds on clock nets too. The tree builder gets a skew bound of
+0.3 ns (``tools/tools.mk``), and no distance between buffers: with the
+trial's 100 um (taken as 151 um) the partition's tree was 24 to 27 buffers
+deep and 3.01 to 3.28 ns long, and without it 8 to 9 deep and 1.41 to 1.67 ns
+(estimates at the clock tree stage, run 7). Clock nets are routed on Metal4
+and Metal5 (TopMetal1 at the top, where ``clk_pix`` comes down between the
+straps), and their upper half gets the tree builder's non-default rule of
+double width and spacing. Routing the tree on Metal2 to Metal5 estimated 1.81
+to 2.09 ns, on Metal4 and Metal5 1.21 to 1.49 ns. Leaving ``sg13g2_buf_4`` out
+took the partition's tree on one placement from 1.90 to 2.05 ns and 9 to 11
+levels to 1.33 to 1.46 ns and 7 to 9 levels (runs 11 and 15), because the
+tree builder had put ``_4`` and ``_8`` on long nets of 0.25 to 0.30 pF whose
+slews grew past 0.2 ns once routed.
 
 **Sinks behind a macro.** The SRAMs obstruct Metal4, so an upright clock
 wire cannot cross a row of them in ``dmc_sw``. In run 9 one leaf net of
@@ -373,8 +373,12 @@ wire cannot cross a row of them in ``dmc_sw``. In run 9 one leaf net of
 built, every sink that no L-shaped path reaches from its driver without
 crossing such a macro moves to the nearest net of its own branch (never past
 a clock gate) that reaches it, arrives within 0.1 ns and has a load to spare,
-within two cluster diameters. Run 11 moved 9 sinks; 41 others, mostly the
-trunk's own buffers and the leaves of gated branches, have no such net.
+within two cluster diameters. Wires may cross macros only on Metal5
+(``CTS_CROSSING_LAYERS``): the SRAMs obstruct Metal4, ``dmc_sw`` obstructs
+every layer up to Metal5, and TopMetal1 is the straps' own. Run 16 moved 11
+sinks in ``dmc_sw`` and 7 at the top; 22 and 41 others, mostly the trunk's own
+buffers and the leaves of gated branches, have no such net (run 18 at the
+top: 3 moved, 30 left).
 
 **SRAM clocks.** Each macro's clock pin is taken off the clock net while the
 tree is built, so that the tree builder gives the SRAMs no tree of their own
@@ -383,10 +387,11 @@ upstream of its capture registers and never below a clock gate, whose arrival
 lies nearest to 0.2 ns (``CTS_SRAM_EARLY``) before the capture registers' mean
 and that still has a load to spare under the fanout limit of 8. The capture
 registers sit behind the clock gates of their read enable, so the nearest such
-net is 0.35 to 0.40 ns early; where a net is over 0.1 ns earlier than the
-target, the macro is fed through one ``sg13g2_buf_4`` beside the net's driver.
-The macros then arrive 0.02 to 0.21 ns before their capture registers
-(estimate at the clock tree stage, run 7).
+net is 0.35 to 0.45 ns early; while the macro's pin is over 0.1 ns earlier
+than the target, it is fed through one more ``sg13g2_buf_4`` beside the net's
+driver, three at most. The macros then arrive 0.08 to 0.27 ns before their
+capture registers in ``dmc_sw`` and 0.10 to 0.22 ns at the top (estimates at
+the clock tree stage, run 18).
 
 **Balance of the levels.** The top's tree builder balances its registers to
 the partition's longest clock path (the view's ``max_clock_tree_path``) and
@@ -395,10 +400,11 @@ the top's registers at 2.91 to 3.31 ns, while the partition's registers lay
 at 2.27 to 2.70 ns. The views stage therefore writes the mean clock arrival at
 the partition's registers and macros (``build/views/dmc_sw_latency.txt``),
 and after the top's tree is built buffers of the chain are taken out until the
-top's mean register arrival, grown by the 8% that routing added to the
-partition's tree (``CTS_ROUTE_GROWTH``, 1.80 to 1.96 ns mean in run 7), meets
-the pin arrival plus that mean. Run 12 took out 3 of 12 chain buffers, and the
-two levels' means came within 0.02 ns of each other once routed.
+top's mean register arrival, grown by what routing adds to the top's tree
+(``CTS_ROUTE_GROWTH``), meets the pin arrival plus that mean. Routing added
+14% to the top's mean in run 16 (2.04 to 2.33 ns; 8% in the partition of run
+7), and with that figure run 18 took out 4 of 5 chain buffers and brought the
+two levels' means within 0.10 ns of each other.
 
 ``make clock-report`` times both final netlists flat in the static timer at
 the slow corner, on the sign-off's wires and without derates, and writes the
@@ -409,25 +415,32 @@ range at every ``clk_pix`` register and SRAM clock pin
    :header-rows: 1
 
    * - Sinks
-     - Run 11 (ns)
-     - Run 12 (ns)
+     - Run 14 (ns)
+     - Run 16 (ns)
+     - Run 18 (ns)
    * - Top registers and SRAMs (3,464)
-     - 2.40 to 3.19, mean 2.73
-     - 2.38 to 3.06, mean 2.65
+     - 2.47 to 3.16, mean 2.79
+     - 1.98 to 2.71, mean 2.33
+     - 1.97 to 2.57, mean 2.25
    * - ``dmc_sw`` registers and SRAMs (6,047)
-     - 2.33 to 2.81, mean 2.64
-     - 2.32 to 2.81, mean 2.64
+     - 2.44 to 2.92, mean 2.75
+     - 1.90 to 2.31, mean 2.15
+     - 1.90 to 2.31, mean 2.15
    * - Both levels
-     - 2.33 to 3.19 (skew 0.87)
-     - 2.32 to 3.06 (skew 0.74)
+     - 2.44 to 3.16 (skew 0.72)
+     - 1.90 to 2.71 (skew 0.82)
+     - 1.90 to 2.57 (skew 0.67)
 
-Both figures miss their targets (3.0 ns and 0.6 ns), and ``signoff/pending``
-lists them. Each level's tree spreads once routed, the top's over 0.68 ns and
-the partition's over 0.49 ns, though both were built within 0.3 ns. The
-latest registers sit behind clock gates (``sg13g2_slgcp_1``, 0.5 ns at the
-slow corner and up to 0.8 ns behind a slow edge), on branches whose long nets
-grew most in routing. ``clk_ring`` has its own tree (1.17 to 1.41 ns at the
-top).
+The insertion delay meets 3.0 ns. The skew misses 0.6 ns by 0.07 ns, and
+``signoff/pending`` lists it. The partition's SRAMs, early by design, are the
+first sinks (1.90 ns), and the latest are registers of the top
+(2.57 ns), such as ``cfg_sync``'s configuration set behind its clock gates in
+the west hub, whose tree nets cross the band's macros on Metal5 or run round
+them. The top's own tree spreads over 0.60 ns once routed though it was built
+within 0.3 ns, and ``dmc_sw``'s over 0.41 ns.
+
+``clk_pix`` reaches ``u_sw/clk_pix`` at 0.68 ns. ``clk_ring`` has its own
+tree (1.01 to 1.20 ns at the top).
 
 Power grid
 ----------
@@ -515,6 +528,31 @@ the odd eighth points of the partition's width for VDD_SW.
 
 The static drop allowed at peak power is 1.6% (2% at 1.25 times peak), of
 which the top takes 1.1% (13.2 mV at 1.2 V) and ``dmc_sw`` 0.5% (6.0 mV).
+Sign-off's drop at the workload's power (typical corner, ``dmc_sw`` at its own
+run's 97.4 mW, 137.7 mW in all):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - ``dmc_top``
+     - ``dmc_sw``
+     - Both
+   * - VDD_AON
+     - 0.51% (6.1 mV)
+     -
+     - 0.51%
+   * - VDD_SW
+     - 0.65% (7.8 mV)
+     - 0.07% (0.9 mV)
+     - 0.72%
+   * - VSS
+     - 1.06% (12.7 mV)
+     - 0.16% (1.9 mV)
+     - 1.22%
+
+The top's worst VSS and VDD_SW drops lie over the middle of ``dmc_sw``, whose
+current reaches the taps through its Metal5 pins and the TopMetal1 straps.
 Inside ``dmc_sw`` every Metal5 stripe is fed, so its drop lies in the rails and
 vias. At the top the only horizontal layer is Metal5, so the current of every
 strap without a tap crosses to a tapped strap on Metal5, over ``dmc_sw`` on
@@ -541,15 +579,20 @@ that an output of ``u_sw`` drives (695 diodes in run 8).
 
 Every input and output port gets a buffer of its own after the first global
 placement (``buffer_ports``), because sign-off wants a buffer at each port
-that switches.
+that switches. The buffer tool leaves out outputs driven by a kept cell (the
+clamps in front of ``scan_out[11:0]``), so those get an ``sg13g2_buf_4`` by
+script, with the port keeping the net that carries its name.
 
 The ECO stage extracts the routed level and reads its slack, slew, load and
 fanout limits at both corners, the router's last violations and the antennas. Where all are
 clean the routed database becomes ``6_final`` unchanged. Otherwise a second
-session repairs limits and timing on the extracted wires, removes the wires of every net whose
-pins were added, removed or moved, routes those again and repeats diodes and
-routing until no antenna or router violation is left. The database and DEF are
-written before any extraction, which drops the router's patches.
+session repairs limits and timing on the extracted wires, removes the wires of
+every net whose pins were added, removed or moved, routes those again and
+repeats diodes and routing until no antenna or router violation is left. The
+check then runs again on the result, and up to three such rounds follow while
+it finds more, because wires routed again can break a limit that the repair
+met on its estimate. The database and DEF are written before any extraction,
+which drops the router's patches.
 
 .. list-table::
    :header-rows: 1
@@ -559,15 +602,15 @@ written before any extraction, which drops the router's patches.
      - Extracted before ECO
      - After ECO
      - Router violations
-   * - ``dmc_sw`` (run 11)
-     - +0.214, +0.081 ns
-     - -0.208, +0.061 ns, 1 limit
-     - +0.066, +0.130 ns (1,163 nets routed again)
+   * - ``dmc_sw``
+     - +0.308, +0.099 ns
+     - +0.027, +0.081 ns, 11 limits
+     - +0.183, +0.105 ns (two rounds, 730 and 126 nets routed again)
      - 0
-   * - ``dmc_top`` (run 12)
-     - +0.121, +0.100 ns
-     - +0.023, +0.097 ns, 3 limits
-     - +0.103, +0.139 ns (306 nets routed again)
+   * - ``dmc_top``
+     - +0.139, +0.100 ns
+     - +0.036, +0.070 ns, 7 limits
+     - +0.259, +0.139 ns (one round, 705 nets routed again)
      - 0
 
 The global route's estimate is no guide to the extracted slack here. In run 7
@@ -665,6 +708,48 @@ flow's settings and ``flow/floorplan.py``, and fails on any of:
 ``make layout-check`` runs it on the placed levels, and first on the small
 faulty layout in ``tests/cases/floorplan_bad``, where it must find each kind
 of fault.
+
+Sign-off
+--------
+
+``make signoff`` builds both levels to GDS and runs the sign-off command on
+``dmc_sw``, then on the top, then the project's own checks. The kit's extra
+DRC rules are left out at both levels (``[decks] extra_rules = false``), as a
+release of over 10,000 cells leaves them out. Both levels pass (``dmc_sw`` of
+run 11, the top of run 14):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``dmc_sw``
+     - ``dmc_top``
+   * - Verdict
+     - PASS, 28 checks
+     - PASS, 31 checks
+   * - Setup slack
+     - +0.012 ns
+     - +0.160 ns
+   * - Hold slack
+     - +0.118 ns
+     - +0.091 ns
+   * - Clock latency (own registers, slow corner)
+     - 2.33 ns
+     - 2.87 ns
+   * - Clock skew (own registers)
+     - 0.34 ns
+     - 0.69 ns
+   * - Power (workload, typical)
+     - 97.4 mW
+     - 137.7 mW
+   * - Router violations, DRC, LVS
+     - 0, clean, clean
+     - 0, clean, clean
+
+Sign-off's clock figures count each level's own registers from its own clock
+port, with derates, so they are not the insertion delay over both levels that
+``make clock-report`` measures. The figures are recorded in
+``runs/signoff.csv``, which each later run holds the layouts to.
 
 Route check
 -----------

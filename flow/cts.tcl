@@ -58,13 +58,11 @@ proc tree_input {inst} {
 
 # A tree net whose driver and sink lie on either side of a macro is routed
 # round it, which in dmc_sw made one leaf net of 0.54 pF and a clock gate
-# 0.3 ns late. A macro blocks a direction where its obstructions cover every
-# clock layer of that direction (an SRAM's Metal4 stops upright wires in
-# dmc_sw). Sinks that no L-shaped path reaches get a copy of the driver beside
-# them.
+# 0.3 ns late. A macro blocks a direction where it obstructs every layer of
+# that direction on which clock wires may cross macros (CTS_CROSSING_LAYERS:
+# the SRAMs' Metal4 stops upright wires, and TopMetal1 is the straps' own).
+# Sinks that no L-shaped path reaches from their driver are moved.
 set tech [ord::get_db_tech]
-set clock_levels [list [[$tech findLayer $::env(MIN_CLOCK_ROUTING_LAYER)] getRoutingLevel] \
-  [[$tech findLayer $::env(MAX_CLOCK_ROUTING_LAYER)] getRoutingLevel]]
 set obstacles {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -76,10 +74,9 @@ foreach inst [$block getInsts] {
     lappend covered [[$box getTechLayer] getName]
   }
   set blocks {HORIZONTAL 1 VERTICAL 1}
-  foreach layer [$tech getLayers] {
-    set level [$layer getRoutingLevel]
-    if {$level >= [lindex $clock_levels 0] && $level <= [lindex $clock_levels 1] && [$layer getName] ni $covered} {
-      dict set blocks [$layer getDirection] 0
+  foreach name $::env(CTS_CROSSING_LAYERS) {
+    if {$name ni $covered} {
+      dict set blocks [[$tech findLayer $name] getDirection] 0
     }
   }
   set box [$inst getBBox]
@@ -170,7 +167,7 @@ estimate_parasitics -placement
 # its capture registers and inside its own clock's branch, that reaches it
 # CTS_SRAM_EARLY before their mean arrival and still has a load to spare
 set early $::env(CTS_SRAM_EARLY)
-set sram_buffer_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+set sram_buffer_master [[ord::get_db] findMaster $::env(CTS_SRAM_BUFFER)]
 set hung {}
 foreach item $srams {
   lassign $item sram branch
@@ -243,27 +240,31 @@ foreach item $srams {
   if {$best eq ""} {
     error "cts: no tree net with a spare load for [$sram getName]"
   }
-  # a net that is still over 0.1 ns ahead feeds the macro through a buffer
-  # beside the net's driver
+  # a net that is still over 0.1 ns ahead feeds the macro through up to three
+  # buffers in a row beside the net's driver
   set arrival [dict get $candidates [$best getName]]
   set clock_net $best
-  if {$target - $arrival > 0.1} {
-    set buffer [odb::dbInst_create $block $sram_buffer_master "sram_clock_buffer_[llength $hung]"]
-    set clock_net [odb::dbNet_create $block "sram_clock_[llength $hung]"]
-    [$buffer findITerm A] connect $best
-    [$buffer findITerm X] connect $clock_net
-    set driver [driver_of $best]
-    if {$driver ne "NULL"} {
-      $buffer setLocation {*}[[$driver getInst] getLocation]
-    } else {
-      $buffer setLocation [[$sram getBBox] xMin] [[$sram getBBox] yMin]
-    }
+  set clock_pin [$sram findITerm A_CLK]
+  $clock_pin connect $clock_net
+  set driver [driver_of $best]
+  set place [expr {$driver ne "NULL" ? [[$driver getInst] getLocation] : [list [[$sram getBBox] xMin] [[$sram getBBox] yMin]]}]
+  for {set count 0} {$count < 3 && $target - $arrival > 0.1} {incr count} {
+    set buffer [odb::dbInst_create $block $sram_buffer_master "sram_clock_buffer_[llength $hung]_$count"]
+    set net [odb::dbNet_create $block "sram_clock_[llength $hung]_$count"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $clock_net
+    [$buffer findITerm X] connect $net
+    $buffer setLocation {*}$place
     $buffer setPlacementStatus PLACED
+    $clock_pin disconnect
+    $clock_pin connect $net
+    set clock_net $net
+    estimate_parasitics -placement
+    set arrival [pin_arrival $clock_pin]
   }
-  [$sram findITerm A_CLK] connect $clock_net
   lappend hung [list $sram $captures]
-  puts [format "sram clock: %s on %s from %s, %.3f ns before a target of %.3f (captures %.3f)" \
-    [$sram getName] [$clock_net getName] [$best getName] $arrival $target [expr {$target + $early}]]
+  puts [format "sram clock: %s on %s from %s through %d buffers, %.3f ns for a target of %.3f (captures %.3f)" \
+    [$sram getName] [$clock_net getName] [$best getName] $count $arrival $target [expr {$target + $early}]]
 }
 detailed_placement
 estimate_parasitics -placement

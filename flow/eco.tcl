@@ -5,23 +5,34 @@ foreach sdc $::env(SDC) {
   read_sdc $sdc
 }
 file delete -force $::env(BUILD_DIR)/eco_needed
+set rerun [string match *6_final.odb $::env(LOAD_DB)]
+if {!$rerun} {
+  file delete -force $::env(BUILD_DIR)/5_1_eco_drc.rpt
+}
 
 # the routed database goes on unchanged unless a fix follows; it is written
-# before the extraction, which drops the router's patches
+# before the extraction, which drops the router's patches. A check after a
+# round of fixes reads the database that the round wrote.
 write_db $::env(BUILD_DIR)/6_final.odb
 write_def $::env(BUILD_DIR)/6_final.def
 
 # what the routed database still misses: slack on extracted wires, the
 # router's last violations and antennas
-set spef_name 5_route
+set spef_name eco_check
 source $::env(FLOW_DIR)/extract.tcl
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
-set file [open $::env(BUILD_DIR)/5_route_drc.rpt]
+set file [open $::env(BUILD_DIR)/[expr {$rerun ? "5_1_eco_drc.rpt" : "5_route_drc.rpt"}]]
 set violations [regexp -all -line {^\s*violation type:} [read $file]]
 close $file
 set antennas [check_antennas]
 set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+
+# sign-off's own extraction can put a slew or load a little higher, so one
+# within LIMIT_MARGIN of its limit counts too
+if {[sta::max_slew_check_slack_limit] < $::env(LIMIT_MARGIN) || [sta::max_capacitance_check_slack_limit] < $::env(LIMIT_MARGIN)} {
+  incr limits
+}
 puts "eco: setup [format %.3f $setup] hold [format %.3f $hold], $limits slew, load or fanout violations,\
   $violations router violations, $antennas antenna violations"
 

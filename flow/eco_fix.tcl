@@ -8,7 +8,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_CLOCK_ROUTING_LAYER)
 set block [ord::get_db_block]
 foreach corner $corners {
-  read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $corner] : {}}] $::env(BUILD_DIR)/5_route_$corner.spef
+  read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $corner] : {}}] $::env(BUILD_DIR)/eco_check_$corner.spef
 }
 
 # a net keeps its wires unless a pin on it was added, removed or moved
@@ -31,7 +31,7 @@ proc net_pins {block} {
 set before [net_pins $block]
 remove_fillers
 global_route -start_incremental
-repair_design
+repair_design -slew_margin [expr {100 * $::env(LIMIT_MARGIN)}] -cap_margin [expr {100 * $::env(LIMIT_MARGIN)}]
 repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 set rerouted 0

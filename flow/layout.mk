@@ -89,8 +89,11 @@ SW_PLACE_RUN = $(call pnr_run,$(SW_PNR),flow/place.tcl,settings_sw.tcl,,$(SW_SDC
 SW_CTS_RUN = $(call pnr_run,$(SW_PNR),flow/cts.tcl,settings_sw.tcl,,$(SW_SDC),$(SW_PNR)/3_place.odb)
 SW_ROUTE_RUN = $(call pnr_run,$(SW_PNR),flow/route.tcl,settings_sw.tcl,,$(SW_SDC),$(SW_PNR)/4_cts.odb)
 SW_ECO_RUN = $(call pnr_run,$(SW_PNR),flow/eco.tcl,settings_sw.tcl,,$(SW_SDC),$(SW_PNR)/5_route.odb) && \
-	if [ -f $(SW_PNR)/eco_needed ]; then \
-	$(call pnr_run,$(SW_PNR),flow/eco_fix.tcl,settings_sw.tcl,,$(SW_SDC),$(SW_PNR)/5_route.odb); fi
+	for round in 1 2 3; do \
+	if [ ! -f $(SW_PNR)/eco_needed ]; then break; fi; \
+	$(call pnr_run,$(SW_PNR),flow/eco_fix.tcl,settings_sw.tcl,,$(SW_SDC),$(SW_PNR)/6_final.odb,,eco_fix_$$$$round) && \
+	$(call pnr_run,$(SW_PNR),flow/eco.tcl,settings_sw.tcl,,$(SW_SDC),$(SW_PNR)/6_final.odb,,eco_$$$$round) || exit 1; \
+	done
 
 $(eval $(call stage,$(SW_PNR),1_floorplan,$(SW_SCRIPTS) flow/floorplan.tcl flow/scan_swap.tcl,$(SW_FLOORPLAN_RUN),$(SW_NETLIST) $(SW_PNR)/floorplan_data.tcl $(SW_SDC)))
 $(eval $(call stage,$(SW_PNR),2_pdn,$(SW_SCRIPTS) flow/pdn_sw.tcl,$(SW_PDN_RUN),$(SW_PNR)/1_floorplan.odb))
@@ -127,8 +130,11 @@ TOP_PLACE_RUN = $(call pnr_run,$(TOP_PNR),flow/place.tcl,settings_top.tcl,,$(TOP
 TOP_CTS_RUN = $(call pnr_run,$(TOP_PNR),flow/cts.tcl,settings_top.tcl,,$(TOP_SDC),$(TOP_PNR)/3_place.odb,$(TOP_VIEWS_ENV))
 TOP_ROUTE_RUN = $(call pnr_run,$(TOP_PNR),flow/route.tcl,settings_top.tcl,,$(TOP_SDC),$(TOP_PNR)/4_cts.odb,$(TOP_VIEWS_ENV))
 TOP_ECO_RUN = $(call pnr_run,$(TOP_PNR),flow/eco.tcl,settings_top.tcl,,$(TOP_SDC),$(TOP_PNR)/5_route.odb,$(TOP_VIEWS_ENV)) && \
-	if [ -f $(TOP_PNR)/eco_needed ]; then \
-	$(call pnr_run,$(TOP_PNR),flow/eco_fix.tcl,settings_top.tcl,,$(TOP_SDC),$(TOP_PNR)/5_route.odb,$(TOP_VIEWS_ENV)); fi
+	for round in 1 2 3; do \
+	if [ ! -f $(TOP_PNR)/eco_needed ]; then break; fi; \
+	$(call pnr_run,$(TOP_PNR),flow/eco_fix.tcl,settings_top.tcl,,$(TOP_SDC),$(TOP_PNR)/6_final.odb,$(TOP_VIEWS_ENV),eco_fix_$$$$round) && \
+	$(call pnr_run,$(TOP_PNR),flow/eco.tcl,settings_top.tcl,,$(TOP_SDC),$(TOP_PNR)/6_final.odb,$(TOP_VIEWS_ENV),eco_$$$$round) || exit 1; \
+	done
 
 $(eval $(call stage,$(TOP_PNR),1_floorplan,$(TOP_SCRIPTS) flow/floorplan.tcl flow/scan_swap.tcl,$(TOP_FLOORPLAN_RUN),$(TOP_NETLIST) $(TOP_PNR)/floorplan_data.tcl $(TOP_SDC) $(SW_VIEWS)))
 $(eval $(call stage,$(TOP_PNR),2_pdn,$(TOP_SCRIPTS) flow/pdn_top.tcl,$(TOP_PDN_RUN),$(TOP_PNR)/1_floorplan.odb))
@@ -196,6 +202,6 @@ IMAGE_RUN = cd $(1) && QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) PD
 	openroad -no_init -exit $(CURDIR)/flow/image.tcl > image.log 2>&1
 
 layout-images: $(SW_PNR)/6_final.odb $(TOP_PNR)/6_final.odb
-	$(call IMAGE_RUN,$(SW_PNR),,6_final,Metal4 Metal5,runs/dmc_sw_route.png,640)
-	$(call IMAGE_RUN,$(TOP_PNR),$(TOP_VIEWS_ENV),6_final,Metal4 Metal5 TopMetal1,runs/dmc_top_route.png,900)
+	$(call IMAGE_RUN,$(SW_PNR),,6_final,Metal4 Metal5,runs/dmc_sw_route.png,480)
+	$(call IMAGE_RUN,$(TOP_PNR),$(TOP_VIEWS_ENV),6_final,Metal4 Metal5 TopMetal1,runs/dmc_top_route.png,640)
 	$(call IMAGE_RUN,$(TOP_PNR),$(TOP_VIEWS_ENV) IMAGE_SUPPLIES=1,2_pdn,TopMetal1,runs/dmc_top_grid.png,640)

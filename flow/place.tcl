@@ -81,6 +81,44 @@ estimate_parasitics -placement
 # the case analysis is lifted while their buffers and trees are built
 unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports
+
+# an output that a kept cell drives (the clamps in front of scan_out) gets no
+# buffer from buffer_ports, so it gets one here, at its pin; the port keeps
+# its net, which carries the port's name
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "port_buffer_$port_buffers"]
+  set inside [odb::dbNet_create $block "port_buffer_net_$port_buffers"]
+  foreach iterm [$net getITerms] {
+    set kept [[$iterm getInst] isDoNotTouch]
+    [$iterm getInst] setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $inside
+    [$iterm getInst] setDoNotTouch $kept
+  }
+  [$buffer findITerm A] connect $inside
+  [$buffer findITerm X] connect $net
+  set pin [lindex [$bterm getBPins] 0]
+  set box [$pin getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  incr port_buffers
+}
+puts "port buffers behind kept cells: $port_buffers"
 repair_design -slew_margin 10 -cap_margin 10
 foreach sdc $::env(SDC) {
   read_sdc $sdc

@@ -35,15 +35,18 @@ set ::env(TIMING_DERATE) 0.05
 set ::env(TIMING_CORNERS) "slow fast"
 set ::env(EXTRACTION_SCALE) "slow 1.12 typ 1.0 fast 0.88"
 set ::env(SETUP_SLACK_MARGIN) 0.05
+set ::env(LIMIT_MARGIN) 0.1
 
 # clock tree
 set ::env(CTS_CLUSTER_SIZE) 8
 set ::env(CTS_CLUSTER_DIAMETER) 60
 set ::env(CTS_MAX_FANOUT) 8
-set ::env(CTS_BUF_LIST) "sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16"
+set ::env(CTS_BUF_LIST) "sg13g2_buf_8 sg13g2_buf_16"
 set ::env(CTS_ROOT_BUF) sg13g2_buf_16
 set ::env(CTS_NDR) half
 set ::env(CTS_SRAM_EARLY) 0.2
+set ::env(CTS_SRAM_BUFFER) sg13g2_buf_4
+set ::env(CTS_CROSSING_LAYERS) Metal5
 set ::env(MIN_CLOCK_ROUTING_LAYER) Metal4
 set ::env(MAX_CLOCK_ROUTING_LAYER) Metal5
 set ::env(HOLD_SLACK_MARGIN) 0.1

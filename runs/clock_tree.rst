@@ -10,12 +10,10 @@ marked.
 Depth of the partition's tree
 -----------------------------
 
-The trial's tree builder took the distance between buffers of 100 um as 151 um
-and strung buffers along every long wire::
-
-    [WARNING CTS-0916] -distance_between_buffers is taken as 151.2 um. Less would only make the tree deep.
-    [INFO CTS-0102]  Path depth 24 - 27
-    [INFO CTS-0901]  Latency 3014.3 - 3282.3 ps, skew 268.0 ps
+The trial's tree builder took the distance between buffers of 100 um as
+151 um and strung buffers along every long wire: the partition's tree came out
+24 to 27 buffers deep, with a latency of 3.01 to 3.28 ns and a skew of 0.27 ns
+by the tool's own estimate.
 
 The same placement was given trees with one change each, judged at the clock
 tree stage (the tool's estimate, skew bound 0.3 ns):
@@ -102,13 +100,91 @@ the top's mean, grown by 8%, meets it::
      - 2.27 to 3.31
      - 2.32 to 2.98
 
-The insertion delay now meets 3.0 ns. The skew over both levels is 0.66 ns
-against 0.6 ns: the top's own registers spread over 0.55 ns once routed
-(2.43 to 2.98), in two groups about 0.25 ns apart, the later behind clock
-gates, though the tree was built within 0.3 ns.
+Run 8 met the insertion delay on the estimate from the views (2.32 to 2.98
+ns). The first flat timing of both levels on the sign-off's wires (``make
+clock-report``, run 11, slow wires 12% heavier) gave 2.33 to 3.19 ns.
+
+Sinks behind macros and buffer sizes (runs 9 to 17)
+---------------------------------------------------
+
+In run 9 six capture registers of ``dmc_sw`` arrived 0.5 ns after the rest.
+Their clock gate sat under the node rows while its leaf buffer stood in the
+``node_fetch`` channel above them, and the leaf net, which could not cross the
+SRAMs upright on Metal4, came to 0.54 pF::
+
+    clkbuf_leaf_59_clk_pix/X (sg13g2_buf_8)  fanout 6  0.542 pF  slew 0.317 ns  0.228 ns
+    clockgate$_490/GCLK (sg13g2_slgcp_1)                                         0.795 ns
+
+Sinks that no L-shaped path reaches from their driver now move to a nearby
+net of their own branch with the same arrival. The first version took the
+nearest such net at any distance and made the partition's tree 0.4 ns longer
+(run 10); moves are now held within two cluster diameters. At the top the
+check first took TopMetal1 as free above the SRAMs and moved nothing, while
+leaf nets in the band came to 1.5 to 2.3 mm for 0.6 mm of bounding box;
+only Metal5 now counts as a layer on which the tree crosses macros.
+
+The tree builder had put ``sg13g2_buf_4`` and ``_8`` on long nets, whose slews
+passed 0.2 ns once routed. Without ``_4`` the partition's tree on the same
+placement went from 1.90 to 2.05 ns to 1.33 to 1.46 ns (clock tree stage,
+runs 11 and 15). The SRAMs then hung 0.3 to 0.45 ns early on the faster tree,
+so a macro now gets up to three ``sg13g2_buf_4`` in a row until it is within
+0.1 ns of its target (0.08 to 0.27 ns early in run 16). Routing added 14% to
+the top's mean arrival in run 16 against the 8% taken from the partition, so
+run 17 balances with 14%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Top (ns)
+     - ``dmc_sw`` (ns)
+     - Both (ns)
+   * - 11
+     - Balance of the levels, sinks moved at any distance
+     - 2.40 to 3.19
+     - 2.33 to 2.81
+     - 2.33 to 3.19 (0.87)
+   * - 12
+     - Top without ``sg13g2_buf_4``
+     - 2.38 to 3.06
+     - 2.32 to 2.81
+     - 2.32 to 3.06 (0.74)
+   * - 14
+     - Top's new netlist
+     - 2.47 to 3.16
+     - 2.44 to 2.92
+     - 2.44 to 3.16 (0.72)
+   * - 15
+     - ``dmc_sw`` without ``sg13g2_buf_4``
+     - 1.96 to 2.85
+     - 1.74 to 2.35
+     - 1.74 to 2.85 (1.11)
+   * - 16
+     - SRAM buffers in a row, crossing on Metal5 only
+     - 1.98 to 2.71
+     - 1.90 to 2.31
+     - 1.90 to 2.71 (0.82)
+   * - 17
+     - Top balanced with 14% growth
+     - 1.91 to 2.58
+     - 1.90 to 2.31
+     - 1.90 to 2.58 (0.68)
+   * - 18
+     - ECO in rounds (``dmc_sw`` as in run 16), top laid out again
+     - 1.97 to 2.57
+     - 1.90 to 2.31
+     - 1.90 to 2.57 (0.67)
+
+The insertion delay meets 3.0 ns from run 15 on. The skew misses 0.6 ns by
+0.07 ns in run 18, from the partition's SRAMs (1.90 ns, early by design) to
+registers of the top such as ``cfg_sync``'s configuration set behind its
+clock gates in the west hub (2.57 ns). The top's own tree spreads over 0.60 ns
+once routed, though it was built within 0.3 ns.
 
 Not checked
 -----------
 
-The partition's share rests on its views and on its own extraction with the
-driver of its constraints, not on flat timing of both levels.
+Runs 7 and 8 rest on the partition's views; from run 11 on both levels are
+timed flat. The tree is built at the slow corner alone, and its spread at the
+fast corner was not measured.

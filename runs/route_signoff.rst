@@ -1,10 +1,12 @@
 Routing, ECO and sign-off of both levels
 ========================================
 
-Runs 9 to 12 took both levels from the netlists of ``make synth`` through
+Runs 9 to 17 took both levels from the netlists of ``make synth`` through
 routing, the ECO stage and GDS, and ran the sign-off command on them,
 ``dmc_sw`` first. Slacks are the flow's own on extracted wires unless sign-off
-is named.
+is named. ``dmc_sw_route.png`` and ``dmc_top_route.png`` show the final
+levels' Metal4 and Metal5 wiring (TopMetal1 too at the top), and
+``dmc_top_grid.png`` the top's TopMetal1 straps.
 
 First sign-off of ``dmc_sw`` (run 7 layout)
 -------------------------------------------
@@ -42,11 +44,11 @@ The flow's extraction had found no slew over its limit, because sign-off
 reads the slow corner's wires with 1.12 times the nominal capacitance and the
 fast corner's with 0.88 times. The extraction step now writes such a copy of
 the SPEF for each corner, and every port gets a buffer after the first
-placement. With those, ``dmc_sw``'s ECO in run 10 found -0.36 ns and left it:
-the repair session had read the nominal SPEF and saw no violation::
+placement. With those, ``dmc_sw``'s ECO in run 10 found -0.36 ns and left it,
+because the repair session had read the nominal SPEF and found no setup
+violation to repair::
 
     eco: setup -0.360 hold 0.065, 16 slew, load or fanout violations, 0 router violations, 0 antenna violations
-    [INFO RSZ-0098] No setup violations found
 
 The repair session now reads the same scaled SPEF files.
 
@@ -81,8 +83,8 @@ from the mean clock arrival) through a weak ``sg13g2_a22oi_1`` of 1.0 ns to
 Sign-off of ``dmc_sw`` (run 11)
 -------------------------------
 
-The whole run (21 minutes) passed every check but the record of figures,
-which had no row yet::
+The whole run (21 minutes, 28 checks) passed every check but the record of
+figures, which had no row yet, and passed whole with ``--record``::
 
     PASS  slack        42 of 42 items passed
     PASS  electrical   19 of 19 items passed
@@ -94,3 +96,63 @@ which had no row yet::
     figures: ... power_mw=97.35 period_ns=8 setup_slack_ns=0.012222 hold_slack_ns=0.11784 ...
 
 Sign-off's setup slack (+0.012 ns) lies 0.054 ns under the flow's (+0.066 ns).
+
+Sign-off of the top (runs 12 to 14)
+-----------------------------------
+
+The top of run 12 passed 30 checks, the partition's run and the IR drop among
+them, and failed one item::
+
+    FAIL  electrical   27 of 28 items passed
+        fail port_buffers: 12 ports meet logic with no buffer or pad between: scan_out[0], scan_out[10], ...
+    PASS  ir           3 of 3 items passed
+    PASS  levels       1 of 1 items passed
+
+``scan_out[11:0]`` are driven by the kept clamps, and the buffer tool skips a
+port behind a kept driver. The placement script now puts a
+buffer there itself. Its first version moved the port onto the buffer's new
+net, so the net that carried the port's name kept the clamp, and sign-off
+found two drivers and a loop on each port (run 13)::
+
+    fail loop: 12 combinational loops not listed under [[allow]] what = "loop": (port_buffer_0), ...
+    fail drivers: 12 nets with drivers that can fight not listed under [[allow]] what = "drivers": scan_out[0], ...
+
+The port now keeps its net and the clamp moves to the new one. Run 13 also took
+the top's new netlist, in which the bypass stages sit behind clock gates
+(13,642 cells before, 10,124 after). Run 14 passed whole with ``--record``::
+
+    PASS  slack        69 of 69 items passed
+    PASS  electrical   28 of 28 items passed
+    PASS  ir           3 of 3 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          11 of 11 items passed
+    PASS  levels       1 of 1 items passed
+    SIGNOFF PASS dmc_top: 31 passed; not applicable: frozen, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``dmc_sw`` (run 11)
+     - ``dmc_top`` (run 14)
+   * - Setup, hold slack
+     - +0.012, +0.118 ns
+     - +0.160, +0.091 ns
+   * - IR drop, worst net
+     - 0.16% (VSS)
+     - 1.06% (VSS, limit 1.1%)
+   * - Power
+     - 97.4 mW
+     - 137.7 mW
+   * - Sign-off time
+     - 21 minutes
+     - 12 minutes
+
+Not checked
+-----------
+
+The kit's extra DRC rules were left out of both runs. A stricter copy of the
+kit's antenna deck, which counts no driver that only a higher metal joins,
+found no antenna fault in the top's GDS of run 12 (33 minutes), so the diodes
+at the partition's edge hold. The clock targets over both levels stay open
+(``runs/clock_tree.rst``, ``signoff/pending``).

@@ -56,3 +56,32 @@ run_12,dmc_top,place,make synth LANES=5 (new plane_decoder),0.658,0.000,-0.487,0
 run_12,dmc_top,cts,make synth LANES=5 (new plane_decoder),0.506,0.000,0.102,,,,0:06,512
 run_12,dmc_top,route,make synth LANES=5 (new plane_decoder),0.121,0.000,0.100,0,0,,0:53,1028
 run_12,dmc_top,eco,make synth LANES=5 (new plane_decoder),0.103,0.000,0.139,,0,,0:07,735
+run_13,dmc_top,place,make synth LANES=5 (bypass clock gates),0.604,0.000,-0.491,0.0999,,361008,0:17,466
+run_13,dmc_top,cts,make synth LANES=5 (bypass clock gates),0.514,0.000,0.100,,,,0:14,541
+run_13,dmc_top,route,make synth LANES=5 (bypass clock gates),0.379,0.000,0.100,0,0,,1:06,912
+run_13,dmc_top,eco,make synth LANES=5 (bypass clock gates),0.078,0.000,0.139,,0,,0:11,736
+run_14,dmc_top,place,make synth LANES=5 (bypass clock gates),0.604,0.000,-0.491,0.0999,,361008,0:13,459
+run_14,dmc_top,cts,make synth LANES=5 (bypass clock gates),0.514,0.000,0.100,,,,0:11,551
+run_14,dmc_top,route,make synth LANES=5 (bypass clock gates),0.413,0.000,0.100,0,0,,0:41,1090
+run_14,dmc_top,eco,make synth LANES=5 (bypass clock gates),0.043,0.000,0.138,,0,,0:07,760
+run_15,dmc_sw,cts,make synth LANES=5 (new plane_decoder),0.672,0.000,0.094,,,,0:45,1610
+run_15,dmc_sw,route,make synth LANES=5 (new plane_decoder),-1.393,-1.393,0.089,0,0,,0:45,1450
+run_15,dmc_sw,eco,make synth LANES=5 (new plane_decoder),0.098,0.000,0.115,,0,,0:20,1311
+run_15,dmc_top,cts,make synth LANES=5 (bypass clock gates),0.480,0.000,0.100,,,,0:07,482
+run_15,dmc_top,route,make synth LANES=5 (bypass clock gates),-0.010,-0.036,0.094,0,0,,0:28,948
+run_15,dmc_top,eco,make synth LANES=5 (bypass clock gates),0.171,0.000,0.135,,0,,0:08,739
+run_16,dmc_sw,cts,make synth LANES=5 (new plane_decoder),0.607,0.000,0.094,,,,0:46,1610
+run_16,dmc_sw,route,make synth LANES=5 (new plane_decoder),0.308,0.000,0.099,0,0,,0:45,1450
+run_16,dmc_sw,eco,make synth LANES=5 (new plane_decoder),0.183,0.000,0.099,,0,,0:20,1311
+run_16,dmc_top,cts,make synth LANES=5 (bypass clock gates),0.486,0.000,0.102,,,,0:07,482
+run_16,dmc_top,route,make synth LANES=5 (bypass clock gates),0.175,0.000,0.104,0,0,,0:28,948
+run_16,dmc_top,eco,make synth LANES=5 (bypass clock gates),0.076,0.000,0.143,,0,,0:08,739
+run_17,dmc_top,place,make synth LANES=5 (bypass clock gates),0.656,0.000,-0.461,0.0987,,361955,0:13,462
+run_17,dmc_top,cts,make synth LANES=5 (bypass clock gates),0.486,0.000,0.102,,,,0:07,482
+run_17,dmc_top,route,make synth LANES=5 (bypass clock gates),0.033,0.000,0.102,0,0,,0:28,948
+run_17,dmc_top,eco,make synth LANES=5 (bypass clock gates),0.219,0.000,0.133,,0,,0:08,739
+run_18,dmc_sw,eco,make synth LANES=5 (new plane_decoder),0.183,0.000,0.105,,0,,0:38,1309
+run_18,dmc_top,place,make synth LANES=5 (bypass clock gates),0.657,0.000,-0.469,0.0984,,362733,0:13,469
+run_18,dmc_top,cts,make synth LANES=5 (bypass clock gates),0.570,0.000,0.100,,,,0:07,481
+run_18,dmc_top,route,make synth LANES=5 (bypass clock gates),0.139,0.000,0.100,0,0,,0:48,877
+run_18,dmc_top,eco,make synth LANES=5 (bypass clock gates),0.259,0.000,0.139,,0,,0:08,744
