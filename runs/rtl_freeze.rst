@@ -1,0 +1,27 @@
+RTL freeze
+==========
+
+The RTL of both levels is frozen at commit a6bbbec. The last changes before
+the freeze each came from a report or a failing run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - Power sequencer: one partition clock edge under reset in RELEASE
+     - Six testbench runs failed in the sign-off simulator: a reset that is
+       low from power-up never reached the partition's flip-flops before the
+       first corrected frame.
+   * - Power sequencer: a frame ends after 4,096 cycles without a valid pixel
+     - Design review: a power-down request during a stopped stream kept the
+       drain state and the supply on.
+   * - Plane decoder: fixed slices for the plane-word write
+     - The mutant check's baseline failed: the flattened form of a variable
+       part-select write lost the delta words of every node row in one
+       simulator.
+   * - Bypass delay: a clock gate for each data stage
+     - The idle-power check read 16.0% of full load against 15%.
+
+Any later change of the RTL needs a reason from a report, a review or a
+failing test, and is recorded here.
