@@ -43,12 +43,16 @@ seen_to_fail = verdict=$$($(1)); status=$$?; echo "$$verdict"; \
 	case "$$status $$verdict" in *"cannot run"*) false ;; "1 FAIL $(2): "*) true ;; *) false ;; esac || \
 	{ echo "$(2) did not fail on its case"; exit 1; }
 
-check-bad:
+# the clamp case takes the synthesized top, whose scan outputs are still tied
+# low, so that its control run passes whatever the stitch left on them
+BAD_TOP_NETLIST ?= build/syn/dmc_top/dmc_top.v
+
+check-bad: $(BAD_TOP_NETLIST)
 	$(CHECK_RUN) scripts/xsim_reset.py --out $(BAD_DIR)/xreset/control
 	$(call seen_to_fail,$(CHECK_RUN) scripts/xsim_reset.py --out $(BAD_DIR)/xreset/case \
 		tests/cases/xreset_unreset_output.sv,xsim_reset)
-	python3 tests/xsim/tie_pins.py tests/cases/isolation_open_clamp.txt $(CHECK_TOP_NETLIST) $(BAD_DIR)/isolation/dmc_top.v
-	$(CHECK_RUN) scripts/xsim_isolation.py --out $(BAD_DIR)/isolation/control $(CHECK_TOP_NETLIST)
+	python3 tests/xsim/tie_pins.py tests/cases/isolation_open_clamp.txt $(BAD_TOP_NETLIST) $(BAD_DIR)/isolation/dmc_top.v
+	$(CHECK_RUN) scripts/xsim_isolation.py --out $(BAD_DIR)/isolation/control $(BAD_TOP_NETLIST)
 	$(call seen_to_fail,$(CHECK_RUN) scripts/xsim_isolation.py --out $(BAD_DIR)/isolation/case \
 		$(BAD_DIR)/isolation/dmc_top.v,xsim_isolation)
 	python3 tests/scan/mini_netlist.py tests/cases/scan_mini_good.json $(BAD_DIR)/scan/control
