@@ -1,11 +1,13 @@
 #!/usr/bin/env bash
-# Proves a synthesized netlist equal to the RTL of its level.
-#   equiv.sh TOP SYNTH_FOLDER OUT_FOLDER CLOCKS RTL_FILES...
+# Proves a netlist of a level equal to the RTL of that level.
+#   equiv.sh TOP NETLIST OUT_FOLDER CLOCKS RTL_FILES...
+# NETLIST is a synthesis folder (its TOP.v, with the stages as hints) or a
+# final, scan-stitched netlist file. A final netlist loses its scan outputs,
+# as does the reference, and both compare in functional mode.
 # eqcheck refuses paths through links and inputs in its working folder, so
-# the netlist, its stages and the reference are copied one folder below the
-# real working folder.
+# the inputs go one folder below the real working folder.
 set -euo pipefail
-top=$1 synth=$2 out=$3 clocks=$4
+top=$1 netlist=$2 out=$3 clocks=$4
 shift 4
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 libs=("$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
@@ -20,8 +22,29 @@ mkdir -p "$out"
 work=$(realpath "$out")
 rm -rf "$work/in"
 mkdir -p "$work/in"
-cp "$synth/$top.v" "$work/in/"
-cp -r "$synth/stages" "$work/in/"
+
+removed=()
+hints=""
+if [ -d "$netlist" ]; then
+  cp "$netlist/$top.v" "$work/in/"
+  cp -r "$netlist/stages" "$work/in/"
+  hints="hints: ['in/stages']"
+else
+  # scan outputs become plain wires in the netlist's copy
+  python3 - "$netlist" "$work/in/$top.v" "$top" <<'PY'
+import re, sys
+source, target, top = sys.argv[1:4]
+text = open(source).read()
+start = text.index(f"module {top} ")
+end = text.index("endmodule", start)
+body = text[start:end]
+body = re.sub(r"\n\s*scan_out,", "", body, count=1)
+body = re.sub(r",\s*\n\s*scan_out\);", ");", body, count=1)
+body = re.sub(r"\boutput (\[\d+:0\] )?scan_out;", r"wire \1scan_out;", body, count=1)
+open(target, "w").write(text[:start] + body + text[end:])
+PY
+  removed=(--remove-port scan_out)
+fi
 
 # the partition stays a box at the top, as in its synthesis
 boxes=()
@@ -32,7 +55,7 @@ library_flags=()
 for lib in "${libs[@]}"; do
   library_flags+=(--lib "$lib")
 done
-"${GATESYN:-gatesyn}" ref --top "$top" "${library_flags[@]}" "${boxes[@]}" -o "$work/in/ref.v" \
+"${GATESYN:-gatesyn}" ref --top "$top" "${library_flags[@]}" "${boxes[@]}" "${removed[@]}" -o "$work/in/ref.v" \
   --findings "$work/in/findings.txt" "${sources[@]}" > "$work/ref.log" 2>&1
 
 quoted=$(printf "'%s', " "${libs[@]}")
@@ -50,7 +73,7 @@ clock: [$clocks]
 control_rule: off
 clock_gates: as_enables
 constants: {test_mode: 0, scan_en: 0}
-hints: ['in/stages']
+$hints
 budget_wall_s: 1800
 threads: ${TOOL_THREADS:-8}
 JOB

@@ -35,8 +35,8 @@ synthesize = mkdir -p $(2) && \
 # $(call bench,DESIGN_JSON,OUT)
 bench = python3 tools/bench.py --design $(1) --out $(2) --simulator "$(POPPY) sim -nospecify"
 
-# equivalence of a synthesized netlist with the RTL
-# $(call equiv,TOP,SYNTH_FOLDER,OUT,CLOCKS,FILES)
+# equivalence of a netlist with the RTL
+# $(call equiv,TOP,NETLIST,OUT,CLOCKS,FILES), NETLIST a synthesis folder or a final netlist
 equiv = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) bash tools/equiv.sh $(1) $(2) $(3) "$(4)" $(5)
 
 # One testbench run that also writes the switching activity of a window as
@@ -45,6 +45,3 @@ equiv = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) bash tools/equiv.sh $(1) $(2) $(3)
 SIM_ACTIVITY = $(POPPY) sim -nospecify --timescale 1ns/1ps --seed 1 --threads {threads} -f {files} --top {top} \
 	--activity {saif} --activity-scope {scope} --activity-from {start} -timeout {end}
 
-# equivalence of a final, scan-stitched netlist with the RTL, in functional mode
-# $(call equiv_final,TOP,NETLIST,OUT,CLOCKS,FILES)
-equiv_final = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) bash tools/equiv_final.sh $(1) $(2) $(3) "$(4)" $(5)
