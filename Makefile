@@ -133,10 +133,10 @@ clean: clean-layout
 
 equiv-final: build/eqf/dmc_sw/passed build/eqf/dmc_top/passed
 
-build/eqf/dmc_sw/passed: $(SW_PNR)/6_final.v $(SW_RTL) tools/equiv_final.sh
-	$(call equiv_final,dmc_sw,$(SW_PNR)/6_final.v,build/eqf/dmc_sw,'clk_pix',$(SW_RTL))
+build/eqf/dmc_sw/passed: $(SW_PNR)/6_final.v $(SW_RTL) tools/equiv.sh
+	$(call equiv,dmc_sw,$(SW_PNR)/6_final.v,build/eqf/dmc_sw,'clk_pix',$(SW_RTL))
 	touch $@
 
-build/eqf/dmc_top/passed: $(TOP_PNR)/6_final.v $(TOP_RTL) tools/equiv_final.sh
-	$(call equiv_final,dmc_top,$(TOP_PNR)/6_final.v,build/eqf/dmc_top,'clk_pix'$(COMMA) 'clk_ring',$(TOP_RTL))
+build/eqf/dmc_top/passed: $(TOP_PNR)/6_final.v $(TOP_RTL) tools/equiv.sh
+	$(call equiv,dmc_top,$(TOP_PNR)/6_final.v,build/eqf/dmc_top,'clk_pix'$(COMMA) 'clk_ring',$(TOP_RTL))
 	touch $@
