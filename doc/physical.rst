@@ -15,7 +15,7 @@ their clock, the clock root by name). Every stage saves its database and a
 DEF, so that a stage can be redone alone.
 
 The figures below come from the final layouts of ``runs/runs.csv``
-(``LANES`` = 5, the netlists of ``make synth``): both levels of run 18,
+(``LANES`` = 5, the netlists of ``make synth``): both levels of run 19,
 unless another run is named. Timing is at the slow corner for
 setup and the fast corner for hold, with 5% derates. Once a level is routed its wires are extracted with the kit's
 nominal rules, and the slow corner reads them with 1.12 times the capacitance
@@ -375,10 +375,9 @@ crossing such a macro moves to the nearest net of its own branch (never past
 a clock gate) that reaches it, arrives within 0.1 ns and has a load to spare,
 within two cluster diameters. Wires may cross macros only on Metal5
 (``CTS_CROSSING_LAYERS``): the SRAMs obstruct Metal4, ``dmc_sw`` obstructs
-every layer up to Metal5, and TopMetal1 is the straps' own. Run 16 moved 11
-sinks in ``dmc_sw`` and 7 at the top; 22 and 41 others, mostly the trunk's own
-buffers and the leaves of gated branches, have no such net (run 18 at the
-top: 3 moved, 30 left).
+every layer up to Metal5, and TopMetal1 is the straps' own. Run 19 moved 11
+sinks in ``dmc_sw`` and 7 at the top; 22 and 26 others, mostly the trunk's own
+buffers and the leaves of gated branches, have no such net.
 
 **SRAM clocks.** Each macro's clock pin is taken off the clock net while the
 tree is built, so that the tree builder gives the SRAMs no tree of their own
@@ -390,8 +389,8 @@ registers sit behind the clock gates of their read enable, so the nearest such
 net is 0.35 to 0.45 ns early; while the macro's pin is over 0.1 ns earlier
 than the target, it is fed through one more ``sg13g2_buf_4`` beside the net's
 driver, three at most. The macros then arrive 0.08 to 0.27 ns before their
-capture registers in ``dmc_sw`` and 0.10 to 0.22 ns at the top (estimates at
-the clock tree stage, run 18).
+capture registers in ``dmc_sw`` and 0.01 to 0.18 ns at the top (estimates at
+the clock tree stage, run 19).
 
 **Balance of the levels.** The top's tree builder balances its registers to
 the partition's longest clock path (the view's ``max_clock_tree_path``) and
@@ -403,8 +402,8 @@ and after the top's tree is built buffers of the chain are taken out until the
 top's mean register arrival, grown by what routing adds to the top's tree
 (``CTS_ROUTE_GROWTH``), meets the pin arrival plus that mean. Routing added
 14% to the top's mean in run 16 (2.04 to 2.33 ns; 8% in the partition of run
-7), and with that figure run 18 took out 4 of 5 chain buffers and brought the
-two levels' means within 0.10 ns of each other.
+7), and with that figure run 19 took out 4 of 5 chain buffers and brought the
+two levels' means within 0.07 ns of each other.
 
 ``make clock-report`` times both final netlists flat in the static timer at
 the slow corner, on the sign-off's wires and without derates, and writes the
@@ -416,28 +415,29 @@ range at every ``clk_pix`` register and SRAM clock pin
 
    * - Sinks
      - Run 14 (ns)
-     - Run 16 (ns)
      - Run 18 (ns)
+     - Run 19 (ns)
    * - Top registers and SRAMs (3,464)
      - 2.47 to 3.16, mean 2.79
-     - 1.98 to 2.71, mean 2.33
      - 1.97 to 2.57, mean 2.25
+     - 2.00 to 2.51, mean 2.23
    * - ``dmc_sw`` registers and SRAMs (6,047)
      - 2.44 to 2.92, mean 2.75
      - 1.90 to 2.31, mean 2.15
-     - 1.90 to 2.31, mean 2.15
+     - 1.91 to 2.32, mean 2.16
    * - Both levels
      - 2.44 to 3.16 (skew 0.72)
-     - 1.90 to 2.71 (skew 0.82)
      - 1.90 to 2.57 (skew 0.67)
+     - 1.91 to 2.51 (skew 0.60)
 
-The insertion delay meets 3.0 ns. The skew misses 0.6 ns by 0.07 ns, and
-``signoff/pending`` lists it. The partition's SRAMs, early by design, are the
-first sinks (1.90 ns), and the latest are registers of the top
-(2.57 ns), such as ``cfg_sync``'s configuration set behind its clock gates in
-the west hub, whose tree nets cross the band's macros on Metal5 or run round
-them. The top's own tree spreads over 0.60 ns once routed though it was built
-within 0.3 ns, and ``dmc_sw``'s over 0.41 ns.
+Run 19 meets both targets, the skew with nothing to spare (0.597 ns). The
+partition's SRAMs, early by design, are the first sinks (1.91 ns), and the
+latest are registers of the top (2.51 ns), such as ``cfg_sync``'s
+configuration set behind its clock gates in the west hub, whose tree nets
+cross the band's macros on Metal5 or run round them. Each level's tree
+spreads once routed though it was built within 0.3 ns, the top's over 0.51 ns
+and ``dmc_sw``'s over 0.41 ns, and from one run to the next the skew over both
+levels has moved by up to 0.07 ns (runs 17 to 19).
 
 ``clk_pix`` reaches ``u_sw/clk_pix`` at 0.68 ns. ``clk_ring`` has its own
 tree (1.01 to 1.20 ns at the top).
@@ -591,8 +591,12 @@ every net whose pins were added, removed or moved, routes those again and
 repeats diodes and routing until no antenna or router violation is left. The
 check then runs again on the result, and up to three such rounds follow while
 it finds more, because wires routed again can break a limit that the repair
-met on its estimate. The database and DEF are written before any extraction,
-which drops the router's patches.
+met on its estimate. A slew or load within 10% of its limit (``LIMIT_MARGIN``)
+counts as a miss there, and the repair keeps that margin, because sign-off's
+extraction put one slew of run 18 1.3% over its limit where the flow's was
+under it. The top of run 19 ends its three rounds with one SRAM address pin at
+0.58 ns against 0.60 ns. The database and DEF are written before any
+extraction, which drops the router's patches.
 
 .. list-table::
    :header-rows: 1
@@ -604,13 +608,13 @@ which drops the router's patches.
      - Router violations
    * - ``dmc_sw``
      - +0.308, +0.099 ns
-     - +0.027, +0.081 ns, 11 limits
-     - +0.183, +0.105 ns (two rounds, 730 and 126 nets routed again)
+     - +0.027, +0.081 ns, 12 limits
+     - +0.184, +0.109 ns (two rounds, 721 and 121 nets routed again)
      - 0
    * - ``dmc_top``
-     - +0.139, +0.100 ns
-     - +0.036, +0.070 ns, 7 limits
-     - +0.259, +0.139 ns (one round, 705 nets routed again)
+     - +0.382, +0.101 ns
+     - +0.386, +0.075 ns, 4 limits
+     - +0.386, +0.139 ns (three rounds, 1,010, 74 and 16 nets routed again)
      - 0
 
 The global route's estimate is no guide to the extracted slack here. In run 7

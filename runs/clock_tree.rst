@@ -175,12 +175,19 @@ run 17 balances with 14%.
      - 1.97 to 2.57
      - 1.90 to 2.31
      - 1.90 to 2.57 (0.67)
+   * - 19
+     - ECO with a 10% margin on slew and load, both levels laid out again
+     - 2.00 to 2.51
+     - 1.91 to 2.32
+     - 1.91 to 2.51 (0.60)
 
-The insertion delay meets 3.0 ns from run 15 on. The skew misses 0.6 ns by
-0.07 ns in run 18, from the partition's SRAMs (1.90 ns, early by design) to
+The insertion delay meets 3.0 ns from run 15 on, and run 19 meets the skew
+of 0.6 ns with nothing to spare (0.597 ns). Between runs 17 and 19 the
+layouts changed only where the ECO repaired, and the skew moved between 0.60
+and 0.68 ns, so a later change of either level can put it back over. The
+first sinks are the partition's SRAMs, early by design; the last are
 registers of the top such as ``cfg_sync``'s configuration set behind its
-clock gates in the west hub (2.57 ns). The top's own tree spreads over 0.60 ns
-once routed, though it was built within 0.3 ns.
+clock gates in the west hub.
 
 Not checked
 -----------

@@ -85,3 +85,11 @@ run_18,dmc_top,place,make synth LANES=5 (bypass clock gates),0.657,0.000,-0.469,
 run_18,dmc_top,cts,make synth LANES=5 (bypass clock gates),0.570,0.000,0.100,,,,0:07,481
 run_18,dmc_top,route,make synth LANES=5 (bypass clock gates),0.139,0.000,0.100,0,0,,0:48,877
 run_18,dmc_top,eco,make synth LANES=5 (bypass clock gates),0.259,0.000,0.139,,0,,0:08,744
+run_19,dmc_sw,place,make synth LANES=5 (new plane_decoder),0.381,0.000,-0.575,0.0999,,1175455,0:29,1205
+run_19,dmc_sw,cts,make synth LANES=5 (new plane_decoder),0.607,0.000,0.094,,,,0:35,1614
+run_19,dmc_sw,route,make synth LANES=5 (new plane_decoder),0.308,0.000,0.099,0,0,,0:42,1450
+run_19,dmc_sw,eco,make synth LANES=5 (new plane_decoder),0.184,0.000,0.109,,0,,1:25,1284
+run_19,dmc_top,place,make synth LANES=5 (bypass clock gates),0.266,0.000,-0.481,0.0994,,362895,0:15,457
+run_19,dmc_top,cts,make synth LANES=5 (bypass clock gates),0.447,0.000,0.100,,,,0:08,496
+run_19,dmc_top,route,make synth LANES=5 (bypass clock gates),0.382,0.000,0.101,0,0,,0:47,893
+run_19,dmc_top,eco,make synth LANES=5 (bypass clock gates),0.386,0.000,0.139,,0,,0:49,741
