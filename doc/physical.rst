@@ -15,12 +15,12 @@ their clock, the clock root by name). Every stage saves its database and a
 DEF, so that a stage can be redone alone.
 
 The figures below come from the final layouts of ``runs/runs.csv``
-(``LANES`` = 5, the netlists of ``make synth``): both levels of run 19,
-unless another run is named. Timing is at the slow corner for
-setup and the fast corner for hold, with 5% derates. Once a level is routed its wires are extracted with the kit's
-nominal rules, and the slow corner reads them with 1.12 times the capacitance
-and the fast corner with 0.88 times, as sign-off does
-(``flow/spef_corners.py``).
+(``LANES`` = 5, the netlists of ``make synth``): ``dmc_sw`` of run 20 and the
+top of run 24, unless another run is named. Timing is at the slow corner for
+setup and the fast corner for hold, with 5% derates. Once a level is routed
+its wires are extracted with the kit's nominal rules, and the slow corner
+reads them with 1.12 times the capacitance and the fast corner with 0.88
+times, as sign-off does (``flow/spef_corners.py``).
 
 Stages
 ------
@@ -46,7 +46,7 @@ Stages
      - Clock root gate, chains, capture registers at the SRAM pins, timing
        repair
    * - Clock tree
-     - ``cts.tcl``
+     - ``cts.tcl``, ``balance.tcl``
      - ``4_cts``
      - Register tree, SRAM clocks on it, the top's balance to the partition,
        hold and setup repair
@@ -55,10 +55,11 @@ Stages
      - ``5_route``
      - Global route, repair, antenna diodes, fill cells, detailed route
    * - ECO
-     - ``eco.tcl``, ``eco_fix.tcl``
+     - ``eco.tcl``, ``eco_fix.tcl``, ``balance.tcl``
      - ``6_final``
-     - Extraction, then a repair round only where slack, limits, router
-       violations or antennas call for one
+     - Extraction, then up to three repair rounds where slack, limits, SRAM
+       input slews, router violations, antennas or the balance of the levels
+       call for one
    * - GDS
      - ``gds_merge.py``
      - ``6_final.gds``
@@ -70,8 +71,8 @@ Stages
        mean register clock arrival
 
 ``make layout`` runs both levels to GDS, ``make route-check`` holds the final
-databases to the routing targets, and ``make layout-images`` draws the
-pictures in ``runs/``. ``flow/metrics.py`` collects each stage's slack, area,
+databases to the routing targets, ``make clock-report`` times the clock of
+both levels flat, and ``make layout-images`` draws the pictures in ``runs/``. ``flow/metrics.py`` collects each stage's slack, area,
 run time and memory from the logs.
 
 Outline and utilization
@@ -264,9 +265,10 @@ Pins
 ----
 
 The top's pins follow the edges of the interface document. ``clk_pix`` is a
-TopMetal1 pin of 1.64 x 3.28 um at x = 1,654.64 um on the north edge, on the
-track in the centre of the 6 um gap between a VDD_AON and a VDD_SW strap. The
-other pins are on Metal2 (north and south) and Metal3 (east and west).
+TopMetal1 pin of 1.64 x 3.28 um at x = 1,656.92 um on the north edge, on the
+track nearest the middle that keeps TopMetal1's spacing of 1.64 um to the
+straps on both sides (a VSS and a VDD_AON strap). The other pins are on Metal2
+(north and south) and Metal3 (east and west).
 
 .. list-table::
    :header-rows: 1
@@ -375,9 +377,9 @@ crossing such a macro moves to the nearest net of its own branch (never past
 a clock gate) that reaches it, arrives within 0.1 ns and has a load to spare,
 within two cluster diameters. Wires may cross macros only on Metal5
 (``CTS_CROSSING_LAYERS``): the SRAMs obstruct Metal4, ``dmc_sw`` obstructs
-every layer up to Metal5, and TopMetal1 is the straps' own. Run 19 moved 11
-sinks in ``dmc_sw`` and 7 at the top; 22 and 26 others, mostly the trunk's own
-buffers and the leaves of gated branches, have no such net.
+every layer up to Metal5, and TopMetal1 is the straps' own. The final runs
+moved 11 sinks in ``dmc_sw`` and 8 at the top; 22 and 31 others, mostly the
+trunk's own buffers and the leaves of gated branches, have no such net.
 
 **SRAM clocks.** Each macro's clock pin is taken off the clock net while the
 tree is built, so that the tree builder gives the SRAMs no tree of their own
@@ -389,8 +391,8 @@ registers sit behind the clock gates of their read enable, so the nearest such
 net is 0.35 to 0.45 ns early; while the macro's pin is over 0.1 ns earlier
 than the target, it is fed through one more ``sg13g2_buf_4`` beside the net's
 driver, three at most. The macros then arrive 0.08 to 0.27 ns before their
-capture registers in ``dmc_sw`` and 0.01 to 0.18 ns at the top (estimates at
-the clock tree stage, run 19).
+capture registers in ``dmc_sw`` and 0.02 to 0.18 ns at the top (estimates at
+the clock tree stage, runs 20 and 24).
 
 **Balance of the levels.** The top's tree builder balances its registers to
 the partition's longest clock path (the view's ``max_clock_tree_path``) and
@@ -401,9 +403,14 @@ the partition's registers and macros (``build/views/dmc_sw_latency.txt``),
 and after the top's tree is built buffers of the chain are taken out until the
 top's mean register arrival, grown by what routing adds to the top's tree
 (``CTS_ROUTE_GROWTH``), meets the pin arrival plus that mean. Routing added
-14% to the top's mean in run 16 (2.04 to 2.33 ns; 8% in the partition of run
-7), and with that figure run 19 took out 4 of 5 chain buffers and brought the
-two levels' means within 0.07 ns of each other.
+8% to the partition's mean in run 7 and 14 to 22% to the top's in runs 16 to
+23, so the growth taken at the clock tree stage (14%) only starts the
+balance. The ECO stage measures both levels again on extracted wires and,
+while the top runs over half a chain buffer late (``CLOCK_BALANCE_TOLERANCE``,
+0.05 ns), takes out more chain buffers and routes their nets again. In run 24
+the clock tree stage took out 3 of 5 chain buffers, the routed top then ran
+0.32 ns late (2.45 against 2.13 ns), and the ECO took out the last two, which
+left it 0.14 ns late (2.27 ns).
 
 ``make clock-report`` times both final netlists flat in the static timer at
 the slow corner, on the sign-off's wires and without derates, and writes the
@@ -415,29 +422,32 @@ range at every ``clk_pix`` register and SRAM clock pin
 
    * - Sinks
      - Run 14 (ns)
-     - Run 18 (ns)
      - Run 19 (ns)
+     - Run 24 (ns)
    * - Top registers and SRAMs (3,464)
      - 2.47 to 3.16, mean 2.79
-     - 1.97 to 2.57, mean 2.25
      - 2.00 to 2.51, mean 2.23
+     - 1.85 to 2.58, mean 2.27
    * - ``dmc_sw`` registers and SRAMs (6,047)
      - 2.44 to 2.92, mean 2.75
-     - 1.90 to 2.31, mean 2.15
      - 1.91 to 2.32, mean 2.16
+     - 1.90 to 2.31, mean 2.15
    * - Both levels
      - 2.44 to 3.16 (skew 0.72)
-     - 1.90 to 2.57 (skew 0.67)
-     - 1.91 to 2.51 (skew 0.60)
+     - 1.91 to 2.51 (skew 0.597)
+     - 1.85 to 2.58 (skew 0.73)
 
-Run 19 meets both targets, the skew with nothing to spare (0.597 ns). The
-partition's SRAMs, early by design, are the first sinks (1.91 ns), and the
-latest are registers of the top (2.51 ns), such as ``cfg_sync``'s
-configuration set behind its clock gates in the west hub, whose tree nets
-cross the band's macros on Metal5 or run round them. Each level's tree
-spreads once routed though it was built within 0.3 ns, the top's over 0.51 ns
-and ``dmc_sw``'s over 0.41 ns, and from one run to the next the skew over both
-levels has moved by up to 0.07 ns (runs 17 to 19).
+The insertion delay meets 3.0 ns with 0.4 ns to spare. The skew met 0.6 ns
+once (run 19, 0.597 ns) and misses it in the final top by 0.13 ns, and
+``signoff/pending`` lists it. The top's own tree spreads over 0.73 ns once
+routed, though it was built within 0.3 ns: its SRAMs are early by design
+(1.85 ns), and its latest registers, such as ``cfg_sync``'s configuration set
+behind its clock gates in the west hub, sit on tree nets that cross the
+band's macros on Metal5 or run round them (2.58 ns). ``dmc_sw`` spreads over
+0.41 ns. The spread moved between 0.51 and 0.73 ns over layouts that differ
+only in the grid and in the place of the clock pin (runs 19 to 24), and an
+SRAM target of 0.15 ns in ``dmc_sw`` (run 21) changed its whole tree and
+repair and gave 0.78 ns, so it was taken back.
 
 ``clk_pix`` reaches ``u_sw/clk_pix`` at 0.68 ns. ``clk_ring`` has its own
 tree (1.01 to 1.20 ns at the top).
@@ -490,15 +500,27 @@ stripes run across the block to its edges and are its supply pins.
    * - top
      - TopMetal1
      - VDD_AON, VDD_SW, VSS
-     - 10.0
+     - 6.0, 10.0, 14.0
      - 48
      - Straps north to south over the die, top pins
 
 The TopMetal1 straps of VDD_AON, VDD_SW and VSS have their centres at 30.80,
 46.80 and 62.80 um plus multiples of 48 um. Over ``dmc_sw`` the VDD_SW and VSS
 straps join its Metal5 pins through TopVia1, and the VDD_AON straps pass over.
-VDD_SW straps are kept only across the partition's width. TopMetal2 carries
-nothing.
+VDD_SW straps are kept only across the partition's width. TopMetal1 covers
+62.5% of the area over ``dmc_sw`` and 41.7% elsewhere, inside the layer's
+density window of 25% to 70%. TopMetal2 carries nothing.
+
+The straps were 10 um wide each until run 19, whose sign-off at the peak
+window of the workload (111.8 mW in ``dmc_sw``) found VSS 1.19% down against
+the top's 1.1%, over the partition and in the always-on channel above it.
+VDD_SW was 0.65% down with its four taps right under the partition, and VSS
+has two a side, so its current crosses to them through the channel's Metal5.
+The straps are now 6, 10 and 14 um for VDD_AON, VDD_SW and VSS, at the same
+density. On the flow's own estimate (``flow/ir.tcl`` with the partition alone
+at 112 mW) that took VSS from 18.9 to 15.3 mV and VDD_AON from 7.3 to 9.5 mV,
+and left VDD_SW at 8.1 mV; 14 um against 16 um for VSS made no difference,
+and VDD_SW at 8 um lost 1.5 mV.
 
 The supplies enter at these taps, which are the ``power.sources`` of the top's
 sign-off (``signoff/dmc_top_power.toml``, written by
@@ -528,8 +550,8 @@ the odd eighth points of the partition's width for VDD_SW.
 
 The static drop allowed at peak power is 1.6% (2% at 1.25 times peak), of
 which the top takes 1.1% (13.2 mV at 1.2 V) and ``dmc_sw`` 0.5% (6.0 mV).
-Sign-off's drop at the workload's power (typical corner, ``dmc_sw`` at its own
-run's 97.4 mW, 137.7 mW in all):
+Sign-off's drop at the workload's peak window (typical corner, rows just
+after a slot; ``dmc_sw`` at its own run's 111.8 mW, 154.2 mW in all):
 
 .. list-table::
    :header-rows: 1
@@ -539,17 +561,17 @@ run's 97.4 mW, 137.7 mW in all):
      - ``dmc_sw``
      - Both
    * - VDD_AON
-     - 0.51% (6.1 mV)
+     - 0.67% (8.0 mV)
      -
-     - 0.51%
+     - 0.67%
    * - VDD_SW
-     - 0.65% (7.8 mV)
-     - 0.07% (0.9 mV)
-     - 0.72%
+     - 0.75% (9.0 mV)
+     - 0.08% (0.9 mV)
+     - 0.83%
    * - VSS
-     - 1.06% (12.7 mV)
+     - 0.95% (11.4 mV)
      - 0.16% (1.9 mV)
-     - 1.22%
+     - 1.11%
 
 The top's worst VSS and VDD_SW drops lie over the middle of ``dmc_sw``, whose
 current reaches the taps through its Metal5 pins and the TopMetal1 straps.
@@ -575,7 +597,7 @@ routing follow while an antenna fault is left.
 The partition's abstract carries no antenna values, so the wires of the top
 that reach into it are unchecked at the top. Before the top's global route a
 diode is put just outside every input pin of ``u_sw`` and beside every gate
-that an output of ``u_sw`` drives (695 diodes in run 8).
+that an output of ``u_sw`` drives (695 diodes in run 24).
 
 Every input and output port gets a buffer of its own after the first global
 placement (``buffer_ports``), because sign-off wants a buffer at each port
@@ -594,8 +616,12 @@ it finds more, because wires routed again can break a limit that the repair
 met on its estimate. A slew or load within 10% of its limit (``LIMIT_MARGIN``)
 counts as a miss there, and the repair keeps that margin, because sign-off's
 extraction put one slew of run 18 1.3% over its limit where the flow's was
-under it. The top of run 19 ends its three rounds with one SRAM address pin at
-0.58 ns against 0.60 ns. The database and DEF are written before any
+under it. An SRAM input over 0.5 ns of slew (``MACRO_INPUT_SLEW``, against the
+SRAMs' 0.595 ns at the slow corner) gets an ``sg13g2_buf_4`` beside its pin,
+because its slew came from the weak gates ahead of it (an ``sg13g2_o21ai_1``
+behind a slow ``sg13g2_buf_1`` at a plane-store address pin in run 19), which
+no resizing of the pin's own net reaches. Run 24 buffered one such pin at the
+top, and its three rounds end with one SRAM input within 10% of its limit. The database and DEF are written before any
 extraction, which drops the router's patches.
 
 .. list-table::
@@ -612,9 +638,9 @@ extraction, which drops the router's patches.
      - +0.184, +0.109 ns (two rounds, 721 and 121 nets routed again)
      - 0
    * - ``dmc_top``
-     - +0.382, +0.101 ns
-     - +0.386, +0.075 ns, 4 limits
-     - +0.386, +0.139 ns (three rounds, 1,010, 74 and 16 nets routed again)
+     - -0.182, +0.100 ns
+     - +0.350, +0.095 ns, 7 limits, clock 0.32 ns late
+     - +0.344, +0.141 ns (three rounds, 1,029, 123 and 14 nets routed again)
      - 0
 
 The global route's estimate is no guide to the extracted slack here. In run 7
@@ -720,7 +746,7 @@ Sign-off
 ``dmc_sw``, then on the top, then the project's own checks. The kit's extra
 DRC rules are left out at both levels (``[decks] extra_rules = false``), as a
 release of over 10,000 cells leaves them out. Both levels pass (``dmc_sw`` of
-run 11, the top of run 14):
+run 20, the top of run 24):
 
 .. list-table::
    :header-rows: 1
@@ -732,20 +758,23 @@ run 11, the top of run 14):
      - PASS, 28 checks
      - PASS, 31 checks
    * - Setup slack
-     - +0.012 ns
-     - +0.160 ns
+     - +0.238 ns
+     - +0.310 ns
    * - Hold slack
-     - +0.118 ns
-     - +0.091 ns
+     - +0.093 ns
+     - +0.123 ns
    * - Clock latency (own registers, slow corner)
-     - 2.33 ns
-     - 2.87 ns
+     - 1.59 ns
+     - 2.35 ns
    * - Clock skew (own registers)
-     - 0.34 ns
-     - 0.69 ns
-   * - Power (workload, typical)
-     - 97.4 mW
-     - 137.7 mW
+     - 0.25 ns
+     - 0.82 ns
+   * - Power (workload's peak window, typical)
+     - 111.8 mW
+     - 154.2 mW
+   * - Worst static drop
+     - 0.16% (VSS)
+     - 0.95% (VSS)
    * - Router violations, DRC, LVS
      - 0, clean, clean
      - 0, clean, clean

@@ -280,94 +280,13 @@ foreach item $hung {
 
 # The top's tree builder balances its registers to the partition's longest
 # clock path, which its routed views give, while the top's own tree is still
-# estimated and grows by CTS_ROUTE_GROWTH once routed. Buffers of the trunk's
-# single-fanout chain are taken out until the top's mean register arrival, as
-# it will be routed, meets the partition's (pin arrival plus the views' mean).
+# estimated and grows by CTS_ROUTE_GROWTH once routed; the ECO stage balances
+# the routed tree again
 if {[info exists ::env(PARTITION_VIEWS)]} {
-  set file [open $::env(PARTITION_VIEWS)/dmc_sw_latency.txt]
-  set partition_mean [lindex [read $file] 1]
-  close $file
-  set_timing_derate -early 1.0
-  set_timing_derate -late 1.0
-  proc top_mean {block} {
-    set total 0.0
-    set count 0
-    foreach inst [$block getInsts] {
-      foreach pin {CLK A_CLK} {
-        set iterm [$inst findITerm $pin]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-          continue
-        }
-        set sta_pin [sta::db_to_sta_pin $iterm]
-        if {[get_property $sta_pin is_register_clock] && [get_full_name [get_property $sta_pin clocks]] eq $::env(CLOCK_PORT)} {
-          set total [expr {$total + [get_property $sta_pin arrival_max_rise]}]
-          incr count
-        }
-      }
-    }
-    return [expr {$total / $count}]
-  }
-  set partition_pin [[$block findInst $::env(PARTITION_INSTANCE)] findITerm $::env(CLOCK_PORT)]
   set growth [expr {1.0 + $::env(CTS_ROUTE_GROWTH)}]
-  set excess [expr {([top_mean $block] - [pin_arrival $partition_pin]) * $growth - $partition_mean}]
-  puts [format "clock balance: top registers %.3f ns, partition registers %.3f ns" [top_mean $block] \
-    [expr {[pin_arrival $partition_pin] + $partition_mean}]]
-
-  # the trunk of the top's own registers: from the port down, past the branch
-  # to the partition, as long as one buffer alone carries on; single-fanout
-  # links of it are the chain
-  set partition_path {}
-  set net [$partition_pin getNet]
-  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-    set driver [driver_of $net]
-    if {$driver eq "NULL"} {
-      break
-    }
-    lappend partition_path [$driver getInst]
-    set input [tree_input [$driver getInst]]
-    set net [expr {$input eq "" ? "NULL" : [$input getNet]}]
-  }
-  set net [[$block findBTerm $::env(CLOCK_PORT)] getNet]
-  set chain {}
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set loads [lsearch -all -inline -not -exact [$net getITerms] [driver_of $net]]
-    set others [lmap iterm $loads {expr {[$iterm getInst] in $partition_path ? [continue] : $iterm}}]
-    set shared [expr {$others eq {} && [llength $loads] == 1}]
-    set next [expr {$shared ? [lindex $loads 0] : [lindex $others 0]}]
-    if {!$shared && [llength $others] != 1 || ![string match sg13g2_buf_* [[[$next getInst] getMaster] getName]]} {
-      break
-    }
-    set buffer [$next getInst]
-    set output [[$buffer findITerm X] getNet]
-    if {!$shared && [llength $loads] == 1 && [llength [$output getITerms]] == 2} {
-      lappend chain $buffer
-    }
-    set net $output
-  }
-  set removed 0
-  foreach buffer $chain {
-    set delay [expr {[pin_arrival [$buffer findITerm X]] - [pin_arrival [$buffer findITerm A]]}]
-    if {$excess - $delay / 2 < 0} {
-      break
-    }
-    set input [[$buffer findITerm A] getNet]
-    set output [[$buffer findITerm X] getNet]
-    foreach iterm [$output getITerms] {
-      if {[$iterm getInst] ne $buffer} {
-        $iterm disconnect
-        $iterm connect $input
-      }
-    }
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $output
-    set excess [expr {$excess - $delay}]
-    incr removed
-    estimate_parasitics -placement
-  }
-  puts [format "clock balance: %d of %d chain buffers taken out, top registers now %.3f ns" \
-    $removed [llength $chain] [top_mean $block]]
-  set_timing_derate -early [expr {1.0 - $::env(TIMING_DERATE)}]
-  set_timing_derate -late [expr {1.0 + $::env(TIMING_DERATE)}]
+  set balance_apply 1
+  set balance_estimate 1
+  source $::env(FLOW_DIR)/balance.tcl
 }
 
 # port budgets count from the mean arrival of the built tree, so the

@@ -7,7 +7,7 @@ foreach sdc $::env(SDC) {
 file delete -force $::env(BUILD_DIR)/eco_needed
 set rerun [string match *6_final.odb $::env(LOAD_DB)]
 if {!$rerun} {
-  file delete -force $::env(BUILD_DIR)/5_1_eco_drc.rpt
+  file delete -force $::env(BUILD_DIR)/5_1_eco_drc.rpt {*}[glob -nocomplain $::env(BUILD_DIR)/eco_*_\[0-9\].* $::env(BUILD_DIR)/eco_\[0-9\].*]
 }
 
 # the routed database goes on unchanged unless a fix follows; it is written
@@ -33,12 +33,37 @@ set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violat
 if {[sta::max_slew_check_slack_limit] < $::env(LIMIT_MARGIN) || [sta::max_capacitance_check_slack_limit] < $::env(LIMIT_MARGIN)} {
   incr limits
 }
+
+# SRAM inputs above MACRO_INPUT_SLEW
+set block [ord::get_db_block]
+set slow_inputs 0
+foreach inst [$block getInsts] {
+  if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ne "CLOCK"
+          && [get_property [sta::db_to_sta_pin $iterm] slew_max] > $::env(MACRO_INPUT_SLEW)} {
+        incr slow_inputs
+      }
+    }
+  }
+}
+incr limits $slow_inputs
+
+# the top's routed clock tree against the partition's, over half a chain buffer
+set balance_excess 0.0
+if {[info exists ::env(PARTITION_VIEWS)]} {
+  set growth 1.0
+  set balance_apply 0
+  set balance_estimate 0
+  source $::env(FLOW_DIR)/balance.tcl
+}
 puts "eco: setup [format %.3f $setup] hold [format %.3f $hold], $limits slew, load or fanout violations,\
   $violations router violations, $antennas antenna violations"
 
-if {$setup < 0 || $hold < 0 || $limits > 0 || $violations > 0 || $antennas > 0} {
+if {$setup < 0 || $hold < 0 || $limits > 0 || $violations > 0 || $antennas > 0
+    || ([info exists ::env(PARTITION_VIEWS)] && $balance_excess > $::env(CLOCK_BALANCE_TOLERANCE))} {
   set file [open $::env(BUILD_DIR)/eco_needed w]
-  puts $file "setup $setup hold $hold limits $limits violations $violations antennas $antennas"
+  puts $file "setup $setup hold $hold limits $limits violations $violations antennas $antennas clock $balance_excess"
   close $file
   puts "eco: a fix follows"
 } else {

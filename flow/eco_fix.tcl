@@ -31,7 +31,46 @@ proc net_pins {block} {
 set before [net_pins $block]
 remove_fillers
 global_route -start_incremental
+
+# the top's trunk chain gives up what the routed tree runs late against the
+# partition
+if {[info exists ::env(PARTITION_VIEWS)]} {
+  set growth 1.0
+  set balance_apply 1
+  set balance_estimate 0
+  source $::env(FLOW_DIR)/balance.tcl
+  set block [ord::get_db_block]
+}
 repair_design -slew_margin [expr {100 * $::env(LIMIT_MARGIN)}] -cap_margin [expr {100 * $::env(LIMIT_MARGIN)}]
+
+# An SRAM input whose slew comes from the weak gates ahead of it rather than
+# from its own net gets a buffer beside the pin, since resizing the net's
+# driver does not reach it; the SRAMs allow 0.595 ns at the slow corner.
+set pin_buffer [[ord::get_db] findMaster $::env(MACRO_INPUT_BUFFER)]
+set pin_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [[$iterm getMTerm] getSigType] eq "CLOCK"
+        || [get_property [sta::db_to_sta_pin $iterm] slew_max] <= $::env(MACRO_INPUT_SLEW)} {
+      continue
+    }
+    set buffer [odb::dbInst_create $block $pin_buffer "sram_input_buffer_$pin_buffers"]
+    set pin_net [odb::dbNet_create $block "sram_input_net_$pin_buffers"]
+    $iterm disconnect
+    $iterm connect $pin_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $pin_net
+    set box [$iterm getBBox]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    incr pin_buffers
+  }
+}
+puts "eco: $pin_buffers SRAM inputs buffered"
 repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 set rerouted 0

@@ -25,6 +25,7 @@ ROW_HEIGHT = 3.78
 TM1_OFFSET = 1.64
 TM1_PITCH = 2.28
 TM1_WIDTH = 1.64
+TM1_SPACING = 1.64
 
 
 def read_settings(level):
@@ -209,15 +210,26 @@ def plan_top(settings):
         pin_group("pix_o_data* pix_o_valid pix_o_line pix_o_frame pix_o_slot", "right", core[1], column_logic_top, "Metal3"),
         pin_group("pwr_sw_en pwr_sw_good", "bottom", core[2] - 200, core[2] - 100, "Metal2"),
     ]
-    # clk_pix comes down on TopMetal1, on a track in the gap between straps
-    # nearest the middle; the straps' offset puts a track in that gap's centre
-    strap_pitch = float(settings["PDN_TM1_PITCH"]) / 3
-    gap = strap_pitch - float(settings["PDN_TM1_WIDTH"])
-    first_gap = core[0] + float(settings["PDN_TM1_OFFSET"]) + strap_pitch / 2
-    gap_centre = first_gap + round((middle - first_gap) / strap_pitch) * strap_pitch
-    clock_x = TM1_OFFSET + round((gap_centre - TM1_OFFSET) / TM1_PITCH) * TM1_PITCH
-    if abs(clock_x - gap_centre) > gap / 2 - 1.5 * TM1_WIDTH:
-        raise SystemExit(f"floorplan: no TopMetal1 track near the middle of the gap at {gap_centre:.2f}")
+    # clk_pix comes down on TopMetal1, on the track nearest the middle that
+    # keeps the layer's spacing to the straps on both sides; the straps of the
+    # three nets have widths of their own, so each gap is measured
+    pitch = float(settings["PDN_TM1_PITCH"])
+    widths = numbers(settings["PDN_TM1_WIDTHS"])
+    first = core[0] + float(settings["PDN_TM1_OFFSET"])
+    best = None
+    for index in range(int((die[2] - first) / (pitch / 3)) + 1):
+        left = first + index * pitch / 3
+        right = left + pitch / 3
+        low = left + widths[index % 3] / 2 + TM1_SPACING + TM1_WIDTH / 2
+        high = right - widths[(index + 1) % 3] / 2 - TM1_SPACING - TM1_WIDTH / 2
+        track = TM1_OFFSET + math.ceil((low - TM1_OFFSET) / TM1_PITCH - 1e-6) * TM1_PITCH
+        while track <= high + 1e-6:
+            if best is None or abs(track - middle) < abs(best - middle):
+                best = track
+            track += TM1_PITCH
+    if best is None:
+        raise SystemExit("floorplan: no TopMetal1 track between the straps for clk_pix")
+    clock_x = best
     clock_pin = {"name": "clk_pix", "edge": "top", "x": round(clock_x, 3), "layer": "TopMetal1"}
 
     # supply taps: VDD_AON and VSS at the quarter points of the north and south

@@ -13,13 +13,14 @@ report_power
 set file [open $::env(BUILD_DIR)/supply_taps.json]
 set taps [regexp -all -inline {"net": "(\w+)", "layer": "\w+", "x": ([\d.]+), "y": ([\d.]+)} [read $file]]
 close $file
-foreach net [list $::env(POWER_NET) $::env(SWITCHED_POWER_NET) $::env(GROUND_NET)] {
+set nets [list $::env(POWER_NET) $::env(SWITCHED_POWER_NET) $::env(GROUND_NET)]
+foreach net $nets {
   set volts [expr {$net eq $::env(GROUND_NET) ? 0.0 : $::env(SUPPLY_VOLTAGE)}]
   set sources $::env(BUILD_DIR)/ir_sources_$net.csv
   set file [open $sources w]
   foreach {match tap_net x y} $taps {
     if {$tap_net eq $net} {
-      puts $file "$x, $y, $::env(PDN_TM1_WIDTH), $volts"
+      puts $file "$x, $y, [lindex $::env(PDN_TM1_WIDTHS) [lsearch $nets $net]], $volts"
     }
   }
   close $file

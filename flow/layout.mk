@@ -139,9 +139,9 @@ TOP_ECO_RUN = $(call pnr_run,$(TOP_PNR),flow/eco.tcl,settings_top.tcl,,$(TOP_SDC
 $(eval $(call stage,$(TOP_PNR),1_floorplan,$(TOP_SCRIPTS) flow/floorplan.tcl flow/scan_swap.tcl,$(TOP_FLOORPLAN_RUN),$(TOP_NETLIST) $(TOP_PNR)/floorplan_data.tcl $(TOP_SDC) $(SW_VIEWS)))
 $(eval $(call stage,$(TOP_PNR),2_pdn,$(TOP_SCRIPTS) flow/pdn_top.tcl,$(TOP_PDN_RUN),$(TOP_PNR)/1_floorplan.odb))
 $(eval $(call stage,$(TOP_PNR),3_place,$(TOP_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl,$(TOP_PLACE_RUN),$(TOP_PNR)/2_pdn.odb))
-$(eval $(call stage,$(TOP_PNR),4_cts,$(TOP_SCRIPTS) flow/cts.tcl,$(TOP_CTS_RUN),$(TOP_PNR)/3_place.odb))
+$(eval $(call stage,$(TOP_PNR),4_cts,$(TOP_SCRIPTS) flow/cts.tcl flow/balance.tcl,$(TOP_CTS_RUN),$(TOP_PNR)/3_place.odb))
 $(eval $(call stage,$(TOP_PNR),5_route,$(TOP_SCRIPTS) flow/route.tcl flow/boundary_diodes.tcl,$(TOP_ROUTE_RUN),$(TOP_PNR)/4_cts.odb))
-$(eval $(call stage,$(TOP_PNR),6_final,$(TOP_SCRIPTS) flow/eco.tcl flow/eco_fix.tcl,$(TOP_ECO_RUN),$(TOP_PNR)/5_route.odb))
+$(eval $(call stage,$(TOP_PNR),6_final,$(TOP_SCRIPTS) flow/eco.tcl flow/eco_fix.tcl flow/balance.tcl,$(TOP_ECO_RUN),$(TOP_PNR)/5_route.odb))
 
 $(TOP_PNR)/6_final.gds: $(TOP_PNR)/6_final.odb $(SW_PNR)/6_final.gds $(VIEWS_DIR)/dmc_sw.lef flow/gds_merge.py
 	$(call gds_run,$(TOP_PNR),,$(VIEWS_DIR)/dmc_sw.lef,$(SW_PNR)/6_final.gds)

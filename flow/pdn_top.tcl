@@ -13,17 +13,20 @@ global_connect
 set_voltage_domain -name CORE -power $::env(POWER_NET) -ground $::env(GROUND_NET) \
   -secondary_power $::env(SWITCHED_POWER_NET)
 
-# TopMetal1 straps over the whole die, the three supplies interleaved; Metal5
-# stripes join the always-on straps across the always-on regions
+# TopMetal1 straps over the whole die, the three supplies interleaved, each at
+# its own width; Metal5 stripes join the always-on straps across the always-on
+# regions
 define_pdn_grid -name top -voltage_domains CORE -pins TopMetal1 -starts_with POWER
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid top -layer Metal4 -width $::env(PDN_M4_WIDTH) -pitch $::env(PDN_M4_PITCH) \
   -offset [expr {$::env(PDN_M4_PITCH) / 4}]
 add_pdn_stripe -grid top -layer Metal5 -width $::env(PDN_M5_WIDTH) -pitch $::env(PDN_M5_PITCH) \
   -offset [expr {$::env(PDN_M5_PITCH) / 4}] -nets [list $::env(POWER_NET) $::env(GROUND_NET)]
-add_pdn_stripe -grid top -layer TopMetal1 -width $::env(PDN_TM1_WIDTH) -pitch $::env(PDN_TM1_PITCH) \
-  -offset $::env(PDN_TM1_OFFSET) -extend_to_boundary \
-  -nets [list $::env(POWER_NET) $::env(SWITCHED_POWER_NET) $::env(GROUND_NET)]
+set step [expr {$::env(PDN_TM1_PITCH) / 3.0}]
+foreach net [list $::env(POWER_NET) $::env(SWITCHED_POWER_NET) $::env(GROUND_NET)] width $::env(PDN_TM1_WIDTHS) index {0 1 2} {
+  add_pdn_stripe -grid top -layer TopMetal1 -width $width -pitch $::env(PDN_TM1_PITCH) \
+    -offset [expr {$::env(PDN_TM1_OFFSET) + $index * $step}] -extend_to_boundary -nets $net
+}
 add_pdn_connect -grid top -layers {Metal1 Metal4}
 add_pdn_connect -grid top -layers {Metal4 Metal5}
 add_pdn_connect -grid top -layers {Metal5 TopMetal1}

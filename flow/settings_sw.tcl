@@ -36,6 +36,8 @@ set ::env(TIMING_CORNERS) "slow fast"
 set ::env(EXTRACTION_SCALE) "slow 1.12 typ 1.0 fast 0.88"
 set ::env(SETUP_SLACK_MARGIN) 0.05
 set ::env(LIMIT_MARGIN) 0.1
+set ::env(MACRO_INPUT_SLEW) 0.5
+set ::env(MACRO_INPUT_BUFFER) sg13g2_buf_4
 
 # clock tree
 set ::env(CTS_CLUSTER_SIZE) 8

@@ -29,7 +29,9 @@ set ::env(SWITCHED_POWER_NET) VDD_SW
 set ::env(GROUND_NET) VSS
 set ::env(PDN_M4_WIDTH) 2.0
 set ::env(PDN_M4_PITCH) 40.0
-set ::env(PDN_TM1_WIDTH) 10.0
+# VSS carries dmc_sw's return current to two taps a side, where VDD_SW has four
+# on the south edge under the partition, so its straps are the widest
+set ::env(PDN_TM1_WIDTHS) "6.0 10.0 14.0"
 set ::env(PDN_TM1_PITCH) 48.0
 set ::env(PDN_TM1_OFFSET) 10.64
 set ::env(PDN_M5_WIDTH) 4.0
@@ -45,6 +47,8 @@ set ::env(TIMING_CORNERS) "slow fast"
 set ::env(EXTRACTION_SCALE) "slow 1.12 typ 1.0 fast 0.88"
 set ::env(SETUP_SLACK_MARGIN) 0.05
 set ::env(LIMIT_MARGIN) 0.1
+set ::env(MACRO_INPUT_SLEW) 0.5
+set ::env(MACRO_INPUT_BUFFER) sg13g2_buf_4
 
 # clock tree
 set ::env(CTS_CLUSTER_SIZE) 8
@@ -57,6 +61,7 @@ set ::env(CTS_SRAM_EARLY) 0.2
 set ::env(CTS_SRAM_BUFFER) sg13g2_buf_4
 set ::env(CTS_CROSSING_LAYERS) Metal5
 set ::env(CTS_ROUTE_GROWTH) 0.14
+set ::env(CLOCK_BALANCE_TOLERANCE) 0.05
 set ::env(MIN_CLOCK_ROUTING_LAYER) Metal4
 set ::env(MAX_CLOCK_ROUTING_LAYER) TopMetal1
 set ::env(HOLD_SLACK_MARGIN) 0.1

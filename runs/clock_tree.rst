@@ -179,15 +179,37 @@ run 17 balances with 14%.
      - ECO with a 10% margin on slew and load, both levels laid out again
      - 2.00 to 2.51
      - 1.91 to 2.32
-     - 1.91 to 2.51 (0.60)
+     - 1.91 to 2.51 (0.597)
+   * - 20
+     - Top's VSS straps widened
+     - 1.89 to 2.48
+     - 1.87 to 2.28
+     - 1.87 to 2.48 (0.606)
+   * - 21
+     - SRAM target of 0.15 ns in ``dmc_sw`` (taken back)
+     - 1.87 to 2.42
+     - 1.87 to 2.65
+     - 1.87 to 2.65 (0.78)
+   * - 23
+     - Top's clock pin clear of the wider VSS strap
+     - 2.03 to 2.75
+     - 1.90 to 2.31
+     - 1.90 to 2.75 (0.86)
+   * - 24
+     - Balance of the routed top in the ECO stage
+     - 1.85 to 2.58
+     - 1.90 to 2.31
+     - 1.85 to 2.58 (0.73)
 
-The insertion delay meets 3.0 ns from run 15 on, and run 19 meets the skew
-of 0.6 ns with nothing to spare (0.597 ns). Between runs 17 and 19 the
-layouts changed only where the ECO repaired, and the skew moved between 0.60
-and 0.68 ns, so a later change of either level can put it back over. The
-first sinks are the partition's SRAMs, early by design; the last are
-registers of the top such as ``cfg_sync``'s configuration set behind its
-clock gates in the west hub.
+The insertion delay meets 3.0 ns from run 15 on. The skew met 0.6 ns once,
+in run 19. Moving the top's clock pin by 2.28 um in run 23 gave the top
+another placement and tree, which routing then made 22% longer than
+estimated, so that the top ran 0.30 ns late against the partition. From run
+24 the ECO stage measures both levels on extracted wires and takes out more
+chain buffers; there it took out the last two, but the top's own spread of
+0.73 ns leaves the skew at 0.73 ns. The first sinks are the top's SRAMs, early
+by design, and the last are registers such as ``cfg_sync``'s configuration
+set behind its clock gates in the west hub.
 
 Not checked
 -----------

@@ -93,3 +93,15 @@ run_19,dmc_top,place,make synth LANES=5 (bypass clock gates),0.266,0.000,-0.481,
 run_19,dmc_top,cts,make synth LANES=5 (bypass clock gates),0.447,0.000,0.100,,,,0:08,496
 run_19,dmc_top,route,make synth LANES=5 (bypass clock gates),0.382,0.000,0.101,0,0,,0:47,893
 run_19,dmc_top,eco,make synth LANES=5 (bypass clock gates),0.386,0.000,0.139,,0,,0:49,741
+run_20,dmc_sw,eco,make synth LANES=5 (new plane_decoder),0.184,0.000,0.109,,0,,1:12,1286
+run_20,dmc_top,place,make synth LANES=5 (bypass clock gates),0.656,0.000,-0.482,0.0985,,361681,0:12,451
+run_20,dmc_top,cts,make synth LANES=5 (bypass clock gates),0.465,0.000,0.101,,,,0:09,528
+run_20,dmc_top,route,make synth LANES=5 (bypass clock gates),0.272,0.000,0.100,0,0,,0:27,1041
+run_20,dmc_top,eco,make synth LANES=5 (bypass clock gates),0.249,0.000,0.135,,0,,0:30,770
+run_21,dmc_sw,eco,make synth LANES=5 (new plane_decoder),0.009,0.000,0.131,,0,,,
+run_21,dmc_top,eco,make synth LANES=5 (bypass clock gates),0.303,0.000,0.141,,0,,,
+run_24,dmc_top,place,make synth LANES=5 (bypass clock gates),0.653,0.000,-0.474,0.0999,,362071,0:14,429
+run_24,dmc_top,cts,make synth LANES=5 (bypass clock gates),0.490,0.000,0.100,,,,0:08,492
+run_24,dmc_top,route,make synth LANES=5 (bypass clock gates),-0.182,-0.334,0.100,0,0,,0:37,983
+run_24,dmc_top,eco,make synth LANES=5 (bypass clock gates),0.344,0.000,0.141,,0,,0:59,860
+run_23,dmc_top,eco,make synth LANES=5 (bypass clock gates),0.354,0.000,0.141,,0,,,

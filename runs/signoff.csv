@@ -23,16 +23,16 @@ dmc_top,bench_lane_throughput_pct,100
 dmc_top,bench_latency_cycles,12
 dmc_top,bench_peak_from_ns,450220
 dmc_top,bench_peak_to_ns,469420
-dmc_top,cell_area_um2,410033
+dmc_top,cell_area_um2,410347
 dmc_top,core_area_um2,6.56741e+06
 dmc_top,die_area_um2,6.798e+06
 dmc_top,excepted_endpoints,8414
 dmc_top,exceptions,33
-dmc_top,hold_slack_ns,0.119886
+dmc_top,hold_slack_ns,0.122649
 dmc_top,max_delays_ns,28
 dmc_top,period_ns,8
-dmc_top,power_mw,154.312
-dmc_top,setup_slack_ns,0.301726
+dmc_top,power_mw,154.231
+dmc_top,setup_slack_ns,0.310385
 dmc_top,synth_cells,10113
 dmc_top,timed_endpoints,39310
-dmc_top,wire_length_um,3.22165e+06
+dmc_top,wire_length_um,3.14387e+06

@@ -1,0 +1,111 @@
+# The top's mean clock arrival, grown by $growth, against the partition's (its
+# pin arrival plus the mean that its views measured) gives $balance_excess.
+# With $balance_apply set, buffers of the single-fanout chain on the top's
+# trunk are taken out until the excess is gone, and with $balance_estimate the
+# placement's parasitics are estimated again after each.
+set file [open $::env(PARTITION_VIEWS)/dmc_sw_latency.txt]
+set partition_mean [lindex [read $file] 1]
+close $file
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+
+proc balance_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+proc balance_arrival {iterm} {
+  return [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
+}
+proc top_mean {block} {
+  set total 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    foreach pin {CLK A_CLK} {
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set sta_pin [sta::db_to_sta_pin $iterm]
+      if {[get_property $sta_pin is_register_clock] && [get_full_name [get_property $sta_pin clocks]] eq $::env(CLOCK_PORT)} {
+        set total [expr {$total + [get_property $sta_pin arrival_max_rise]}]
+        incr count
+      }
+    }
+  }
+  return [expr {$total / $count}]
+}
+
+set block [ord::get_db_block]
+set partition_pin [[$block findInst $::env(PARTITION_INSTANCE)] findITerm $::env(CLOCK_PORT)]
+set balance_excess [expr {([top_mean $block] - [balance_arrival $partition_pin]) * $growth - $partition_mean}]
+puts [format "clock balance: top registers %.3f ns, partition registers %.3f ns" [top_mean $block] \
+  [expr {[balance_arrival $partition_pin] + $partition_mean}]]
+
+# the trunk of the top's own registers: from the port down, past the branch
+# to the partition, as long as one buffer alone carries on; single-fanout
+# links of it are the chain
+set partition_path {}
+set net [$partition_pin getNet]
+for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+  set driver [balance_driver $net]
+  if {$driver eq "NULL"} {
+    break
+  }
+  lappend partition_path [$driver getInst]
+  set input ""
+  foreach pin {A CLK} {
+    set iterm [[$driver getInst] findITerm $pin]
+    if {$input eq "" && $iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      set input $iterm
+    }
+  }
+  set net [expr {$input eq "" ? "NULL" : [$input getNet]}]
+}
+set net [[$block findBTerm $::env(CLOCK_PORT)] getNet]
+set chain {}
+for {set depth 0} {$depth < 64} {incr depth} {
+  set loads [lsearch -all -inline -not -exact [$net getITerms] [balance_driver $net]]
+  set others [lmap iterm $loads {expr {[$iterm getInst] in $partition_path ? [continue] : $iterm}}]
+  set shared [expr {$others eq {} && [llength $loads] == 1}]
+  set next [expr {$shared ? [lindex $loads 0] : [lindex $others 0]}]
+  if {!$shared && [llength $others] != 1 || ![string match sg13g2_buf_* [[[$next getInst] getMaster] getName]]} {
+    break
+  }
+  set buffer [$next getInst]
+  set output [[$buffer findITerm X] getNet]
+  if {!$shared && [llength $loads] == 1 && [llength [$output getITerms]] == 2} {
+    lappend chain $buffer
+  }
+  set net $output
+}
+
+set balance_removed 0
+foreach buffer [expr {$balance_apply ? $chain : {}}] {
+  set delay [expr {[balance_arrival [$buffer findITerm X]] - [balance_arrival [$buffer findITerm A]]}]
+  if {$balance_excess - $delay / 2 < 0} {
+    break
+  }
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  set balance_excess [expr {$balance_excess - $delay}]
+  incr balance_removed
+  if {$balance_estimate} {
+    estimate_parasitics -placement
+  }
+}
+puts [format "clock balance: %d of %d chain buffers taken out, %.3f ns left over" \
+  $balance_removed [llength $chain] $balance_excess]
+set_timing_derate -early [expr {1.0 - $::env(TIMING_DERATE)}]
+set_timing_derate -late [expr {1.0 + $::env(TIMING_DERATE)}]
