@@ -60,14 +60,17 @@ ir_drop_pct = 1.1              # 2% at 1.25 times peak power is 1.6% at peak, of
 top_layer = "TopMetal1"
 top_supply_layer = "TopMetal1"
 
+# outline at the specification's 62% utilization: 4.05 mm2 of standard cells
+# (both levels, final) and SRAMs over 0.62 is 6.53 mm2 of core, or about
+# 6.78 mm2 of die at 1.6:1 with its 20 um margin, inside the 7 mm2 bound
 [[goal]]
 figure = "die_area_um2"
-max = 7000000
+max = 6800000
 
 [[goal]]
 figure = "bench_lane_throughput_pct"
 min = 100
 
 [[goal]]
-figure = "bench_max_latency_cycles"
+figure = "bench_latency_cycles"
 max = 14
