@@ -40,6 +40,7 @@
       "rtl/top/bypass_delay.sv",
       "rtl/top/out_select.sv",
       "rtl/top/iso_clamp.sv",
+      "rtl/top/iso_enable.sv",
       "rtl/top/plane_store.sv",
       "rtl/top/power_seq.sv",
       "rtl/top/cfg_sync.sv",

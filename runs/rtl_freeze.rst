@@ -23,5 +23,19 @@ the freeze each came from a report or a failing run:
    * - Bypass delay: a clock gate for each data stage
      - The idle-power check read 16.0% of full load against 15%.
 
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - Top: the clamp enable ``iso_en`` (active high) is a kept net, the
+       input of one kit inverter (``iso_enable``) that drives the clamps'
+       ``iso_n``
+     - Design review: the power intent names ``iso_en`` as the isolation
+       signal, and the synthesized top kept neither ``iso_en`` nor
+       ``iso_n``, so the isolation strategy bound to no net.
+
 Any later change of the RTL needs a reason from a report, a review or a
 failing test, and is recorded here.

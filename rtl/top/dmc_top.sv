@@ -64,6 +64,7 @@ module dmc_top #(
 
   logic                clk_sw;
   logic                rst_sw_n;
+  (* keep *) logic     iso_en;
   logic                iso_n;
   logic                gate_enable;
   logic                corrected_enable;
@@ -245,7 +246,12 @@ module dmc_top #(
     .busy(sw_busy)
   );
 
-  // clamps on every output of the partition
+  // clamps on every output of the partition, enabled low through one inverter
+  iso_enable u_iso_enable (
+    .iso_en(iso_en),
+    .iso_n(iso_n)
+  );
+
   iso_clamp #(
     .WIDTH(30*LANES)
   ) u_iso_pixel (
@@ -308,7 +314,7 @@ module dmc_top #(
     .pwr_sw_good(pwr_sw_good),
     .pwr_sw_en(pwr_sw_en),
     .rst_sw_n(rst_sw_n),
-    .iso_n(iso_n),
+    .iso_en(iso_en),
     .corrected_enable(corrected_enable),
     .gate_enable(gate_enable),
     .ctrl_written(ctrl_written),

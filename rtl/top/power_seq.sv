@@ -10,7 +10,7 @@ module power_seq #(
   input  logic        pwr_sw_good,
   output logic        pwr_sw_en,
   output logic        rst_sw_n,
-  output logic        iso_n,
+  output logic        iso_en,
   output logic        corrected_enable,
   output logic        gate_enable,
 
@@ -259,7 +259,7 @@ module power_seq #(
   // test mode forcing after the flops
   assign pwr_sw_en = pwr_en_q | test_mode;
   assign rst_sw_n = test_mode ? rst_n : running;
-  assign iso_n = iso_n_q | test_mode;
+  assign iso_en = ~(iso_n_q | test_mode);
   assign corrected_enable = corrected_q;
 
   assign domain_on = running;
