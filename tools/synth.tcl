@@ -45,8 +45,8 @@ foreach sdc $env(SYNTH_SDC) {
   read_sdc -read_dir /opt/signoff $sdc
 }
 
-# instantiated clock gates and isolation clamps stay as placed
-set placed [get_cells -hierarchical -quiet -filter {ref_name == sg13g2_slgcp_1 || ref_name == sg13g2_and2_1}]
+# instantiated clock gates, isolation clamps and their enable inverter stay as placed
+set placed [get_cells -hierarchical -quiet -filter {ref_name == sg13g2_slgcp_1 || ref_name == sg13g2_and2_1 || ref_name == sg13g2_inv_1}]
 if {[llength $placed]} {
   set_dont_touch $placed
 }
