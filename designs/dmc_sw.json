@@ -65,7 +65,7 @@
       "+test=markers",
       "+test=config +seed=2",
       "+test=resets +seed=3",
-      "+test=power +seed=4"
+      "+test=review"
     ]
   },
   "spec": "doc/specification.rst",

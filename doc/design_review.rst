@@ -205,12 +205,17 @@ or run that covers it.
      - The decoder asks for a copy before node row 0 after the domain's
        reset and after every load, so a set committed before a ``LOAD``
        applies to the first frame of the new load. Frames shorter than
-       ``FRAME_LINES`` still reach no copy point. This case is not fixed:
-       ``FRAME_LINES`` is then changed with the domain off, when a snapshot
-       is in force at once.
-     - Not yet covered. Proposed runs: a reload with a new ``PLANE_RANGE``
-       committed before ``LOAD``, and short frames with a ``COMMIT`` of
-       ``FRAME_LINES``.
+       ``FRAME_LINES`` still reach no copy point. This case is not fixed.
+       The interface document (section Pixel stream) states it as an input
+       rule: a source with shorter frames commits ``FRAME_LINES`` with the
+       domain off, when a snapshot is in force at once.
+     - Testbench run ``review``: a reload with a new ``PLANE_RANGE``
+       committed before ``LOAD``, first frame of the new load against the
+       model with the new ranges. Short frames after a ``COMMIT`` of
+       ``FRAME_LINES`` (``STATUS.commit_pending`` still set), then the set in
+       force once the domain is off (two full frames corrected after the
+       next power-up). The input rule of the interface document (section
+       Pixel stream) is asserted on the stimulus of every other run.
    * - A copy waits for a transfer that the ring side does not answer while
        ``rst_ring_n`` is held (or ``clk_ring`` stops). Node row 0 of the next
        frame is never decoded, every later line passes uncorrected, and
@@ -223,8 +228,10 @@ or run that covers it.
        while a snapshot was waiting still holds the decoder at the copy point
        until the ring runs again, and the integration notes require
        ``clk_ring`` to run while the domain is on.
-     - Not yet covered (``ring`` resets the ring for five cycles only).
-       Proposed run: ``rst_ring_n`` held across a copy point.
+     - Testbench run ``review``: ``rst_ring_n`` asserted with a committed
+       snapshot waiting and held across the copy point for about 3,000
+       cycles, then the register file at reset values, ``commit_pending``
+       clear, and the next frame corrected from line 0 with the old set.
    * - ``rst_pix_n`` held for its minimum of 4 ``clk_pix`` cycles (32 ns) ends
        before ``reg_ring`` can see the request fall (100 to 150 ns). If
        ``cfg_sync`` took a ``CTRL`` write just before the reset, it restarts
@@ -236,9 +243,10 @@ or run that covers it.
      - The minimum length of ``rst_pix_n`` is 40 ``clk_pix`` cycles
        (320 ns), longer than the ring side needs to see the request fall and
        drop its acknowledge.
-     - Not yet covered at the new minimum (``resets`` applies ``rst_pix_n``
-       for 4 cycles during video and ring reads). Proposed run: ``rst_pix_n`` at its minimum length in
-       each cycle of a transfer that carries a ``CTRL`` write.
+     - Testbench run ``resets``: ``rst_pix_n`` for 40 cycles, asserted in
+       each ``clk_pix`` cycle of the 63 after a ``CTRL`` write. A write taken
+       before the reset is undone, one still in the ring is delivered after
+       it, and ``pwr_sw_en`` never rises twice for one write.
    * - The description of the transfer is inexact. The crossing table has
        ``cfg_sync`` take the mailbox under the request that it drives itself,
        and lets the status change before ``reg_ring`` samples it (a
@@ -257,9 +265,11 @@ or run that covers it.
        the next one, and taken in the cycle that raises the acknowledge. A
        command that ``cfg_sync`` has taken before a ring reset is executed
        once, and any other is lost.
-     - Testbench run ``resets`` sweeps ``rst_ring_n`` over the transfer of a
-       snapshot and of a ``CTRL`` write. A sweep over a ``LOAD`` is still
-       needed. The clock-domain crossing check covers the qualifiers.
+     - Testbench run ``resets`` sweeps ``rst_ring_n`` over eight ring cycles
+       after a snapshot, a ``CTRL`` write and a ``LOAD`` write. A ``LOAD`` is
+       taken once or lost, and ``plane_ready`` never rises again after the
+       load it started. The clock-domain crossing check covers the
+       qualifiers.
    * - Power-down waits for a frame start. If the stream stops in mid-frame,
        or frames are shorter than ``FRAME_LINES``, and ``domain_req`` is then
        cleared, the DRAIN state never ends and ``pwr_sw_en`` stays high.
@@ -268,21 +278,23 @@ or run that covers it.
      - medium
      - A frame also counts as ended after 4,096 cycles without a valid input
        pixel, so DRAIN ends, and the interface states this limit.
-     - Not yet covered. Proposed run: stream stopped in mid-frame, then
-       ``domain_req`` cleared.
+     - Testbench run ``power``: the stream stops after line 20 of a frame
+       and ``domain_req`` is cleared. ``pwr_sw_en`` falls exactly 4,110
+       cycles after the edge that took the last pixel.
    * - The active set changes when a frame start enters stage 0, on the
        grounds that lines are 24 cycles apart. The gap rule only decides
        correction, so a frame start 5 cycles after the last pixel of a
        slot-corrected line gives that line's last pixels the new zone gains
        and decay values.
      - low
-     - Not fixed. The case needs a frame start less than 7 cycles after the
-       last pixel of a slot-corrected line, while panel timing leaves tens of
-       cycles between lines. The fix would change the active set in the
-       first cycle in which stages 1 to 7 hold no pixel of the previous
-       frame.
-     - Not yet covered. Proposed run in ``markers``: a frame start 5 cycles
-       after the last pixel of a line inside the 16 rows after a slot.
+     - Not fixed. The interface document (section Pixel stream) now asks for
+       at least 6 idle cycles before such a frame start and states the
+       outcome when there are fewer. Panel timing leaves tens of cycles
+       between lines.
+     - Testbench run ``review``: a frame start 5 cycles after the last pixel
+       of a line with r = 7, whose last cycles must carry either the old or
+       the new slot set, and at least one the new. The input rule is
+       asserted on the stimulus of every other run.
    * - When ``pwr_sw_good`` falls just before a clock edge, the clamp enable
        and the bypass select reach the output registers inside their setup
        window, so the next output cycle is a mixture and not the bypass that
@@ -291,9 +303,9 @@ or run that covers it.
      - The interface states that the data of that one output cycle can be
        mixed between the two sources, and that every later cycle comes from
        the bypass.
-     - Not yet covered (``fault`` drops ``pwr_sw_good`` a quarter cycle
-       after an edge). Proposed run: the drop within the last nanosecond
-       before an edge, with that one cycle left out of the comparison.
+     - Testbench run ``fault``: a drop 0.05 to 1 ns before a ``clk_pix``
+       edge in a corrected line. The output cycle of that edge is left out,
+       and every later cycle is checked against the bypass.
    * - The pre-slot valid rule reads both per macro and per line. After a
        complete line, a line cut short by an early ``pix_i_line`` and then
        a slot, the store holds the front of one line and the rest of the
@@ -302,17 +314,21 @@ or run that covers it.
      - The specification counts complete lines per line: a line before a
        slot is valid only if all 2,880 of its gray levels were written since
        the domain's reset. Otherwise r is set to 16.
-     - Not yet covered. Proposed run in ``markers``: a slot right after a
-       truncated line.
+     - Testbench run ``markers``, last case: a complete line, a line cut to
+       100 to 400 cycles and a slot. It fails on the RTL, which keeps a
+       valid flag per macro (``preslot_store``), and is a listed miss.
    * - The UPF names the clamp enable ``iso_en``, active high, as the
        specification does. The RTL of ``dmc_top`` carries only its complement
        ``iso_n``, and the synthesized netlist of the top keeps neither name,
        so no power-aware tool can bind the isolation strategy to the clamps.
      - medium
-     - Open. The fix is a net named ``iso_en`` kept through synthesis, as
-       the input of a ``dont_touch`` kit inverter that drives the clamps'
-       ``iso_n``.
-     - UPF read into OpenROAD against the synthesized netlist of the top.
+     - Fixed. The sequencer drives ``iso_en``, which synthesis keeps as the
+       input of the instantiated kit inverter ``u_iso_enable.u_inv``
+       (``sg13g2_inv_1``, ``dont_touch``), whose output ``iso_n`` enables
+       every clamp.
+     - ``check-upf`` on the synthesized and final netlists of both levels.
+       The synthesized ones pass. The final ones fail until the layout is
+       redone, because they were made before the change.
    * - The specification has no floorplan, power-grid, clock-tree or budget
        sections. The fixes of the utilization, band, channel, SRAM-leaf and
        node-row faults above, the IR-drop split (1.1% and 0.5%) and the

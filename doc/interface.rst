@@ -243,6 +243,27 @@ Any other line leaves unchanged (gain 1, offset 0, no slot correction), and
 ``NOTREADY`` counts it. The sustained rate is one pixel per lane in every cycle
 of a line, with lines of 2,880 / ``LANES`` cycles and 24-cycle gaps.
 
+Two rules on the frame timing apply while the switched domain is on. The block
+does not enforce them, and the table gives the outcome when one is broken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Outcome when broken
+   * - After the last pixel of a line that lies in the 16 rows after a slot
+       (r below 16), at least 6 cycles with ``pix_i_valid`` low come before
+       the ``pix_i_line`` of a frame start.
+     - Up to 6 of the last cycles of that line, fewer the longer the gap, are
+       slot-corrected with the zone gains and decay values of the new frame.
+   * - After a ``COMMIT``, the next frame that starts has at least
+       ``FRAME_LINES`` lines.
+     - A frame shorter than ``FRAME_LINES`` may end before its copy point, and
+       the committed set then waits, with ``STATUS.commit_pending`` set, for a
+       frame that reaches one. A source whose frames are shorter than
+       ``FRAME_LINES`` must commit a new ``FRAME_LINES`` while the domain is
+       off, where the snapshot is in force at once.
+
 Plane load port
 ---------------
 

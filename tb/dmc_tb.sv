@@ -426,6 +426,91 @@ module dmc_tb;
     say("pwr_sw_good dropped");
   endtask
 
+  // input rules of the frame timing, checked on the stimulus while the
+  // domain is on. A run that breaks one on purpose waives it for that case.
+  localparam int SLOT_FRAME_GAP = 6;
+
+  int rule_idle = NEVER;
+  int rule_rows = SLOT_ROWS;
+  int rule_line_rows = SLOT_ROWS;
+  int rule_lines = 0;
+  int rule_frame_lines = 0;
+  bit commit_waiting = 0;
+  bit commit_armed = 0;
+  bit commit_covered = 0;
+  bit waive_slot_gap = 0;
+  bit waive_short_frames = 0;
+  int slot_gap_breaks = 0;
+  int late_first = NEVER;
+  int late_last = NEVER;
+  int late_rows = 0;
+  config_t late_set = '0;
+  int late_cycles_new = 0;
+  int short_frame_breaks = 0;
+
+  function automatic void check_input_rules();
+    bit domain = power_state != PW_OFF;
+    int copy_first;
+    int copy_last;
+    if (next_valid && next_line) begin
+      if (next_frame) begin
+        if (domain && rule_line_rows < SLOT_ROWS && rule_idle < SLOT_FRAME_GAP) begin
+          slot_gap_breaks++;
+          late_last = pix_edge - rule_idle - 1;
+          late_first = late_last - SLOT_FRAME_GAP;
+          late_rows = rule_line_rows;
+          if (!waive_slot_gap)
+            fail($sformatf("stimulus: frame start %0d idle cycles after a line with r = %0d", rule_idle, rule_line_rows));
+        end
+        if (domain && commit_waiting && commit_covered && rule_lines < models.histories[0].frame_lines) begin
+          short_frame_breaks++;
+          if (!waive_short_frames)
+            fail($sformatf("stimulus: frame of %0d lines, below FRAME_LINES %0d, while a COMMIT waits", rule_lines, models.histories[0].frame_lines));
+        end
+        rule_lines = 0;
+        rule_frame_lines = frame_lines_of(models.histories[0].set);
+        commit_armed = 0;
+        commit_covered = commit_waiting;
+      end
+      copy_first = 16 * (last_node_row(rule_frame_lines) - 2);
+      copy_last = 16 * (last_node_row(rule_frame_lines) - 1);
+      if (rule_lines == copy_first && commit_waiting) commit_armed = 1;
+      if (rule_lines == copy_last && commit_armed) begin
+        commit_waiting = 0;
+        commit_armed = 0;
+      end
+      rule_lines++;
+      if (next_slot) rule_rows = 0;
+      else if (rule_rows < SLOT_ROWS) rule_rows++;
+      rule_line_rows = rule_rows;
+    end
+    if (next_valid) rule_idle = 0;
+    else if (rule_idle < NEVER) rule_idle++;
+    if (!domain) begin
+      commit_waiting = 0;
+      commit_armed = 0;
+    end
+  endfunction
+
+  // supply fault within the last nanosecond before a rising edge: the output
+  // cycle of that edge may be mixed and is left out of the comparison
+  int fault_skip = NEVER;
+
+  task automatic supply_fault_late();
+    @(posedge clk_pix);
+    #(pix_period - 0.05 - 0.001 * real'(random.below(950)));
+    supply_fault = 1;
+    fault_skip = pix_edge + 1;
+    fault_out_from = pix_edge + 2;
+    fault_input_before = pix_edge;
+    fault_deadline = pix_edge + 24;
+    if (power_state == PW_UP || power_state == PW_DOWN) power_state = PW_FAULT;
+    else fail("supply fault injected while the domain was off");
+    post(EV_FAULT, pix_edge, pix_edge, 0);
+    status_set(ST_POWER_ERROR, 1, pix_edge + 40);
+    say("pwr_sw_good dropped just before a clk_pix edge");
+  endtask
+
   // STATUS: expected value of each bit (-1 unknown) and the pixel cycle from
   // which it holds; the pixel-side bits may be 16 ring cycles old
 
@@ -533,6 +618,10 @@ module dmc_tb;
       end
       REG_COMMIT: begin
         bench_event item = new;
+        if (power_state == PW_UP) begin
+          commit_waiting = 1;
+          commit_covered = 0;
+        end
         status_set(ST_COMMIT_PENDING, -1, pix_edge);
         item.kind = EV_SNAPSHOT;
         item.first = first;
@@ -721,6 +810,8 @@ module dmc_tb;
 
   always @(negedge rst_ring_n) if (power_checks) begin
     post(EV_RING_RESET, pix_edge, pix_edge, 0);
+    commit_waiting = 0;
+    commit_armed = 0;
     work = reset_config();
     domain_request = 0;
     status_set(ST_COMMIT_PENDING, 0, pix_edge);
@@ -755,6 +846,32 @@ module dmc_tb;
 
   int line_inputs[$];
   bit checking = 0;
+  int last_pixel_edge = 0;
+
+  // The last pixels of a line that a frame start follows within 6 idle cycles
+  // are slot-corrected with the new frame's zone gains and decay values. The
+  // old set of that case has no zone gain, so the model's output is a_c.
+  function automatic bit late_pixels_fit(int source, bit [DATA_BITS-1:0] data);
+    dmc_model history = models.histories[0];
+    bit [DATA_BITS-1:0] expected = history.prediction[source % 16];
+    if (data == expected) return 1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      int x = history.predicted_x[source % 16] + lane;
+      int color [3];
+      int delta;
+      if (x < 0 || x >= LINE_PIXELS || history.preslot == null) continue;
+      color[0] = int'(expected[PIXEL_BITS*lane + 20 +: 10]);
+      color[1] = int'(expected[PIXEL_BITS*lane + 10 +: 10]);
+      color[2] = int'(expected[PIXEL_BITS*lane +: 10]);
+      delta = slot_delta(int'(history.preslot.level[x]), gray_level(color[0], color[1], color[2]),
+                         int'(late_set.zone_gain[x / ZONE_PIXELS]), int'(late_set.decay[late_rows]));
+      expected[PIXEL_BITS*lane +: PIXEL_BITS] = {10'(clamp(color[0] + delta, 0, 1023)), 10'(clamp(color[1] + delta, 0, 1023)),
+                                                 10'(clamp(color[2] + delta, 0, 1023))};
+    end
+    if (data != expected) return 0;
+    late_cycles_new++;
+    return 1;
+  endfunction
 
   int out_line_first = -1;
   int out_line_last = 0;
@@ -786,6 +903,8 @@ module dmc_tb;
         end
         EV_LOAD: begin
           load_command command = new;
+          foreach (models.env.snapshots[k])
+            if (models.env.snapshots[k].arrive_min < item.first && models.env.snapshots[k].drop == NEVER) load_snapshot = models.env.snapshots[k].id;
           command.arrive_min = item.first;
           command.arrive_max = item.last;
           models.env.loads.push_back(command);
@@ -814,6 +933,24 @@ module dmc_tb;
     end
   endfunction
 
+  // The decoder asks for a copy before node row 0 of a new load, so a set
+  // committed before the LOAD is in force for the first frame of that load.
+  // The model copies only at a frame's copy point, and is told here.
+  int load_snapshot = -1;
+
+  function automatic void load_takes_set();
+    snapshot taken;
+    if (load_snapshot < 0) return;
+    taken = models.env.find(load_snapshot);
+    foreach (models.histories[k]) begin
+      dmc_model history = models.histories[k];
+      if (history.loads_seen == models.env.loads.size() && !history.planes_valid && history.set_id < load_snapshot && taken.drop == NEVER) begin
+        history.set = taken.set;
+        history.set_id = load_snapshot;
+      end
+    end
+  endfunction
+
   function automatic void close_output_line(int cycle);
     if (out_line_first < 0) return;
     if (out_line_changed) lines_corrected++;
@@ -834,6 +971,7 @@ module dmc_tb;
     if (rst_pix_n !== 1'b1) pix_since_release = 0;
     else pix_since_release++;
 
+    if (stash_valid === 1'b1) last_pixel_edge = pix_edge;
     take = stash_take && rst_pix_n === 1'b1 && pix_since_release >= 3;
     if (take) begin
       models.env.store.write(load_index, word_queue[0]);
@@ -866,8 +1004,10 @@ module dmc_tb;
       if (input_valid[id % 16] && input_line[id % 16]) line_inputs.push_back(id);
     end
     status_from_models();
+    load_takes_set();
 
     plan_pixel_cycle();
+    check_input_rules();
     pix_i_valid <= next_valid;
     pix_i_line <= next_line;
     pix_i_frame <= next_frame;
@@ -937,7 +1077,12 @@ module dmc_tb;
             out_line_cycles++;
             if (pix_o_data != input_data[slot]) out_line_changed = 1;
           end
-          if (id >= fault_out_from && source < fault_input_before) begin
+          if (id == fault_skip && source < fault_input_before) begin
+            // mixed cycle of a late supply fault
+          end else if (source >= late_first && source <= late_last) begin
+            if (!late_pixels_fit(source, pix_o_data))
+              fail($sformatf("output %h of input cycle %0d fits neither the old nor the new slot set", pix_o_data, source));
+          end else if (id >= fault_out_from && source < fault_input_before) begin
             checked_bypass_cycles++;
             if (pix_o_data !== input_data[slot])
               fail($sformatf("output %h after the supply fault, expected the bypass %h", pix_o_data, input_data[slot]));
@@ -1254,6 +1399,12 @@ module dmc_tb;
     if (lines_unchanged < 60) fail("too few bypass lines");
   endtask
 
+  // Taken at edge n, the last pixel leaves stage 0 at n + 1. idle_count
+  // reaches 4,096 at n + 4,097, the bypass is selected for stage 0 at
+  // n + 4,098, the last corrected-path flag leaves the ten bypass stages at
+  // n + 4,108, DOWN follows at n + 4,109 and OFF at n + 4,110.
+  localparam int DRAIN_IDLE_CYCLES = IDLE_FRAME_END + 14;
+
   task automatic run_power();
     config_t first_set = random_set(48, 256);
     config_t second_set = random_set(50, 2500);
@@ -1338,6 +1489,17 @@ module dmc_tb;
     frame = add_frame(10, MIN_GAP, '{-1});
     wait_plans();
     expect_lines(prior, 10, "frame after the request during the power-down");
+
+    say("stream stopped in the middle of a frame, then the domain request cleared");
+    prior = corrected_lines();
+    frame = add_frame(20, MIN_GAP, '{-1});
+    wait_plans();
+    pix_cycles(random.between(0, 2000));
+    ring_write(REG_CTRL, 16'h0000);
+    wait_power(PW_OFF, IDLE_FRAME_END + 2000);
+    if (last_fall_edge - last_pixel_edge != DRAIN_IDLE_CYCLES)
+      fail($sformatf("pwr_sw_en fell %0d cycles after the last pixel, expected %0d", last_fall_edge - last_pixel_edge, DRAIN_IDLE_CYCLES));
+    expect_lines(prior, 16, "lines before the stream stopped");
   endtask
 
   task automatic run_fault();
@@ -1397,6 +1559,22 @@ module dmc_tb;
     wait_plans();
     expect_lines(prior, 48, "frame after the restart");
     expect_status(8'hef, 8'h4f);
+
+    say("pwr_sw_good dropped within the last nanosecond before a clk_pix edge");
+    prior = checked_bypass_cycles;
+    frame = add_frame(10, MIN_GAP, '{2});
+    wait_line(frame, 5);
+    pix_cycles(random.between(20, LINE_CYCLES - 40));
+    supply_fault_late();
+    wait_power(PW_OFF, 100);
+    wait_plans();
+    if (checked_bypass_cycles - prior < 8) fail("too few output cycles were checked after the late fault");
+    pix_cycles(ring_to_pix(24));
+    expect_status(8'h23, 8'h20);
+    supply_fault = 0;
+    ring_write(REG_CLEAR, 16'h0001);
+    pix_cycles(ring_to_pix(24));
+    expect_status(8'h20, 8'h00);
   endtask
 
   task automatic run_config();
@@ -1741,6 +1919,38 @@ module dmc_tb;
     commit();
     pix_cycles(ring_to_pix(24));
 
+    say("rst_pix_n at its minimum length swept over the transfer of a CTRL write");
+    // A write that the pixel side took before the reset is undone by it. One
+    // still waiting in the ring is delivered after the release, and no write
+    // may power the domain up twice.
+    begin
+      int taken_early = 0;
+      int taken_late = 0;
+      int lost = 0;
+      for (int offset = 0; offset < ring_to_pix(10); offset++) begin
+        bit early;
+        risen = rises_seen;
+        ring_write(REG_CTRL, 16'h0001);
+        pix_cycles(offset);
+        pix_reset(40);
+        early = rises_seen != risen;
+        if (!early) begin
+          rise_expected = 1;
+          rise_optional = 1;
+          rise_deadline = pix_edge + ring_to_pix(24);
+        end
+        pix_cycles(ring_to_pix(30));
+        if (rises_seen - risen > 1) fail("a CTRL write powered the domain up twice");
+        if (early) taken_early++;
+        else if (rises_seen != risen) taken_late++;
+        else lost++;
+        ring_write(REG_CTRL, 16'h0000);
+        wait_power(PW_OFF, 20000);
+      end
+      say($sformatf("CTRL write across rst_pix_n: %0d taken before, %0d delivered after, %0d lost", taken_early, taken_late, lost));
+      if (taken_early == 0 || taken_late + lost == 0) fail("the sweep of rst_pix_n did not cover the transfer of the CTRL write");
+    end
+
     say("rst_ring_n swept over the transfer of a LOAD");
     load_planes(image, 200, 0, 1);
     for (int offset = 0; offset < 8; offset++) begin
@@ -1923,6 +2133,23 @@ module dmc_tb;
 
     // rows 0 to 2 of this frame are decoded while no pixel comes, and line 1
     // starts after the bound for an early frame
+    // row 0 of the next frame is claimed at line 32, once the copy point has
+    // passed, and each frame here ends a different time after that
+    say("frames cut short while node row 0 of the next frame is decoded");
+    prior = corrected_lines();
+    for (int trial = 0; trial < 13; trial++) begin
+      frame = frames_planned++;
+      for (int number = 0; number < 33; number++) begin
+        int cycles = random.between(6, 40);
+        if (number == 0) cycles = LINE_CYCLES;
+        if (number == 32) cycles = 1 + 24 * trial;
+        void'(add_line(frame, number, number == 0, 0, cycles, number == 0 && trial == 0 ? 40 : MIN_GAP));
+      end
+    end
+    frame = add_frame(48, MIN_GAP, '{-1});
+    wait_plans();
+    expect_lines(prior, 48, "frames cut short after line 32");
+
     say("frame cut short, then a pause after its first line");
     prior = corrected_lines();
     frame = frames_planned++;
@@ -1930,6 +2157,133 @@ module dmc_tb;
       void'(add_line(frame, number, number == 0, 0, number == 0 ? 4 : random.between(6, 40), number == 1 ? EARLY_FRAME_BOUND + 200 : MIN_GAP));
     wait_plans();
     expect_lines(prior, 47, "frame after the pause");
+    read_notready(count);
+
+    // with a per-macro rule the slot would take the front of line 10 and
+    // the rest of line 9
+    say("slot right after a line cut short by an early pix_i_line");
+    prior = corrected_lines();
+    frame = frames_planned++;
+    for (int number = 0; number < 48; number++)
+      void'(add_line(frame, number, number == 0, number == 11, number == 10 ? random.between(100, 400) : LINE_CYCLES,
+                     number == 0 ? 40 : MIN_GAP));
+    wait_plans();
+    expect_lines(prior, 48, "frame with the slot after the cut line");
+  endtask
+
+  // cases that break the input rules of the frame timing on purpose, with
+  // their documented outcomes, and waits that involve the ring
+  task automatic run_review();
+    config_t quiet = random_set(80, 64);
+    config_t slotted;
+    plane_image image = new_image(0);
+    plane_image other = new_image(0);
+    int good;
+    int frame;
+    int prior;
+    int count;
+    int loaded;
+
+    // the first set has no zone gain, so it never slot-corrects
+    for (int k = 0; k < 16; k++) quiet.zone_gain[k] = 8'd0;
+    program_set(quiet);
+    commit();
+    load_planes(image, STORE_WORDS, 10, 1);
+    power_up(good);
+    wait_until(corrected_from(good, 64));
+
+    // frames of 48 lines stop before line 48, the copy line of 80
+    say("frames shorter than FRAME_LINES with a COMMIT of FRAME_LINES while the domain is on");
+    waive_short_frames = 1;
+    frame = add_frame(48, MIN_GAP, '{-1});
+    wait_line(frame, 5);
+    quiet.frame_lines = 11'd48;
+    program_set(quiet);
+    commit();
+    for (int k = 0; k < 3; k++) void'(add_frame(48, MIN_GAP, '{-1}));
+    wait_plans();
+    pix_cycles(ring_to_pix(24));
+    expect_status(8'h10, 8'h10);
+    if (short_frame_breaks == 0) fail("no short frame followed the COMMIT");
+    waive_short_frames = 0;
+
+    say("FRAME_LINES committed before the power-down is in force once the domain is off");
+    power_down();
+    pix_cycles(ring_to_pix(24));
+    expect_status(8'h10, 8'h00);
+    power_up(good);
+    wait_until(corrected_from(good, 64));
+    prior = corrected_lines();
+    void'(add_frame(48, MIN_GAP, '{-1}));
+    void'(add_frame(48, MIN_GAP, '{-1}));
+    wait_plans();
+    expect_lines(prior, 96, "frames of FRAME_LINES lines after the power-up");
+
+    say("frame start 5 cycles after the last pixel of a line inside the 16 rows after a slot");
+    slotted = quiet;
+    for (int k = 0; k < 16; k++) begin
+      slotted.zone_gain[k] = 8'(random.between(64, 255));
+      slotted.decay[k] = 8'(random.between(64, 255));
+    end
+    late_set = slotted;
+    waive_slot_gap = 1;
+    prior = corrected_lines();
+    frame = add_frame(48, MIN_GAP, '{40});
+    wait_line(frame, 5);
+    program_set(slotted);
+    commit();
+    frame = add_frame(48, MIN_GAP, '{-1}, 4);
+    wait_plans();
+    waive_slot_gap = 0;
+    expect_lines(prior, 48 + 40, "frames around the early frame start");
+    say($sformatf("%0d of the last cycles of the line took the new slot set", late_cycles_new));
+    if (slot_gap_breaks != 1) fail($sformatf("%0d frame starts broke the slot rule, expected 1", slot_gap_breaks));
+    if (late_cycles_new == 0) fail("no pixel of the line before the early frame start took the new slot set");
+    late_first = NEVER;
+    late_last = NEVER;
+
+    say("reload with a new PLANE_RANGE committed before the LOAD");
+    frame = add_frame(48, MIN_GAP, '{-1});
+    wait_line(frame, 40);
+    slotted.plane_range = ~slotted.plane_range;
+    program_set(slotted);
+    commit();
+    ring_write(REG_LOAD, 16'h0000);
+    loaded = loads_completed;
+    load_planes(other, STORE_WORDS, 10, 0);
+    while (loads_completed == loaded) begin
+      if (plans.size() == 0) void'(add_frame(48, MIN_GAP, '{-1}));
+      @(posedge clk_pix);
+    end
+    wait_plans();
+    wait_until(models.env.load_done + DECODE_BOUND);
+    prior = corrected_lines();
+    void'(add_frame(48, MIN_GAP, '{10}));
+    wait_plans();
+    expect_lines(prior, 48, "first frame of the new load");
+
+    say("rst_ring_n held across a copy point while a snapshot waits");
+    frame = add_frame(48, MIN_GAP, '{-1});
+    wait_line(frame, 4);
+    program_set(random_set(48, 64));
+    commit();
+    wait_line(frame, 10);
+    @(posedge clk_ring);
+    #(1.0 + 0.001 * real'(random.below(40000)));
+    rst_ring_n = 0;
+    wait_plans();
+    pix_cycles(3000);
+    @(posedge clk_ring);
+    #(1.0 + 0.001 * real'(random.below(40000)));
+    rst_ring_n = 1;
+    repeat (6) @(posedge clk_ring);
+    pix_cycles(ring_to_pix(24));
+    expect_register(REG_FRAME_LINES, 16'd1080);
+    expect_status(8'h13, 8'h03);
+    prior = corrected_lines();
+    void'(add_frame(48, MIN_GAP, '{20}));
+    wait_plans();
+    expect_lines(prior, 48, "frame after the ring ran again");
     read_notready(count);
   endtask
 
@@ -2015,7 +2369,7 @@ module dmc_tb;
   end
 
   function automatic string selected();
-    string names[9] = '{"workload", "bypass", "power", "fault", "config", "reload", "ring", "resets", "markers"};
+    string names[10] = '{"workload", "bypass", "power", "fault", "config", "reload", "ring", "resets", "markers", "review"};
     foreach (names[k])
       if (contains(test, names[k])) return names[k];
     return "";
@@ -2089,6 +2443,14 @@ module dmc_tb;
     @(start_run);
     if (selected() == "markers") begin
       run_markers();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(start_run);
+    if (selected() == "review") begin
+      run_review();
       finish_run();
     end
   end
