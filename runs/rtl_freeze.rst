@@ -37,5 +37,11 @@ Changes after the freeze:
        signal, and the synthesized top kept neither ``iso_en`` nor
        ``iso_n``, so the isolation strategy bound to no net.
 
+   * - Pre-slot store: a macro's line is valid only if the line that it
+       took since its last line start was whole
+     - Testbench run ``markers``: a slot right after a line cut short by an
+       early ``pix_i_line`` was slot-corrected, because the valid flag of
+       the macro stayed set from an earlier whole line.
+
 Any later change of the RTL needs a reason from a report, a review or a
 failing test, and is recorded here.

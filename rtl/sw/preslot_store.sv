@@ -53,7 +53,8 @@ module preslot_store #(
   logic [63:0]      window_high;
   logic [127:0]     window;
 
-  // roles change at each slot, and a macro is valid once it has taken a whole line
+  // roles change at each slot, and a macro is valid once it has taken a whole
+  // line since the start of the line that it is taking
   assign slot_valid = line_valid[write_select] | (stage1_valid & stage1_last);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -61,6 +62,9 @@ module preslot_store #(
       write_select <= 1'b0;
       line_valid <= '0;
     end else begin
+      if (stage1_valid & stage1_first) begin
+        line_valid[write_select] <= 1'b0;
+      end
       if (stage1_valid & stage1_last) begin
         line_valid[write_select] <= 1'b1;
       end
