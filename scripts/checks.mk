@@ -11,7 +11,7 @@ SIM_CMD ?= $(SIM)
 CHECK_TOP_NETLIST ?= build/pnr/dmc_top/6_final.v
 CHECK_SW_NETLIST ?= build/pnr/dmc_sw/6_final.v
 XRESET_NETLISTS ?= $(CHECK_TOP_NETLIST) $(CHECK_SW_NETLIST)
-ISOLATION_NETLIST ?= $(CHECK_TOP_NETLIST)
+ISOLATION_NETLISTS ?= $(CHECK_TOP_NETLIST) $(CHECK_SW_NETLIST)
 SCAN_TOP_NETLIST ?= $(CHECK_TOP_NETLIST)
 SCAN_SW_NETLIST ?= $(CHECK_SW_NETLIST)
 TM2_GDS ?= build/pnr/dmc_top/6_final.gds build/pnr/dmc_sw/6_final.gds
@@ -20,14 +20,14 @@ CHECK_RUN = SIM_CMD="$(SIM_CMD)" PDK_ROOT=$(PDK_ROOT) CHECK_THREADS=$(CHECK_THRE
 
 .PHONY: checks check-xreset check-isolation check-scan check-tm2 check-bad
 
-checks: check-xreset check-isolation check-scan check-tm2 check-bad
+checks: check-xreset check-isolation check-scan check-tm2 check-upf check-bad
 
 check-xreset:
 	$(CHECK_RUN) scripts/xsim_reset.py --out $(CHECKS_DIR)/xreset/rtl
 	$(CHECK_RUN) scripts/xsim_reset.py --out $(CHECKS_DIR)/xreset/netlist $(XRESET_NETLISTS)
 
 check-isolation:
-	$(CHECK_RUN) scripts/xsim_isolation.py --out $(CHECKS_DIR)/isolation/netlist $(ISOLATION_NETLIST)
+	$(CHECK_RUN) scripts/xsim_isolation.py --out $(CHECKS_DIR)/isolation/netlist $(ISOLATION_NETLISTS)
 
 check-scan: $(SCAN_SW_NETLIST) $(SCAN_TOP_NETLIST)
 	$(CHECK_RUN) scripts/scan_shift.py --top dmc_sw --out $(CHECKS_DIR)/scan/dmc_sw $(SCAN_SW_NETLIST)
@@ -36,6 +36,32 @@ check-scan: $(SCAN_SW_NETLIST) $(SCAN_TOP_NETLIST)
 check-tm2:
 	$(CHECK_PYTHON) scripts/check_topmetal2.py $(TM2_GDS)
 
+# power intent of both levels, against the synthesized netlists and then the
+# final ones, whose supply pins come from their DEFs
+UPF_TOP ?= upf/dmc_top.upf
+UPF_SW ?= upf/dmc_sw.upf
+UPF_TOP_SYNTH ?= build/syn/dmc_top/dmc_top.v
+UPF_SW_SYNTH ?= build/syn/dmc_sw/dmc_sw.v
+UPF_TOP_DEF ?= $(basename $(CHECK_TOP_NETLIST)).def
+UPF_SW_DEF ?= $(basename $(CHECK_SW_NETLIST)).def
+UPF_DIR ?= $(CHECKS_DIR)/upf
+UPF_RUN = PNR_EXE="$(PNR_EXE)" PLATFORM_DIR=$(PLATFORM_DIR) PDK_ROOT=$(PDK_ROOT) CHECK_THREADS=$(CHECK_THREADS) \
+	python3 scripts/check_upf.py --sw-upf $(UPF_SW)
+UPF_SYNTH = --top-netlist $(UPF_TOP_SYNTH) --sw-netlist $(UPF_SW_SYNTH)
+
+.PHONY: check-upf
+
+check-upf:
+	$(UPF_RUN) --top-upf $(UPF_TOP) $(UPF_SYNTH) --out $(UPF_DIR)/synthesized
+	$(UPF_RUN) --top-upf $(UPF_TOP) --top-netlist $(CHECK_TOP_NETLIST) --sw-netlist $(CHECK_SW_NETLIST) \
+		--top-def $(UPF_TOP_DEF) --sw-def $(UPF_SW_DEF) --out $(UPF_DIR)/final
+
+# as seen_to_fail, and the verdict must name the fault of the case
+upf_seen_to_fail = verdict=$$($(1)); status=$$?; echo "$$verdict"; \
+	case "$$status $$verdict" in *"cannot run"*) false ;; "1 FAIL check_upf: "*"$(2)"*) true ;; *) false ;; esac || \
+	{ echo "check_upf did not fail on its case with '$(2)'"; exit 1; }
+UPF_BAD_DIR ?= $(BAD_DIR)/upf
+
 # Each check must fail on its case in tests/cases/ with its own verdict, not
 # for want of a file or a tool, while the same run passes without the fault.
 BAD_DIR := $(CHECKS_DIR)/bad
@@ -43,18 +69,19 @@ seen_to_fail = verdict=$$($(1)); status=$$?; echo "$$verdict"; \
 	case "$$status $$verdict" in *"cannot run"*) false ;; "1 FAIL $(2): "*) true ;; *) false ;; esac || \
 	{ echo "$(2) did not fail on its case"; exit 1; }
 
-# the clamp case takes the synthesized top, whose scan outputs are still tied
-# low, so that its control run passes whatever the stitch left on them
+# the clamp case takes the synthesized levels, whose scan outputs are still
+# tied low, so that its control run passes whatever the stitch left on them
 BAD_TOP_NETLIST ?= build/syn/dmc_top/dmc_top.v
+BAD_SW_NETLIST ?= build/syn/dmc_sw/dmc_sw.v
 
 check-bad: $(BAD_TOP_NETLIST)
 	$(CHECK_RUN) scripts/xsim_reset.py --out $(BAD_DIR)/xreset/control
 	$(call seen_to_fail,$(CHECK_RUN) scripts/xsim_reset.py --out $(BAD_DIR)/xreset/case \
 		tests/cases/xreset_unreset_output.sv,xsim_reset)
 	python3 tests/xsim/tie_pins.py tests/cases/isolation_open_clamp.txt $(BAD_TOP_NETLIST) $(BAD_DIR)/isolation/dmc_top.v
-	$(CHECK_RUN) scripts/xsim_isolation.py --out $(BAD_DIR)/isolation/control $(BAD_TOP_NETLIST)
+	$(CHECK_RUN) scripts/xsim_isolation.py --out $(BAD_DIR)/isolation/control $(BAD_TOP_NETLIST) $(BAD_SW_NETLIST)
 	$(call seen_to_fail,$(CHECK_RUN) scripts/xsim_isolation.py --out $(BAD_DIR)/isolation/case \
-		$(BAD_DIR)/isolation/dmc_top.v,xsim_isolation)
+		$(BAD_DIR)/isolation/dmc_top.v $(BAD_SW_NETLIST),xsim_isolation)
 	python3 tests/scan/mini_netlist.py tests/cases/scan_mini_good.json $(BAD_DIR)/scan/control
 	python3 tests/scan/mini_netlist.py tests/cases/scan_sce_low.json $(BAD_DIR)/scan/case
 	$(CHECK_RUN) scripts/scan_shift.py --top dmc_sw --chains $(BAD_DIR)/scan/control/dmc_sw/scan_chains.json \
@@ -66,3 +93,17 @@ check-bad: $(BAD_TOP_NETLIST)
 	$(CHECK_PYTHON) tests/topmetal2/make_layout.py tests/cases/topmetal2_straps.json $(BAD_DIR)/topmetal2/straps.gds
 	$(CHECK_PYTHON) scripts/check_topmetal2.py $(BAD_DIR)/topmetal2/clean.gds
 	$(call seen_to_fail,$(CHECK_PYTHON) scripts/check_topmetal2.py $(BAD_DIR)/topmetal2/straps.gds,check_topmetal2)
+	$(UPF_RUN) --top-upf $(UPF_TOP) $(UPF_SYNTH) --out $(UPF_BAD_DIR)/control
+	$(call upf_seen_to_fail,$(UPF_RUN) --top-upf $(UPF_TOP) --top-upf tests/cases/upf_isolation_signal.upf \
+		$(UPF_SYNTH) --out $(UPF_BAD_DIR)/isolation_signal,isolation signal is no net)
+	$(call upf_seen_to_fail,$(UPF_RUN) --top-upf $(UPF_TOP) --top-upf tests/cases/upf_wrong_elements.upf \
+		$(UPF_SYNTH) --out $(UPF_BAD_DIR)/wrong_elements,domain element is no instance)
+	$(call upf_seen_to_fail,$(UPF_RUN) --top-upf $(UPF_TOP) --top-upf tests/cases/upf_isolation_sense.upf \
+		$(UPF_SYNTH) --out $(UPF_BAD_DIR)/isolation_sense,enable polarity does not clamp)
+	$(call upf_seen_to_fail,$(UPF_RUN) --top-upf $(UPF_TOP) --top-upf tests/cases/upf_pst_state.upf \
+		$(UPF_SYNTH) --out $(UPF_BAD_DIR)/pst_state,undeclared supply state)
+	$(call upf_seen_to_fail,$(UPF_RUN) --top-upf $(UPF_TOP) --top-upf tests/cases/upf_supply_pins.upf \
+		$(UPF_SYNTH) --out $(UPF_BAD_DIR)/supply_pins,read_upf reports)
+	python3 tests/xsim/tie_pins.py tests/cases/upf_unclamped_output.txt $(UPF_TOP_SYNTH) $(UPF_BAD_DIR)/dmc_top.v
+	$(call upf_seen_to_fail,$(UPF_RUN) --top-upf $(UPF_TOP) --top-netlist $(UPF_BAD_DIR)/dmc_top.v \
+		--sw-netlist $(UPF_SW_SYNTH) --out $(UPF_BAD_DIR)/unclamped_output,exactly one clamp)

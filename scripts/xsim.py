@@ -9,6 +9,7 @@ import subprocess
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
+BENCH_DIR = ROOT / "tests" / "xsim"
 
 
 class CheckError(Exception):
@@ -76,10 +77,11 @@ def simulator():
 
 
 def file_list(out, sources, libraries=(), include_dirs=(), defines=()):
-    """Writes the simulator's file list: kit models as libraries, timing off."""
+    """Writes the simulator's file list: kit models as libraries, timing off,
+    and the benches' shared parts on the include path."""
     lines = ["--timescale 1ns/1ps", "-nospecify"]
     lines += [f"+define+{name}" for name in defines]
-    lines += [f"+incdir+{folder}" for folder in include_dirs]
+    lines += [f"+incdir+{folder}" for folder in [*include_dirs, BENCH_DIR]]
     lines += [f"-v {path}" for path in libraries]
     lines += [str(path) for path in sources]
     path = Path(out) / "files.f"

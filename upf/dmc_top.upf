@@ -8,8 +8,8 @@ create_supply_net VDD_AON
 create_supply_net VDD_SW
 create_supply_net VSS
 connect_supply_net VDD_AON -ports VDD_AON
-connect_supply_net VDD_SW -ports VDD_SW -pins u_sw/VDD_SW
-connect_supply_net VSS -ports VSS -pins u_sw/VSS
+connect_supply_net VDD_SW -ports {VDD_SW u_sw/VDD_SW}
+connect_supply_net VSS -ports {VSS u_sw/VSS}
 
 # The load switch of VDD_SW is outside the chip. The block turns it on with
 # pwr_sw_en and takes pwr_sw_good as its acknowledge, so no switch is created

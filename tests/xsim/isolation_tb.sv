@@ -2,15 +2,13 @@
 
 module isolation_tb;
 
-  localparam int LANES = `CHECK_LANES;
-  localparam int PIXEL_BITS = 30 * LANES;
-  localparam int CHAINS = 20;
+  import dmc_model_pkg::model_set;
+
+  localparam real RING_PHASE = 21.3;
   localparam int LATENCY = 12;
-  localparam int OUTPUTS = 10;
+  localparam int MIN_GAP = 24;
   localparam int REPORTED = 20;
-  localparam logic [6:0] RING_NODE = 7'h01;
   localparam logic [6:0] OTHER_NODE = 7'h05;
-  localparam logic [15:0] ID_VALUE = 16'hDC00 + 16'(LANES);
 
   // register addresses
   localparam logic [7:0] ID = 8'h00;
@@ -23,96 +21,29 @@ module isolation_tb;
   localparam logic [7:0] ZONE_GAIN = 8'h20;
   localparam logic [7:0] DECAY = 8'h30;
 
-  real pix_period = 8.0;
-  real ring_period = 50.0;
-  real ring_phase = 21.3;
-  int first_load = 700;
-  int second_load = 5125;
+  `include "bench_common.svh"
 
-  logic clk_pix = 0;
-  logic clk_ring = 0;
-  logic rst_pix_n = 1;
-  logic rst_ring_n = 1;
-  logic [PIXEL_BITS-1:0] pix_i_data = '0;
-  logic pix_i_valid = 0;
-  logic pix_i_line = 0;
-  logic pix_i_frame = 0;
-  logic pix_i_slot = 0;
-  logic plane_valid = 0;
-  logic [63:0] plane_data = '0;
-  logic plane_last = 0;
-  logic ring_i_valid = 0;
-  logic [7:0] ring_i_data = '0;
-  logic pwr_sw_good = 0;
-  logic scan_en = 0;
-  logic test_mode = 0;
-  logic [CHAINS-1:0] scan_in = '0;
+  localparam int LINE_CYCLES = 2880 / LANES;
+  localparam logic [15:0] ID_VALUE = 16'hDC00 + 16'(LANES);
 
-  wire [PIXEL_BITS-1:0] pix_o_data;
-  wire pix_o_valid;
-  wire pix_o_line;
-  wire pix_o_frame;
-  wire pix_o_slot;
-  wire plane_ready;
-  wire ring_o_valid;
-  wire [7:0] ring_o_data;
-  wire pwr_sw_en;
-  wire [CHAINS-1:0] scan_out;
-
-  dmc_top dut (
-    .clk_pix(clk_pix),
-    .clk_ring(clk_ring),
-    .rst_pix_n(rst_pix_n),
-    .rst_ring_n(rst_ring_n),
-    .pix_i_data(pix_i_data),
-    .pix_i_valid(pix_i_valid),
-    .pix_i_line(pix_i_line),
-    .pix_i_frame(pix_i_frame),
-    .pix_i_slot(pix_i_slot),
-    .pix_o_data(pix_o_data),
-    .pix_o_valid(pix_o_valid),
-    .pix_o_line(pix_o_line),
-    .pix_o_frame(pix_o_frame),
-    .pix_o_slot(pix_o_slot),
-    .plane_valid(plane_valid),
-    .plane_ready(plane_ready),
-    .plane_data(plane_data),
-    .plane_last(plane_last),
-    .ring_i_valid(ring_i_valid),
-    .ring_i_data(ring_i_data),
-    .ring_o_valid(ring_o_valid),
-    .ring_o_data(ring_o_data),
-    .pwr_sw_en(pwr_sw_en),
-    .pwr_sw_good(pwr_sw_good),
-    .scan_en(scan_en),
-    .test_mode(test_mode),
-    .scan_in(scan_in),
-    .scan_out(scan_out)
-  );
-
-  // registers, macro pins and clamps of the netlist under test
+  // registers, macro pins, clamp enables and outputs of the netlists
   `include "isolation_watch.svh"
 
-  // clocks
-  initial begin
-    forever #(pix_period / 2.0) clk_pix = ~clk_pix;
-  end
+  // the switched domain off
+  `include "isolation_force.svh"
 
-  initial begin
-    #(ring_phase);
-    forever #(ring_period / 2.0) clk_ring = ~clk_ring;
-  end
+  int first_load = 700;
+  int second_load = 5125;
+  int frames = 1;
+  int frame_lines = 48;
 
-  // the external load switch reports good only while it is enabled
+  // the load switch reports good only while it is enabled
   always @(posedge clk_pix) begin
     pwr_sw_good <= pwr_sw_en === 1'b1;
   end
 
-  // resets at their minimum lengths, the ring's first, so that pixels enter
-  // from the first cycle after the pixel reset and the bypass is checked from
-  // the third
-  logic pix_released = 0;
-  logic ring_released = 0;
+  // resets, the ring's first, so that pixels enter from the first cycle
+  // after the pixel reset
   int pix_edge = 0;
   int release_edge = 0;
 
@@ -121,51 +52,20 @@ module isolation_tb;
   end
 
   initial begin
-    @(negedge clk_ring);
-    rst_ring_n = 0;
-    repeat (4) @(posedge clk_ring);
-    @(negedge clk_ring);
-    rst_ring_n = 1;
-    ring_released = 1;
-  end
-
-  initial begin
-    wait (ring_released);
-    @(negedge clk_pix);
-    rst_pix_n = 0;
-    repeat (4) @(posedge clk_pix);
-    @(negedge clk_pix);
-    rst_pix_n = 1;
+    pulse_ring_reset();
+    pulse_pix_reset();
     release_edge = pix_edge;
-    pix_released = 1;
   end
 
-  wire checking = pix_released & ring_released;
+  // findings, each printed once as a line for the script
+  int unknowns = 0;
+  int open_clamps = 0;
+  int domain_faults = 0;
+  int ring_faults = 0;
 
-  // failures, the first of each kind as a verdict line
-  int failures = 0;
-  int reported = 0;
-  bit kind_reported [string];
-
-  function automatic void fail(string kind, string message);
-    failures++;
-    if (!kind_reported.exists(kind)) begin
-      kind_reported[kind] = 1;
-      $display("CHECK FAIL %s: %s at %0.1f ns", kind, message, $realtime);
-    end else if (reported < REPORTED) begin
-      $display("  also %s: %s at %0.1f ns", kind, message, $realtime);
-    end
-    reported++;
-  endfunction
-
-  function automatic string unknown_bits(logic [PIXEL_BITS-1:0] value, int width);
-    string text = "";
-    for (int i = 0; i < width; i++) begin
-      if ($isunknown(value[i])) begin
-        text = {text, text == "" ? "" : ", ", $sformatf("%0d", i)};
-      end
-    end
-    return text;
+  function automatic void unknown(string kind, string name);
+    unknowns++;
+    $display("UNKNOWN %s %s %0.1f", kind, name, $realtime);
   endfunction
 
   // pixels
@@ -179,8 +79,7 @@ module isolation_tb;
 
   pixel_t sent [int];
   bit pixels_done = 0;
-  int bypass_checked = 0;
-  int bypass_valid = 0;
+  int line_number = 0;
 
   task automatic pixel_cycle(bit valid, bit line, bit frame, bit slot);
     pix_i_valid = valid;
@@ -191,16 +90,16 @@ module isolation_tb;
     @(negedge clk_pix);
   endtask
 
-  // lines of random length with gaps of at least 24 cycles (none before the
-  // first), stray markers and data in the gaps, and short stalls within lines
+  // Full lines with stray markers and data in the gaps, and stalls and stray
+  // markers within the line. Markers with valid low or without a line marker
+  // must not reach the output.
   task automatic pixel_line(bit frame, bit slot, int gap);
-    int length = $urandom_range(40, 120);
     for (int i = 0; i < gap; i++) begin
       pixel_cycle(0, $urandom_range(0, 3) == 0, $urandom_range(0, 3) == 0, $urandom_range(0, 3) == 0);
     end
     pixel_cycle(1, 1, frame, slot);
-    for (int i = 1; i < length; i++) begin
-      if ($urandom_range(0, 15) == 0) begin
+    for (int i = 1; i < LINE_CYCLES; i++) begin
+      if ($urandom_range(0, 31) == 0) begin
         pixel_cycle(0, 1, frame, slot);
       end
       pixel_cycle(1, 0, $urandom_range(0, 7) == 0, $urandom_range(0, 7) == 0);
@@ -247,25 +146,22 @@ module isolation_tb;
     wait (load_ended);
   endtask
 
-  // ring
-  int ring_frames = 0;
+  // ring writes of this node, with the pixel edge at which each took effect
+  int write_edge [$];
   int ring_reads = 0;
 
-  task automatic ring_frame(bit write, logic [6:0] node, logic [7:0] address, logic [15:0] value);
-    logic [7:0] bytes [4] = '{{write, node}, address, value[15:8], value[7:0]};
-    @(negedge clk_ring);
-    foreach (bytes[i]) begin
-      ring_i_valid = 1;
-      ring_i_data = bytes[i];
-      @(negedge clk_ring);
-    end
-    ring_i_valid = 0;
-    ring_i_data = 8'h00;
-    ring_frames++;
+  task automatic ring_write(logic [7:0] address, logic [15:0] value);
+    ring_frame(1, RING_NODE, address, value);
+    write_edge.push_back(pix_edge);
   endtask
 
   // read results of this node: ID whole, CTRL and STATUS with the domain off
   logic [7:0] ring_out [$];
+
+  function automatic void ring_fault(string message);
+    ring_faults++;
+    $display("RING %s at %0.1f ns", message, $realtime);
+  endfunction
 
   always @(negedge clk_ring) begin
     if (checking & !$isunknown(ring_o_valid)) begin
@@ -276,13 +172,13 @@ module isolation_tb;
           ring_reads++;
           case (ring_out[1])
             ID: if ({ring_out[2], ring_out[3]} !== ID_VALUE) begin
-              fail("ring", $sformatf("ID reads %h", {ring_out[2], ring_out[3]}));
+              ring_fault($sformatf("ID reads %h", {ring_out[2], ring_out[3]}));
             end
             CTRL: if (ring_out[3][0] !== 1'b0) begin
-              fail("ring", $sformatf("CTRL reads %h with domain_req set", {ring_out[2], ring_out[3]}));
+              ring_fault($sformatf("CTRL reads %h with domain_req set", {ring_out[2], ring_out[3]}));
             end
             STATUS: if (ring_out[3][0] !== 1'b0) begin
-              fail("ring", $sformatf("STATUS reads %h with domain_on set", {ring_out[2], ring_out[3]}));
+              ring_fault($sformatf("STATUS reads %h with domain_on set", {ring_out[2], ring_out[3]}));
             end
             default: ;
           endcase
@@ -292,44 +188,27 @@ module isolation_tb;
     end
   end
 
-  // registers seen known at least once
-  bit [REGISTERS-1:0] register_known = '0;
-  bit [REGISTERS-1:0] register_unknown = '0;
-
-  function automatic int never_loaded();
-    int count = 0;
-    for (int i = 0; i < REGISTERS; i++) begin
-      count += !register_known[i];
-    end
-    return count;
-  endfunction
-
-  // the run must end well within this many pixel cycles
-  int max_cycles = 40000;
-
-  initial begin
-    void'($value$plusargs("max_cycles=%d", max_cycles));
-    wait (checking);
-    repeat (max_cycles) @(posedge clk_pix);
-    fail("time", $sformatf("the traffic did not end within %0d pixel cycles: %0d of %0d plane words taken, %0d ring frames sent",
-                           max_cycles, plane_taken, first_load + second_load, ring_frames));
-    $finish;
-  end
-
   // stimulus
+  bit traffic_done = 0;
+
   initial begin
     void'($value$plusargs("first_load=%d", first_load));
     void'($value$plusargs("second_load=%d", second_load));
+    void'($value$plusargs("frames=%d", frames));
+    void'($value$plusargs("frame_lines=%d", frame_lines));
     wait (checking);
     fork
       begin
-        int line_number;
-        line_number = 0;
-        while (!pixels_done) begin
-          pixel_line(line_number % 6 == 0, line_number % 6 == 3, line_number == 0 ? 0 : 24 + $urandom_range(0, 12));
-          line_number++;
+        for (int frame = 0; frame < frames; frame++) begin
+          for (int line = 0; line < frame_lines; line++) begin
+            pixel_line(line == 0, line % 16 == 5, line_number == 0 ? 30 : MIN_GAP + $urandom_range(0, 12));
+            line_number++;
+          end
         end
+        // the next frame's first line closes the last full one
+        pixel_line(1, 0, MIN_GAP);
         pixel_cycle(0, 0, 0, 0);
+        pixels_done = 1;
       end
       begin
         plane_load(first_load);
@@ -339,125 +218,270 @@ module isolation_tb;
       begin
         repeat (8) @(negedge clk_ring);
         ring_frame(0, RING_NODE, ID, 16'h0000);
-        ring_frame(1, RING_NODE, CTRL, 16'h0000);
+        ring_write(CTRL, 16'h0000);
         ring_frame(0, RING_NODE, CTRL, 16'h0000);
-        ring_frame(1, RING_NODE, FRAME_LINES, 16'd48);
-        ring_frame(1, RING_NODE, PWR_DELAY, 16'd16);
-        ring_frame(1, RING_NODE, ZONE_GAIN + 8'd3, 16'h0055);
-        ring_frame(1, RING_NODE, DECAY, 16'h00aa);
-        ring_frame(1, RING_NODE, COMMIT, 16'h0000);
+        ring_write(FRAME_LINES, 16'(frame_lines));
+        ring_write(PWR_DELAY, 16'd16);
+        ring_write(ZONE_GAIN + 8'd3, 16'h0055);
+        ring_write(DECAY, 16'h00aa);
+        ring_write(COMMIT, 16'h0000);
         wait (load_ended);
-        ring_frame(1, RING_NODE, LOAD, 16'h0000);
+        ring_write(LOAD, 16'h0000);
         ring_frame(0, OTHER_NODE, STATUS, 16'h1234);
         ring_frame(1, OTHER_NODE, CTRL, 16'h0001);
         ring_frame(0, RING_NODE, STATUS, 16'h0000);
+        wait (line_number >= frame_lines / 2);
+        ring_write(ZONE_GAIN + 8'd7, 16'h0033);
+        ring_write(COMMIT, 16'h0000);
       end
     join_none
-    wait (ring_frames >= 12 && plane_taken >= first_load + second_load);
-    repeat (64) @(negedge clk_ring);
-    pixels_done = 1;
+    wait (pixels_done);
+    fork
+      wait (ring_frames >= 14 && plane_taken >= first_load + second_load);
+      repeat (20000) @(negedge clk_pix);
+    join_any
+    traffic_done = ring_frames >= 14 && plane_taken >= first_load + second_load;
     repeat (2 * LATENCY) @(negedge clk_pix);
-    if (ring_reads < 3) begin
-      fail("ring", $sformatf("%0d reads of this node answered, 3 sent", ring_reads));
-    end
-    for (int i = 0; i < REGISTERS; i++) begin
-      if (!register_known[i]) begin
-        $display("  never loaded: %s", register_name[i]);
-      end
-    end
-    if (failures == 0) begin
-      $display("CHECK PASS %0d pixel cycles: %0d bypass cycles (%0d valid) equal the input %0d cycles before, %0d plane words, %0d ring frames; %0d registers (%0d without reset never loaded), %0d macro control pins and %0d clamp enables checked",
-               pix_edge - release_edge, bypass_checked, bypass_valid, LATENCY, plane_taken, ring_frames,
-               REGISTERS, never_loaded(), SRAM_PINS, CLAMPS);
-    end
+    report();
     $finish;
   end
 
-  // checks in every pixel cycle after the resets
-  string output_name [OUTPUTS] = '{
-    "pix_o_data", "pix_o_valid", "pix_o_line", "pix_o_frame", "pix_o_slot", "plane_ready",
-    "ring_o_valid", "ring_o_data", "pwr_sw_en", "scan_out"
-  };
-  bit output_failed [OUTPUTS];
-
-  task automatic check_output(int index, logic [PIXEL_BITS-1:0] value, int width);
-    if ($isunknown(value) && !output_failed[index]) begin
-      output_failed[index] = 1;
-      fail("output", width > 1 ? $sformatf("%s bits %s are x", output_name[index], unknown_bits(value, width))
-                               : $sformatf("%s is x", output_name[index]));
-    end
-  endtask
+  // unknowns after the resets, in every pixel cycle
+  bit [OUTPUT_BITS-1:0] output_flagged = '0;
+  bit [REGISTERS-1:0] register_known = '0;
+  bit [REGISTERS-1:0] register_flagged = '0;
+  bit [SRAM_PINS-1:0] sram_flagged = '0;
+  bit [CLAMPS-1:0] clamp_flagged = '0;
+  bit [CLAMPS-1:0] clamp_opened = '0;
+  bit [CLAMPS-1:0] clamp_input_flagged = '0;
+  bit domain_flagged = 0;
 
   always @(negedge clk_pix) begin
+    bit [OUTPUT_BITS-1:0] output_fine;
+    bit [REGISTERS-1:0] register_fine;
+    bit [REGISTERS-1:0] register_bad;
+    bit [SRAM_PINS-1:0] sram_fine;
+    bit [CLAMPS-1:0] clamp_fine;
+    bit [CLAMPS-1:0] clamp_input_known;
     if (checking) begin
-      check_output(0, pix_o_data, PIXEL_BITS);
-      check_output(1, pix_o_valid, 1);
-      check_output(2, pix_o_line, 1);
-      check_output(3, pix_o_frame, 1);
-      check_output(4, pix_o_slot, 1);
-      check_output(5, plane_ready, 1);
-      check_output(6, ring_o_valid, 1);
-      check_output(7, ring_o_data, 8);
-      check_output(8, pwr_sw_en, 1);
-      check_output(9, scan_out, CHAINS);
-
-      // a register with a reset is never unknown, one without goes unknown
-      // never once it has been loaded
-      for (int i = 0; i < REGISTERS; i++) begin
-        if ($isunknown(register_q[i])) begin
-          if ((REGISTER_RESET[i] | register_known[i]) & !register_unknown[i]) begin
-            register_unknown[i] = 1;
-            fail("register", $sformatf("%s is x%s", register_name[i], REGISTER_RESET[i] ? "" : " after it was loaded"));
+      // x ^ x is x, which a bit vector takes as 0
+      output_fine = ~(output_bit ^ output_bit);
+      if (~&output_fine) begin
+        for (int i = 0; i < OUTPUT_BITS; i++) begin
+          if (!output_fine[i] && !output_flagged[i]) begin
+            output_flagged[i] = 1;
+            unknown("output", output_name[i]);
           end
-        end else begin
-          register_known[i] = 1;
         end
       end
 
-      for (int i = 0; i < SRAM_PINS; i++) begin
-        if ($isunknown(sram_pin[i])) begin
-          fail("macro", $sformatf("%s is x", sram_pin_name[i]));
+      // a register without a reset may stay unknown until it is first loaded
+      register_fine = ~(register_q ^ register_q);
+      register_bad = ~register_fine & (REGISTER_RESET | register_known) & ~register_flagged;
+      if (|register_bad) begin
+        for (int i = 0; i < REGISTERS; i++) begin
+          if (register_bad[i]) begin
+            register_flagged[i] = 1;
+            unknown("register", register_name[i]);
+          end
+        end
+      end
+      register_known |= register_fine;
+
+      sram_fine = ~(sram_pin ^ sram_pin);
+      if (~&sram_fine) begin
+        for (int i = 0; i < SRAM_PINS; i++) begin
+          if (!sram_fine[i] && !sram_flagged[i]) begin
+            sram_flagged[i] = 1;
+            unknown("macro", sram_pin_name[i]);
+          end
         end
       end
 
-      if (pwr_sw_en !== 1'b0) begin
-        fail("domain", $sformatf("pwr_sw_en is %b with domain_req clear", pwr_sw_en));
+      // the clamps pass their input only while the enable pin is high
+      if (clamp_enable !== '0) begin
+        clamp_fine = ~(clamp_enable ^ clamp_enable);
+        for (int i = 0; i < CLAMPS; i++) begin
+          if (!clamp_fine[i] && !clamp_flagged[i]) begin
+            clamp_flagged[i] = 1;
+            unknown("clamp", clamp_name[i]);
+          end else if (clamp_enable[i] === 1'b1 && !clamp_opened[i]) begin
+            clamp_opened[i] = 1;
+            open_clamps++;
+            $display("OPEN %s %0.1f", clamp_name[i], $realtime);
+          end
+        end
       end
 
-      for (int i = 0; i < CLAMPS; i++) begin
-        if (clamp_enable[i] !== 1'b0) begin
-          fail("clamp", $sformatf("enable %s is %b", clamp_name[i], clamp_enable[i]));
+      // a known clamp input means that the forces did not hold
+      clamp_input_known = ~(clamp_input ^ clamp_input) & ~clamp_input_flagged;
+      if (|clamp_input_known) begin
+        for (int i = 0; i < CLAMPS; i++) begin
+          if (clamp_input_known[i]) begin
+            clamp_input_flagged[i] = 1;
+            $display("KNOWN %s %0.1f", clamp_name[i], $realtime);
+          end
         end
+      end
+
+      if (pwr_sw_en !== 1'b0 && !domain_flagged) begin
+        domain_flagged = 1;
+        domain_faults++;
+        $display("DOMAIN pwr_sw_en is %b with domain_req clear at %0.1f ns", pwr_sw_en, $realtime);
       end
     end
   end
 
-  // bypass: the output seen here is sampled by the receiver at edge pix_edge,
-  // LATENCY edges after the input that it must equal, markers and data masked
-  // with valid
+  // bypass: the output sampled at edge pix_edge equals the reference model's
+  // output for the input LATENCY edges before, and its markers the input
+  // markers masked with valid
+  model_set model = new;
+
+  int compared_cycles = 0;
+  int compared_pixels = 0;
+  int data_mismatches = 0;
+  int valid_mismatches = 0;
+  int line_mismatches = 0;
+  int frame_mismatches = 0;
+  int slot_mismatches = 0;
+  int mismatch_cycles = 0;
+
   always @(posedge clk_pix) begin
     sent[pix_edge] = {pix_i_valid, pix_i_line, pix_i_frame, pix_i_slot, pix_i_data};
+    if (pix_released) begin
+      model.step(pix_edge, pix_i_valid, pix_i_line, pix_i_frame, pix_i_slot, pix_i_data);
+    end
   end
+
+  // full frames: from a frame marker to the next, at least frame_lines lines
+  // of LINE_CYCLES valid cycles, a slot marker and a ring write
+  int frames_full = 0;
+  bit frame_open = 0;
+  int frame_first = 0;
+  int frame_line_count = 0;
+  int frame_short_lines = 0;
+  int frame_slots = 0;
+  int line_valid = 0;
+
+  function automatic void close_frame(int last);
+    int writes = 0;
+    bit full;
+    if (frame_line_count > 0 && line_valid < LINE_CYCLES) begin
+      frame_short_lines++;
+    end
+    foreach (write_edge[i]) begin
+      writes += write_edge[i] >= frame_first && write_edge[i] < last;
+    end
+    full = frame_line_count >= frame_lines && frame_short_lines == 0 && frame_slots > 0 && writes > 0;
+    frames_full += full;
+    $display("FRAME input cycles %0d to %0d: %0d lines, %0d short, %0d slot markers, %0d ring writes%s",
+             frame_first - release_edge, last - release_edge, frame_line_count, frame_short_lines, frame_slots, writes,
+             full ? ", full" : "");
+  endfunction
 
   always @(negedge clk_pix) begin
     int source;
     pixel_t expected;
+    logic [PIXEL_BITS-1:0] predicted;
+    bit mismatch;
     source = pix_edge - LATENCY;
     if (checking && source >= release_edge + 2 && sent.exists(source)) begin
       expected = sent[source];
       expected.line &= expected.valid;
       expected.frame &= expected.valid;
       expected.slot &= expected.valid;
-      expected.data = expected.valid ? expected.data : '0;
-      bypass_checked++;
-      bypass_valid += expected.valid;
-      if ({pix_o_valid, pix_o_line, pix_o_frame, pix_o_slot, pix_o_data} !== expected) begin
-        fail("bypass", $sformatf("output valid %b line %b frame %b slot %b data %h, expected %b %b %b %b %h",
-                                 pix_o_valid, pix_o_line, pix_o_frame, pix_o_slot, pix_o_data,
-                                 expected.valid, expected.line, expected.frame, expected.slot, expected.data));
+      predicted = model.predicted(source);
+      compared_cycles++;
+      compared_pixels += expected.valid ? LANES : 0;
+
+      mismatch = 0;
+      if (pix_o_valid !== expected.valid) begin
+        valid_mismatches++;
+        mismatch = 1;
       end
+      if (pix_o_line !== expected.line) begin
+        line_mismatches++;
+        mismatch = 1;
+      end
+      if (pix_o_frame !== expected.frame) begin
+        frame_mismatches++;
+        mismatch = 1;
+      end
+      if (pix_o_slot !== expected.slot) begin
+        slot_mismatches++;
+        mismatch = 1;
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (pix_o_data[30*lane +: 30] !== predicted[30*lane +: 30]) begin
+          data_mismatches++;
+          mismatch = 1;
+        end
+      end
+      if (mismatch) begin
+        mismatch_cycles++;
+        if (mismatch_cycles <= REPORTED) begin
+          $display("MISMATCH input cycle %0d: valid %b line %b frame %b slot %b data %h, expected %b %b %b %b %h",
+                   source - release_edge, pix_o_valid, pix_o_line, pix_o_frame, pix_o_slot, pix_o_data,
+                   expected.valid, expected.line, expected.frame, expected.slot, predicted);
+        end
+      end
+
+      if (expected.line) begin
+        if (frame_open && line_valid < LINE_CYCLES) begin
+          frame_short_lines++;
+        end
+        if (expected.frame) begin
+          if (frame_open) begin
+            close_frame(source);
+          end
+          frame_open = 1;
+          frame_first = source;
+          frame_line_count = 0;
+          frame_short_lines = 0;
+          frame_slots = 0;
+        end
+        frame_line_count += frame_open;
+        frame_slots += frame_open & expected.slot;
+        line_valid = 0;
+      end
+      line_valid += expected.valid;
       sent.delete(source);
     end
   end
+
+  // results, one per line for the script
+  task automatic report();
+    int never_loaded = 0;
+    for (int i = 0; i < REGISTERS; i++) begin
+      if (!register_known[i]) begin
+        never_loaded++;
+        $display("NEVER %s", register_name[i]);
+      end
+    end
+    $display("RESULT pixel_cycles %0d", pix_edge - release_edge);
+    $display("RESULT compared_cycles %0d", compared_cycles);
+    $display("RESULT compared_pixels %0d", compared_pixels);
+    $display("RESULT data_mismatches %0d", data_mismatches);
+    $display("RESULT valid_mismatches %0d", valid_mismatches);
+    $display("RESULT line_mismatches %0d", line_mismatches);
+    $display("RESULT frame_mismatches %0d", frame_mismatches);
+    $display("RESULT slot_mismatches %0d", slot_mismatches);
+    $display("RESULT frames_full %0d", frames_full);
+    $display("RESULT frame_lines %0d", frame_lines);
+    $display("RESULT ring_writes %0d", write_edge.size());
+    $display("RESULT ring_reads %0d", ring_reads);
+    $display("RESULT ring_faults %0d", ring_faults);
+    $display("RESULT plane_words %0d", plane_taken);
+    $display("RESULT traffic_done %0d", traffic_done);
+    $display("RESULT unknowns %0d", unknowns);
+    $display("RESULT open_clamps %0d", open_clamps);
+    $display("RESULT domain_faults %0d", domain_faults);
+    $display("RESULT registers %0d", REGISTERS);
+    $display("RESULT never_loaded %0d", never_loaded);
+    $display("RESULT sram_pins %0d", SRAM_PINS);
+    $display("RESULT clamps %0d", CLAMPS);
+    $display("RESULT output_bits %0d", OUTPUT_BITS);
+    $display("RESULT done 1");
+  endtask
 
 endmodule

@@ -2,114 +2,23 @@
 
 module reset_tb;
 
-  localparam int LANES = `CHECK_LANES;
-  localparam int PIXEL_BITS = 30 * LANES;
-  localparam int CHAINS = 20;
   localparam int OUTPUTS = 10;
-  localparam logic [6:0] RING_NODE = 7'h01;
+  localparam real RING_PHASE = 13.7;
 
-  real pix_period = 8.0;
-  real ring_period = 50.0;
-  real ring_phase = 13.7;
   int pix_cycles = 400;
   int ring_cycles = 64;
 
-  logic clk_pix = 0;
-  logic clk_ring = 0;
-  logic rst_pix_n = 1;
-  logic rst_ring_n = 1;
-  logic [PIXEL_BITS-1:0] pix_i_data = '0;
-  logic pix_i_valid = 0;
-  logic pix_i_line = 0;
-  logic pix_i_frame = 0;
-  logic pix_i_slot = 0;
-  logic plane_valid = 0;
-  logic [63:0] plane_data = '0;
-  logic plane_last = 0;
-  logic ring_i_valid = 0;
-  logic [7:0] ring_i_data = '0;
-  logic pwr_sw_good = 0;
-  logic scan_en = 0;
-  logic test_mode = 0;
-  logic [CHAINS-1:0] scan_in = '0;
+  `include "bench_common.svh"
 
-  wire [PIXEL_BITS-1:0] pix_o_data;
-  wire pix_o_valid;
-  wire pix_o_line;
-  wire pix_o_frame;
-  wire pix_o_slot;
-  wire plane_ready;
-  wire ring_o_valid;
-  wire [7:0] ring_o_data;
-  wire pwr_sw_en;
-  wire [CHAINS-1:0] scan_out;
-
-  dmc_top dut (
-    .clk_pix(clk_pix),
-    .clk_ring(clk_ring),
-    .rst_pix_n(rst_pix_n),
-    .rst_ring_n(rst_ring_n),
-    .pix_i_data(pix_i_data),
-    .pix_i_valid(pix_i_valid),
-    .pix_i_line(pix_i_line),
-    .pix_i_frame(pix_i_frame),
-    .pix_i_slot(pix_i_slot),
-    .pix_o_data(pix_o_data),
-    .pix_o_valid(pix_o_valid),
-    .pix_o_line(pix_o_line),
-    .pix_o_frame(pix_o_frame),
-    .pix_o_slot(pix_o_slot),
-    .plane_valid(plane_valid),
-    .plane_ready(plane_ready),
-    .plane_data(plane_data),
-    .plane_last(plane_last),
-    .ring_i_valid(ring_i_valid),
-    .ring_i_data(ring_i_data),
-    .ring_o_valid(ring_o_valid),
-    .ring_o_data(ring_o_data),
-    .pwr_sw_en(pwr_sw_en),
-    .pwr_sw_good(pwr_sw_good),
-    .scan_en(scan_en),
-    .test_mode(test_mode),
-    .scan_in(scan_in),
-    .scan_out(scan_out)
-  );
-
-  // clocks
+  // resets, each from an edge of its own clock
   initial begin
-    void'($value$plusargs("pix_period=%f", pix_period));
-    void'($value$plusargs("ring_period=%f", ring_period));
-    forever #(pix_period / 2.0) clk_pix = ~clk_pix;
+    repeat (2) @(negedge clk_pix);
+    pulse_pix_reset();
   end
 
   initial begin
-    #(ring_phase);
-    forever #(ring_period / 2.0) clk_ring = ~clk_ring;
+    pulse_ring_reset();
   end
-
-  // resets at their minimum lengths, each from an edge of its own clock
-  logic pix_released = 0;
-  logic ring_released = 0;
-
-  initial begin
-    repeat (3) @(negedge clk_pix);
-    rst_pix_n = 0;
-    repeat (4) @(posedge clk_pix);
-    @(negedge clk_pix);
-    rst_pix_n = 1;
-    pix_released = 1;
-  end
-
-  initial begin
-    @(negedge clk_ring);
-    rst_ring_n = 0;
-    repeat (4) @(posedge clk_ring);
-    @(negedge clk_ring);
-    rst_ring_n = 1;
-    ring_released = 1;
-  end
-
-  wire checking = pix_released & ring_released;
 
   // stimulus: defined at all times, light traffic after the resets
   int pix_count = 0;
@@ -131,26 +40,21 @@ module reset_tb;
     end
   end
 
-  // ring: reads of ID and STATUS, four bytes and an idle cycle each, once the
-  // node has left its reset synchronizer
+  // ring: reads of ID and STATUS once the node has left its reset
+  // synchronizer
   localparam int RING_START = 6;
-
-  logic [7:0] ring_bytes [8] = '{
-    {1'b0, RING_NODE}, 8'h00, 8'h00, 8'h00,
-    {1'b0, RING_NODE}, 8'h04, 8'h00, 8'h00
-  };
 
   always @(negedge clk_ring) begin
     if (checking) begin
       ring_count <= ring_count + 1;
-      if (ring_count >= RING_START && ring_count < RING_START + 10 && (ring_count - RING_START) % 5 != 4) begin
-        ring_i_valid <= 1;
-        ring_i_data <= ring_bytes[(ring_count - RING_START) / 5 * 4 + (ring_count - RING_START) % 5];
-      end else begin
-        ring_i_valid <= 0;
-        ring_i_data <= 8'h00;
-      end
     end
+  end
+
+  initial begin
+    wait (checking);
+    repeat (RING_START) @(negedge clk_ring);
+    ring_frame(0, RING_NODE, 8'h00, 16'h0000);
+    ring_frame(0, RING_NODE, 8'h04, 16'h0000);
   end
 
   // outputs
