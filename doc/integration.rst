@@ -13,30 +13,49 @@ and the arithmetic and the structure in the specification.
 Hand-off views
 --------------
 
+``make views`` writes the views from the final databases of both levels into
+``build/views/handoff/`` and reads the LEF, the GDS and the timing models back
+(``scripts/check_views.py``). A corner is named as the kit's cell library
+names it (``slow_1p08V_125C``, ``typ_1p20V_25C``, ``fast_1p32V_m40C``).
+
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Content
    * - GDS
-     - Layout of ``dmc_top`` with ``dmc_sw`` and the 24 SRAM macros merged in
+     - ``dmc_top.gds``
+     - Layout of ``dmc_top`` with ``dmc_sw`` and the 24 SRAM macros merged in,
+       one top cell
    * - LEF abstract
+     - ``dmc_top.lef``
      - Outline, pins and obstructions of ``dmc_top``, with the supply pins
-       VDD_AON, VDD_SW and VSS on TopMetal1
+       VDD_AON, VDD_SW and VSS on TopMetal1 and no shape on TopMetal2
    * - Liberty
-     - Timing model of ``dmc_top`` at the slow (1.08 V, 125 C), typical
-       (1.20 V, 25 C) and fast (1.32 V) corners
+     - ``dmc_top_CORNER.lib``
+     - Timing model of ``dmc_top`` in the functional mode at the slow
+       (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C)
+       corners
    * - Netlist
+     - ``dmc_top.v``, ``dmc_sw.v``
      - Verilog netlist of both levels after routing, with the scan chains
        stitched
    * - SPEF
-     - Parasitics of both levels for each corner
+     - ``dmc_top_CORNER.spef``, ``dmc_sw_CORNER.spef``
+     - Parasitics of both levels for each corner, from sign-off's extraction
+       where it is newer than the level's final database, else from the
+       flow's own
    * - SDC
-     - Constraints of the functional, domain-off and shift modes
+     - ``dmc_top_*.sdc``, ``dmc_sw_*.sdc``
+     - Copies of the constraints of the functional, domain-off and shift
+       modes, with the input drivers in a file apart
    * - UPF
-     - ``upf/dmc_top.upf`` for the block with both domains, and
-       ``upf/dmc_sw.upf`` for the partition alone
+     - ``dmc_top.upf``, ``dmc_sw.upf``
+     - Copies of the power intent of the block with both domains and of the
+       partition alone
    * - Register map
+     -
      - Interface document, section Register map
 
 The constraints in ``constraints/`` take the port budgets against the mean
@@ -46,6 +65,90 @@ handed over must be written out by the flow with plain numbers.
 The ring node number is the parameter ``RING_NODE`` (0x01) and the lane count
 is ``LANES`` (4). Both are fixed in the layout, so a chip that needs another
 node number needs a rebuilt block.
+
+Timing model accuracy
+~~~~~~~~~~~~~~~~~~~~~
+
+Each corner's model is written by the router in a session of its own, from
+the top's final database, the top's handed-over parasitics and the functional
+constraints without the input drivers. The partition stands in it as its own
+model, written again in the same way from the partition's handed-over
+parasitics, so that both levels rest on the same extraction as the SPEF
+files. The model holds the setup and hold constraints from every input with
+a clock budget to its clock pin, the delays from the clock pins to every
+output with a budget, and the shortest and longest path of each clock to a
+register. The resets and the switch ports have arcs too, but no budget, and
+are not checked.
+
+The read-back times both final netlists flat with the handed-over SPEF files
+and the same constraints, and reads both where the model's tables begin: zero
+slew at the input and at the clock pin, and no load beyond the output pin's
+own. Note that the model's setup and hold values carry the constraints' 5%
+derates but no clock uncertainty, and its delays to the outputs and its clock
+paths carry no derates, so flat timing is read the same way. The chip adds
+its own uncertainty, derates and loads.
+
+The two then differ only where the model abstracts:
+
+- A path into or out of the partition, which only the scan chains 0 to 11
+  have, runs in the model through the partition's Liberty tables. These are
+  read at the slews that the top gives the partition's pins, between their
+  points, where flat timing follows the partition's own cells.
+- The model's late delays to the outputs lie a few picoseconds above flat
+  timing, the top's own outputs included, while its early delays and its
+  setup and hold values agree within 2.5 ps.
+
+The largest differences, model less flat timing, from ``make views`` on the
+final layouts of ``dmc_sw`` (run 20) and the top (run 24) with sign-off's
+parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arcs
+     - Count
+     - Slow (ps)
+     - Typical (ps)
+     - Fast (ps)
+   * - Top's inputs, setup and hold
+     - 948
+     - +0.9
+     - +1.6
+     - +1.8
+   * - Top's outputs, late delay
+     - 344
+     - +10.8
+     - +3.7
+     - +1.9
+   * - Top's outputs, early delay
+     - 344
+     - -1.6
+     - -0.4
+     - -0.3
+   * - Partition's scan inputs, setup and hold
+     - 48
+     - +2.3
+     - +1.9
+     - +1.3
+   * - Partition's scan outputs, late and early delay
+     - 48
+     - +12.8
+     - +4.5
+     - +3.7
+   * - Clock insertion, shortest and longest
+     - 4
+     - 0.0
+     - 0.0
+     - 0.0
+
+The check allows 30 ps. That is more than twice the largest difference found
+(12.8 ps at the slow corner), so that a later layout whose boundary slews fall
+elsewhere in the partition's tables still passes, and it stays below the
+constraints' hold uncertainty of 50 ps. A model on other parasitics than the
+hand-off is caught: the first model of this hand-off took the partition's
+views of the layout flow, whose extraction is the router's own and not
+sign-off's, and 53 arcs of the partition's scan ports then differed from flat
+timing by more than 30 ps, by up to 0.130 ns at the slow corner.
 
 Pins
 ----
@@ -186,13 +289,19 @@ has the power states ON and OFF, and the power state table has the states RUN
 because the switch is outside the chip. ``upf/dmc_sw.upf`` describes the
 partition alone, with its supply ports VDD_SW and VSS and the same states.
 
-Both files have been read into OpenROAD with a small netlist of the two
-levels, which took the domains and the isolation strategy. The supply and
-state commands, which OpenROAD does not implement, were checked for their
-options and references only. Read against the synthesized netlist of the top,
-the isolation signal ``iso_en`` is not found, because the RTL names the clamp
-enable by its complement (``iso_n``) and synthesis keeps neither name. No
-power-aware simulation or equivalence tool has read the files yet.
+The sequencer drives the clamp enable ``iso_en``, and one instantiated kit
+inverter (``u_iso_enable.u_inv``, ``sg13g2_inv_1``) turns it into the clamps'
+``iso_n``. Synthesis keeps that inverter as instantiated, and the layout
+leaves it untouched with the clamps (``u_iso_*``), so the net ``iso_en`` stays
+in the netlist of the top and the isolation strategy binds to it. The partition's supply pins are joined with ``-ports`` (``u_sw/VDD_SW``,
+``u_sw/VSS``), because the router's ``read_upf`` refuses ``-pins``.
+``check-upf`` reads both files with that command and then checks them against
+the netlists of both levels: the supplies, the domain elements, every output
+bit of ``u_sw`` reaching exactly one clamp through buffers, ``iso_en`` reaching
+every clamp enable through buffers and the one inverter, and the names in the
+power states. The synthesized netlists pass. The final netlists of the last
+layout were made before ``iso_en`` was added and fail until the layout is
+redone. No power-aware simulation or equivalence tool has read the files yet.
 
 Test
 ----

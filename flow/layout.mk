@@ -14,7 +14,7 @@ FLOORPLAN_SCRIPTS := flow/floorplan.py flow/settings_sw.tcl flow/settings_top.tc
 SW_SCRIPTS := $(LAYOUT_COMMON) flow/settings_sw.tcl flow/extract.tcl flow/spef_corners.py
 TOP_SCRIPTS := $(LAYOUT_COMMON) flow/settings_top.tcl flow/extract.tcl flow/spef_corners.py
 
-.PHONY: layout floorplan place views cts route final gds layout-check floorplan-check-case layout-images \
+.PHONY: layout floorplan place partition-views cts route final gds layout-check floorplan-check-case layout-images \
 	route-check early early-sw early-top ci-layout clock-report
 
 layout: gds layout-check
@@ -23,7 +23,7 @@ floorplan: $(SW_PNR)/1_floorplan.odb $(TOP_PNR)/1_floorplan.odb
 
 place: $(SW_PNR)/3_place.odb $(TOP_PNR)/3_place.odb
 
-views: $(SW_VIEWS)
+partition-views: $(SW_VIEWS)
 
 cts: $(SW_PNR)/4_cts.odb $(TOP_PNR)/4_cts.odb
 
