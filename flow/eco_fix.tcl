@@ -83,6 +83,7 @@ dict for {name places} [net_pins $block] {
     incr rerouted
   }
 }
+source $::env(FLOW_DIR)/clock_routing.tcl
 global_route -end_incremental
 repair_antennas $::env(ANTENNA_DIODE) -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
 detailed_placement

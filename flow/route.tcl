@@ -22,6 +22,7 @@ if {[info exists ::env(PARTITION_INSTANCE)]} {
   source $::env(FLOW_DIR)/boundary_diodes.tcl
 }
 
+source $::env(FLOW_DIR)/clock_routing.tcl
 global_route -congestion_report_file $::env(BUILD_DIR)/5_congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental

@@ -62,6 +62,25 @@ proc synchronizer_input {inst clock} {
   return [expr {[clock_port [[$source findITerm CLK] getNet]] ne $clock}]
 }
 
+# a reset pin on a real reset net, not on a tie cell
+proc has_reset {inst} {
+  set iterm [$inst findITerm RESET_B]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return 0
+  }
+  set net [$iterm getNet]
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return 1
+    }
+  }
+  set driver [driver_of $net]
+  if {$driver eq ""} {
+    return 0
+  }
+  return [expr {![string match *tiehi* [[[$driver getInst] getMaster] getName]]}]
+}
+
 proc port_net {block name} {
   set bterm [$block findBTerm $name]
   if {$bterm eq "NULL"} {
@@ -95,12 +114,30 @@ foreach clock [dict keys $flops] {
   }
 }
 
+# flip-flops of a chain that may end it: a real reset, no synchronizer input
+proc reset_positions {block order clock} {
+  set positions {}
+  for {set position 0} {$position < [llength $order]} {incr position} {
+    set inst [$block findInst [lindex $order $position]]
+    if {[has_reset $inst] && ![synchronizer_input $inst $clock]} {
+      lappend positions $position
+    }
+  }
+  return $positions
+}
+
+proc place_of {block name} {
+  lassign [[$block findInst $name] getLocation] x y
+  return [list $x $y]
+}
+
 # chains by location: strips of equal count from west to east, each walked
 # north in rows of 20 um, alternately east and west
 set chains {}
 foreach {clock first count} $::env(SCAN_GROUPS) {
   set members [lsort -real -index 1 [dict get $flops $clock]]
   set total [llength $members]
+  set orders {}
   for {set chain 0} {$chain < $count} {incr chain} {
     set begin [expr {$chain * $total / $count}]
     set end [expr {($chain + 1) * $total / $count - 1}]
@@ -117,6 +154,49 @@ foreach {clock first count} $::env(SCAN_GROUPS) {
     if {[llength $order] > 1 && [synchronizer_input [$block findInst $last] $clock]} {
       set order [linsert [lrange $order 0 end-1] 0 $last]
     }
+    lappend orders $order
+  }
+
+  # The last flip-flop drives scan_out, which must be known once the resets
+  # have been applied. A strip without a flip-flop that may end it trades its
+  # last one for the nearest such flip-flop of a strip that keeps another.
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set order [lindex $orders $chain]
+    if {[reset_positions $block $order $clock] ne {}} {
+      continue
+    }
+    lassign [place_of $block [lindex $order end]] x y
+    set best {}
+    set best_distance 1e18
+    for {set other 0} {$other < $count} {incr other} {
+      set positions [reset_positions $block [lindex $orders $other] $clock]
+      if {$other == $chain || [llength $positions] < 2} {
+        continue
+      }
+      foreach position $positions {
+        lassign [place_of $block [lindex $orders $other $position]] x1 y1
+        set distance [expr {abs($x1 - $x) + abs($y1 - $y)}]
+        if {$distance < $best_distance} {
+          set best [list $other $position]
+          set best_distance $distance
+        }
+      }
+    }
+    if {$best eq {}} {
+      error "scan stitch: no flip-flop with a reset for chain [expr {$first + $chain}] on $clock"
+    }
+    lassign $best other position
+    set taken [lindex $orders $other $position]
+    lset orders $other $position [lindex $order end]
+    lset orders $chain end $taken
+    puts "scan stitch: chain [expr {$first + $chain}] takes $taken from chain [expr {$first + $other}]"
+  }
+
+  # each chain ends on the flip-flop nearest its end that may end it
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set order [lindex $orders $chain]
+    set position [lindex [reset_positions $block $order $clock] end]
+    set order [concat [lreplace $order $position $position] [list [lindex $order $position]]]
     lappend chains [list [expr {$first + $chain}] $clock $order]
   }
 }

@@ -62,6 +62,8 @@ set ::env(CTS_SRAM_BUFFER) sg13g2_buf_4
 set ::env(CTS_CROSSING_LAYERS) Metal5
 set ::env(CTS_ROUTE_GROWTH) 0.14
 set ::env(CLOCK_BALANCE_TOLERANCE) 0.05
+set ::env(CLOCK_ROUTE_STRETCH) 1.1
+set ::env(CLOCK_ROUTE_SLACK) 20
 set ::env(MIN_CLOCK_ROUTING_LAYER) Metal4
 set ::env(MAX_CLOCK_ROUTING_LAYER) TopMetal1
 set ::env(HOLD_SLACK_MARGIN) 0.1
