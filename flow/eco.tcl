@@ -57,13 +57,17 @@ if {[info exists ::env(PARTITION_VIEWS)]} {
   set balance_estimate 0
   source $::env(FLOW_DIR)/balance.tcl
 }
+# leaf drivers of the routed clock tree that are early against its latest sink
+set raise_apply 0
+source $::env(FLOW_DIR)/clock_raise.tcl
+
 puts "eco: setup [format %.3f $setup] hold [format %.3f $hold], $limits slew, load or fanout violations,\
   $violations router violations, $antennas antenna violations"
 
-if {$setup < 0 || $hold < 0 || $limits > 0 || $violations > 0 || $antennas > 0
+if {$setup < 0 || $hold < 0 || $limits > 0 || $violations > 0 || $antennas > 0 || $raise_count > 0
     || ([info exists ::env(PARTITION_VIEWS)] && $balance_excess > $::env(CLOCK_BALANCE_TOLERANCE))} {
   set file [open $::env(BUILD_DIR)/eco_needed w]
-  puts $file "setup $setup hold $hold limits $limits violations $violations antennas $antennas clock $balance_excess"
+  puts $file "setup $setup hold $hold limits $limits violations $violations antennas $antennas clock $balance_excess early leaves $raise_count"
   close $file
   puts "eco: a fix follows"
 } else {

@@ -41,6 +41,9 @@ if {[info exists ::env(PARTITION_VIEWS)]} {
   source $::env(FLOW_DIR)/balance.tcl
   set block [ord::get_db_block]
 }
+set raise_apply 1
+source $::env(FLOW_DIR)/clock_raise.tcl
+set block [ord::get_db_block]
 repair_design -slew_margin [expr {100 * $::env(LIMIT_MARGIN)}] -cap_margin [expr {100 * $::env(LIMIT_MARGIN)}]
 
 # An SRAM input whose slew comes from the weak gates ahead of it rather than

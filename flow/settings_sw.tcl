@@ -49,8 +49,12 @@ set ::env(CTS_NDR) half
 set ::env(CTS_SRAM_EARLY) 0.2
 set ::env(CTS_SRAM_BUFFER) sg13g2_buf_4
 set ::env(CTS_CROSSING_LAYERS) Metal5
+set ::env(CLOCK_PORT) clk_pix
 set ::env(CLOCK_ROUTE_STRETCH) 1.1
 set ::env(CLOCK_ROUTE_SLACK) 20
+set ::env(CLOCK_SPREAD) 0.35
+set ::env(CLOCK_RAISE_BUFFER) sg13g2_buf_4
+set ::env(CLOCK_RAISE_MAX) 3
 set ::env(MIN_CLOCK_ROUTING_LAYER) Metal4
 set ::env(MAX_CLOCK_ROUTING_LAYER) Metal5
 set ::env(HOLD_SLACK_MARGIN) 0.1

@@ -64,6 +64,9 @@ set ::env(CTS_ROUTE_GROWTH) 0.14
 set ::env(CLOCK_BALANCE_TOLERANCE) 0.05
 set ::env(CLOCK_ROUTE_STRETCH) 1.1
 set ::env(CLOCK_ROUTE_SLACK) 20
+set ::env(CLOCK_SPREAD) 0.45
+set ::env(CLOCK_RAISE_BUFFER) sg13g2_buf_4
+set ::env(CLOCK_RAISE_MAX) 3
 set ::env(MIN_CLOCK_ROUTING_LAYER) Metal4
 set ::env(MAX_CLOCK_ROUTING_LAYER) TopMetal1
 set ::env(HOLD_SLACK_MARGIN) 0.1

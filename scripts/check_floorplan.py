@@ -3,8 +3,8 @@
 
     check_floorplan.py --sw build/pnr/dmc_sw --top build/pnr/dmc_top
 
-Each folder holds a level's 3_place.def and scan_chains.json. Exits 1 on any
-failure, and when a check can't be run.
+Each folder holds a level's 3_place.def (or the layout that --stage names) and
+scan_chains.json. Exits 1 on any failure, and when a check can't be run.
 """
 
 import argparse
@@ -467,6 +467,7 @@ def main():
     parser.add_argument("--sw", help="build folder of dmc_sw")
     parser.add_argument("--top", help="build folder of dmc_top")
     parser.add_argument("--quiet", action="store_true", help="print failures only")
+    parser.add_argument("--stage", default="3_place", help="layout read from each folder, 3_place or 6_final")
     args = parser.parse_args()
     report = Report(args.quiet)
     macros = library()
@@ -475,9 +476,9 @@ def main():
     for level, folder in (("dmc_sw", args.sw), ("dmc_top", args.top)):
         if not folder:
             continue
-        path = os.path.join(folder, "3_place.def")
+        path = os.path.join(folder, f"{args.stage}.def")
         if not os.path.isfile(path):
-            report.fail("input", f"{level}: no placed layout at {path}")
+            report.fail("input", f"{level}: no layout at {path}")
             continue
         layout = read_def(path)
         plan = floorplan.plan(level)

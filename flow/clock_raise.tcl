@@ -1,0 +1,91 @@
+# Routing grows the clock tree unevenly, by 0.07 to 0.56 ns at the top's
+# registers against the tree's estimate, so the routed tree is evened out on
+# extracted wires. A tree only gets later by buffers beside a driver, which
+# add no wire, so every leaf driver whose earliest sink lies more than
+# CLOCK_SPREAD before the latest sink of the clock gets buffers ahead of it
+# until it is within. At the top the latest sink includes the partition's,
+# from its pin arrival and its views. $raise_apply inserts them, and
+# $raise_count counts the leaf drivers that are still too early.
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+set block [ord::get_db_block]
+
+proc raise_arrival {iterm} {
+  return [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
+}
+
+# register and macro clock pins of the clock, by the driver of their net
+set leaves [dict create]
+set latest 0.0
+foreach inst [$block getInsts] {
+  foreach pin {CLK A_CLK} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set sta_pin [sta::db_to_sta_pin $iterm]
+    if {![get_property $sta_pin is_register_clock]
+        || [get_full_name [get_property $sta_pin clocks]] ne $::env(CLOCK_PORT)} {
+      continue
+    }
+    set arrival [get_property $sta_pin arrival_max_rise]
+    set latest [expr {max($latest, $arrival)}]
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal]} {
+        dict lappend leaves [$driver getInst] $iterm
+      }
+    }
+  }
+}
+if {[info exists ::env(PARTITION_VIEWS)]} {
+  set file [open $::env(PARTITION_VIEWS)/dmc_sw_latency.txt]
+  set partition_latest [lindex [read $file] 5]
+  close $file
+  set partition_pin [[$block findInst $::env(PARTITION_INSTANCE)] findITerm $::env(CLOCK_PORT)]
+  set latest [expr {max($latest, [raise_arrival $partition_pin] + $partition_latest)}]
+}
+set floor [expr {$latest - $::env(CLOCK_SPREAD)}]
+
+proc raise_earliest {sinks} {
+  set earliest 1e9
+  foreach iterm $sinks {
+    set earliest [expr {min($earliest, [raise_arrival $iterm])}]
+  }
+  return $earliest
+}
+
+set buffer_master [[ord::get_db] findMaster $::env(CLOCK_RAISE_BUFFER)]
+set raise_count 0
+set serial 0
+set inserted 0
+dict for {driver sinks} $leaves {
+  set earliest [raise_earliest $sinks]
+  if {$earliest >= $floor} {
+    continue
+  }
+  set input [expr {[$driver findITerm A] ne "NULL" ? [$driver findITerm A] : [$driver findITerm CLK]}]
+  for {set count 0} {$raise_apply && $count < $::env(CLOCK_RAISE_MAX) && $earliest < $floor} {incr count} {
+    while {[$block findInst "clock_raise_buffer_$serial"] ne "NULL"} {
+      incr serial
+    }
+    set buffer [odb::dbInst_create $block $buffer_master "clock_raise_buffer_$serial"]
+    set net [odb::dbNet_create $block "clock_raise_net_$serial"]
+    incr inserted
+    $net setSigType CLOCK
+    set above [$input getNet]
+    $input disconnect
+    [$buffer findITerm A] connect $above
+    [$buffer findITerm X] connect $net
+    $input connect $net
+    $buffer setLocation {*}[$driver getLocation]
+    $buffer setPlacementStatus PLACED
+    set earliest [raise_earliest $sinks]
+  }
+  if {$earliest < $floor} {
+    incr raise_count
+  }
+}
+puts [format "clock raise: latest sink %.3f ns, floor %.3f ns, %d buffers inserted, %d leaf drivers still early" \
+  $latest $floor $inserted $raise_count]
+set_timing_derate -early [expr {1.0 - $::env(TIMING_DERATE)}]
+set_timing_derate -late [expr {1.0 + $::env(TIMING_DERATE)}]
