@@ -51,7 +51,9 @@ stimulus and the phase and period of ``clk_ring`` (50 ns within 0.3%).
    * - ``+test=reload``
      - Power-up before the planes are loaded, ``LOAD`` during a corrected
        frame, a short load, a load past the end of the store, a frame of
-       1,080 short lines that reads every plane-store macro.
+       1,080 short lines that reads every plane-store macro, and, last, a
+       ``LOAD`` between frames with a frame start 100 cycles after the last
+       word of the load.
    * - ``+test=ring``
      - Register map, writes to every address, frames for other nodes and of
        the wrong length, ``rst_ring_n`` in mid-frame and a frame in the first
@@ -74,8 +76,10 @@ stimulus and the phase and period of ``clk_ring`` (50 ns within 0.3%).
      - Frames shorter than ``FRAME_LINES`` after a ``COMMIT`` (the set waits),
        the set in force once the domain is off, a frame start 5 cycles after
        a line with r = 7, a reload with a new ``PLANE_RANGE`` committed before
-       ``LOAD``, and ``rst_ring_n`` held across a copy point while a snapshot
-       waits.
+       ``LOAD``, ``rst_ring_n`` held across a copy point while a snapshot
+       waits, and four ``LOAD`` commands after the copy point of a frame of
+       64 lines, each followed by a frame start 240, 300, 360 and, last, 150
+       cycles after the last word of the load.
 
 Every run checks, besides the pixel data, the output markers of each cycle,
 zero data while ``pix_o_valid`` is low, the outputs during ``rst_pix_n``,
@@ -167,23 +171,63 @@ Only ``review`` waives them, each for the one case that shows its outcome.
 Listed misses
 -------------
 
+The ``markers`` run found that a slot right after a line cut short was
+corrected from that incomplete line, and passes since the pre-slot store was
+corrected (RTL freeze record, section Changes after the freeze).
+
+Two runs fail on the RTL. Both cases follow a ``LOAD``, and the interface
+document (section Requests that meet) gives their outcome: corrected lines
+start again at a frame start once node row 0 has been decoded from the new
+load, and no line uses rows of both loads.
+
 .. list-table::
    :header-rows: 1
+   :widths: 12 44 44
 
    * - Run
      - Case
      - Result on the RTL
-   * - ``markers``
-     - A complete line, a line cut to 100 to 400 cycles and a slot on the
-       next line. The specification (section Pixel arithmetic) counts a
-       pre-slot line as valid only if all 2,880 gray levels were written, so
-       r must be 16.
-     - Fails: line 11 is slot-corrected, with the same d on all three colors.
-       ``preslot_store`` sets a valid flag per macro once it has taken a whole
-       line and never clears it, so the cut line is taken as valid.
+   * - ``reload``
+     - A ``LOAD`` while no line arrives, right after a frame of 1,080 lines,
+       and a frame start 100 cycles after the last word of the load.
+     - Fails: line 0 of that frame is corrected, and its first pixels fit
+       neither the new load nor the bypass. A probe of the run shows the
+       node window marked ready at the first partition clock edge after the
+       load, while no node row is valid and buffer 1 still holds the old
+       load's row 0, claimed for the next frame before the ``LOAD``.
+   * - ``review``
+     - A ``LOAD`` after the copy point, and a frame start 150 cycles after
+       the last word of the load, while row 0 of the new load is decoded.
+     - Fails: line 0 passes unchanged and line 1 is corrected with the new
+       load. The decoder takes the row as the new frame's own, as after an
+       early frame start.
 
 Mutant survivors
 ----------------
+
+The figures are those of the sign-off mutant check on the testbench with the
+three passing ``LOAD`` cases of ``review`` and before the two failing cases
+above were added. A failing run leaves the check without a baseline, so it
+must be repeated once both misses are answered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All mutants
+     - Control logic
+     - Lines
+     - Branches
+   * - ``dmc_top``
+     - 27 of 30 caught (2 proved equivalent, 1 set aside)
+     - 20 of 20
+     - 974 of 979 (99.49%)
+     - 416 of 424 (98.11%)
+   * - ``dmc_sw``
+     - 29 of 30 caught
+     - 20 of 20 (2 more proved equivalent)
+     - 536 of 536 (100%)
+     - 227 of 227 (100%)
 
 .. list-table::
    :header-rows: 1
@@ -203,21 +247,41 @@ Mutant survivors
        enable. The proof cuts ``dmc_sw`` out of the top, which leaves the
        clamp input free. The stitched chains are covered by the scan shift
        simulation.
+   * - top 25, ``iso_enable``: the input of the clamp-enable inverter stuck
+       at 0, so every clamp stays open
+     - New in this draw, since the inverter was added to the RTL. Not
+       answered yet.
    * - top 11, ``cfg_sync``: ``answer_now`` stuck at 1 in ``copy``
-     - Not killed. Without ``copy``, a copy transfer that took a snapshot
-       ends one cycle later through ``answer_now``, and takes a second
-       snapshot only if a ``COMMIT`` executes in the very ``clk_ring`` cycle
-       in which the ring loads the mailbox of the copy transfer. The
-       testbench cannot see that cycle, and the model accepts every snapshot
-       that arrives between lines 16 x (L - 2) and 16 x (L - 1), which the
-       interface allows.
+     - Not killed, and no run that checks the ports against the interface
+       document can kill it. Without ``copy``, a copy transfer that
+       delivered a snapshot ends one ``clk_pix`` cycle later through
+       ``answer_now``, and the ring is asked again only if the mailbox
+       reports a waiting ``COMMIT``. For a request that takes a snapshot,
+       that flag is set only by a ``COMMIT`` that executes in the very
+       ``clk_ring`` cycle in which the ring loads the mailbox, because
+       ``commit_deferred`` is clear after a cycle with the request low. The
+       mutant then delivers that second snapshot at the same copy point,
+       about one transfer (six ``clk_ring`` cycles) later. The RTL gives the
+       same sets for a ``COMMIT`` one ``clk_ring`` cycle earlier, and both
+       outcomes are allowed, since a ``COMMIT`` less than 8 ``clk_ring``
+       cycles before the copy point may wait and the end of a copy is bound
+       only by the lines of its frame. A sweep of the ``COMMIT`` in single
+       ``clk_ring`` cycles with a fixed ring phase can place it in that
+       cycle, but it would only see the step from "in force at the next
+       frame" to "in force a frame later" move by one ``clk_ring`` cycle,
+       and the mailbox load is not visible at the ports. The sweep was not
+       built.
    * - dmc_sw 8, ``node_rows``: the valid term stuck at 1 at a frame start
-     - Not killed. A frame start then marks the buffer of the next frame's
-       row 0 valid before the decoder has written it. ``markers`` starts
-       frames 25 to 313 cycles after line 32 starts, where that row is
-       claimed, and the probe of that run shows the frame starts inside the
-       decode of the row. The decoder writes about one node a cycle and the
-       window fetch needs one every 3.2 cycles, and the gap rule keeps line 0
-       at least 24 cycles after the claim, so the fetch never reads an
-       unwritten node. A copy delayed by the ring could move the claim next
-       to a frame start, which no run does yet.
+     - Not killed. The drawn mutant changes buffer 0 alone. A frame start
+       then marks buffer 0 valid if it is claimed for the next frame,
+       written or not. In normal frames the claimed row is being decoded
+       and the first line that reads it comes after it is written. A
+       ``LOAD`` after the copy point leaves an old claim for the next frame
+       in a buffer, and the ``review`` cases with a frame start 240 to 360
+       cycles after the load kill the same change on buffer 2 (a mutated
+       copy of ``node_rows`` in the simulator: line 1 of the first such
+       frame fits no history). After a load the decoder claims buffer 0
+       first, so an old claim there lasts only until row 0 of the new load
+       is claimed. The frame starts tried in that window fail on the RTL
+       itself (the two listed misses), so no passing run reaches the
+       mutant.

@@ -253,6 +253,14 @@ module dmc_tb;
     return id;
   endfunction
 
+  // line 0 full, the others short
+  function automatic int add_short_frame(int lines);
+    int id = frames_planned++;
+    for (int number = 0; number < lines; number++)
+      void'(add_line(id, number, number == 0, 0, number == 0 ? LINE_CYCLES : random.between(6, 40), number == 0 ? 0 : MIN_GAP));
+    return id;
+  endfunction
+
   task automatic wait_line(int frame_id, int number);
     int limit = pix_edge + 3_000_000;
     while (!(driven_frame > frame_id || (driven_frame == frame_id && driven_line >= number))) begin
@@ -306,6 +314,24 @@ module dmc_tb;
       @(posedge clk_pix);
       if (pix_edge > limit) fail($sformatf("the plane load stopped at word %0d", load_index));
     end
+  endtask
+
+  // a load whose last word is held back until push_held_back
+  bit [63:0] held_word = '0;
+  int held_loads = 0;
+
+  task automatic load_held_back(plane_image image, int stalls);
+    held_loads = loads_completed;
+    queue_load(image, STORE_WORDS, stalls);
+    held_word = word_queue.pop_back();
+    void'(last_queue.pop_back());
+    while (word_queue.size() > 0) @(posedge clk_pix);
+  endtask
+
+  task automatic push_held_back();
+    word_queue.push_back(held_word);
+    last_queue.push_back(1);
+    wait_load(held_loads);
   endtask
 
   // pixel-side events from the ring and the supply
@@ -1730,6 +1756,17 @@ module dmc_tb;
       void'(add_line(frame, number, number == 0, 0, number == 0 ? LINE_CYCLES : random.between(4, 12), number == 0 ? 40 : MIN_GAP));
     wait_plans();
     expect_lines(prior, 1080, "frame of 1,080 lines");
+
+    // correction starts again only at a frame start after row 0 of the new
+    // load, so no line of this frame may be corrected
+    say("frame start while node row 0 of a new load is decoded");
+    ring_write(REG_LOAD, 16'h0000);
+    load_held_back(first, 10);
+    push_held_back();
+    pix_cycles(100);
+    frame = add_short_frame(20);
+    wait_plans();
+    read_notready(count);
   endtask
 
   task automatic run_ring();
@@ -2285,6 +2322,46 @@ module dmc_tb;
     wait_plans();
     expect_lines(prior, 48, "frame after the ring ran again");
     read_notready(count);
+
+    // Row 0 of the next frame is decoded after the copy point and waits in its
+    // buffer through the load. Each frame start comes after row 0 of the new
+    // load and while its row 1 is decoded, so that the rows of both loads are
+    // in the buffers at once.
+    say("LOAD after the copy point, then a frame start while the new load's row 1 is decoded");
+    power_down();
+    program_set(random_set(64, 64));
+    commit();
+    pix_cycles(ring_to_pix(24));
+    power_up(good);
+    wait_until(corrected_from(good, 64));
+    prior = corrected_lines();
+    frame = add_short_frame(64);
+    for (int trial = 0; trial < 3; trial++) begin
+      wait_line(frame, 50);
+      expect_lines(prior, 49, "lines before the LOAD");
+      ring_write(REG_LOAD, 16'h0000);
+      load_held_back(trial % 2 == 0 ? image : other, 10);
+      wait_plans();
+      push_held_back();
+      pix_cycles(240 + 60 * trial);
+      prior = corrected_lines();
+      frame = add_short_frame(64);
+    end
+    wait_plans();
+    expect_lines(prior, 64, "frame after the last LOAD");
+
+    // here the frame starts while row 0 of the new load is decoded, so its
+    // lines must all pass unchanged
+    say("LOAD after the copy point, then a frame start while the new load's row 0 is decoded");
+    frame = add_short_frame(64);
+    wait_line(frame, 50);
+    ring_write(REG_LOAD, 16'h0000);
+    load_held_back(other, 10);
+    wait_plans();
+    push_held_back();
+    pix_cycles(150);
+    frame = add_short_frame(64);
+    wait_plans();
   endtask
 
   task automatic run_workload();
