@@ -43,5 +43,20 @@ Changes after the freeze:
        early ``pix_i_line`` was slot-corrected, because the valid flag of
        the macro stayed set from an earlier whole line.
 
+   * - Node fetch: the registered lookup of the predicted line
+       (``predict_ok``) is cleared at an edge with ``planes_loaded`` low
+     - Testbench run ``reload``: after a ``LOAD`` with no line arriving, the
+       partition clock stopped with a hit on the old load's row 0 (buffer 1)
+       still registered. The first edge after the load prefetched that row,
+       so line 0 of the next frame was corrected from the old load.
+
+   * - Plane decoder: a frame start before row 0 of a new load is decoded
+       restarts that row for the next frame (``first_row``)
+     - Testbench runs ``review`` and ``reload``: a frame start while row 0 of
+       a new load was decoded took the row as its own, as after an early
+       frame start, and line 1 of that frame was corrected. The Interface
+       document (section Requests that meet) keeps such a frame uncorrected.
+       The last case of ``reload`` needs both changes.
+
 Any later change of the RTL needs a reason from a report, a review or a
 failing test, and is recorded here.

@@ -83,7 +83,9 @@ module node_fetch #(
   logic         prefetch_clear;
 
   // the lookup for the predicted line is registered, since only line gaps use it. busy takes the
-  // current lookup, so that the clock keeps running for a row that has just been decoded
+  // current lookup, so that the clock keeps running for a row that has just been decoded. a load
+  // clears the lookup at the first edge without planes_loaded, since the clock may stop right
+  // after it and a hit kept from the old rows would prefetch them once the load ends
   assign predict_now = (|upper_match) & (~predict_lower | (|lower_match));
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -94,7 +96,7 @@ module node_fetch #(
     end else begin
       upper_hit <= encode(upper_match[2:1]);
       lower_hit <= encode(lower_match[2:1]);
-      predict_ok <= predict_now;
+      predict_ok <= predict_now & planes_loaded;
     end
   end
 

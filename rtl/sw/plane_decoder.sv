@@ -35,6 +35,7 @@ module plane_decoder (
   logic              returned;
   logic              first_word;
   logic              row_end;
+  logic              first_row;
 
   logic              need_copy;
   logic              running;
@@ -72,8 +73,10 @@ module plane_decoder (
   end
   assign wanted = next_frame | (row <= last_row);
 
-  // an early frame start finds the decoder short of the copy point
-  assign resync = frame_start & ~need_copy & ~next_frame;
+  // an early frame start finds the decoder short of the copy point. a frame start before row 0
+  // of a new load is decoded also restarts that row, and for the next frame, so that the running
+  // frame never takes rows of the new load
+  assign resync = frame_start & ~need_copy & (~next_frame | first_row);
 
   assign claim = planes_loaded & ~frame_start & ~need_copy & ~running & (in_flight == 3'd0) & wanted & free_any;
   assign claim_row = row;
@@ -107,6 +110,7 @@ module plane_decoder (
       cfg_req <= 1'b0;
       running <= 1'b0;
       next_frame <= 1'b1;
+      first_row <= 1'b1;
       row <= '0;
       rows_ready <= 1'b0;
       read_active <= 1'b0;
@@ -129,6 +133,7 @@ module plane_decoder (
       cfg_req <= 1'b0;
       running <= 1'b0;
       next_frame <= 1'b1;
+      first_row <= 1'b1;
       row <= '0;
       rows_ready <= 1'b0;
       read_active <= 1'b0;
@@ -222,6 +227,7 @@ module plane_decoder (
 
       if (row_end) begin
         running <= 1'b0;
+        first_row <= 1'b0;
         if (row == 7'd1) begin
           rows_ready <= 1'b1;
         end
