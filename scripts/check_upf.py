@@ -595,15 +595,14 @@ def check_isolation(level, partitions, kit, faults, notes):
                     if instance.cell in lib_cells:
                         enables.setdefault((instance.name, pin), set()).add(inversions)
                         continue
+                    # repair may rebuffer the enable with pairs of inverters,
+                    # so only the parity of the inversions counts
                     kind = kit.kind(instance.cell)
-                    if kind == "buffer" or (kind == "inverter" and inversions == 0):
+                    if kind in ("buffer", "inverter"):
                         step = 1 if kind == "inverter" else 0
                         for output in kit.outputs(instance.cell):
                             for bit in instance.pins.get(output, []):
-                                pending.append((bit, inversions + step))
-                    elif kind == "inverter":
-                        faults.add(level.name, "isolation signal passes a second inverting stage",
-                                   f"{instance.name} ({instance.cell})")
+                                pending.append((bit, (inversions + step) % 2))
 
         # outputs of the domain's instances
         clamped = 0
