@@ -47,8 +47,12 @@ check-own: check-flat check-clock-tree check-idle-power check-own-bad
 check-flat:
 	$(FLAT_RUN) --out $(OWN_DIR)/flat
 
+# both corners run, and either failing fails the target
 check-clock-tree:
-	$(CLOCK_TREE_RUN) --out $(OWN_DIR)/clock_tree
+	status=0; \
+	$(CLOCK_TREE_RUN) --corners slow --out $(OWN_DIR)/clock_tree || status=1; \
+	$(CLOCK_TREE_RUN) --corners fast --out $(OWN_DIR)/clock_tree_fast || status=1; \
+	exit $$status
 
 check-idle-power:
 	$(IDLE_POWER_RUN) --out $(OWN_DIR)/idle_power
