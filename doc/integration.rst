@@ -1,22 +1,64 @@
 Integration
 ===========
 
-``dmc_top`` is delivered as one hard block in IHP SG13G2. It contains the
-hardened partition ``dmc_sw`` (instance ``u_sw``) on the switched supply
-VDD_SW, and everything else on VDD_AON, with VSS common to both. The current
-outline is 3,140 x 1,960 um with the core 20 um inside the die. Signals and
-the block's own grid use Metal1 to TopMetal1. TopMetal2 belongs to the chip,
-and the block draws nothing on it. The ports, the pixel stream, the power
-switch and the ring's register map are specified in the interface document,
-and the arithmetic and the structure in the specification.
+``dmc_top`` is delivered as one hard block in IHP SG13G2 with five pixel
+lanes (``LANES`` = 5) and ring node number 0x01 (``RING_NODE``). Both are
+fixed in the layout, so a chip that needs other values needs a rebuilt block.
+The block contains the hardened partition ``dmc_sw`` (instance ``u_sw``) on
+the switched supply VDD_SW, and everything else on VDD_AON, with VSS common to
+both. VDD_SW is switched by a load switch outside the block. Signals and the
+block's own grid use Metal1 to TopMetal1, and TopMetal2 is left to the chip.
+The ports, the pixel stream, the power switch and the ring's register map are
+specified in the interface document, and the arithmetic and the structure in
+the specification.
+
+Layout figures come from the final layouts of the top (run 24) and of
+``dmc_sw`` (run 20) and from their sign-off runs, unless another source is
+named.
+
+Outline
+-------
+
+All coordinates are in um, with the origin at the lower left corner of the
+block in its own orientation (R0), north up. The figures are those of the
+top's final DEF (run 24).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Lower left
+     - Upper right
+     - Size
+   * - Die (``dmc_top``)
+     - (0, 0)
+     - (3,300.00, 2,060.00)
+     - 3,300 x 2,060 (6.80 mm2)
+   * - Core
+     - (20.16, 22.68)
+     - (3,279.84, 2,037.42)
+     - about 20 um inside the die, on the site (0.48) and row (3.78) grid
+   * - ``dmc_sw`` (``u_sw``, R0)
+     - (20.16, 22.68)
+     - (2,380.16, 1,402.68)
+     - 2,360 x 1,380
+
+``dmc_sw`` fills the south-west of the core. The always-on logic and ten
+plane-store SRAMs lie along the north edge and in a column along the east
+edge. The pixel input enters on the west edge, north of the partition, and
+the corrected pixels leave on the east edge near its south end.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views from the final databases of both levels into
-``build/views/handoff/`` and reads the LEF, the GDS and the timing models back
-(``scripts/check_views.py``). A corner is named as the kit's cell library
-names it (``slow_1p08V_125C``, ``typ_1p20V_25C``, ``fast_1p32V_m40C``).
+``build/views/handoff/`` and reads them back, each constraint file on the
+top's final database, and the LEF, the GDS and the timing models with
+``scripts/check_views.py``. It never starts the layout flow. The
+partition's own abstract and models, which the top's layout reads, are
+written by ``make partition-views`` into ``build/views/``. A corner is named
+as the kit's cell library names it (``slow_1p08V_125C``, ``typ_1p20V_25C``,
+``fast_1p32V_m40C``).
 
 .. list-table::
    :header-rows: 1
@@ -47,9 +89,9 @@ names it (``slow_1p08V_125C``, ``typ_1p20V_25C``, ``fast_1p32V_m40C``).
        where it is newer than the level's final database, else from the
        flow's own
    * - SDC
-     - ``dmc_top_*.sdc``, ``dmc_sw_*.sdc``
-     - Copies of the constraints of the functional, domain-off and shift
-       modes, with the input drivers in a file apart
+     - ``dmc_top_func.sdc``, ``dmc_top_off.sdc``, ``dmc_top_shift.sdc``
+     - Constraints of the functional, domain-off and shift modes, written by
+       the router on the top's final database, input drivers included
    * - UPF
      - ``dmc_top.upf``, ``dmc_sw.upf``
      - Copies of the power intent of the block with both domains and of the
@@ -58,13 +100,27 @@ names it (``slow_1p08V_125C``, ``typ_1p20V_25C``, ``fast_1p32V_m40C``).
      -
      - Interface document, section Register map
 
-The constraints in ``constraints/`` take the port budgets against the mean
-clock arrival through a procedure of the sign-off installation, so the copies
-handed over must be written out by the flow with plain numbers.
+Constraints
+~~~~~~~~~~~
 
-The ring node number is the parameter ``RING_NODE`` (0x01) and the lane count
-is ``LANES`` (4). Both are fixed in the layout, so a chip that needs another
-node number needs a rebuilt block.
+The project's constraints count the port budgets from the mean clock arrival
+at the top's registers through a procedure of the sign-off installation, so
+they are not handed over. Each mode's SDC is instead written by the router
+from the top's final database, after the file of input drivers and the mode's
+own file have been read on the handed-over parasitics of the slow corner. The
+written file holds plain SDC commands and numbers in the units of the kit's
+libraries (ns, pF): clocks with their uncertainty, propagated clocks, the 5%
+derates, case analysis, port delays, drivers, loads and the timing
+exceptions.
+
+The origin of the port budgets is the clock pin of one register of the top,
+named with ``-reference_pin``. It is the register whose clock arrival lies
+nearest to the mean over the top's registers of that clock, picked at the
+slow corner. The pins belong to the top's netlist, so the files are read with
+the two netlists and the SPEF files of the hand-off.
+
+``make views`` then reads each written file alone on the final database. It
+must read without a message and be written out again unchanged.
 
 Timing model accuracy
 ~~~~~~~~~~~~~~~~~~~~~
@@ -153,92 +209,267 @@ timing by more than 30 ps, by up to 0.130 ns at the slow corner.
 Pins
 ----
 
+Positions are pin centres along the edge, measured from the west end of the
+north and south edges and from the south end of the west and east edges, as
+placed in the top's final DEF (run 24). The exact positions are those of the
+LEF abstract. Signal pins are 0.2 x 0.72 um, on Metal2 at a pitch of 0.96 um
+on the north and south edges and on Metal3 at a pitch of 0.84 um on the west
+and east edges.
+
 .. list-table::
    :header-rows: 1
 
-   * - Edge
+   * - Group
      - Ports
+     - Edge
      - Layer
-   * - North, west end
-     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, ``clk_ring``,
-       ``rst_pix_n``, ``rst_ring_n``, ``ring_*``, ``plane_*``
+     - Position (um)
+   * - Pixel input
+     - ``pix_i_data[149:0]``, ``pix_i_frame``, ``pix_i_line``,
+       ``pix_i_slot``, ``pix_i_valid``
+     - west
+     - Metal3
+     - 1,422.96 to 1,551.48
+   * - Pixel output
+     - ``pix_o_data[149:0]``, ``pix_o_frame``, ``pix_o_line``,
+       ``pix_o_slot``, ``pix_o_valid``
+     - east
+     - Metal3
+     - 318.36 to 446.88
+   * - Plane load port
+     - ``plane_data[63:0]``, ``plane_last``, ``plane_ready``,
+       ``plane_valid``
+     - north
      - Metal2
-   * - North, middle
+     - 682.56 to 745.92
+   * - Ring
+     - ``ring_i_data[7:0]``, ``ring_i_valid``, ``ring_o_data[7:0]``,
+       ``ring_o_valid``
+     - north
+     - Metal2
+     - 373.44 to 389.76
+   * - Clocks
      - ``clk_pix``
+     - north
      - TopMetal1
-   * - West, north end
-     - ``pix_i_*``
-     - Metal3
-   * - East, south end
-     - ``pix_o_*``
-     - Metal3
-   * - South, east end
-     - ``pwr_sw_en``, ``pwr_sw_good``
+     - 1,656.92 (pin 1.64 x 3.28 um)
+   * -
+     - ``clk_ring``
+     - north
      - Metal2
+     - 288.00
+   * - Resets
+     - ``rst_pix_n``, ``rst_ring_n``
+     - north
+     - Metal2
+     - 288.96, 289.92
+   * - Power switch
+     - ``pwr_sw_en``, ``pwr_sw_good``
+     - south
+     - Metal2
+     - 3,080.64, 3,081.60
+   * - Test and scan
+     - ``scan_en``, ``scan_in[19:0]``, ``scan_out[19:0]``, ``test_mode``
+     - north
+     - Metal2
+     - 145.92 to 185.28
 
-The exact pin positions are those of the LEF abstract.
+Port budgets
+~~~~~~~~~~~~
+
+A budget is the input or output delay outside the block, counted from the
+clock's arrival at the reference register of the handed-over constraints
+(section Constraints), which stands for the block's mean internal clock
+arrival. An input must change no earlier than its minimum and settle no later
+than its maximum input delay after that clock edge. An output leaves the chip
+its maximum output delay before the next edge for the path from the port to
+its capturing register, and its minimum output delay is the chip's hold
+requirement. Every input is driven by ``sg13g2_buf_4`` and every output sees
+10 fF in all modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Modes
+     - Input (min, max)
+     - Output (min, max)
+   * - ``pix_i_*``
+     - ``clk_pix``
+     - all
+     - 0.2, 3.2 ns
+     -
+   * - ``pix_o_*``
+     - ``clk_pix``
+     - all
+     -
+     - 0.0, 4.4 ns
+   * - ``plane_*``
+     - ``clk_pix``
+     - all
+     - 0.2, 3.6 ns
+     - 0.0, 3.6 ns
+   * - ``ring_*``
+     - ``clk_ring``
+     - all
+     - 0.2, 20 ns
+     - 0.0, 20 ns
+   * - ``scan_in[17:0]``, ``scan_out[17:0]``
+     - ``clk_pix``
+     - functional, domain off
+     - 0.2, 2.0 ns
+     - 0.0, 2.0 ns
+   * - ``scan_in[19:18]``, ``scan_out[19:18]``
+     - ``clk_ring``
+     - functional, domain off
+     - 0.2, 8.0 ns
+     - 0.0, 8.0 ns
+   * - ``scan_in``, ``scan_out``
+     - both
+     - shift
+     - 0.2, 8.0 ns
+     - 0.0, 8.0 ns
+
+The other ports have no budget against a clock. ``rst_pix_n``, ``rst_ring_n``
+and ``pwr_sw_good`` are bounded to 8.0 ns from the port, and ``pwr_sw_en`` to
+8.0 ns from its flip-flop, without a hold check, in the functional and
+domain-off modes. In shift the resets are bounded to 20 ns, and the switch
+ports have no path. ``scan_en`` and ``test_mode`` are held constant by case
+analysis in every mode.
 
 Supplies
 --------
 
 Every supply enters on TopMetal1 from above. The block's TopMetal1 straps run
-north to south over the whole die with VDD_AON, VDD_SW and VSS interleaved,
-and each tap is made on the strap of its net nearest to the planned point.
+north to south over the whole die at a pitch of 48 um for each net (6 um wide
+for VDD_AON, 10 um for VDD_SW and 14 um for VSS), and they are the supply
+pins of the LEF abstract. VDD_SW straps lie only over the width of
+``dmc_sw``. The block obstructs Metal1 to TopMetal1 over its whole outline
+and draws nothing on TopMetal2, so the chip routes over the block on
+TopMetal2 only and reaches the straps with TopVia2.
+
+Sign-off fed each net at the taps below, which are its power sources
+(``signoff/dmc_top_power.toml``). The currents are those of sign-off's static
+IR analysis of run 24 at the workload's peak window (typical corner, 1.2 V,
+154.2 mW over both levels, of which ``dmc_sw`` 111.8 mW from its run 20).
 
 .. list-table::
    :header-rows: 1
 
    * - Net
-     - Taps
-     - Place
+     - x (um)
+     - y (um)
+     - Current (mA)
    * - VDD_AON
-     - 4
-     - Quarter points of the north and south edges (x = 785 and 2,355 um)
-   * - VSS
-     - 4
-     - Quarter points of the north and south edges (x = 785 and 2,355 um)
+     - 846.80
+     - 2,055.00
+     - 14.5
+   * -
+     - 2,478.80
+     - 2,055.00
+     - 11.0
+   * -
+     - 846.80
+     - 5.00
+     - 1.1
+   * -
+     - 2,478.80
+     - 5.00
+     - 8.7
    * - VDD_SW
-     - 4
-     - South edge only, at the odd eighth points of the width of ``dmc_sw``
-       (x = 305, 875, 1,445 and 2,015 um), where the load switch's feed
-       arrives
+     - 334.80
+     - 5.00
+     - 23.1
+   * -
+     - 910.80
+     - 5.00
+     - 23.5
+   * -
+     - 1,486.80
+     - 5.00
+     - 23.5
+   * -
+     - 2,062.80
+     - 5.00
+     - 23.1
+   * - VSS
+     - 830.80
+     - 2,055.00
+     - 45.9
+   * -
+     - 2,462.80
+     - 2,055.00
+     - 30.0
+   * -
+     - 830.80
+     - 5.00
+     - 35.2
+   * -
+     - 2,462.80
+     - 5.00
+     - 17.4
 
-The layout flow reports the tap positions that it used in
-``build/pnr/dmc_top/supply_taps.json``. The static IR drop inside the block is
-held to 2% of each rail at 1.25 times peak power, measured from the taps, so
-the chip's own drop up to the taps comes on top of it.
+The nets draw 35.4 mA (VDD_AON), 93.1 mA (VDD_SW) and 128.5 mA (VSS) in all.
+VDD_SW is fed on the south edge only, where the load switch's output arrives.
+The static drop inside the block is held to 1.6% of each rail at peak power
+(2% at 1.25 times peak), measured from the taps. Sign-off found at most 1.11%
+(VSS, top of run 24 and ``dmc_sw`` of run 20 added), so the chip's own drop
+up to the taps comes on top of that.
 
-Clocks and resets
------------------
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
 
-   * - Signal
+   * - Clock
+     - Pin
      - Functional
      - Shift
-     - Notes
+     - Insertion delay at the slow corner
    * - ``clk_pix``
+     - north, TopMetal1, x = 1,656.92
      - 125 MHz
      - 25 MHz
-     - Insertion delay 3.0 ns and skew 0.6 ns over every register and macro
-       clock pin of both levels
+     - 1.85 to 2.58 ns over the registers and SRAMs of both levels, mean
+       2.27 ns (top) and 2.15 ns (``dmc_sw``), run 24
    * - ``clk_ring``
+     - north, Metal2, x = 288.00
      - 20 MHz
      - 25 MHz
-     - Asynchronous to ``clk_pix``
-   * - ``rst_pix_n``
-     - async
-     - async
-     - Active low, released through a synchronizer inside the block
-   * - ``rst_ring_n``
-     - async
-     - async
-     - Active low, released through a synchronizer inside the block
+     - 0.98 to 1.17 ns over the top's registers, run 24
 
-Each reset acts on its own clock domain alone, and the minimum lengths are
-given in the interface document (section Resets). Note that ``rst_pix_n`` also
-turns the switched domain off, so ``pwr_sw_en`` falls while it is asserted.
+The ``clk_pix`` figures are from ``make clock-report``, which times both final
+netlists flat on sign-off's wires without derates. The ``clk_ring`` figures
+are the shortest and longest clock tree paths of the slow corner's timing
+model, read the same way. The two clocks are asynchronous to each other. The
+timing models give both clocks' shortest and longest paths at each corner for
+the chip's clock tree.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a
+synchronizer inside the block, and each acts on its own clock domain alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``rst_pix_n``
+     - 40 ``clk_pix`` cycles
+     - Resets the pixel clock domain and turns the switched domain off, so
+       ``pwr_sw_en`` is low while it is asserted. After release the planes
+       count as not loaded and the configuration is taken again from the
+       ring's last snapshot.
+   * - ``rst_ring_n``
+     - 4 ``clk_ring`` cycles
+     - Resets the ring node and its registers. The release takes effect at
+       the third ``clk_ring`` edge, and the node then waits for an idle ring
+       cycle.
 
 ``clk_ring`` must run, and ``rst_ring_n`` must stay released, whenever the
 switched domain is on. The configuration copy that every frame makes at its
@@ -248,32 +479,78 @@ of the next frame is not decoded.
 Power switch
 ------------
 
-The load switch of VDD_SW is outside the block. ``pwr_sw_en`` comes from a
-flip-flop and turns the switch on, and ``pwr_sw_good`` tells the block that
-VDD_SW is within range. Neither has a timing relation to either clock.
+``pwr_sw_en`` comes from a flip-flop on ``clk_pix`` and turns the load switch
+on. ``pwr_sw_good`` tells the block that VDD_SW is within range. Neither has a
+timing relation to a clock. Power-up and power-down are started by
+``CTRL.domain_req`` over the ring.
 
-The chip must meet the following:
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - ``pwr_sw_en``
+     - Clamps
+     - Domain reset
+     - Leaves when
+   * - Off
+     - low
+     - closed
+     - asserted
+     - ``CTRL`` write sets ``domain_req``
+   * - Supply
+     - high
+     - closed
+     - asserted
+     - ``pwr_sw_good`` high, after a two-flop synchronizer
+   * - Settle
+     - high
+     - closed
+     - asserted
+     - ``PWR_DELAY`` ``clk_pix`` cycles (256 after reset, 2.05 us)
+   * - Release
+     - high
+     - open
+     - asserted
+     - next cycle
+   * - On
+     - high
+     - open
+     - released
+     - ``domain_req`` cleared, or ``pwr_sw_good`` falls
+   * - Drain
+     - high
+     - open
+     - released
+     - bypass selected at a frame start and the pipeline empty
+   * - Down
+     - high
+     - closed
+     - asserted
+     - next cycle, to Off
+
+The clamps open no earlier than ``PWR_DELAY`` cycles after ``pwr_sw_good``
+has passed its synchronizer (two to three cycles after the pin), and later
+while a configuration transfer is in flight. They close one cycle before
+``pwr_sw_en`` falls. With the clamps closed every output of ``dmc_sw`` is
+held at 0 and the pixels pass uncorrected with the same 12-cycle latency. The
+chip must meet the following:
 
 - ``pwr_sw_good`` follows the supply itself. It rises only once VDD_SW is
   within range and falls as soon as it leaves it.
-- While the domain is on, any fall of ``pwr_sw_good`` is a supply fault. The
-  clamps close and the bypass is selected at once, and the domain stays off
-  until a new ``CTRL`` write. A glitch on ``pwr_sw_good`` therefore costs the
-  correction.
-- The block waits ``PWR_DELAY`` cycles of ``clk_pix`` (256 after reset, about
-  2 us) after ``pwr_sw_good`` before it releases the clamps. A switch that
-  settles more slowly than that after its good indication needs a larger
-  ``PWR_DELAY``.
-- VDD_SW is removed only after ``pwr_sw_en`` has fallen. A removal while
-  ``pwr_sw_en`` is high is seen only as a fault on ``pwr_sw_good``.
-- In test mode ``pwr_sw_en`` is forced high, so VDD_SW must be present during
-  scan.
+- A switch that settles more slowly after its good indication than
+  ``PWR_DELAY`` cycles needs a larger ``PWR_DELAY``.
+- VDD_SW is removed only after ``pwr_sw_en`` has fallen.
+- VDD_SW is present during scan, because ``test_mode`` forces ``pwr_sw_en``
+  high.
 
-Power-up and power-down are started by ``CTRL.domain_req`` and run as the
-interface document describes (section Power switch). With the domain off,
-every output of ``dmc_sw`` is held at 0 by AND clamps in the always-on region
-and the pixels pass uncorrected with the same 12-cycle latency. The inputs of
-``dmc_sw`` are not clamped.
+A fall of ``pwr_sw_good`` in Settle, Release, On or Drain is a supply fault.
+It closes the clamps and selects the bypass at once, through a flip-flop pair
+with an asynchronous set, so the next output cycle already comes from the
+bypass. The block then passes through Down to Off, drops ``pwr_sw_en`` and
+sets ``STATUS.power_error``, and it powers up again only after a new ``CTRL``
+write with ``domain_req`` set. A glitch on ``pwr_sw_good`` therefore costs the
+correction until software restarts it. A removal of VDD_SW while
+``pwr_sw_en`` is high is seen only as such a fault.
 
 UPF
 ---
@@ -293,7 +570,8 @@ The sequencer drives the clamp enable ``iso_en``, and one instantiated kit
 inverter (``u_iso_enable.u_inv``, ``sg13g2_inv_1``) turns it into the clamps'
 ``iso_n``. Synthesis keeps that inverter as instantiated, and the layout
 leaves it untouched with the clamps (``u_iso_*``), so the net ``iso_en`` stays
-in the netlist of the top and the isolation strategy binds to it. The partition's supply pins are joined with ``-ports`` (``u_sw/VDD_SW``,
+in the netlist of the top and the isolation strategy binds to it. The
+partition's supply pins are joined with ``-ports`` (``u_sw/VDD_SW``,
 ``u_sw/VSS``), because the router's ``read_upf`` refuses ``-pins``.
 ``check-upf`` reads both files with that command and then checks them against
 the netlists of both levels: the supplies, the domain elements, every output
@@ -306,77 +584,105 @@ redone. No power-aware simulation or equivalence tool has read the files yet.
 Test
 ----
 
-The block has 20 scan chains on ``scan_in[19:0]`` and ``scan_out[19:0]``.
+Every flip-flop is a scan flip-flop (``sg13g2_sdfrbpq_1``, a few ``_2`` in
+``dmc_sw``). Each chain stays inside one clock and one power domain, so no
+lockup latches are used and the two clocks may shift with any phase. Chain n
+runs from ``scan_in[n]`` to ``scan_out[n]``, and ``scan_out[11:0]`` pass the
+isolation clamps. The lengths are those of the chain files of the layouts
+(``scan_chains.json``), the top's of run 24 and the partition's of the layout
+placed after run 20, which holds the same 6,033 flip-flops as run 20.
 
 .. list-table::
    :header-rows: 1
 
    * - Chains
      - Level
-     - Clock
      - Domain
+     - Clock
+     - Length
    * - 0 to 11
      - ``dmc_sw``
-     - ``clk_pix``
      - PD_SW
+     - ``clk_pix``
+     - 502 (chains 0, 4 and 8), 503 (the others)
    * - 12 to 17
      - ``dmc_top``
-     - ``clk_pix``
      - PD_AON
+     - ``clk_pix``
+     - 575 (chains 12 and 15), 576 (the others)
    * - 18 and 19
      - ``dmc_top``
-     - ``clk_ring``
      - PD_AON
+     - ``clk_ring``
+     - 341
 
-Each chain holds at most 600 flip-flops and stays inside one clock and one
-domain, so no lockup latches are used and the two clocks may shift with any
-phase. Shift runs both clocks at 25 MHz with ``scan_en`` and ``test_mode``
-high. ``test_mode`` is static. It bypasses the reset synchronizers, forces
-``pwr_sw_en`` high, makes the partition's reset follow ``rst_pix_n``, holds
-the clamps open and opens every clock gate. In functional use ``scan_en`` and
-``test_mode`` must be low.
-
-Port timing
------------
+The stitch ends every chain on a flip-flop with a reset, so every scan output
+is known after reset. Run 24 predates that rule, and its chains 15 to 17 end
+on plane-store capture flip-flops without a reset.
 
 .. list-table::
    :header-rows: 1
 
-   * - Ports
-     - Clock
-     - Input delay (max, min)
-     - Output delay (max, min)
-   * - ``pix_i_*``
-     - ``clk_pix``
-     - 3.2 ns, 0.2 ns
-     -
-   * - ``pix_o_*``
-     - ``clk_pix``
-     -
-     - 4.4 ns, 0.0 ns
-   * - ``plane_*``
-     - ``clk_pix``
-     - 3.6 ns, 0.2 ns
-     - 3.6 ns, 0.0 ns
-   * - ``ring_*``
-     - ``clk_ring``
-     - 20 ns, 0.2 ns
-     - 20 ns, 0.0 ns
+   * - Setting
+     - ``test_mode``
+     - ``scan_en``
+   * - Functional use
+     - 0
+     - 0
+   * - Shift, both clocks at 25 MHz
+     - 1
+     - 1
+   * - Capture
+     - 1
+     - 0
 
-The budgets are taken from the mean arrival of the clock at the block's port
-registers. Inputs are driven by ``sg13g2_buf_4`` and every output sees 10 fF.
-The resets and ``pwr_*`` have no timing relation to a clock, and the scan
-ports are timed in the shift mode only.
+``test_mode`` is static during test. It bypasses the reset synchronizers, so
+``rst_pix_n`` and ``rst_ring_n`` reach every flip-flop of their domain
+directly and must be held released during shift. It also forces ``pwr_sw_en``
+high, makes the partition's reset follow ``rst_pix_n``, holds the clamps open
+and opens every clock gate.
 
-Delivery status
----------------
+Pixel stream rules
+------------------
 
-The views come from the layout flow, and none of the layout views exist yet.
-``make layout`` floorplans, builds the power grid and places both levels, and
-checks the placed levels against the floorplan. ``make views`` writes the
-abstract LEF of ``dmc_sw`` and its Liberty models at the slow, typical and
-fast corners into ``build/views/``, from the placed partition, for the top's
-floorplan. No target yet routes either level, merges the GDS, extracts the
-parasitics or writes the top's abstract, timing models, netlist or hand-off
-constraints. The constraints of the functional and shift modes exist at both
-levels, and the file of the domain-off mode is not written yet.
+The source must keep the pixel stream rules of the interface document
+(section Pixel stream). A line that is to be corrected needs 2,880 / ``LANES``
+= 576 valid cycles, a gap of at least 24 invalid cycles before its
+``pix_i_line``, and a line count below ``FRAME_LINES``. The two frame timing
+rules of that section's table are not enforced by the block and hold while
+the switched domain is on.
+
+``FRAME_LINES`` (48 to 1,080, 1,080 after reset) must equal the number of
+lines in the source's frames. Lines at and after ``FRAME_LINES`` pass
+uncorrected, and the power-down waits for a frame to reach ``FRAME_LINES``
+lines or for 4,096 cycles without a valid pixel. A new ``FRAME_LINES`` takes
+effect through ``COMMIT``. A source whose frames are shorter than the value
+in force must commit the new value while the domain is off, where the
+snapshot is in force at once.
+
+Open items and limits
+---------------------
+
+The items below stand for the layouts of run 24 (top) and run 20
+(``dmc_sw``):
+
+- ``clk_pix`` skew over both levels is 0.73 ns against 0.6 ns (run 24).
+- ``scan_out[15:17]`` are unknown after reset in run 24's netlist, because
+  chains 15 to 17 end on flip-flops without a reset. The chain files of the
+  layouts made after run 24 end every chain on a flip-flop with a reset, and
+  the four-state checks have not yet run on them.
+- The final netlist of run 24 has no net ``iso_en``, so the power intent does
+  not bind to it until the layout is redone. No power-aware simulation or
+  equivalence has read the UPF.
+- Idle power is not measured on the final layouts. The last estimate was
+  16.0% of full load against 15%, before the bypass stages had clock gates.
+- The handed-over constraints count the port budgets from one register per
+  clock, picked at the slow corner. Sign-off picks one per corner, so at the
+  typical and fast corners the origin can differ by that register's distance
+  from the mean, which has not been measured.
+- The IR drop figures assume the supplies at the taps above. Other feed
+  points on the straps have not been analysed.
+- A fall of ``pwr_sw_good`` within the setup window of a ``clk_pix`` edge can
+  mix the data of one output cycle between the corrected path and the bypass.
+- The timing model differs from flat timing by up to 12.8 ps on the
+  partition's scan ports, and the read-back allows 30 ps.

@@ -5,6 +5,11 @@ HANDOFF_CORNERS := slow typ fast
 HANDOFF_VIEW_SDC := constraints/dmc_top_func.sdc
 SW_HANDOFF_SDC := constraints/dmc_sw_func.sdc
 
+# modes of the top, each read from the drivers and its own file
+HANDOFF_MODES := func off shift
+mode_sdc = constraints/dmc_top_drive.sdc constraints/dmc_top_$(1).sdc
+HANDOFF_MODE_SDCS := $(sort $(foreach mode,$(HANDOFF_MODES),$(call mode_sdc,$(mode))))
+
 # corners by the kit's names, as sign-off names its parasitics
 pvt_slow := slow_1p08V_125C
 pvt_typ := typ_1p20V_25C
@@ -17,10 +22,10 @@ VIEWS_TOLERANCE := 0.030
 
 HANDOFF_LIBS := $(foreach pvt,$(HANDOFF_PVTS),$(HANDOFF_DIR)/dmc_top_$(pvt).lib)
 HANDOFF_SPEFS := $(foreach level,dmc_top dmc_sw,$(foreach pvt,$(HANDOFF_PVTS),$(HANDOFF_DIR)/$(level)_$(pvt).spef))
-HANDOFF_COPIES := $(patsubst constraints/%,$(HANDOFF_DIR)/%,$(wildcard constraints/*.sdc)) \
-	$(patsubst upf/%,$(HANDOFF_DIR)/%,$(wildcard upf/*.upf))
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/dmc_top_$(mode).sdc)
+HANDOFF_COPIES := $(patsubst upf/%,$(HANDOFF_DIR)/%,$(wildcard upf/*.upf))
 HANDOFF_FILES := $(HANDOFF_DIR)/dmc_top.gds $(HANDOFF_DIR)/dmc_top.lef $(HANDOFF_DIR)/dmc_top.v \
-	$(HANDOFF_DIR)/dmc_sw.v $(HANDOFF_SPEFS) $(HANDOFF_LIBS) $(HANDOFF_COPIES)
+	$(HANDOFF_DIR)/dmc_sw.v $(HANDOFF_SPEFS) $(HANDOFF_LIBS) $(HANDOFF_SDCS) $(HANDOFF_COPIES)
 
 .PHONY: views views-check views-check-bad
 
@@ -39,7 +44,7 @@ $(HANDOFF_STAMPS)/dmc_sw: FORCE
 	@$(STAMP) $@ --text '$(PNR_VERSION)' $(HANDOFF_SCRIPTS) flow/settings_sw.tcl $(SW_HANDOFF_SDC) $(SW_PNR)/6_final.odb
 
 $(HANDOFF_STAMPS)/dmc_top: FORCE
-	@$(STAMP) $@ --text '$(PNR_VERSION)' $(HANDOFF_SCRIPTS) flow/settings_top.tcl $(HANDOFF_VIEW_SDC) \
+	@$(STAMP) $@ --text '$(PNR_VERSION)' $(HANDOFF_SCRIPTS) flow/settings_top.tcl $(HANDOFF_MODE_SDCS) \
 		$(TOP_PNR)/6_final.odb $(SW_VIEWS)
 
 # netlists, the top's abstract and the flow's own extraction of both levels
@@ -91,21 +96,35 @@ $(HANDOFF_DIR)/dmc_top_$(pvt_$(1)).lib: $(HANDOFF_DIR)/dmc_top_$(pvt_$(1)).spef 
 endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_models,$(corner))))
 
+# Each mode's constraints are written as the router holds them on the final
+# database, because the sources take their port budgets through a procedure
+# of the sign-off installation that a chip team does not have. The register
+# that stands for the mean clock arrival is picked at the slow corner.
+# $(call handoff_sdc,MODE,VIEW,FILE)
+handoff_sdc = $(call pnr_run,$(HANDOFF_WORK)/dmc_top,flow/handoff_views.tcl,settings_top.tcl,,$(call mode_sdc,$(1)),$(TOP_PNR)/6_final.odb,\
+	HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR) VIEW_SDC="$(abspath $(call mode_sdc,$(1)))" VIEW=$(2) CORNER=slow \
+	MODE_SDC=$(CURDIR)/$(3) PARTITION_VIEWS=$(CURDIR)/$(HANDOFF_PARTITION) \
+	SPEF=$(CURDIR)/$(HANDOFF_DIR)/dmc_top_$(pvt_slow).spef,$(2)_$(1))
+
+# copies of the source constraints from earlier hand-offs are removed
+$(HANDOFF_SDCS) &: $(HANDOFF_DIR)/dmc_top_$(pvt_slow).spef $(HANDOFF_PARTITION)/dmc_sw_slow.lib $(HANDOFF_STAMPS)/dmc_top
+	rm -f $(filter-out $(HANDOFF_SDCS),$(patsubst constraints/%,$(HANDOFF_DIR)/%,$(wildcard constraints/*.sdc)))
+	$(call handoff_sdc,func,sdc,$(HANDOFF_DIR)/dmc_top_func.sdc)
+	$(call handoff_sdc,off,sdc,$(HANDOFF_DIR)/dmc_top_off.sdc)
+	$(call handoff_sdc,shift,sdc,$(HANDOFF_DIR)/dmc_top_shift.sdc)
+
 # the top's GDS already holds the partition's layout
 $(HANDOFF_DIR)/dmc_top.gds: FORCE
 	mkdir -p $(HANDOFF_DIR)
 	cmp -s $(TOP_PNR)/6_final.gds $@ || cp $(TOP_PNR)/6_final.gds $@
 
-$(HANDOFF_DIR)/%.sdc: constraints/%.sdc
-	mkdir -p $(HANDOFF_DIR)
-	cp $< $@
-
 $(HANDOFF_DIR)/%.upf: upf/%.upf
 	mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
-# read-back of the LEF and GDS against the final DEF, and of the timing
-# models against flat timing of the final netlists
+# read-back of each mode's constraints on the final database, of the LEF and
+# GDS against the final DEF, and of the timing models against flat timing of
+# the final netlists
 
 VIEWS_CHECK = PNR_EXE="$(PNR_EXE)" PLATFORM_DIR=$(PLATFORM_DIR) PDK_ROOT=$(PDK_ROOT) python3 scripts/check_views.py \
 	--def $(TOP_PNR)/6_final.def --threads $(TOOL_THREADS) --tolerance $(VIEWS_TOLERANCE) \
@@ -113,6 +132,10 @@ VIEWS_CHECK = PNR_EXE="$(PNR_EXE)" PLATFORM_DIR=$(PLATFORM_DIR) PDK_ROOT=$(PDK_R
 	--top-spef '$(HANDOFF_DIR)/dmc_top_{corner}.spef' --sw-spef '$(HANDOFF_DIR)/dmc_sw_{corner}.spef'
 
 views-check: $(HANDOFF_FILES)
+	$(call handoff_sdc,func,sdc_read,$(HANDOFF_DIR)/dmc_top_func.sdc)
+	$(call handoff_sdc,off,sdc_read,$(HANDOFF_DIR)/dmc_top_off.sdc)
+	$(call handoff_sdc,shift,sdc_read,$(HANDOFF_DIR)/dmc_top_shift.sdc)
+	grep -h "^read back" $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/dmc_top/sdc_read_$(mode).log)
 	$(VIEWS_CHECK) --out $(HANDOFF_WORK)/check --lef $(HANDOFF_DIR)/dmc_top.lef --gds $(HANDOFF_DIR)/dmc_top.gds \
 		--lib '$(HANDOFF_DIR)/dmc_top_{corner}.lib' --corners $(subst $() ,$(COMMA),$(HANDOFF_CORNERS))
 
