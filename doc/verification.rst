@@ -171,14 +171,8 @@ Only ``review`` waives them, each for the one case that shows its outcome.
 Listed misses
 -------------
 
-The ``markers`` run found that a slot right after a line cut short was
-corrected from that incomplete line, and passes since the pre-slot store was
-corrected (RTL freeze record, section Changes after the freeze).
-
-Two runs fail on the RTL. Both cases follow a ``LOAD``, and the interface
-document (section Requests that meet) gives their outcome: corrected lines
-start again at a frame start once node row 0 has been decoded from the new
-load, and no line uses rows of both loads.
+No run fails on the RTL. Three runs found faults that were then corrected in
+the RTL (RTL freeze record, section Changes after the freeze):
 
 .. list-table::
    :header-rows: 1
@@ -186,29 +180,29 @@ load, and no line uses rows of both loads.
 
    * - Run
      - Case
-     - Result on the RTL
+     - Fault found
+   * - ``markers``
+     - A slot right after a line cut short by an early ``pix_i_line``.
+     - The slot was corrected from the incomplete line, because the pre-slot
+       store kept the valid flag of an earlier whole line.
    * - ``reload``
      - A ``LOAD`` while no line arrives, right after a frame of 1,080 lines,
        and a frame start 100 cycles after the last word of the load.
-     - Fails: line 0 of that frame is corrected, and its first pixels fit
-       neither the new load nor the bypass. A probe of the run shows the
-       node window marked ready at the first partition clock edge after the
-       load, while no node row is valid and buffer 1 still holds the old
-       load's row 0, claimed for the next frame before the ``LOAD``.
+     - Line 0 of that frame was corrected from the old load's row 0, which a
+       lookup kept across the load prefetched once the load ended.
    * - ``review``
      - A ``LOAD`` after the copy point, and a frame start 150 cycles after
        the last word of the load, while row 0 of the new load is decoded.
-     - Fails: line 0 passes unchanged and line 1 is corrected with the new
-       load. The decoder takes the row as the new frame's own, as after an
-       early frame start.
+     - Line 1 was corrected with the new load, because the decoder took the
+       row as the new frame's own, as after an early frame start.
 
 Mutant survivors
 ----------------
 
-The figures are those of the sign-off mutant check on the testbench with the
-three passing ``LOAD`` cases of ``review`` and before the two failing cases
-above were added. A failing run leaves the check without a baseline, so it
-must be repeated once both misses are answered.
+The figures below are those of a sign-off mutant check on the testbench with
+the three passing ``LOAD`` cases of ``review``, before the last cases of
+``reload`` and ``review`` were added and the RTL was corrected. The closing
+run's figures are in the README.
 
 .. list-table::
    :header-rows: 1
@@ -249,8 +243,12 @@ must be repeated once both misses are answered.
        simulation.
    * - top 25, ``iso_enable``: the input of the clamp-enable inverter stuck
        at 0, so every clamp stays open
-     - New in this draw, since the inverter was added to the RTL. Not
-       answered yet.
+     - Cannot change an output of the RTL. While the clamps would be
+       closed the partition is held in reset by ``rst_sw_n``, so every output
+       of ``dmc_sw`` already sits at 0, the clamp value. The fault shows only
+       where the switched domain's outputs are unknown, which the four-state
+       isolation run on the final netlists covers (its open-clamp case fails
+       with the outputs and registers that the clamp lets unknowns into).
    * - top 11, ``cfg_sync``: ``answer_now`` stuck at 1 in ``copy``
      - Not killed, and no run that checks the ports against the interface
        document can kill it. Without ``copy``, a copy transfer that
