@@ -243,9 +243,11 @@ run's figures are in the README.
        simulation.
    * - top 25, ``iso_enable``: the input of the clamp-enable inverter stuck
        at 0, so every clamp stays open
-     - Cannot change an output of the RTL. While the clamps would be
-       closed the partition is held in reset by ``rst_sw_n``, so every output
-       of ``dmc_sw`` already sits at 0, the clamp value. The fault shows only
+     - Not killed. Read from the RTL and not proved: while the clamps are
+       closed the partition is held in reset by ``rst_sw_n``, so its outputs
+       sit at 0, the clamp value, except in the few cycles after a
+       ``pwr_sw_good`` drop before that reset, in which the output select has
+       already taken the bypass. The fault shows only
        where the switched domain's outputs are unknown, which the four-state
        isolation run on the final netlists covers (its open-clamp case fails
        with the outputs and registers that the clamp lets unknowns into).
