@@ -15,7 +15,7 @@ SW_SCRIPTS := $(LAYOUT_COMMON) flow/settings_sw.tcl flow/extract.tcl flow/spef_c
 TOP_SCRIPTS := $(LAYOUT_COMMON) flow/settings_top.tcl flow/extract.tcl flow/spef_corners.py
 
 .PHONY: layout floorplan place partition-views cts route final gds layout-check floorplan-check-case layout-images \
-	route-check early early-sw early-top ci-layout clock-report
+	route-check early early-sw early-top ci-layout clock-report drc-extra
 
 layout: gds layout-check
 
@@ -205,3 +205,16 @@ layout-images: $(SW_PNR)/6_final.odb $(TOP_PNR)/6_final.odb
 	$(call IMAGE_RUN,$(SW_PNR),,6_final,Metal4 Metal5,runs/dmc_sw_route.png,480)
 	$(call IMAGE_RUN,$(TOP_PNR),$(TOP_VIEWS_ENV),6_final,Metal4 Metal5 TopMetal1,runs/dmc_top_route.png,640)
 	$(call IMAGE_RUN,$(TOP_PNR),$(TOP_VIEWS_ENV) IMAGE_SUPPLIES=1,2_pdn,TopMetal1,runs/dmc_top_grid.png,640)
+
+# the kit's whole DRC deck, its extra rules included, on both final GDS; sign-off
+# leaves the extra rules out, and they run on one core for over an hour, so
+# this stays out of CI and sign-off and is started by hand
+DRC_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+DRC_EXTRA_DIR := build/drc_extra
+
+drc-extra: $(SW_PNR)/6_final.gds $(TOP_PNR)/6_final.gds
+	mkdir -p $(DRC_EXTRA_DIR)
+	$(or $(PYTHON_EXE),python3) $(DRC_DECK) --path=$(SW_PNR)/6_final.gds --topcell=dmc_sw \
+		--run_dir=$(CURDIR)/$(DRC_EXTRA_DIR)/dmc_sw --mp=2 --no_density > $(DRC_EXTRA_DIR)/dmc_sw.log 2>&1
+	$(or $(PYTHON_EXE),python3) $(DRC_DECK) --path=$(TOP_PNR)/6_final.gds --topcell=dmc_top \
+		--run_dir=$(CURDIR)/$(DRC_EXTRA_DIR)/dmc_top --mp=2 --no_density > $(DRC_EXTRA_DIR)/dmc_top.log 2>&1
