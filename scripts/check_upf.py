@@ -4,11 +4,10 @@
 import argparse
 import os
 import re
-import signal
-import subprocess
 import sys
 from pathlib import Path
 
+import flat_timing
 import netlist
 import xsim
 
@@ -808,13 +807,6 @@ def logic_expression(level, target, state, expression, where, faults):
 
 # the layout tool's own reading
 
-def layout_tool():
-    command = os.environ.get("PNR_EXE", "").strip()
-    if not command:
-        raise CannotRun("PNR_EXE is not set (the layout tool of tools/tools.mk)")
-    return command
-
-
 def tool_reading(level, partitions, out, threads, timeout):
     cells = {instance.cell for module in [level.module] + [p.module for p in partitions.values()]
              for instance in module.instances}
@@ -834,19 +826,12 @@ def tool_reading(level, partitions, out, threads, timeout):
         "UPF": " ".join(str(Path(path).resolve()) for path in level.upf),
     }
     log = out / f"read_upf_{level.name}.log"
-    command = [layout_tool(), "-no_init", "-no_splash", "-threads", str(threads), "-exit", str(TOOL_SCRIPT)]
-    with open(log, "w") as stream:
-        process = subprocess.Popen(command, env={**os.environ, **env}, stdout=stream, stderr=subprocess.STDOUT,
-                                   cwd=ROOT, start_new_session=True)
-        try:
-            status = process.wait(timeout=timeout)
-        except subprocess.TimeoutExpired:
-            os.killpg(process.pid, signal.SIGKILL)
-            process.wait()
-            raise CannotRun(f"time-out after {timeout} s, see {shown(log)}")
-    text = log.read_text(errors="replace")
-    if status != 0 or "UPF end" not in text:
-        raise CannotRun(f"the layout tool exited with {status} before the UPF was read, see {shown(log)}")
+    try:
+        text = flat_timing.run_tool(TOOL_SCRIPT, env, log, timeout)
+    except flat_timing.CannotRun as error:
+        raise CannotRun(str(error))
+    if "UPF end" not in text:
+        raise CannotRun(f"the layout tool stopped before the UPF was read, see {shown(log)}")
     reading = text.split("UPF start", 1)[1].split("UPF end", 1)[0]
     return [line.strip() for line in reading.splitlines()
             if line.startswith("UPF error") or "[ERROR" in line or "[WARNING" in line], log
