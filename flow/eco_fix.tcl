@@ -10,6 +10,8 @@ set block [ord::get_db_block]
 foreach corner $corners {
   read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $corner] : {}}] $::env(BUILD_DIR)/eco_check_$corner.spef
 }
+set setup_before [sta::worst_slack -max]
+set hold_before [sta::worst_slack -min]
 
 # a net keeps its wires unless a pin on it was added, removed or moved
 proc net_pins {block} {
@@ -113,11 +115,30 @@ for {set round 1} {$round <= 3 && ([check_antennas] > 0 || [drc_count] > 0)} {in
 }
 puts "eco: [check_antennas] antenna and [drc_count] router violations left"
 check_placement
-write_db $::env(BUILD_DIR)/6_final.odb
-write_def $::env(BUILD_DIR)/6_final.def
+write_db $::env(BUILD_DIR)/eco_candidate.odb
+write_def $::env(BUILD_DIR)/eco_candidate.def
 
-set spef_name 6_final
+set spef_name eco_candidate
 source $::env(FLOW_DIR)/extract.tcl
-puts "setup [format %.3f [sta::worst_slack -max]] tns [format %.3f [sta::total_negative_slack -max]] hold [format %.3f [sta::worst_slack -min]]"
-report_checks -path_delay max -group_path_count 5 -fields {fanout} -digits 3 > $::env(BUILD_DIR)/6_final_paths.rpt
-report_checks -path_delay min -group_path_count 5 -digits 3 > $::env(BUILD_DIR)/6_final_hold.rpt
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+puts "setup [format %.3f $setup] tns [format %.3f [sta::total_negative_slack -max]] hold [format %.3f $hold]"
+
+# A round that leaves slack worse than it found it is dropped, and the
+# database before it stands. In dmc_sw, slew repair in later rounds strung
+# the partition's reset net into a chain of dozens of buffers and lost 1.0 ns of
+# recovery slack.
+set margin 0.005
+if {$setup < min($setup_before, 0.0) - $margin || $hold < min($hold_before, 0.0) - $margin} {
+  puts [format "eco: round dropped, setup %.3f to %.3f ns, hold %.3f to %.3f ns" $setup_before $setup $hold_before $hold]
+  file delete {*}[glob $::env(BUILD_DIR)/eco_candidate*]
+} else {
+  foreach suffix {.odb .def .spef} {
+    file rename -force $::env(BUILD_DIR)/eco_candidate$suffix $::env(BUILD_DIR)/6_final$suffix
+  }
+  foreach corner $corners {
+    file rename -force $::env(BUILD_DIR)/eco_candidate_$corner.spef $::env(BUILD_DIR)/6_final_$corner.spef
+  }
+  report_checks -path_delay max -group_path_count 5 -fields {fanout} -digits 3 > $::env(BUILD_DIR)/6_final_paths.rpt
+  report_checks -path_delay min -group_path_count 5 -digits 3 > $::env(BUILD_DIR)/6_final_hold.rpt
+}
