@@ -102,7 +102,8 @@ $(TOP_PNR)/power_sources.toml: $(STAMPS)/power_sources
 	python3 scripts/power_sources.py $(TOP_PNR)/supply_taps.json $@
 
 # sign-off, one whole run a level, the partition first, then the project's
-# own checks where another makefile brings them
+# own checks where another makefile brings them; SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv
 include scripts/checks.mk
 include scripts/own_checks.mk
 CHECK_TARGETS ?= checks check-own
@@ -110,10 +111,10 @@ CHECK_TARGETS ?= checks check-own
 signoff: signoff-sw signoff-top $(CHECK_TARGETS)
 
 signoff-sw: $(SW_PNR)/6_final.gds
-	signoff run signoff/dmc_sw.toml -j $(TOOL_THREADS)
+	signoff run signoff/dmc_sw.toml -j $(TOOL_THREADS) $(SIGNOFF_FLAGS)
 
 signoff-top: signoff-sw $(TOP_PNR)/6_final.gds $(TOP_PNR)/power_sources.toml
-	signoff run signoff/dmc_top.toml -j $(TOOL_THREADS)
+	signoff run signoff/dmc_top.toml -j $(TOOL_THREADS) $(SIGNOFF_FLAGS)
 
 # the layout part of CI: both levels through routing and the ECO, the routed
 # checks, sign-off's early checks on the placed DEFs and the floorplan check
