@@ -46,7 +46,35 @@ if {[info exists ::env(PARTITION_VIEWS)]} {
 set raise_apply 1
 source $::env(FLOW_DIR)/clock_raise.tcl
 set block [ord::get_db_block]
+# The reset trees stay as they are while loads and slews are repaired: in
+# dmc_sw the repair strung the partition's reset net into a chain of dozens of
+# buffers and lost 1.0 ns of recovery slack.
+set reset_nets {}
+foreach inst [$block getInsts] {
+  set iterm [$inst findITerm RESET_B]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  set net [$iterm getNet]
+  while {$net ne "NULL" && ![dict exists $reset_nets [$net getName]]} {
+    dict set reset_nets [$net getName] $net
+    set next "NULL"
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        set next [[[$driver getInst] findITerm A] getNet]
+      }
+    }
+    set net $next
+  }
+}
+dict for {name net} $reset_nets {
+  $net setDoNotTouch 1
+}
 repair_design -slew_margin [expr {100 * $::env(LIMIT_MARGIN)}] -cap_margin [expr {100 * $::env(LIMIT_MARGIN)}]
+dict for {name net} $reset_nets {
+  $net setDoNotTouch 0
+}
+puts "eco: [dict size $reset_nets] reset nets kept out of load and slew repair"
 
 # An SRAM input whose slew comes from the weak gates ahead of it rather than
 # from its own net gets a buffer beside the pin, since resizing the net's
@@ -124,10 +152,8 @@ set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 puts "setup [format %.3f $setup] tns [format %.3f [sta::total_negative_slack -max]] hold [format %.3f $hold]"
 
-# A round that leaves slack worse than it found it is dropped, and the
-# database before it stands. In dmc_sw, slew repair in later rounds strung
-# the partition's reset net into a chain of dozens of buffers and lost 1.0 ns of
-# recovery slack.
+# a round that leaves slack worse than it found it is dropped, and the
+# database before it stands
 set margin 0.005
 if {$setup < min($setup_before, 0.0) - $margin || $hold < min($hold_before, 0.0) - $margin} {
   puts [format "eco: round dropped, setup %.3f to %.3f ns, hold %.3f to %.3f ns" $setup_before $setup $hold_before $hold]
