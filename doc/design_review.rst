@@ -315,8 +315,9 @@ or run that covers it.
        slot is valid only if all 2,880 of its gray levels were written since
        the domain's reset. Otherwise r is set to 16.
      - Testbench run ``markers``, last case: a complete line, a line cut to
-       100 to 400 cycles and a slot. It fails on the RTL, which keeps a
-       valid flag per macro (``preslot_store``), and is a listed miss.
+       100 to 400 cycles and a slot. It failed on the RTL, which kept a
+       valid flag per macro (``preslot_store``); the flag is now cleared at
+       each line start (RTL freeze record), and the run passes.
    * - The UPF names the clamp enable ``iso_en``, active high, as the
        specification does. The RTL of ``dmc_top`` carries only its complement
        ``iso_n``, and the synthesized netlist of the top keeps neither name,
@@ -326,9 +327,8 @@ or run that covers it.
        input of the instantiated kit inverter ``u_iso_enable.u_inv``
        (``sg13g2_inv_1``, ``dont_touch``), whose output ``iso_n`` enables
        every clamp.
-     - ``check-upf`` on the synthesized and final netlists of both levels.
-       The synthesized ones pass. The final ones fail until the layout is
-       redone, because they were made before the change.
+     - ``check-upf`` on the synthesized and final netlists of both levels,
+       which pass (closing run).
    * - The specification has no floorplan, power-grid, clock-tree or budget
        sections. The fixes of the utilization, band, channel, SRAM-leaf and
        node-row faults above, the IR-drop split (1.1% and 0.5%) and the

@@ -118,13 +118,26 @@ placed figures:
      - Bound
    * - Die area
      - 6.80 mm2, 1.60:1
-     - at most 7 mm2
-   * - Utilization (both levels)
-     - 59.9% (1.175 + 0.363 mm2 of cells, 2.395 mm2 of SRAMs)
-     - 57% to 67%
-   * - ``dmc_sw`` density
-     - 54.3% (1.175 of 2.164 mm2)
+     - at most 6.8 mm2
+   * - Utilization at placement (both levels)
+     - 59.9% (1.172 + 0.363 mm2 of cells, 2.395 mm2 of SRAMs)
+     - 62%, within 2.5 points
+   * - Utilization of the final layouts
+     - 61.7% (1.241 + 0.416 mm2 of cells)
+     - 62%, within 2.5 points
+   * - ``dmc_sw`` density at placement, final
+     - 54.2%, 57.4%
      - at most 65%
+
+The figures are those of the closing run (``runs/closing_run.rst``), from
+``scripts/check_floorplan.py`` on the placed and the final DEFs
+(``--stage 6_final``). The outline is the one that puts the final layouts at
+62%, and the die area limit leaves it no room to grow. The clock trees, the
+hold buffers and the ECO add 0.12 mm2 of cells after placement, 1.8 points,
+so the placed figure lies below 62% by about that much while the final one
+meets it. The floorplan check accepts 62% within 2.5 points
+(``UTILIZATION_BAND``): the 1.8 points of that growth, with 0.7 points to
+spare for its change from one layout to the next.
 
 Regions
 -------
@@ -723,7 +736,7 @@ Floorplan check
 ``scripts/check_floorplan.py`` reads both placed DEFs, the chain files, the
 flow's settings and ``flow/floorplan.py``, and fails on any of:
 
-- utilization outside 57% to 67%, or ``dmc_sw`` density above 65%,
+- utilization outside 59.5% to 64.5%, or ``dmc_sw`` density above 65%,
 - a macro outside its slot or region, overlapping another, outside the core,
   or in another orientation than its slot's,
 - a macro without its keep-out, or a cell inside one,

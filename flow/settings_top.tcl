@@ -14,7 +14,7 @@ set ::env(EAST_COLUMN_WIDTH) 800
 set ::env(IO_PLACER_H) Metal3
 set ::env(IO_PLACER_V) Metal2
 set ::env(UTILIZATION_TARGET) 0.62
-set ::env(UTILIZATION_BAND) 0.05
+set ::env(UTILIZATION_BAND) 0.025
 
 # scan
 set ::env(SCAN_CELL) sg13g2_sdfrbpq_1

@@ -211,6 +211,93 @@ chain buffers; there it took out the last two, but the top's own spread of
 by design, and the last are registers such as ``cfg_sync``'s configuration
 set behind its clock gates in the west hub.
 
+Routed growth (runs 25 to 30)
+-----------------------------
+
+The top's tree of run 24 was built within 0.25 ns (1.84 to 2.09 ns at its
+registers and SRAMs, estimate at the clock tree stage) and spread over
+0.73 ns once routed. Per stage, routing grew the tree unevenly: the net of
+``clkbuf_8_0__f_clk_pix`` (``sg13g2_buf_8``, three loads, 1,491 um between
+its pins) was routed over 2,522 um, and the three ``sg13g2_buf_16`` behind it
+went from 0.20 to 0.23 ns a stage to 0.41 to 0.50 ns. Over all clock nets of
+the top the router laid 137 mm of wire for a span of 116 mm, with single nets
+up to 2.4 times their span around the band's macros::
+
+    clknet_8_0__f_clk_pix     3 loads  sg13g2_buf_8   span 1491 um  routed 2522 um
+    clknet_leaf_5_clk_pix     3 loads  sg13g2_buf_16  span 1149 um  routed 2411 um
+    clknet_leaf_22_clk_pix    8 loads  sg13g2_buf_8   span  523 um  routed 1242 um
+
+Two changes followed, each at that cause:
+
+- The clock nets are routed first and held to 1.1 times their span plus
+  20 um (``flow/clock_routing.tcl``, in the route stage and in every ECO
+  round). On run 24's tree alone this took the skew over both levels from
+  0.73 to 0.52 ns. A bound of 1.0 times the span plus 10 um gave 0.56 ns.
+- Routing still grows a register's clock by 0.07 to 0.56 ns against the
+  estimate, with a correlation of 0.19 between the estimated and the routed
+  arrival (run 25), so no balance at the clock tree stage can hold. The ECO
+  stage therefore evens out the routed tree on extracted wires
+  (``flow/clock_raise.tcl``): every leaf driver whose earliest sink lies more
+  than ``CLOCK_SPREAD`` (0.45 ns at the top, 0.35 ns in ``dmc_sw``) before
+  the latest sink of the clock gets up to three ``sg13g2_buf_4`` ahead of it.
+  A buffer beside its driver adds no wire, so the estimate made while the
+  buffers are inserted holds once the nets are routed again. At the top the
+  latest sink includes the partition's, from its pin and its views.
+
+A balance of each gated branch toward the partition's mean, which moved late
+clock gates up the tree and delayed early ones, was tried on run 24's tree,
+both in the ECO rounds and after global routing. It made the skew worse
+(0.66 ns), since a gate moved up the tree takes a new wire that the timer did
+not see, and it was taken out.
+
+In run 27 the ECO's slew repair, asked for by five pins near their limits,
+strung the partition's reset net into a chain of dozens of buffers and lost
+1.0 ns of recovery slack over two rounds. A round that leaves slack worse
+is now dropped, and the reset trees are kept out of load and slew repair
+(run 29: partition setup +0.20 ns, electrical checks passed).
+
+Arrivals at the slow corner without derates (``make clock-report``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Top (ns)
+     - ``dmc_sw`` (ns)
+     - Both (ns)
+   * - 24
+     - As before
+     - 1.85 to 2.58
+     - 1.90 to 2.31
+     - 1.85 to 2.58 (0.73)
+   * - 24, routed again
+     - Clock nets first, held near their span (run 24's placement and tree)
+     - 1.85 to 2.37
+     - 1.90 to 2.31
+     - 1.85 to 2.37 (0.52)
+   * - 25
+     - New netlists (``iso_en``, pre-slot store), chains ending on reset
+       flip-flops, clock nets held near their span
+     - 1.92 to 2.48
+     - 2.00 to 2.53
+     - 1.92 to 2.53 (0.61)
+   * - 26
+     - Early leaf drivers raised in the ECO stage
+     - 2.07 to 2.52
+     - 2.20 to 2.53
+     - 2.07 to 2.53 (0.47)
+   * - 28
+     - RTL of node fetch and plane decoder, worse ECO rounds dropped
+     - 2.07 to 2.50
+     - 2.23 to 2.46
+     - 2.07 to 2.50 (0.43)
+   * - 29
+     - Reset trees kept out of load and slew repair
+     - 2.25 to 2.70
+     - 2.22 to 2.44
+     - 2.22 to 2.70 (0.475)
+
 Not checked
 -----------
 
