@@ -22,11 +22,11 @@ CHECK_RUN = SIM_CMD="$(SIM_CMD)" PDK_ROOT=$(PDK_ROOT) CHECK_THREADS=$(CHECK_THRE
 
 checks: check-xreset check-isolation check-scan check-tm2 check-upf check-bad
 
-check-xreset:
+check-xreset: $(XRESET_NETLISTS)
 	$(CHECK_RUN) scripts/xsim_reset.py --out $(CHECKS_DIR)/xreset/rtl
 	$(CHECK_RUN) scripts/xsim_reset.py --out $(CHECKS_DIR)/xreset/netlist $(XRESET_NETLISTS)
 
-check-isolation:
+check-isolation: $(ISOLATION_NETLISTS)
 	$(CHECK_RUN) scripts/xsim_isolation.py --out $(CHECKS_DIR)/isolation/netlist $(ISOLATION_NETLISTS)
 
 check-scan: $(SCAN_SW_NETLIST) $(SCAN_TOP_NETLIST)
@@ -51,7 +51,7 @@ UPF_SYNTH = --top-netlist $(UPF_TOP_SYNTH) --sw-netlist $(UPF_SW_SYNTH)
 
 .PHONY: check-upf
 
-check-upf:
+check-upf: $(CHECK_TOP_NETLIST) $(CHECK_SW_NETLIST)
 	$(UPF_RUN) --top-upf $(UPF_TOP) $(UPF_SYNTH) --out $(UPF_DIR)/synthesized
 	$(UPF_RUN) --top-upf $(UPF_TOP) --top-netlist $(CHECK_TOP_NETLIST) --sw-netlist $(CHECK_SW_NETLIST) \
 		--top-def $(UPF_TOP_DEF) --sw-def $(UPF_SW_DEF) --out $(UPF_DIR)/final
