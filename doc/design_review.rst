@@ -18,9 +18,9 @@ or run that covers it.
        leave ``dmc_sw`` while the clamps are still closed, so the rows are
        built from a stale word or the sequencer never sees them ready.
      - high
-     - The clamps open in the RELEASE state while ``rst_sw_n`` still holds
-       every output at its reset value, and the reset is released after
-       them. The corrected path is taken at the first frame start after the
+     - RELEASE gives the partition one clock edge under reset, and the
+       clamps open and ``rst_sw_n`` is released at the edge that leaves it,
+       so every output still holds its reset value until the next edge. The corrected path is taken at the first frame start after the
        rows are ready.
      - Testbench run ``power`` (power-up, row fill and the first corrected
        frame against the reference model).

@@ -509,8 +509,8 @@ timing relation to a clock. Power-up and power-down are started by
      - ``PWR_DELAY`` ``clk_pix`` cycles (256 after reset, 2.05 us)
    * - Release
      - high
-     - open
-     - asserted
+     - closed, open at its end
+     - asserted, with one partition clock edge
      - next cycle
    * - On
      - high

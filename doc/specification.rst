@@ -338,7 +338,7 @@ describes both domains, the isolation strategy and the power states.
      - ``PWR_DELAY`` cycles
    * - RELEASE
      - 1
-     - 0
+     - 1
      - 0
      - one edge
      - next cycle
@@ -360,6 +360,10 @@ describes both domains, the isolation strategy and the power states.
      - 0
      - closed
      - next cycle, to OFF
+
+The clamps open, and ``rst_sw_n`` is released, at the edge that leaves
+RELEASE, after the one partition clock edge under reset that RELEASE gives.
+The partition's outputs keep their reset values until its next edge.
 
 The fall of ``pwr_sw_good`` in SETTLE, RELEASE, ON or DRAIN sets ``iso_en``
 and the bypass select at once, through a flip-flop pair with an asynchronous

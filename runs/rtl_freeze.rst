@@ -58,5 +58,14 @@ Changes after the freeze:
        document (section Requests that meet) keeps such a frame uncorrected.
        The last case of ``reload`` needs both changes.
 
+   * - Power sequencer: the clamps open at the edge that leaves RELEASE,
+       not at the one that enters it
+     - Sign-off's gate-level runs of the final top from random start states:
+       two of four starts of ``reload`` failed with ``plane_ready`` low
+       during a load. The clamps opened one cycle before the partition's
+       first clock edge under reset, so a request flip-flop that the
+       simulation started at 1 reached the plane store. In silicon the held
+       reset clears it, but the output was not defined by the design alone.
+
 Any later change of the RTL needs a reason from a report, a review or a
 failing test, and is recorded here.

@@ -182,13 +182,16 @@ module power_seq #(
 
   // clamp and source flops
   // released only on the way up, so a fault keeps them cleared even before
-  // the sequencer has seen it
+  // the sequencer has seen it. the clamps open with the edge that leaves
+  // RELEASE, after the partition's first clock edge under reset, because a
+  // partition flop that simulation starts at random holds that value until
+  // an edge reaches it with the reset low
   always_ff @(posedge clk or negedge fault_n) begin
     if (!fault_n) begin
       iso_n_q <= 1'b0;
       corrected_q <= 1'b0;
     end else begin
-      iso_n_q <= (state_next == RELEASE) | (iso_n_q & ((state_next == ON) | (state_next == DRAIN)));
+      iso_n_q <= ((state == RELEASE) & (state_next == ON)) | (iso_n_q & ((state_next == ON) | (state_next == DRAIN)));
       corrected_q <= ((state == RELEASE) & (state_next == ON)) | (corrected_q & ((state_next == ON) | (state_next == DRAIN)));
     end
   end
