@@ -425,6 +425,28 @@ the clock tree stage took out 3 of 5 chain buffers, the routed top then ran
 0.32 ns late (2.45 against 2.13 ns), and the ECO took out the last two, which
 left it 0.14 ns late (2.27 ns).
 
+**Routed growth.** Routing grows the tree unevenly, so a tree balanced at the
+clock tree stage does not stay balanced. Left to the router, the top's
+trunks came out up to 2.4 times their span around the band's macros, and
+the registers' arrivals grew by 0.07 to 0.56 ns against the estimate, with
+a correlation of 0.19 between estimated and routed arrival
+(``runs/clock_tree.rst``). Two steps answer it:
+
+- Clock nets are routed first and held to 1.1 times their span plus 20 um
+  (``CLOCK_ROUTE_STRETCH``, ``CLOCK_ROUTE_SLACK``), in the route stage and
+  in every ECO round.
+- The ECO stage evens out the routed tree on extracted wires. Every leaf
+  driver whose earliest sink lies more than ``CLOCK_SPREAD`` before the
+  clock's latest sink gets up to three ``sg13g2_buf_4`` beside it, ahead of
+  its input. ``CLOCK_SPREAD`` is 0.35 ns in ``dmc_sw`` and 0.45 ns at the
+  top, where the latest sink includes the partition's (its pin arrival plus
+  the latest register arrival of its views). The two values leave 0.15 ns
+  of the 0.6 ns target for the growth of the top's own nets once routed
+  again and for sign-off's heavier extraction. A buffer beside its driver
+  adds no wire, so the arrival that the timer gives while the buffer is
+  inserted holds once the net is routed again, which a move of a sink or a
+  gate to another net does not.
+
 ``make clock-report`` times both final netlists flat in the static timer at
 the slow corner, on the sign-off's wires and without derates, and writes the
 range at every ``clk_pix`` register and SRAM clock pin
