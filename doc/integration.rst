@@ -432,13 +432,14 @@ Clocks
      - north, TopMetal1, x = 1,656.92
      - 125 MHz
      - 25 MHz
-     - 1.85 to 2.58 ns over the registers and SRAMs of both levels, mean
-       2.27 ns (top) and 2.15 ns (``dmc_sw``), run 24
+     - 2.198 to 2.651 ns over the registers and SRAMs of both levels
+       (0.923 to 1.233 ns at the fast corner), closing run
    * - ``clk_ring``
      - north, Metal2, x = 288.00
      - 20 MHz
      - 25 MHz
-     - 0.98 to 1.17 ns over the top's registers, run 24
+     - 1.289 to 1.502 ns over the top's registers (0.615 to 0.724 ns at
+       the fast corner), closing run
 
 The ``clk_pix`` figures are from ``make clock-report``, which times both final
 netlists flat on sign-off's wires without derates. The ``clk_ring`` figures
@@ -617,8 +618,8 @@ placed after run 20, which holds the same 6,033 flip-flops as run 20.
      - 341
 
 The stitch ends every chain on a flip-flop with a reset, so every scan output
-is known after reset. Run 24 predates that rule, and its chains 15 to 17 end
-on plane-store capture flip-flops without a reset.
+is known after reset (four-state reset check of the closing run's final
+netlists).
 
 .. list-table::
    :header-rows: 1
@@ -663,19 +664,9 @@ snapshot is in force at once.
 Open items and limits
 ---------------------
 
-The items below stand for the layouts of run 24 (top) and run 20
-(``dmc_sw``):
+The closing run (``runs/closing_run.rst``) signed off both levels. The
+limits that remain:
 
-- ``clk_pix`` skew over both levels is 0.73 ns against 0.6 ns (run 24).
-- ``scan_out[15:17]`` are unknown after reset in run 24's netlist, because
-  chains 15 to 17 end on flip-flops without a reset. The chain files of the
-  layouts made after run 24 end every chain on a flip-flop with a reset, and
-  the four-state checks have not yet run on them.
-- The final netlist of run 24 has no net ``iso_en``, so the power intent does
-  not bind to it until the layout is redone. No power-aware simulation or
-  equivalence has read the UPF.
-- Idle power is not measured on the final layouts. The last estimate was
-  16.0% of full load against 15%, before the bypass stages had clock gates.
 - The handed-over constraints count the port budgets from one register per
   clock, picked at the slow corner. Sign-off picks one per corner, so at the
   typical and fast corners the origin can differ by that register's distance
@@ -685,4 +676,9 @@ The items below stand for the layouts of run 24 (top) and run 20
 - A fall of ``pwr_sw_good`` within the setup window of a ``clk_pix`` edge can
   mix the data of one output cycle between the corrected path and the bypass.
 - The timing model differs from flat timing by up to 12.8 ps on the
-  partition's scan ports, and the read-back allows 30 ps.
+  partition's scan ports (run 24 and run 20), and the read-back allows 30 ps.
+- The pixel stream must keep the two frame-timing rules of the interface
+  document (section Pixel stream), which the block does not enforce.
+- The kit's extra DRC rules found no error on ``dmc_sw``'s final GDS apart
+  from 7,168 off-grid edges of Metal1 pin shapes; on the top they were not
+  complete when this was written.

@@ -120,10 +120,10 @@ placed figures:
      - 6.80 mm2, 1.60:1
      - at most 6.8 mm2
    * - Utilization at placement (both levels)
-     - 59.9% (1.172 + 0.363 mm2 of cells, 2.395 mm2 of SRAMs)
+     - 59.8% (1.172 + 0.360 mm2 of cells, 2.395 mm2 of SRAMs)
      - 62%, within 2.5 points
    * - Utilization of the final layouts
-     - 61.7% (1.241 + 0.416 mm2 of cells)
+     - 61.5% (1.241 + 0.403 mm2 of cells)
      - 62%, within 2.5 points
    * - ``dmc_sw`` density at placement, final
      - 54.2%, 57.4%
@@ -133,11 +133,11 @@ The figures are those of the closing run (``runs/closing_run.rst``), from
 ``scripts/check_floorplan.py`` on the placed and the final DEFs
 (``--stage 6_final``). The outline is the one that puts the final layouts at
 62%, and the die area limit leaves it no room to grow. The clock trees, the
-hold buffers and the ECO add 0.12 mm2 of cells after placement, 1.8 points,
+hold buffers and the ECO add 0.11 mm2 of cells after placement, 1.7 points,
 so the placed figure lies below 62% by about that much while the final one
 meets it. The floorplan check accepts 62% within 2.5 points
-(``UTILIZATION_BAND``): the 1.8 points of that growth, with 0.7 points to
-spare for its change from one layout to the next.
+(``UTILIZATION_BAND``): the 1.7 points of that growth, with 0.8 points to
+spare for its change from one layout to the next (1.8 points in run 29).
 
 Regions
 -------
@@ -456,36 +456,34 @@ range at every ``clk_pix`` register and SRAM clock pin
    :header-rows: 1
 
    * - Sinks
-     - Run 14 (ns)
-     - Run 19 (ns)
      - Run 24 (ns)
+     - Run 29 (ns)
+     - Closing run (ns)
    * - Top registers and SRAMs (3,464)
-     - 2.47 to 3.16, mean 2.79
-     - 2.00 to 2.51, mean 2.23
      - 1.85 to 2.58, mean 2.27
-   * - ``dmc_sw`` registers and SRAMs (6,047)
-     - 2.44 to 2.92, mean 2.75
-     - 1.91 to 2.32, mean 2.16
+     - 2.25 to 2.70, mean 2.36
+     - 2.16 to 2.51, mean 2.29
+   * - ``dmc_sw`` registers and SRAMs (6,047 and 6,048)
      - 1.90 to 2.31, mean 2.15
+     - 2.22 to 2.44, mean 2.31
+     - 2.20 to 2.42, mean 2.29
    * - Both levels
-     - 2.44 to 3.16 (skew 0.72)
-     - 1.91 to 2.51 (skew 0.597)
      - 1.85 to 2.58 (skew 0.73)
+     - 2.22 to 2.70 (skew 0.475)
+     - 2.16 to 2.51 (skew 0.356)
 
-The insertion delay meets 3.0 ns with 0.4 ns to spare. The skew met 0.6 ns
-once (run 19, 0.597 ns) and misses it in the final top by 0.13 ns, and
-``signoff/pending`` lists it. The top's own tree spreads over 0.73 ns once
-routed, though it was built within 0.3 ns: its SRAMs are early by design
-(1.85 ns), and its latest registers, such as ``cfg_sync``'s configuration set
-behind its clock gates in the west hub, sit on tree nets that cross the
-band's macros on Metal5 or run round them (2.58 ns). ``dmc_sw`` spreads over
-0.41 ns. The spread moved between 0.51 and 0.73 ns over layouts that differ
-only in the grid and in the place of the clock pin (runs 19 to 24), and an
-SRAM target of 0.15 ns in ``dmc_sw`` (run 21) changed its whole tree and
-repair and gave 0.78 ns, so it was taken back.
+The own clock-tree check (``make check-clock-tree``) times the same pins on
+sign-off's netlists and parasitics at both corners. In the closing run it
+gave 2.198 to 2.651 ns at the slow corner (skew 0.453 ns) and 0.923 to
+1.233 ns at the fast one (skew 0.310 ns), so the targets hold with 0.35 ns
+of insertion delay and 0.147 ns of skew to spare. Sign-off's extraction puts
+the slow corner's skew about 0.1 ns above the flow's own report, which the
+0.15 ns left by ``CLOCK_SPREAD`` covers. Before the routed growth was
+answered the skew moved between 0.51 and 0.86 ns from layout to layout (runs
+19 to 25).
 
-``clk_pix`` reaches ``u_sw/clk_pix`` at 0.68 ns. ``clk_ring`` has its own
-tree (1.01 to 1.20 ns at the top).
+``clk_ring`` has its own tree, 1.289 to 1.502 ns at the slow corner and
+0.615 to 0.724 ns at the fast one (closing run, own clock-tree check).
 
 Power grid
 ----------
@@ -585,8 +583,11 @@ the odd eighth points of the partition's width for VDD_SW.
 
 The static drop allowed at peak power is 1.6% (2% at 1.25 times peak), of
 which the top takes 1.1% (13.2 mV at 1.2 V) and ``dmc_sw`` 0.5% (6.0 mV).
-Sign-off's drop at the workload's peak window (typical corner, rows just
-after a slot; ``dmc_sw`` at its own run's 111.8 mW, 154.2 mW in all):
+Sign-off's drop at the workload's peak window (rows just after a slot),
+closing run, with ``dmc_sw`` at 111.3 mW and both levels at 153.8 mW. The
+sum of the two levels is the drop from a tap to a cell of the partition, and
+the requirement holds it to 2% at 1.25 times peak power, where the drop
+scales with the current:
 
 .. list-table::
    :header-rows: 1
@@ -594,19 +595,34 @@ after a slot; ``dmc_sw`` at its own run's 111.8 mW, 154.2 mW in all):
    * - Net
      - ``dmc_top``
      - ``dmc_sw``
-     - Both
+     - Sum
+     - Sum at 1.25 times peak
+     - Bound
    * - VDD_AON
-     - 0.67% (8.0 mV)
+     - 0.678% (8.1 mV)
      -
-     - 0.67%
+     - 0.678%
+     - 0.85%
+     - 2%
    * - VDD_SW
-     - 0.75% (9.0 mV)
-     - 0.08% (0.9 mV)
-     - 0.83%
+     - 0.743% (8.9 mV)
+     - 0.100% (1.2 mV)
+     - 0.843%
+     - 1.05%
+     - 2%
    * - VSS
-     - 0.95% (11.4 mV)
-     - 0.16% (1.9 mV)
-     - 1.11%
+     - 0.941% (11.3 mV)
+     - 0.160% (1.9 mV)
+     - 1.101%
+     - 1.38%
+     - 2%
+
+Peak power is taken at the typical corner (1.20 V, 25 C), the sign-off's
+power corner, at which the supplies are nominal and the drop is a share of
+1.2 V. Power at the fast corner's 1.32 V is about 1.21 times as high by the
+square of the voltage, which the factor of 1.25 covers; leakage is 0.02 mW
+in ``dmc_sw`` and changes nothing. The sign-off bounds of each level (1.1%
+at the top and 0.5% in ``dmc_sw``) hold at peak power itself.
 
 The top's worst VSS and VDD_SW drops lie over the middle of ``dmc_sw``, whose
 current reaches the taps through its Metal5 pins and the TopMetal1 straps.

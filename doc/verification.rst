@@ -199,10 +199,9 @@ the RTL (RTL freeze record, section Changes after the freeze):
 Mutant survivors
 ----------------
 
-The figures below are those of a sign-off mutant check on the testbench with
-the three passing ``LOAD`` cases of ``review``, before the last cases of
-``reload`` and ``review`` were added and the RTL was corrected. The closing
-run's figures are in the README.
+The figures below are those of the closing run (``runs/closing_run.rst``),
+on the whole testbench and the corrected RTL. The survivors are top 11, 18
+and 25 and ``dmc_sw`` 8.
 
 .. list-table::
    :header-rows: 1
@@ -215,12 +214,12 @@ run's figures are in the README.
    * - ``dmc_top``
      - 27 of 30 caught (2 proved equivalent, 1 set aside)
      - 20 of 20
-     - 974 of 979 (99.49%)
+     - 977 of 982 (99.49%)
      - 416 of 424 (98.11%)
    * - ``dmc_sw``
      - 29 of 30 caught
      - 20 of 20 (2 more proved equivalent)
-     - 536 of 536 (100%)
+     - 539 of 539 (100%)
      - 227 of 227 (100%)
 
 .. list-table::

@@ -297,10 +297,42 @@ Arrivals at the slow corner without derates (``make clock-report``):
      - 2.25 to 2.70
      - 2.22 to 2.44
      - 2.22 to 2.70 (0.475)
+   * - 30
+     - Closing run (clamps open one edge later, from a clean checkout)
+     - 2.16 to 2.51
+     - 2.20 to 2.42
+     - 2.16 to 2.51 (0.356)
+
+The closing run's own clock-tree check, on sign-off's netlists and
+parasitics (``make check-clock-tree``), every register and SRAM clock pin of
+both levels included:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Top (ns)
+     - ``dmc_sw`` (ns)
+     - SRAMs (ns)
+     - Insertion, skew (ns)
+   * - Slow (1.08 V, 125 C)
+     - 2.198 to 2.651
+     - 2.363 to 2.630
+     - 2.242 to 2.602
+     - 2.651, 0.453
+   * - Fast (1.32 V, -40 C)
+     - 0.923 to 1.215
+     - 1.086 to 1.233
+     - 0.976 to 1.188
+     - 1.233, 0.310
+
+Sign-off's extraction puts the slow corner's skew 0.10 ns above the flow's
+own clock report (0.356 ns), mostly in the partition's tree. The skew holds
+0.6 ns with 0.147 ns to spare, and the insertion delay 3.0 ns with 0.35 ns.
 
 Not checked
 -----------
 
 Runs 7 and 8 rest on the partition's views; from run 11 on both levels are
-timed flat. The tree is built at the slow corner alone, and its spread at the
-fast corner was not measured.
+timed flat. The fast corner was measured only in the closing run. The
+clock-raise step was judged on the slow corner alone.

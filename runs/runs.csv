@@ -105,3 +105,16 @@ run_24,dmc_top,cts,make synth LANES=5 (bypass clock gates),0.490,0.000,0.100,,,,
 run_24,dmc_top,route,make synth LANES=5 (bypass clock gates),-0.182,-0.334,0.100,0,0,,0:37,983
 run_24,dmc_top,eco,make synth LANES=5 (bypass clock gates),0.344,0.000,0.141,,0,,0:59,860
 run_23,dmc_top,eco,make synth LANES=5 (bypass clock gates),0.354,0.000,0.141,,0,,,
+run_30,dmc_sw,place,make synth LANES=5 (closing run 7437dab),0.546,0.000,-0.648,0.0988,,,0:27.48,1198
+run_30,dmc_sw,cts,make synth LANES=5 (closing run 7437dab),0.565,0.000,0.101,,,,0:28.97,1649
+run_30,dmc_sw,route,make synth LANES=5 (closing run 7437dab),0.088,0.000,0.080,,0,,1:22.10,1862
+run_30,dmc_sw,eco,make synth LANES=5 (closing run 7437dab),-0.312,-0.793,0.072,,,,0:11.01,832
+run_30,dmc_sw,eco_1,make synth LANES=5 (closing run 7437dab),0.218,0.000,0.093,,,,0:11.59,834
+run_30,dmc_sw,eco_2,make synth LANES=5 (closing run 7437dab),0.218,0.000,0.127,,,,0:11.72,837
+run_30,dmc_sw,eco_3,make synth LANES=5 (closing run 7437dab),0.218,0.000,0.128,,,,0:11.70,833
+run_30,dmc_top,place,make synth LANES=5 (closing run 7437dab),0.655,0.000,-0.570,0.0996,,,0:12.15,437
+run_30,dmc_top,cts,make synth LANES=5 (closing run 7437dab),0.482,0.000,0.101,,,,0:07.77,500
+run_30,dmc_top,route,make synth LANES=5 (closing run 7437dab),0.393,0.000,0.066,,0,,1:02.00,988
+run_30,dmc_top,eco,make synth LANES=5 (closing run 7437dab),0.186,0.000,0.077,,,,0:04.54,393
+run_30,dmc_top,eco_1,make synth LANES=5 (closing run 7437dab),0.003,0.000,0.090,,,,0:04.86,396
+run_30,dmc_top,eco_2,make synth LANES=5 (closing run 7437dab),0.133,0.000,0.131,,,,0:04.82,396
