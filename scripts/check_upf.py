@@ -254,16 +254,6 @@ class Intent:
 
 # cells of the kit
 
-def platform_dir():
-    if os.environ.get("PLATFORM_DIR"):
-        return Path(os.environ["PLATFORM_DIR"])
-    return Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "ihp-sg13g2"
-
-
-def sram_dir():
-    return Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram"
-
-
 CELL_LIBERTY = "lib/sg13g2_stdcell_typ_1p20V_25C.lib"
 
 
@@ -811,11 +801,11 @@ def tool_reading(level, partitions, out, threads, timeout):
     cells = {instance.cell for module in [level.module] + [p.module for p in partitions.values()]
              for instance in module.instances}
     macros = sorted(cell for cell in cells if cell.startswith("RM_IHPSG13_"))
-    liberty = [require(platform_dir() / CELL_LIBERTY, "Liberty of the cells")]
-    liberty += [require(sram_dir() / "lib" / f"{macro}_typ_1p20V_25C.lib", f"Liberty of {macro}") for macro in macros]
-    lefs = [require(platform_dir() / "lef" / name, "LEF of the kit")
+    liberty = [require(flat_timing.platform_dir() / CELL_LIBERTY, "Liberty of the cells")]
+    liberty += [require(flat_timing.sram_dir() / "lib" / f"{macro}_typ_1p20V_25C.lib", f"Liberty of {macro}") for macro in macros]
+    lefs = [require(flat_timing.platform_dir() / "lef" / name, "LEF of the kit")
             for name in ("sg13g2_tech.lef", "sg13g2_stdcell.lef")]
-    lefs += [require(sram_dir() / "lef" / f"{macro}.lef", f"LEF of {macro}") for macro in macros]
+    lefs += [require(flat_timing.sram_dir() / "lef" / f"{macro}.lef", f"LEF of {macro}") for macro in macros]
     netlists = [partition.netlist for partition in partitions.values()] + [level.netlist]
     env = {
         "THREADS": str(threads),
@@ -864,7 +854,7 @@ def main():
         top = Level(options.top_upf, options.top_netlist, options.top_def, ROOT / options.top_settings)
         partitions = {partition.name: partition}
         models = xsim.cell_models() + xsim.sram_models()
-        kit = Kit(netlist.cell_directions(models), cell_functions(platform_dir() / CELL_LIBERTY))
+        kit = Kit(netlist.cell_directions(models), cell_functions(flat_timing.platform_dir() / CELL_LIBERTY))
 
         for level, below in ((top, partitions), (partition, {})):
             check_supplies(level, below, faults)
