@@ -401,23 +401,6 @@ class Level:
         self.instances = {instance.name: instance for instance in self.module.instances}
 
 
-def connections(module, directions):
-    drivers = {}
-    readers = {}
-    for instance in module.instances:
-        pins = directions.get(instance.cell, {})
-        for pin, bits in instance.pins.items():
-            for bit in bits:
-                if pins.get(pin) == "output":
-                    drivers[bit] = (instance, pin)
-                else:
-                    readers.setdefault(bit, []).append((instance, pin))
-    for left, right in module.aliases:
-        readers.setdefault(right, []).append((None, left))
-        drivers.setdefault(left, (None, right))
-    return drivers, readers
-
-
 def net_name(name, nets):
     for candidate in (name, name.replace("/", ".")):
         if candidate in nets:
@@ -528,7 +511,7 @@ def check_isolation(level, partitions, kit, faults, notes):
     directions = dict(kit.directions)
     for partition in partitions.values():
         directions[partition.name] = partition.module.direction
-    drivers, readers = connections(module, directions)
+    drivers, readers = netlist.connections(module, directions)
     nets = set(drivers) | set(readers) | set(module.port_bits())
     top_outputs = set(module.port_bits("output"))
 
@@ -577,7 +560,7 @@ def check_isolation(level, partitions, kit, faults, notes):
                 if (net, inversions) in seen:
                     continue
                 seen.add((net, inversions))
-                for instance, pin in readers.get(net, []):
+                for instance, pin, _ in readers.get(net, []):
                     if instance is None:
                         pending.append((pin, inversions))
                         continue
@@ -669,29 +652,25 @@ def check_isolation(level, partitions, kit, faults, notes):
 def follow_output(bit, source, readers, kit, lib_cells, top_outputs):
     clamps = []
     leaks = []
-    pending = [bit]
-    seen = set()
-    while pending:
-        net = pending.pop()
-        if net in seen or net.startswith("1'b"):
-            continue
-        seen.add(net)
+
+    def reached(net):
         if net in top_outputs:
             leaks.append(f"output port {net}")
-        for instance, pin in readers.get(net, []):
-            if instance is None:
-                pending.append(pin)
-            elif instance is source:
-                continue
-            elif instance.cell in lib_cells:
-                clamps.append((instance, pin))
-            else:
-                kind = kit.kind(instance.cell)
-                if kind == "buffer":
-                    for output in kit.outputs(instance.cell):
-                        pending += instance.pins.get(output, [])
-                elif kind != "physical":
-                    leaks.append(f"{instance.cell} {instance.name}.{pin}")
+
+    def reader(instance, pin):
+        if instance is source:
+            return []
+        if instance.cell in lib_cells:
+            clamps.append((instance, pin))
+            return []
+        kind = kit.kind(instance.cell)
+        if kind == "buffer":
+            return [net for output in kit.outputs(instance.cell) for net in instance.pins.get(output, [])]
+        if kind != "physical":
+            leaks.append(f"{instance.cell} {instance.name}.{pin}")
+        return []
+
+    netlist.follow_forward(bit, readers, reached, reader)
     return clamps, leaks
 
 

@@ -304,3 +304,41 @@ def cell_directions(model_paths):
                     pins[pin] = line.group(1)
             directions[name] = pins
     return directions
+
+
+def connections(module, directions):
+    """Driver and readers of each net bit of a module: (instance, pin,
+    position) for a cell's pin, (None, other net, 0) for an assign."""
+    drivers = {}
+    readers = {}
+    for instance in module.instances:
+        pins = directions.get(instance.cell, {})
+        for pin, bits in instance.pins.items():
+            for position, bit in enumerate(bits):
+                if pins.get(pin) == "output":
+                    drivers[bit] = (instance, pin, position)
+                else:
+                    readers.setdefault(bit, []).append((instance, pin, position))
+    for left, right in module.aliases:
+        readers.setdefault(right, []).append((None, left, 0))
+        drivers.setdefault(left, (None, right, 0))
+    return drivers, readers
+
+
+def follow_forward(bit, readers, reached, reader):
+    """Walks forward from a net bit through assigns and through the nets that
+    reader(instance, pin) returns for each cell pin that reads a net on the
+    way; reached(net) is called once for each net. Constants end a walk."""
+    pending = [bit]
+    seen = set()
+    while pending:
+        net = pending.pop()
+        if net in seen or net.startswith("1'b"):
+            continue
+        seen.add(net)
+        reached(net)
+        for instance, pin, _ in readers.get(net, []):
+            if instance is None:
+                pending.append(pin)
+            else:
+                pending += reader(instance, pin)

@@ -27,23 +27,6 @@ LISTED = 50
 KINDS = {"output": "output bit", "register": "register", "macro": "macro pin", "clamp": "clamp enable"}
 
 
-def connections(module, directions):
-    drivers = {}
-    readers = {}
-    for instance in module.instances:
-        pins = directions.get(instance.cell, {})
-        for pin, bits in instance.pins.items():
-            for position, bit in enumerate(bits):
-                if pins.get(pin) == "output":
-                    drivers[bit] = (instance, pin, position)
-                else:
-                    readers.setdefault(bit, []).append((instance, pin, position))
-    for left, right in module.aliases:
-        readers.setdefault(right, []).append((None, left, 0))
-        drivers.setdefault(left, (None, right, 0))
-    return drivers, readers
-
-
 def constant_high(bit, drivers):
     if bit == "1'b1":
         return True
@@ -63,29 +46,25 @@ def find_clamps(module, partition, directions, readers, outputs):
             bits += 1
             width = len(partition.pins[pin])
             label = f"u_sw.{pin}" + (f"[{width - 1 - position}]" if width > 1 else "")
-            pending = [bit]
-            seen = set()
-            while pending:
-                net = pending.pop()
-                if net in seen or net.startswith("1'b"):
-                    continue
-                seen.add(net)
+
+            def reached(net):
                 if net in top_outputs:
                     faults.append(f"{label} reaches the output {net} without a clamp")
-                for reader, reader_pin, _ in readers.get(net, []):
-                    if reader is None:
-                        pending.append(reader_pin)
-                    elif IGNORED.fullmatch(reader.cell):
-                        continue
-                    elif PASSING.fullmatch(reader.cell):
-                        for out_pin, kind in directions[reader.cell].items():
-                            if kind == "output":
-                                pending += reader.pins.get(out_pin, [])
-                    elif CLAMP.fullmatch(reader.cell):
-                        others = [name for name in ("A", "B") if name != reader_pin]
-                        clamps[reader.name] = (reader, others[0])
-                    else:
-                        faults.append(f"{label} reaches {reader.cell} {reader.name} pin {reader_pin} without a clamp")
+
+            def reader(instance, reader_pin):
+                if IGNORED.fullmatch(instance.cell):
+                    return []
+                if PASSING.fullmatch(instance.cell):
+                    return [net for out_pin, kind in directions[instance.cell].items() if kind == "output"
+                            for net in instance.pins.get(out_pin, [])]
+                if CLAMP.fullmatch(instance.cell):
+                    others = [name for name in ("A", "B") if name != reader_pin]
+                    clamps[instance.name] = (instance, others[0])
+                else:
+                    faults.append(f"{label} reaches {instance.cell} {instance.name} pin {reader_pin} without a clamp")
+                return []
+
+            netlist.follow_forward(bit, readers, reached, reader)
     return clamps, faults, bits
 
 
@@ -362,7 +341,7 @@ def main():
         if unknown_cells:
             raise xsim.CheckError(f"cells without a model: {', '.join(unknown_cells[:5])}")
 
-        drivers, readers = connections(top, directions)
+        drivers, readers = netlist.connections(top, directions)
         flops = registers(top)
         macros = [i for i in top.instances if MACRO.fullmatch(i.cell)]
         clamps, clamp_faults, partition_bits = find_clamps(top, partition[0], directions, readers, outputs)

@@ -3,23 +3,16 @@
 module isolation_tb;
 
   import dmc_model_pkg::model_set;
+  // register map
+  import dmc_model_pkg::REG_ID, dmc_model_pkg::REG_CTRL, dmc_model_pkg::REG_LOAD, dmc_model_pkg::REG_COMMIT,
+    dmc_model_pkg::REG_STATUS, dmc_model_pkg::REG_FRAME_LINES, dmc_model_pkg::REG_PWR_DELAY,
+    dmc_model_pkg::REG_ZONE_GAIN, dmc_model_pkg::REG_DECAY;
 
   localparam real RING_PHASE = 21.3;
   localparam int LATENCY = 12;
   localparam int MIN_GAP = 24;
   localparam int REPORTED = 20;
   localparam logic [6:0] OTHER_NODE = 7'h05;
-
-  // register addresses
-  localparam logic [7:0] ID = 8'h00;
-  localparam logic [7:0] CTRL = 8'h01;
-  localparam logic [7:0] LOAD = 8'h02;
-  localparam logic [7:0] COMMIT = 8'h03;
-  localparam logic [7:0] STATUS = 8'h04;
-  localparam logic [7:0] FRAME_LINES = 8'h10;
-  localparam logic [7:0] PWR_DELAY = 8'h12;
-  localparam logic [7:0] ZONE_GAIN = 8'h20;
-  localparam logic [7:0] DECAY = 8'h30;
 
   `include "bench_common.svh"
 
@@ -171,13 +164,13 @@ module isolation_tb;
         if (ring_out.size() == 4 && ring_out[0] == {1'b0, RING_NODE}) begin
           ring_reads++;
           case (ring_out[1])
-            ID: if ({ring_out[2], ring_out[3]} !== ID_VALUE) begin
+            REG_ID: if ({ring_out[2], ring_out[3]} !== ID_VALUE) begin
               ring_fault($sformatf("ID reads %h", {ring_out[2], ring_out[3]}));
             end
-            CTRL: if (ring_out[3][0] !== 1'b0) begin
+            REG_CTRL: if (ring_out[3][0] !== 1'b0) begin
               ring_fault($sformatf("CTRL reads %h with domain_req set", {ring_out[2], ring_out[3]}));
             end
-            STATUS: if (ring_out[3][0] !== 1'b0) begin
+            REG_STATUS: if (ring_out[3][0] !== 1'b0) begin
               ring_fault($sformatf("STATUS reads %h with domain_on set", {ring_out[2], ring_out[3]}));
             end
             default: ;
@@ -217,22 +210,22 @@ module isolation_tb;
       end
       begin
         repeat (8) @(negedge clk_ring);
-        ring_frame(0, RING_NODE, ID, 16'h0000);
-        ring_write(CTRL, 16'h0000);
-        ring_frame(0, RING_NODE, CTRL, 16'h0000);
-        ring_write(FRAME_LINES, 16'(frame_lines));
-        ring_write(PWR_DELAY, 16'd16);
-        ring_write(ZONE_GAIN + 8'd3, 16'h0055);
-        ring_write(DECAY, 16'h00aa);
-        ring_write(COMMIT, 16'h0000);
+        ring_frame(0, RING_NODE, REG_ID, 16'h0000);
+        ring_write(REG_CTRL, 16'h0000);
+        ring_frame(0, RING_NODE, REG_CTRL, 16'h0000);
+        ring_write(REG_FRAME_LINES, 16'(frame_lines));
+        ring_write(REG_PWR_DELAY, 16'd16);
+        ring_write(REG_ZONE_GAIN + 8'd3, 16'h0055);
+        ring_write(REG_DECAY, 16'h00aa);
+        ring_write(REG_COMMIT, 16'h0000);
         wait (load_ended);
-        ring_write(LOAD, 16'h0000);
-        ring_frame(0, OTHER_NODE, STATUS, 16'h1234);
-        ring_frame(1, OTHER_NODE, CTRL, 16'h0001);
-        ring_frame(0, RING_NODE, STATUS, 16'h0000);
+        ring_write(REG_LOAD, 16'h0000);
+        ring_frame(0, OTHER_NODE, REG_STATUS, 16'h1234);
+        ring_frame(1, OTHER_NODE, REG_CTRL, 16'h0001);
+        ring_frame(0, RING_NODE, REG_STATUS, 16'h0000);
         wait (line_number >= frame_lines / 2);
-        ring_write(ZONE_GAIN + 8'd7, 16'h0033);
-        ring_write(COMMIT, 16'h0000);
+        ring_write(REG_ZONE_GAIN + 8'd7, 16'h0033);
+        ring_write(REG_COMMIT, 16'h0000);
       end
     join_none
     wait (pixels_done);
