@@ -3,6 +3,7 @@
 # With $balance_apply set, buffers of the single-fanout chain on the top's
 # trunk are taken out until the excess is gone, and with $balance_estimate the
 # placement's parasitics are estimated again after each.
+source $::env(FLOW_DIR)/clock_sinks.tcl
 set file [open $::env(PARTITION_VIEWS)/dmc_sw_latency.txt]
 set partition_mean [lindex [read $file] 1]
 close $file
@@ -22,21 +23,11 @@ proc balance_arrival {iterm} {
 }
 proc top_mean {block} {
   set total 0.0
-  set count 0
-  foreach inst [$block getInsts] {
-    foreach pin {CLK A_CLK} {
-      set iterm [$inst findITerm $pin]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        continue
-      }
-      set sta_pin [sta::db_to_sta_pin $iterm]
-      if {[get_property $sta_pin is_register_clock] && [get_full_name [get_property $sta_pin clocks]] eq $::env(CLOCK_PORT)} {
-        set total [expr {$total + [get_property $sta_pin arrival_max_rise]}]
-        incr count
-      }
-    }
+  set sinks [clock_sinks $block]
+  foreach iterm $sinks {
+    set total [expr {$total + [balance_arrival $iterm]}]
   }
-  return [expr {$total / $count}]
+  return [expr {$total / [llength $sinks]}]
 }
 
 set block [ord::get_db_block]

@@ -8,6 +8,7 @@
 # $raise_count counts the leaf drivers that are still too early.
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
+source $::env(FLOW_DIR)/clock_sinks.tcl
 set block [ord::get_db_block]
 
 proc raise_arrival {iterm} {
@@ -17,23 +18,11 @@ proc raise_arrival {iterm} {
 # register and macro clock pins of the clock, by the driver of their net
 set leaves [dict create]
 set latest 0.0
-foreach inst [$block getInsts] {
-  foreach pin {CLK A_CLK} {
-    set iterm [$inst findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    set sta_pin [sta::db_to_sta_pin $iterm]
-    if {![get_property $sta_pin is_register_clock]
-        || [get_full_name [get_property $sta_pin clocks]] ne $::env(CLOCK_PORT)} {
-      continue
-    }
-    set arrival [get_property $sta_pin arrival_max_rise]
-    set latest [expr {max($latest, $arrival)}]
-    foreach driver [[$iterm getNet] getITerms] {
-      if {[$driver isOutputSignal]} {
-        dict lappend leaves [$driver getInst] $iterm
-      }
+foreach iterm [clock_sinks $block] {
+  set latest [expr {max($latest, [raise_arrival $iterm])}]
+  foreach driver [[$iterm getNet] getITerms] {
+    if {[$driver isOutputSignal]} {
+      dict lappend leaves [$driver getInst] $iterm
     }
   }
 }

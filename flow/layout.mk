@@ -10,6 +10,8 @@ SW_VIEWS := $(VIEWS_DIR)/dmc_sw.lef $(VIEWS_DIR)/dmc_sw_slow.lib $(VIEWS_DIR)/dm
 SW_VIEW_SDC := constraints/dmc_sw_func.sdc
 
 LAYOUT_COMMON := flow/load.tcl
+# the ECO stage and every script that it sources, at both levels
+ECO_SCRIPTS := flow/eco.tcl flow/eco_fix.tcl flow/balance.tcl flow/clock_raise.tcl flow/clock_sinks.tcl flow/clock_routing.tcl
 FLOORPLAN_SCRIPTS := flow/floorplan.py flow/settings_sw.tcl flow/settings_top.tcl
 SW_SCRIPTS := $(LAYOUT_COMMON) flow/settings_sw.tcl flow/extract.tcl flow/spef_corners.py
 TOP_SCRIPTS := $(LAYOUT_COMMON) flow/settings_top.tcl flow/extract.tcl flow/spef_corners.py
@@ -99,8 +101,8 @@ $(eval $(call stage,$(SW_PNR),1_floorplan,$(SW_SCRIPTS) flow/floorplan.tcl flow/
 $(eval $(call stage,$(SW_PNR),2_pdn,$(SW_SCRIPTS) flow/pdn_sw.tcl,$(SW_PDN_RUN),$(SW_PNR)/1_floorplan.odb))
 $(eval $(call stage,$(SW_PNR),3_place,$(SW_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl,$(SW_PLACE_RUN),$(SW_PNR)/2_pdn.odb))
 $(eval $(call stage,$(SW_PNR),4_cts,$(SW_SCRIPTS) flow/cts.tcl,$(SW_CTS_RUN),$(SW_PNR)/3_place.odb))
-$(eval $(call stage,$(SW_PNR),5_route,$(SW_SCRIPTS) flow/route.tcl,$(SW_ROUTE_RUN),$(SW_PNR)/4_cts.odb))
-$(eval $(call stage,$(SW_PNR),6_final,$(SW_SCRIPTS) flow/eco.tcl flow/eco_fix.tcl,$(SW_ECO_RUN),$(SW_PNR)/5_route.odb))
+$(eval $(call stage,$(SW_PNR),5_route,$(SW_SCRIPTS) flow/route.tcl flow/clock_routing.tcl,$(SW_ROUTE_RUN),$(SW_PNR)/4_cts.odb))
+$(eval $(call stage,$(SW_PNR),6_final,$(SW_SCRIPTS) $(ECO_SCRIPTS),$(SW_ECO_RUN),$(SW_PNR)/5_route.odb))
 
 $(SW_PNR)/6_final.gds: $(SW_PNR)/6_final.odb flow/gds_merge.py
 	$(call gds_run,$(SW_PNR))
@@ -139,9 +141,9 @@ TOP_ECO_RUN = $(call pnr_run,$(TOP_PNR),flow/eco.tcl,settings_top.tcl,,$(TOP_SDC
 $(eval $(call stage,$(TOP_PNR),1_floorplan,$(TOP_SCRIPTS) flow/floorplan.tcl flow/scan_swap.tcl,$(TOP_FLOORPLAN_RUN),$(TOP_NETLIST) $(TOP_PNR)/floorplan_data.tcl $(TOP_SDC) $(SW_VIEWS)))
 $(eval $(call stage,$(TOP_PNR),2_pdn,$(TOP_SCRIPTS) flow/pdn_top.tcl,$(TOP_PDN_RUN),$(TOP_PNR)/1_floorplan.odb))
 $(eval $(call stage,$(TOP_PNR),3_place,$(TOP_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl,$(TOP_PLACE_RUN),$(TOP_PNR)/2_pdn.odb))
-$(eval $(call stage,$(TOP_PNR),4_cts,$(TOP_SCRIPTS) flow/cts.tcl flow/balance.tcl,$(TOP_CTS_RUN),$(TOP_PNR)/3_place.odb))
-$(eval $(call stage,$(TOP_PNR),5_route,$(TOP_SCRIPTS) flow/route.tcl flow/boundary_diodes.tcl,$(TOP_ROUTE_RUN),$(TOP_PNR)/4_cts.odb))
-$(eval $(call stage,$(TOP_PNR),6_final,$(TOP_SCRIPTS) flow/eco.tcl flow/eco_fix.tcl flow/balance.tcl,$(TOP_ECO_RUN),$(TOP_PNR)/5_route.odb))
+$(eval $(call stage,$(TOP_PNR),4_cts,$(TOP_SCRIPTS) flow/cts.tcl flow/balance.tcl flow/clock_sinks.tcl,$(TOP_CTS_RUN),$(TOP_PNR)/3_place.odb))
+$(eval $(call stage,$(TOP_PNR),5_route,$(TOP_SCRIPTS) flow/route.tcl flow/boundary_diodes.tcl flow/clock_routing.tcl,$(TOP_ROUTE_RUN),$(TOP_PNR)/4_cts.odb))
+$(eval $(call stage,$(TOP_PNR),6_final,$(TOP_SCRIPTS) $(ECO_SCRIPTS),$(TOP_ECO_RUN),$(TOP_PNR)/5_route.odb))
 
 $(TOP_PNR)/6_final.gds: $(TOP_PNR)/6_final.odb $(SW_PNR)/6_final.gds $(VIEWS_DIR)/dmc_sw.lef flow/gds_merge.py
 	$(call gds_run,$(TOP_PNR),,$(VIEWS_DIR)/dmc_sw.lef,$(SW_PNR)/6_final.gds)
