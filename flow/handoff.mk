@@ -106,6 +106,13 @@ handoff_sdc = $(call pnr_run,$(HANDOFF_WORK)/dmc_top,flow/handoff_views.tcl,sett
 	MODE_SDC=$(CURDIR)/$(3) PARTITION_VIEWS=$(CURDIR)/$(HANDOFF_PARTITION) \
 	SPEF=$(CURDIR)/$(HANDOFF_DIR)/dmc_top_$(pvt_slow).spef,$(2)_$(1))
 
+# the origin of the functional mode's port budgets at a corner, against the
+# mean clock arrival there: $(call handoff_origin,CORNER)
+handoff_origin = $(call pnr_run,$(HANDOFF_WORK)/dmc_top,flow/handoff_views.tcl,settings_top.tcl,,$(call mode_sdc,func),$(TOP_PNR)/6_final.odb,\
+	HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR) VIEW_SDC="$(abspath $(call mode_sdc,func))" VIEW=sdc_origin CORNER=$(1) \
+	MODE_SDC=$(CURDIR)/$(HANDOFF_DIR)/dmc_top_func.sdc PARTITION_VIEWS=$(CURDIR)/$(HANDOFF_PARTITION) \
+	SPEF=$(CURDIR)/$(HANDOFF_DIR)/dmc_top_$(pvt_$(1)).spef,sdc_origin_$(1))
+
 # copies of the source constraints from earlier hand-offs are removed
 $(HANDOFF_SDCS) &: $(HANDOFF_DIR)/dmc_top_$(pvt_slow).spef $(HANDOFF_PARTITION)/dmc_sw_slow.lib $(HANDOFF_STAMPS)/dmc_top
 	rm -f $(filter-out $(HANDOFF_SDCS),$(patsubst constraints/%,$(HANDOFF_DIR)/%,$(wildcard constraints/*.sdc)))
@@ -136,6 +143,8 @@ views-check: $(HANDOFF_FILES)
 	$(call handoff_sdc,off,sdc_read,$(HANDOFF_DIR)/dmc_top_off.sdc)
 	$(call handoff_sdc,shift,sdc_read,$(HANDOFF_DIR)/dmc_top_shift.sdc)
 	grep -h "^read back" $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/dmc_top/sdc_read_$(mode).log)
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_origin,$(corner)) &&) true
+	grep -h "^origin" $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/dmc_top/sdc_origin_$(corner).log)
 	$(VIEWS_CHECK) --out $(HANDOFF_WORK)/check --lef $(HANDOFF_DIR)/dmc_top.lef --gds $(HANDOFF_DIR)/dmc_top.gds \
 		--lib '$(HANDOFF_DIR)/dmc_top_{corner}.lib' --corners $(subst $() ,$(COMMA),$(HANDOFF_CORNERS))
 

@@ -4,7 +4,7 @@ set ::env(SDC) $::env(VIEW_SDC)
 # The constraint views read their files themselves: a mode's sources after
 # the parasitics, so that the register that stands for the mean clock arrival
 # is picked on routed wires, and a written file alone.
-if {$::env(VIEW) in {sdc sdc_read}} {
+if {$::env(VIEW) in {sdc sdc_read sdc_origin}} {
   set ::env(SDC) {}
 }
 set ::clock_tree_built 1
@@ -67,4 +67,43 @@ if {$::env(VIEW) eq "sdc_read"} {
     error "[file tail $::env(MODE_SDC)] differs once read back and written again ($again)"
   }
   puts "read back [file tail $::env(MODE_SDC)]: [llength [all_clocks]] clocks, no message, written again unchanged"
+}
+
+# Origin of the port budgets at this corner: each clock's reference pin in the
+# written mode, picked at the slow corner, against the mean arrival over the
+# top's registers of that clock and against the register nearest to that
+# mean here, which the project's own constraints would pick at this corner.
+if {$::env(VIEW) eq "sdc_origin"} {
+  read_spef $::env(SPEF)
+  read_sdc $::env(MODE_SDC)
+  set file [open $::env(MODE_SDC)]
+  set text [read $file]
+  close $file
+  set references [dict create]
+  foreach {- clock pin} [regexp -all -inline -- \
+      {-clock \[get_clocks \{([^\}]+)\}\][^\n]*-reference_pin \[get_pins \{([^\}]+)\}\]} $text] {
+    dict set references $clock $pin
+  }
+  if {[dict size $references] == 0} {
+    error "[file tail $::env(MODE_SDC)] names no reference pin"
+  }
+  dict for {clock pin} $references {
+    set arrivals {}
+    foreach sink [get_pins -hierarchical */CLK] {
+      if {[get_property $sink is_register_clock]
+          && [get_full_name [get_property $sink clocks]] eq $clock} {
+        lappend arrivals [get_property $sink arrival_max_rise]
+      }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set nearest [lindex $arrivals 0]
+    foreach arrival $arrivals {
+      if {abs($arrival - $mean) < abs($nearest - $mean)} {
+        set nearest $arrival
+      }
+    }
+    set reference [get_property [get_pins $pin] arrival_max_rise]
+    puts [format "origin %s %s: reference %.4f ns, mean of %d registers %.4f ns, reference - mean %+.4f ns, reference - nearest %+.4f ns" \
+      $::env(CORNER) $clock $reference [llength $arrivals] $mean [expr {$reference - $mean}] [expr {$reference - $nearest}]]
+  }
 }
