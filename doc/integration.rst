@@ -116,7 +116,8 @@ exceptions.
 The origin of the port budgets is the clock pin of one register of the top,
 named with ``-reference_pin``. It is the register whose clock arrival lies
 nearest to the mean over the top's registers of that clock, picked at the
-slow corner. The pins belong to the top's netlist, so the files are read with
+slow corner; ``make views`` prints its distance from the mean at each
+corner. The pins belong to the top's netlist, so the files are read with
 the two netlists and the SPEF files of the hand-off.
 
 ``make views`` then reads each written file alone on the final database. It
@@ -668,9 +669,12 @@ The closing run (``runs/closing_run.rst``) signed off both levels. The
 limits that remain:
 
 - The handed-over constraints count the port budgets from one register per
-  clock, picked at the slow corner. Sign-off picks one per corner, so at the
-  typical and fast corners the origin can differ by that register's distance
-  from the mean, which has not been measured.
+  clock, picked at the slow corner, while sign-off picks one per corner.
+  ``make views`` measures the difference at each corner (its ``origin``
+  lines): on the closing run's layout, with the flow's own extraction, the
+  reference register's clock arrival lay within 2.0 ps of the mean and of
+  the register nearest to it at the typical and fast corners, for both
+  clocks.
 - The IR drop figures assume the supplies at the taps above. Other feed
   points on the straps have not been analysed.
 - A fall of ``pwr_sw_good`` within the setup window of a ``clk_pix`` edge can
