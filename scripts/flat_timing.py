@@ -131,10 +131,13 @@ class Design:
                                   Path(options.sw_spef.format(corner=CORNERS[corner][0])).resolve())
                          for corner in corners}
             self.source = f"final netlists and SPEF ({Path(options.top_netlist).parent.parent})"
-            routed = [Path(path) for path in (options.top_def, options.sw_def) if path and Path(path).is_file()]
-            built = min(path.stat().st_mtime for path in (self.top_netlist, self.sw_netlist))
-            if any(path.stat().st_mtime > built for path in routed):
-                self.source += ", older than the routed DEFs"
+            # each level's netlist against its own routed DEF: the partition's
+            # sign-off runs before the top is routed
+            stale = [name for name, netlist, routed in (("top", self.top_netlist, options.top_def),
+                                                         ("partition", self.sw_netlist, options.sw_def))
+                     if routed and Path(routed).is_file() and Path(routed).stat().st_mtime > netlist.stat().st_mtime]
+            if stale:
+                self.source += f", older than the routed DEF of the {' and the '.join(stale)}"
             return
         synthesized = [getattr(options, "top_synth", None), getattr(options, "sw_synth", None)]
         routed = [options.top_def, options.sw_def]
