@@ -665,24 +665,29 @@ snapshot is in force at once.
 Open items and limits
 ---------------------
 
-The closing run (``runs/closing_run.rst``) signed off both levels. The
-limits that remain:
+The release run of release 1.0 (``runs/release_run.rst``) signed off both
+levels with the release bars. The limits that remain:
 
 - The handed-over constraints count the port budgets from one register per
   clock, picked at the slow corner, while sign-off picks one per corner.
   ``make views`` measures the difference at each corner (its ``origin``
-  lines): on the closing run's layout, with the flow's own extraction, the
-  reference register's clock arrival lay within 2.0 ps of the mean and of
-  the register nearest to it at the typical and fast corners, for both
-  clocks.
+  lines). On the release run's layout and sign-off's parasitics the
+  reference register's clock arrival lies within 9.6 ps of the mean over the
+  top's registers and of the register nearest to that mean, at every corner
+  and for both clocks; the largest is ``clk_pix`` at the fast corner, where
+  the handed-over budgets start 9.6 ps later than sign-off's.
 - The IR drop figures assume the supplies at the taps above. Other feed
   points on the straps have not been analysed.
 - A fall of ``pwr_sw_good`` within the setup window of a ``clk_pix`` edge can
   mix the data of one output cycle between the corrected path and the bypass.
-- The timing model differs from flat timing by up to 12.8 ps on the
-  partition's scan ports (run 24 and run 20), and the read-back allows 30 ps.
+- The timing model differs from flat timing by up to 12 ps, on the
+  partition's scan ports (the release run's views at the slow corner), and
+  the read-back allows 30 ps.
 - The pixel stream must keep the two frame-timing rules of the interface
   document (section Pixel stream), which the block does not enforce.
 - The kit's extra DRC rules found no error on ``dmc_sw``'s final GDS apart
-  from 7,168 off-grid edges of Metal1 pin shapes; on the top they were not
-  complete when this was written.
+  from 7,168 off-grid edges of Metal1 pin shapes, all inside the kit's SRAM
+  layouts; on the top they were not complete when this was written.
+- The block holds no metal or active fill, and its density has not been
+  checked against the kit's density rules: fill and density are left to the
+  chip.

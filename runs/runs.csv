@@ -118,3 +118,16 @@ run_30,dmc_top,route,make synth LANES=5 (closing run 7437dab),0.393,0.000,0.066,
 run_30,dmc_top,eco,make synth LANES=5 (closing run 7437dab),0.186,0.000,0.077,,,,0:04.54,393
 run_30,dmc_top,eco_1,make synth LANES=5 (closing run 7437dab),0.003,0.000,0.090,,,,0:04.86,396
 run_30,dmc_top,eco_2,make synth LANES=5 (closing run 7437dab),0.133,0.000,0.131,,,,0:04.82,396
+run_31,dmc_sw,place,make synth LANES=5 (release run 1c6fe20),0.546,0.000,-0.648,0.0988,,,0:27.78,1201
+run_31,dmc_sw,cts,make synth LANES=5 (release run 1c6fe20),0.565,0.000,0.101,,,,0:29.25,1626
+run_31,dmc_sw,route,make synth LANES=5 (release run 1c6fe20),0.088,0.000,0.080,,0,,1:22.07,1887
+run_31,dmc_sw,eco,make synth LANES=5 (release run 1c6fe20),-0.312,-0.793,0.072,,,,0:11.73,835
+run_31,dmc_sw,eco_1,make synth LANES=5 (release run 1c6fe20),0.218,0.000,0.093,,,,0:13.44,834
+run_31,dmc_sw,eco_2,make synth LANES=5 (release run 1c6fe20),0.218,0.000,0.127,,,,0:11.65,834
+run_31,dmc_sw,eco_3,make synth LANES=5 (release run 1c6fe20),0.218,0.000,0.128,,,,0:11.34,837
+run_31,dmc_top,place,make synth LANES=5 (release run 1c6fe20),0.655,0.000,-0.570,0.0996,,,0:11.12,459
+run_31,dmc_top,cts,make synth LANES=5 (release run 1c6fe20),0.482,0.000,0.101,,,,0:06.73,482
+run_31,dmc_top,route,make synth LANES=5 (release run 1c6fe20),0.393,0.000,0.066,,0,,0:47.44,984
+run_31,dmc_top,eco,make synth LANES=5 (release run 1c6fe20),0.186,0.000,0.077,,,,0:04.15,395
+run_31,dmc_top,eco_1,make synth LANES=5 (release run 1c6fe20),0.003,0.000,0.090,,,,0:04.31,396
+run_31,dmc_top,eco_2,make synth LANES=5 (release run 1c6fe20),0.133,0.000,0.131,,,,0:04.28,402
