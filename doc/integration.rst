@@ -685,9 +685,10 @@ levels with the release bars. The limits that remain:
   the read-back allows 30 ps.
 - The pixel stream must keep the two frame-timing rules of the interface
   document (section Pixel stream), which the block does not enforce.
-- The kit's extra DRC rules found no error on ``dmc_sw``'s final GDS apart
-  from 7,168 off-grid edges of Metal1 pin shapes, all inside the kit's SRAM
-  layouts; on the top they were not complete when this was written.
-- The block holds no metal or active fill, and its density has not been
-  checked against the kit's density rules: fill and density are left to the
-  chip.
+- The kit's extra DRC rules found no error in the block's drawing. Their
+  off-grid rule flags 18,432 edges of Metal1 pin shapes over the top, all
+  inside the kit's SRAM layouts, which it flags alone too.
+- The block holds no metal or active fill. Without it, Activ (31.8%) and
+  Metal1 to Metal4 (18.4% to 28.1%) lie below the kit's global minimum of
+  35%, and TopMetal2 is empty (``make drc-density``): fill and density are
+  left to the chip.

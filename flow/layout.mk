@@ -17,7 +17,7 @@ SW_SCRIPTS := $(LAYOUT_COMMON) flow/settings_sw.tcl flow/extract.tcl flow/spef_c
 TOP_SCRIPTS := $(LAYOUT_COMMON) flow/settings_top.tcl flow/extract.tcl flow/spef_corners.py
 
 .PHONY: layout floorplan place partition-views cts route final gds layout-check floorplan-check-case layout-images \
-	route-check early early-sw early-top ci-layout clock-report drc-extra
+	route-check early early-sw early-top ci-layout clock-report drc-extra drc-density
 
 layout: gds layout-check
 
@@ -209,14 +209,29 @@ layout-images: $(SW_PNR)/6_final.odb $(TOP_PNR)/6_final.odb
 	$(call IMAGE_RUN,$(TOP_PNR),$(TOP_VIEWS_ENV) IMAGE_SUPPLIES=1,2_pdn,TopMetal1,runs/dmc_top_grid.png,640)
 
 # the kit's whole DRC deck, its extra rules included, on both final GDS; sign-off
-# leaves the extra rules out, and they run on one core for over an hour, so
-# this stays out of CI and sign-off and is started by hand
+# leaves the extra rules out, and they run for over an hour a level, so this
+# stays out of CI and sign-off and is started by hand. The deck's exit status
+# is 1 on any marker, so each level runs whatever the other found, the kit's
+# SRAM layouts are checked alone for the off-grid rule that flags their pins,
+# and the rules that each run found are printed at the end.
 DRC_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
 DRC_EXTRA_DIR := build/drc_extra
+DRC_SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+DRC_RUN = $(or $(PYTHON_EXE),python3) $(DRC_DECK)
 
 drc-extra: $(SW_PNR)/6_final.gds $(TOP_PNR)/6_final.gds
 	mkdir -p $(DRC_EXTRA_DIR)
-	$(or $(PYTHON_EXE),python3) $(DRC_DECK) --path=$(SW_PNR)/6_final.gds --topcell=dmc_sw \
+	-$(DRC_RUN) --path=$(SW_PNR)/6_final.gds --topcell=dmc_sw \
 		--run_dir=$(CURDIR)/$(DRC_EXTRA_DIR)/dmc_sw --mp=2 --no_density > $(DRC_EXTRA_DIR)/dmc_sw.log 2>&1
-	$(or $(PYTHON_EXE),python3) $(DRC_DECK) --path=$(TOP_PNR)/6_final.gds --topcell=dmc_top \
+	-$(DRC_RUN) --path=$(TOP_PNR)/6_final.gds --topcell=dmc_top \
 		--run_dir=$(CURDIR)/$(DRC_EXTRA_DIR)/dmc_top --mp=2 --no_density > $(DRC_EXTRA_DIR)/dmc_top.log 2>&1
+	-$(foreach sram,$(DRC_SRAMS),$(DRC_RUN) --path=$(KIT_REF)/sg13g2_sram/gds/$(sram).gds --topcell=$(sram) \
+		--table=offgrid --run_dir=$(CURDIR)/$(DRC_EXTRA_DIR)/$(sram) > $(DRC_EXTRA_DIR)/$(sram).log 2>&1;)
+	grep -H "Violated rules\|errors for\|Total DRC Run time" $(DRC_EXTRA_DIR)/*.log
+
+# the kit's density rules on the top's final GDS, which holds no fill
+drc-density: $(TOP_PNR)/6_final.gds
+	mkdir -p $(DRC_EXTRA_DIR)
+	-$(DRC_RUN) --path=$(TOP_PNR)/6_final.gds --topcell=dmc_top --run_dir=$(CURDIR)/$(DRC_EXTRA_DIR)/density \
+		--density_only --density_thr=$(TOOL_THREADS) > $(DRC_EXTRA_DIR)/density.log 2>&1
+	grep "Density % =" $(DRC_EXTRA_DIR)/density/*.log

@@ -5,7 +5,8 @@ The sign-off configurations leave the kit's extra DRC rules out
 (``decks.extra_rules = false``). ``make drc-extra`` runs the kit's whole
 deck on each final GDS instead: every table of the front and back end, the
 off-grid, angle and recommended rules and the extra rules, without density,
-two tables at a time.
+two tables at a time. The deck stops with exit status 1 on any marker, so
+``make drc-extra`` runs each level whatever the other found.
 
 dmc_sw
 ------
@@ -36,4 +37,82 @@ flow places unchanged; no marker lies outside a macro.
 dmc_top
 -------
 
-Not finished when this record was written.
+GDS of the release run (run 31), with ``dmc_sw``'s layout inside it. The run
+was made on the closing run's GDS, whose records differ from the release
+run's only in their dates: 862 rules, 111 minutes (the extra rules alone
+6,679 s), two tables at a time on seven cores. The extra rules found no
+error. No rule found an error in the drawing. ``metal1_pin_Offgrid``
+flagged 18,432 zero-length edge pairs, every one inside an SRAM of the kit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell of the marker
+     - Markers
+     - Where
+   * - ``dmc_top``
+     - 10,240
+     - inside the ten ``RM_IHPSG13_1P_512x64_c2_bm_bist`` instances of the
+       top, 1,024 each
+   * - ``dmc_sw``
+     - 8,192
+     - inside its twelve 256 x 32 instances (512 each) and its two 512 x 64
+       instances (1,024 each)
+
+The markers were binned into the macros' outlines from the final DEFs by a
+short script, which is not part of the project.
+
+The kit's SRAM layouts alone
+----------------------------
+
+The off-grid table of the same deck, run on each SRAM's GDS from the kit,
+flags exactly these markers: 1,024 in ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+and 512 in ``RM_IHPSG13_1P_256x32_c2_bm_bist``. The flags belong to the
+kit's macro layouts, which the flow places unchanged, and none lies in the
+block's own drawing.
+
+Density
+-------
+
+``make drc-density`` runs the kit's density rules on the top's final GDS,
+which holds no metal or active fill (16 minutes on four cores):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Density
+     - Window of the rules
+   * - Activ
+     - 31.81%
+     - 35% to 55%
+   * - GatPoly
+     - 21.64%
+     - at least 15%
+   * - Metal1
+     - 27.21%
+     - 35% to 60%
+   * - Metal2
+     - 18.42%
+     - 35% to 60%
+   * - Metal3
+     - 22.98%
+     - 35% to 60%
+   * - Metal4
+     - 28.11%
+     - 35% to 60%
+   * - Metal5
+     - 38.46%
+     - 35% to 60%
+   * - TopMetal1
+     - 56.15%
+     - 25% to 70%
+   * - TopMetal2
+     - 0.00%
+     - 25% to 70%
+
+Activ and Metal1 to Metal4 lie below their global minimum, and some 800 um
+windows lie below the local minimum of 25% on Metal1 to Metal4 (4, 30, 18
+and 7 windows). TopMetal2 is empty, as the block's routing rules require.
+These are the rules that fill meets; the block hands its fill and density
+to chip integration.
