@@ -12,16 +12,17 @@ The ports, the pixel stream, the power switch and the ring's register map are
 specified in the interface document, and the arithmetic and the structure in
 the specification.
 
-Layout figures come from the final layouts of the top (run 24) and of
-``dmc_sw`` (run 20) and from their sign-off runs, unless another source is
-named.
+Layout figures come from the final layouts of both levels in the release
+run of release 1.0 (run 31) and from its sign-off runs, unless another
+source is named. The floorplan, the outline and the pin positions have not
+changed since run 24.
 
 Outline
 -------
 
 All coordinates are in um, with the origin at the lower left corner of the
 block in its own orientation (R0), north up. The figures are those of the
-top's final DEF (run 24).
+top's final DEF (run 31).
 
 .. list-table::
    :header-rows: 1
@@ -156,8 +157,7 @@ The two then differ only where the model abstracts:
   setup and hold values agree within 2.5 ps.
 
 The largest differences, model less flat timing, from ``make views`` on the
-final layouts of ``dmc_sw`` (run 20) and the top (run 24) with sign-off's
-parasitics:
+final layouts of the release run (run 31) with sign-off's parasitics:
 
 .. list-table::
    :header-rows: 1
@@ -169,51 +169,52 @@ parasitics:
      - Fast (ps)
    * - Top's inputs, setup and hold
      - 948
-     - +0.9
-     - +1.6
-     - +1.8
+     - +0.5
+     - +0.8
+     - +1.4
    * - Top's outputs, late delay
      - 344
-     - +10.8
-     - +3.7
+     - +5.8
+     - +2.6
      - +1.9
    * - Top's outputs, early delay
      - 344
-     - -1.6
+     - -1.9
      - -0.4
-     - -0.3
+     - -0.7
    * - Partition's scan inputs, setup and hold
      - 48
-     - +2.3
-     - +1.9
-     - +1.3
+     - +1.7
+     - +1.5
+     - +1.0
    * - Partition's scan outputs, late and early delay
      - 48
-     - +12.8
-     - +4.5
-     - +3.7
+     - +11.9
+     - +3.9
+     - +2.7
    * - Clock insertion, shortest and longest
      - 4
      - 0.0
-     - 0.0
-     - 0.0
+     - +1.4
+     - +0.9
 
 The check allows 30 ps. That is more than twice the largest difference found
-(12.8 ps at the slow corner), so that a later layout whose boundary slews fall
-elsewhere in the partition's tables still passes, and it stays below the
-constraints' hold uncertainty of 50 ps. A model on other parasitics than the
-hand-off is caught: the first model of this hand-off took the partition's
-views of the layout flow, whose extraction is the router's own and not
-sign-off's, and 53 arcs of the partition's scan ports then differed from flat
-timing by more than 30 ps, by up to 0.130 ns at the slow corner.
+(12.8 ps at the slow corner in run 24, 11.9 ps in run 31), so that a later
+layout whose boundary slews fall elsewhere in the partition's tables still
+passes, and it stays below the constraints' hold uncertainty of 50 ps. A
+model on other parasitics than the hand-off is caught: the first model of
+this hand-off took the partition's views of the layout flow, whose
+extraction is the router's own and not sign-off's, and 53 arcs of the
+partition's scan ports then differed from flat timing by more than 30 ps,
+by up to 0.130 ns at the slow corner.
 
 Pins
 ----
 
 Positions are pin centres along the edge, measured from the west end of the
 north and south edges and from the south end of the west and east edges, as
-placed in the top's final DEF (run 24). The exact positions are those of the
-LEF abstract. Signal pins are 0.2 x 0.72 um, on Metal2 at a pitch of 0.96 um
+placed in the top's final DEF (run 31, unchanged since run 24). The exact
+positions are those of the LEF abstract. Signal pins are 0.2 x 0.72 um, on Metal2 at a pitch of 0.96 um
 on the north and south edges and on Metal3 at a pitch of 0.84 um on the west
 and east edges.
 
@@ -352,8 +353,10 @@ TopMetal2 only and reaches the straps with TopVia2.
 
 Sign-off fed each net at the taps below, which are its power sources
 (``signoff/dmc_top_power.toml``). The currents are those of sign-off's static
-IR analysis of run 24 at the workload's peak window (typical corner, 1.2 V,
-154.2 mW over both levels, of which ``dmc_sw`` 111.8 mW from its run 20).
+IR analysis of run 31 at the workload's peak window (typical corner, 1.2 V,
+153.8 mW over both levels, of which ``dmc_sw`` 111.3 mW). Each tap's current
+is the sum of the currents that leave its source box in sign-off's current
+file of the net.
 
 .. list-table::
    :header-rows: 1
@@ -365,7 +368,7 @@ IR analysis of run 24 at the workload's peak window (typical corner, 1.2 V,
    * - VDD_AON
      - 846.80
      - 2,055.00
-     - 14.5
+     - 14.3
    * -
      - 2,478.80
      - 2,055.00
@@ -377,45 +380,45 @@ IR analysis of run 24 at the workload's peak window (typical corner, 1.2 V,
    * -
      - 2,478.80
      - 5.00
-     - 8.7
+     - 8.9
    * - VDD_SW
      - 334.80
      - 5.00
-     - 23.1
+     - 23.0
    * -
      - 910.80
      - 5.00
-     - 23.5
+     - 23.4
    * -
      - 1,486.80
      - 5.00
-     - 23.5
+     - 23.4
    * -
      - 2,062.80
      - 5.00
-     - 23.1
+     - 23.0
    * - VSS
      - 830.80
      - 2,055.00
-     - 45.9
+     - 45.4
    * -
      - 2,462.80
      - 2,055.00
-     - 30.0
+     - 30.1
    * -
      - 830.80
      - 5.00
-     - 35.2
+     - 34.9
    * -
      - 2,462.80
      - 5.00
-     - 17.4
+     - 17.7
 
-The nets draw 35.4 mA (VDD_AON), 93.1 mA (VDD_SW) and 128.5 mA (VSS) in all.
+The nets draw 35.3 mA (VDD_AON), 92.8 mA (VDD_SW) and 128.1 mA (VSS) in all.
 VDD_SW is fed on the south edge only, where the load switch's output arrives.
 The static drop inside the block is held to 1.6% of each rail at peak power
-(2% at 1.25 times peak), measured from the taps. Sign-off found at most 1.11%
-(VSS, top of run 24 and ``dmc_sw`` of run 20 added), so the chip's own drop
+(2% at 1.25 times peak), measured from the taps. Sign-off found at most 1.10%
+(VSS, top and ``dmc_sw`` of run 31 added), so the chip's own drop
 up to the taps comes on top of that.
 
 Clocks
@@ -591,8 +594,8 @@ Every flip-flop is a scan flip-flop (``sg13g2_sdfrbpq_1``, a few ``_2`` in
 lockup latches are used and the two clocks may shift with any phase. Chain n
 runs from ``scan_in[n]`` to ``scan_out[n]``, and ``scan_out[11:0]`` pass the
 isolation clamps. The lengths are those of the chain files of the layouts
-(``scan_chains.json``), the top's of run 24 and the partition's of the layout
-placed after run 20, which holds the same 6,033 flip-flops as run 20.
+(``scan_chains.json``) of run 31: 6,034 flip-flops in ``dmc_sw`` and 4,136
+in the top.
 
 .. list-table::
    :header-rows: 1
@@ -606,7 +609,7 @@ placed after run 20, which holds the same 6,033 flip-flops as run 20.
      - ``dmc_sw``
      - PD_SW
      - ``clk_pix``
-     - 502 (chains 0, 4 and 8), 503 (the others)
+     - 502 (chains 0 and 6), 503 (the others)
    * - 12 to 17
      - ``dmc_top``
      - PD_AON
@@ -619,7 +622,7 @@ placed after run 20, which holds the same 6,033 flip-flops as run 20.
      - 341
 
 The stitch ends every chain on a flip-flop with a reset, so every scan output
-is known after reset (four-state reset check of the closing run's final
+is known after reset (four-state reset check of the release run's final
 netlists).
 
 .. list-table::
