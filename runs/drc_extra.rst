@@ -75,7 +75,9 @@ Density
 -------
 
 ``make drc-density`` runs the kit's density rules on the top's final GDS,
-which holds no metal or active fill (16 minutes on four cores):
+which holds no metal or active fill. On the release run's GDS it took 13
+minutes at eight threads and gave these figures, the same as a first run of
+its command by hand at four threads:
 
 .. list-table::
    :header-rows: 1
