@@ -116,7 +116,12 @@ the wrong edge, a second top cell, a setup arc 60 ps off).
 Commits after the release
 -------------------------
 
-The commits after 1c6fe20 change documents and run records, and one note of
-the flat-timing check, which had compared the older of the two netlists
-with both routed DEFs and so stood in every full run; it now compares each
-level with its own DEF. The verdicts of the checks are unchanged.
+The commits after 1c6fe20 change documents and run records, and:
+
+- one note of the flat-timing check, which had compared the older of the
+  two netlists with both routed DEFs and so stood in every full run; it now
+  compares each level with its own DEF. The verdicts of the checks are
+  unchanged;
+- ``make drc-extra``, which now runs each level whatever the other found and
+  the kit's SRAMs alone, and the new ``make drc-density``
+  (``runs/drc_extra.rst``). Neither is part of CI or sign-off.
