@@ -4,7 +4,9 @@ Design review
 The table holds the faults that were shown by working concrete cases through
 the design, first as planned and then as written in the specification and the
 interface document, each with its severity, the fix that followed and the test
-or run that covers it.
+or run that covers it. The change of release 1.1 (rows marked Release 1.1) was
+reviewed in the same way before its RTL was written, from the requirements,
+the specification and a description of the change alone.
 
 .. list-table::
    :header-rows: 1
@@ -338,3 +340,63 @@ or run that covers it.
        the clock tree and the budgets, derived from the macro sizes and the
        data flow.
      - Floorplan check in CI against the figures of those sections.
+   * - Release 1.1, frame start in the cycle after a slot-row line: the
+       interface table gives the new frame's line 0 the new set (Z and K[0]
+       after a slot marker), but with a gap below 24 cycles that line is not
+       ready, leaves unchanged and is counted in ``NOTREADY``. Line 1 (r = 1)
+       is the first to use the new set.
+     - medium
+     - The interface document states that the new frame's first line is not
+       ready after such a gap, and the first line that is corrected uses the
+       new set.
+     - Testbench run ``review``, directed test ``slot_frame``: slot marker on
+       the new frame's first line at gap 0, every pixel against the
+       reference model.
+   * - Release 1.1, slot marker on the new frame's first line after an old
+       line cut short: no outcome was given, and the specification's wording
+       of a valid pre-slot line did not say when a line counts as complete,
+       so lines 1 to 15 could be read as corrected against a mixed line.
+     - medium
+     - The interface document gives the outcome (r = 16, no slot correction
+       until the next slot), and states that a line counts as complete when
+       its last pixel is in stage 1 and that each gray level goes to the
+       macro of its own line, so the copy does not depend on the gap.
+     - Testbench run ``review``, directed test ``slot_frame``: complete and
+       cut-short old lines at gap 0 with the slot on the frame start.
+   * - Release 1.1, the bypass selected in the gap before the frame start
+       (a request after the frame's last line): the documents did not say
+       whether the old line's last cycles, still in the pipeline, leave from
+       the corrected path.
+     - medium
+     - The interface document states that the source is chosen for each
+       cycle in stage 0 and travels with it, and that the clamps close only
+       after the last corrected cycle has left.
+     - Testbench run ``review``, directed test ``slot_frame``: the domain
+       request cleared so that the bypass is selected about 5 cycles into
+       the gap.
+   * - Release 1.1, ``rst_pix_n`` in the cycles between the old line and the
+       frame start: "the first frame after the release uses the set that the
+       reset leaves in force" was undefined, and that frame passes the
+       bypass in any case.
+     - medium
+     - The interface document gives the outcome after the release: bypass
+       until the planes are loaded and the domain is on, then the ring's
+       last snapshot or the reset values.
+     - Testbench run ``review``, directed test ``slot_frame``: a pixel reset
+       of the minimum length in the gap.
+   * - Release 1.1, index width: with the next-state r of 5 bits, r = 16
+       reads ``decay[135:128]``, outside the 128-bit port, and gives an
+       unknown value in four-state simulation for every pixel of an r = 16
+       line.
+     - low
+     - The zone and r that select Z and K are 4 bits, so r = 16 reads K[0],
+       which is never used (specification, section Pipeline).
+     - Four-state reset check and the testbench runs on the patched RTL.
+   * - Release 1.1, wording: the set was said to change "while the domain is
+       off", which leaves out SUPPLY and SETTLE, and release 1.0 was said to
+       read Z and K in stage 7, which would give 7 - g affected cycles.
+     - low
+     - The specification names the sequencer states, and release 1.0's read
+       in the cycle in which the pixel is in stage 6 (6 - g cycles).
+     - Directed test ``slot_frame`` on release 1.0's RTL: 6 - g wrong cycles
+       for gaps 0 to 5, none at 6 and 7.

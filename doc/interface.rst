@@ -243,19 +243,66 @@ Any other line leaves unchanged (gain 1, offset 0, no slot correction), and
 ``NOTREADY`` counts it. The sustained rate is one pixel per lane in every cycle
 of a line, with lines of 2,880 / ``LANES`` cycles and 24-cycle gaps.
 
-Two rules on the frame timing apply while the switched domain is on. The block
-does not enforce them, and the table gives the outcome when one is broken.
+Every pixel of a line is corrected with the configuration set that was in
+force when the line started (section Configuration set), whatever the gap
+before the next frame start. This holds down to a frame start in the cycle
+right after the line's last pixel, and for lines that a frame start cuts
+short. A frame start less than 24 idle cycles after the last pixel of a line
+starts a line that is not ready, so the new frame's first line then leaves
+unchanged and ``NOTREADY`` counts it. The cases that meet at such a frame
+start have these outcomes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A ``COMMIT`` whose set is in force from this frame start
+     - The last line of the old frame keeps the old set to its last pixel.
+       The first line of the new frame that is corrected uses the new set.
+   * - ``pix_i_slot`` on the new frame's first line
+     - That line has r = 0 and the next line r = 1, with the new frame's
+       Z and K. The pre-slot line is the old frame's last line if all 2,880
+       of its pixels came, and otherwise r is set to 16 and no line is
+       slot-corrected until the next slot. The old frame's last line keeps
+       its own r and set.
+   * - The pre-slot store
+     - Each line's gray levels g are stored before the slot correction and
+       do not depend on the set. A line counts as complete when its last
+       pixel is in stage 1, and each gray level is written to the macro that
+       its own line was assigned, so the copy is the same for any gap.
+   * - The line before the frame start is not corrected (not ready, outside
+       the frame, or in the bypass)
+     - It leaves unchanged, as for any other line that is not corrected.
+   * - The bypass is selected at this frame start or in the gap before it
+       (the domain goes off)
+     - The source is chosen for each cycle in stage 0 and travels with it,
+       and the clamps close only after the last corrected cycle has left.
+       The old line leaves the corrected path with the old set, and the new
+       frame passes the bypass.
+   * - ``rst_pix_n`` asserted in these cycles
+     - The outputs are low while it is asserted, and no cycle that was in the
+       pipeline when it was asserted leaves later. After the release every
+       cycle passes the bypass until the planes are loaded and the domain is
+       on again. The first corrected frame then uses the ring's last
+       snapshot, or the reset values if the ring has been reset since that
+       snapshot.
+
+Release 1.0 (commit 1c6fe20) differs in one point. It needs at least 6 cycles
+with ``pix_i_valid`` low after the last pixel of a line that lies in the 16
+rows after a slot (r below 16) and before the ``pix_i_line`` of a frame start.
+When that rule is broken, up to 6 of the last cycles of the line, fewer the
+longer the gap, are slot-corrected with the zone gains and decay values of the
+new frame.
+
+One rule on the frame timing applies while the switched domain is on. The
+block does not enforce it, and the table gives the outcome when it is broken.
 
 .. list-table::
    :header-rows: 1
 
    * - Rule
      - Outcome when broken
-   * - After the last pixel of a line that lies in the 16 rows after a slot
-       (r below 16), at least 6 cycles with ``pix_i_valid`` low come before
-       the ``pix_i_line`` of a frame start.
-     - Up to 6 of the last cycles of that line, fewer the longer the gap, are
-       slot-corrected with the zone gains and decay values of the new frame.
    * - After a ``COMMIT``, the next frame that starts has at least
        ``FRAME_LINES`` lines.
      - A frame shorter than ``FRAME_LINES`` may end before its copy point, and

@@ -133,6 +133,19 @@ are kept for repairs.
      - top
      - Clamps, source select, output registers
 
+The zone gain Z[z] and the decay value K[r] of a pixel are taken from the
+active set in the cycle in which the pixel is in stage 0, with the zone and r
+that it gets in stage 1, and travel with it as 16 bits to the slot correction
+multiply. The zone and r are 4 bits there, so r = 16 and pixels past the
+line's end read K[0] and a zone of 0 to 15, which are never used. The active
+set changes only in the cycle in which a frame start enters stage 0, or while
+the sequencer is in OFF, DOWN, SUPPLY or SETTLE with ``dmc_sw`` in reset, so
+every pixel of a line gets the set that was in force when the line started.
+Release 1.0 took Z and K from the active set in the cycle in which the pixel
+was in stage 6, from a zone and an r that travelled with it, so that 6 - g of
+the last cycles of a line took the new frame's values when a frame start came
+g idle cycles after it (g below 6).
+
 Node values depend only on position, so ``node_fetch`` reads the node window
 ahead of the pixels. The window for a line's first pixels is read during the
 gap before it (24 cycles are enough for any ``LANES``). The window holds three
@@ -477,5 +490,9 @@ Partition boundary
      - The partition has work: the root gate stays open
 
 The active set (``frame_lines``, ``zone_gain``, ``decay``) changes only in the
-cycle in which a frame start enters stage 0, and lines are at least 24 cycles
-apart, so no pixel of the previous frame is still in stages 1 to 10 then.
+cycle in which a frame start enters stage 0, or while the sequencer is in OFF,
+DOWN, SUPPLY or SETTLE with ``dmc_sw`` in reset. Pixels
+of the previous line can still be in stages 1 to 10 then, since a frame start
+may follow a line's last pixel in the next cycle. ``zone_gain`` and ``decay``
+are read only for the pixel in stage 0 (section Pipeline), so those pixels
+keep the zone gains and decay values of their own line.
