@@ -90,6 +90,7 @@ build/bench/passed: $(STAMPS)/bench
 # layout of both levels, from flow/layout.mk
 
 include flow/layout.mk
+include flow/eco.mk
 include flow/handoff.mk
 
 # supply taps of the top's grid as the sign-off's power sources; the

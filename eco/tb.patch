@@ -1,6 +1,61 @@
 --- a/tb/dmc_tb.sv
 +++ b/tb/dmc_tb.sv
-@@ -452,26 +452,14 @@
+@@ -95,6 +95,7 @@
+   int notready_reads = 0;
+   int plane_words_taken = 0;
+   int first_pixels = 0;
++  int reset_cycles_checked = 0;
+ 
+   bit failed = 0;
+   int diagnose = 0;
+@@ -144,6 +145,7 @@
+     int gap = 0;
+     int hole_at = -1;
+     int hole = 0;
++    int hole_ring = 0;
+     int stray_at = -1;
+     int frame_id = 0;
+     int number = 0;
+@@ -192,8 +194,10 @@
+     end
+     if (driving != null) begin
+       if (drive_gap > 0) drive_gap--;
+-      else if (drive_index == driving.hole_at && drive_hole > 0) drive_hole--;
+-      else begin
++      // a hole also lasts until ring edge hole_ring
++      else if (drive_index == driving.hole_at && (drive_hole > 0 || ring_edge < driving.hole_ring)) begin
++        if (drive_hole > 0) drive_hole--;
++      end else begin
+         next_valid = 1;
+         if (drive_index == 0) begin
+           next_line = 1;
+@@ -226,6 +230,7 @@
+     plan.gap = gap;
+     plan.hole_at = -1;
+     plan.hole = 0;
++    plan.hole_ring = 0;
+     plan.stray_at = -1;
+     plan.frame_id = frame_id;
+     plan.number = number;
+@@ -395,9 +400,17 @@
+     join_none
+   end
+ 
++  // The transfer between the clocks runs without a break between resets, one
++  // round trip every TRANSFER_RING ring cycles. The rise of pwr_sw_en comes
++  // less than a ring cycle after the ring edge of the round trip that carried
++  // the CTRL write, so that edge gives the phase of every later round trip.
++  localparam int TRANSFER_RING = 6;
++  int transfer_edge = -1;
++
+   always @(posedge pwr_sw_en) if (power_checks) begin
+     if (pwr_sw_en !== 1'b1) fail("pwr_sw_en is unknown");
+     if (!rise_expected) fail("pwr_sw_en rose without a CTRL write that asks for the domain");
++    transfer_edge = ring_edge;
+     rise_expected = 0;
+     rise_optional = 0;
+     power_state = PW_UP;
+@@ -452,26 +465,14 @@
      say("pwr_sw_good dropped");
    endtask
  
@@ -29,7 +84,7 @@
    int short_frame_breaks = 0;
  
    function automatic void check_input_rules();
-@@ -480,14 +468,6 @@
+@@ -480,14 +481,6 @@
      int copy_last;
      if (next_valid && next_line) begin
        if (next_frame) begin
@@ -44,7 +99,7 @@
          if (domain && commit_waiting && commit_covered && rule_lines < models.histories[0].frame_lines) begin
            short_frame_breaks++;
            if (!waive_short_frames)
-@@ -506,12 +486,7 @@
+@@ -506,12 +499,7 @@
          commit_armed = 0;
        end
        rule_lines++;
@@ -57,7 +112,39 @@
      if (!domain) begin
        commit_waiting = 0;
        commit_armed = 0;
-@@ -874,30 +849,10 @@
+@@ -577,6 +565,7 @@
+ 
+   config_t work = '0;
+   bit domain_request = 0;
++  int ctrl_edge = 0;
+   int snapshots_made = 0;
+ 
+   class ring_frame;
+@@ -623,6 +612,7 @@
+     int last = pix_edge + ring_to_pix(17) + 6;
+     case (address)
+       REG_CTRL: begin
++        ctrl_edge = ring_edge;
+         domain_request = data[0];
+         if (data[0]) begin
+           if (power_state == PW_OFF && !rise_expected) begin
+@@ -812,6 +802,7 @@
+   event pix_reset_event;
+ 
+   always @(negedge rst_pix_n) if (power_checks) begin
++    transfer_edge = -1;
+     // pixels in flight are lost
+     for (int slot = 0; slot < 16; slot++) input_taken[slot] = 0;
+     post(EV_POWER_OFF, -1, -1, 0);
+@@ -835,6 +826,7 @@
+   end
+ 
+   always @(negedge rst_ring_n) if (power_checks) begin
++    transfer_edge = -1;
+     post(EV_RING_RESET, pix_edge, pix_edge, 0);
+     commit_waiting = 0;
+     commit_armed = 0;
+@@ -874,30 +866,10 @@
    bit checking = 0;
    int last_pixel_edge = 0;
  
@@ -92,7 +179,15 @@
  
    int out_line_first = -1;
    int out_line_last = 0;
-@@ -1105,9 +1060,6 @@
+@@ -1067,6 +1039,7 @@
+     if (checking) begin
+       checked_cycles++;
+       if (rst_pix_n !== 1'b1) begin
++        reset_cycles_checked++;
+         if ({pix_o_valid, pix_o_line, pix_o_frame, pix_o_slot} !== 4'b0 || pix_o_data !== '0)
+           fail("pix_o is not low during rst_pix_n");
+         if (plane_ready !== 1'b0) fail("plane_ready is not low during rst_pix_n");
+@@ -1105,9 +1078,6 @@
            end
            if (id == fault_skip && source < fault_input_before) begin
              // mixed cycle of a late supply fault
@@ -102,7 +197,7 @@
            end else if (id >= fault_out_from && source < fault_input_before) begin
              checked_bypass_cycles++;
              if (pix_o_data !== input_data[slot])
-@@ -1138,7 +1090,7 @@
+@@ -1138,7 +1108,7 @@
                      $display("  history %0d lane %0d: %s", k, lane, models.histories[k].explain(models.histories[k].predicted_x[source % 16] + lane,
                               input_data[slot][PIXEL_BITS*lane +: PIXEL_BITS]));
                fail($sformatf("pixel data of input cycle %0d fits none of %0d histories; first: %s", source, count, where));
@@ -111,7 +206,7 @@
            end
          end
        end
-@@ -2208,6 +2160,126 @@
+@@ -2208,6 +2178,315 @@
      expect_lines(prior, 48, "frame with the slot after the cut line");
    endtask
  
@@ -128,37 +223,70 @@
 +  endfunction
 +
 +  // 48 lines, short but for line 0, the pre-slot line and line 47, with the
-+  // slot rows lines before line 47 (no slot for rows of -1)
-+  function automatic int add_slot_frame(int rows, int last_cycles, int first_gap);
++  // slot rows lines before line 47 (no slot for rows of -1). A first slot
++  // marks line 0 as well and makes line 1 full.
++  function automatic int add_slot_frame(int rows, int last_cycles, int first_gap, bit first_slot = 0);
 +    int id = frames_planned++;
 +    for (int number = 0; number < 48; number++) begin
 +      int cycles = random.between(8, 16);
++      bit slot = (rows >= 0 && number == 47 - rows) || (first_slot && number == 0);
 +      if (number == 0) cycles = 300;
++      if (first_slot && number == 1) cycles = LINE_CYCLES;
 +      if (rows >= 0 && number == 46 - rows) cycles = LINE_CYCLES;
 +      if (number == 47) cycles = last_cycles;
-+      void'(add_line(id, number, number == 0, rows >= 0 && number == 47 - rows, cycles, number == 0 ? first_gap : MIN_GAP));
++      void'(add_line(id, number, number == 0, slot, cycles, number == 0 ? first_gap : MIN_GAP));
 +    end
 +    return id;
 +  endfunction
 +
++  function automatic void expect_slot_line(string what, int rows, config_t set);
++    foreach (models.histories[k]) begin
++      dmc_model history = models.histories[k];
++      if (!history.line_ready || history.preslot == null || history.rows_since_slot != rows || history.set != set)
++        fail($sformatf("%s is not slot-corrected with r = %0d and its own set: %s", what, rows, history.describe()));
++    end
++  endfunction
++
++  // A request that is in before a complete last line ends drops pwr_sw_en
++  // 14 cycles after the edge that took the last pixel, as DRAIN_IDLE_CYCLES
++  // counts from the idle end. A request that comes later adds its delay.
++  localparam int DRAIN_LINE_CYCLES = 14;
++  localparam int OFF_GAP = 5;
++  localparam int RESET_GAP = 6;
++
 +  // The last line of each trial frame is a slot row, and the next frame
 +  // starts 0 to 7 idle cycles after it with a set committed in the trial
-+  // frame. With the domain already on, FRAME_LINES in force must be 48.
++  // frame. With the domain already on, FRAME_LINES in force must be 48. The
++  // task ends with the domain on again after a pixel reset and a load of its
++  // own.
 +  task automatic run_slot_frame();
 +    int rows_list[3] = '{0, 1, 15};
++    int first_rows[2] = '{0, 15};
 +    int trial_rows[$];
 +    int trial_cycles[$];
 +    int trial_gap[$];
++    bit trial_slot[$];
 +    int frames[$];
 +    config_t sets[$];
++    config_t before_set;
++    config_t after_set;
++    plane_image reload = new_image(0);
++    line_plan held;
 +    int lead;
 +    int expected = 0;
 +    int prior;
++    int kept;
 +    int began;
++    int frame;
++    int following;
++    int first;
++    int ended;
++    int reset_edge;
++    int checked_before;
++    int good;
 +
 +    if (power_state == PW_OFF) begin
 +      plane_image image = new_image(0);
-+      int good;
 +      program_set(random_set(48, 64));
 +      commit();
 +      load_planes(image, STORE_WORDS, 10, 1);
@@ -172,18 +300,29 @@
 +          trial_rows.push_back(rows_list[i]);
 +          trial_cycles.push_back(cut ? random.between(12, LINE_CYCLES - 1) : LINE_CYCLES);
 +          trial_gap.push_back(gap);
++          trial_slot.push_back(0);
 +          expected += trial_cycles[$];
 +        end
++    // gapless frame starts with a slot on the new frame's line 0
++    foreach (first_rows[i])
++      for (int cut = 0; cut < 2; cut++) begin
++        trial_rows.push_back(first_rows[i]);
++        trial_cycles.push_back(cut ? random.between(12, LINE_CYCLES - 1) : LINE_CYCLES);
++        trial_gap.push_back(0);
++        trial_slot.push_back(1);
++        expected += trial_cycles[$] + LINE_CYCLES;
++      end
 +    sets.push_back(next_slot_set(work));
 +    foreach (trial_rows[t]) sets.push_back(next_slot_set(sets[t]));
 +
-+    say("frame starts 0 to 7 cycles after a line with r = 0, 1 and 15, with new zone gains and decay values");
++    say("frame starts 0 to 7 cycles after a line with r = 0, 1 and 15, with new zone gains and decay values, some with a slot on line 0");
 +    began = pix_edge;
 +    program_set(sets[0]);
 +    prior = corrected_lines();
 +    lead = add_slot_frame(-1, random.between(8, 16), MIN_GAP);
-+    foreach (trial_rows[t]) frames.push_back(add_slot_frame(trial_rows[t], trial_cycles[t], t == 0 ? MIN_GAP : trial_gap[t - 1]));
-+    frames.push_back(add_slot_frame(-1, random.between(8, 16), trial_gap[$]));
++    foreach (trial_rows[t])
++      frames.push_back(add_slot_frame(trial_rows[t], trial_cycles[t], t == 0 ? MIN_GAP : trial_gap[t - 1], t > 0 && trial_slot[t - 1]));
++    frames.push_back(add_slot_frame(-1, random.between(8, 16), trial_gap[$], trial_slot[$]));
 +
 +    fork
 +      // each set committed in the frame before the one it is in force for
@@ -202,25 +341,57 @@
 +      // state of the line before each frame start, then the set after it
 +      begin
 +        foreach (trial_rows[t]) begin
-+          int first;
 +          wait_line(frames[t], 47);
 +          if (driven_frame != frames[t] || driven_line != 47) fail("line 47 of a trial frame was missed");
 +          first = driven_line_edge;
 +          watched_first = first;
 +          watched_last = first + trial_cycles[t] - 1;
 +          wait_until(first + 4);
-+          foreach (models.histories[k]) begin
-+            dmc_model history = models.histories[k];
-+            if (!history.line_ready || history.preslot == null || history.rows_since_slot != trial_rows[t] || history.set != sets[t])
-+              fail($sformatf("trial %0d: the line before the frame start is not slot-corrected with r = %0d and its own set: %s",
-+                             t, trial_rows[t], history.describe()));
-+          end
++          expect_slot_line($sformatf("trial %0d: the line before the frame start", t), trial_rows[t], sets[t]);
 +          wait_line(frames[t + 1], 0);
 +          wait_until(driven_line_edge + 4);
 +          foreach (models.histories[k])
 +            if (models.histories[k].set != sets[t + 1])
 +              fail($sformatf("trial %0d: the new set is not in force after the frame start: %s", t, models.histories[k].describe()));
++
++          // line 0 is not ready, and r runs from it only after a whole line
++          if (trial_slot[t]) begin
++            bit whole = trial_cycles[t] == LINE_CYCLES;
++            foreach (models.histories[k]) begin
++              dmc_model history = models.histories[k];
++              if (history.line_ready || history.rows_since_slot != (whole ? 0 : SLOT_ROWS) || (history.preslot != null) != whole)
++                fail($sformatf("trial %0d: line 0 with the slot is ready or has the wrong r: %s", t, history.describe()));
++            end
++            wait_line(frames[t + 1], 1);
++            if (driven_frame != frames[t + 1] || driven_line != 1) fail("line 1 after a slot on line 0 was missed");
++            watched_first = driven_line_edge;
++            watched_last = driven_line_edge + LINE_CYCLES - 1;
++            wait_until(driven_line_edge + 4);
++            if (whole) expect_slot_line($sformatf("trial %0d: line 1 after the slot", t), 1, sets[t + 1]);
++            else foreach (models.histories[k]) begin
++              dmc_model history = models.histories[k];
++              if (!history.line_ready || history.rows_since_slot != SLOT_ROWS || history.set != sets[t + 1])
++                fail($sformatf("trial %0d: line 1 after a slot behind a cut line is not ready or has r below 16: %s", t, history.describe()));
++            end
++          end
 +        end
++      end
++
++      // NOTREADY across each frame start with a slot on line 0
++      begin
++        foreach (trial_rows[t])
++          if (trial_slot[t]) begin
++            int count_before;
++            int count_after;
++            wait_line(frames[t], 2);
++            read_notready(count_before);
++            if (driven_frame != frames[t]) fail("NOTREADY was read after the frame start");
++            wait_line(frames[t + 1], 1);
++            read_notready(count_after);
++            if (driven_frame != frames[t + 1]) fail("NOTREADY was read after the next frame start");
++            if (count_after != count_before + 1)
++              fail($sformatf("trial %0d: NOTREADY went from %0d to %0d over a frame start with a slot on line 0, expected one more", t, count_before, count_after));
++          end
 +      end
 +    join
 +
@@ -228,17 +399,130 @@
 +    pix_cycles(LATENCY + 4);
 +    watched_first = NEVER;
 +    watched_last = NEVER;
-+    say($sformatf("%0d output cycles checked on the lines before the frame starts, %0d expected, %0d trials in %0d pixel cycles",
++    say($sformatf("%0d output cycles checked on the lines around the frame starts, %0d expected, %0d trials in %0d pixel cycles",
 +                  watched_checked, expected, trial_rows.size(), pix_edge - began));
 +    if (watched_checked == 0 || watched_checked < expected)
-+      fail($sformatf("%0d output cycles of the lines before the frame starts were checked, expected %0d", watched_checked, expected));
++      fail($sformatf("%0d output cycles of the lines around the frame starts were checked, expected %0d", watched_checked, expected));
 +    expect_lines(prior, 47 * frames.size(), "frames around the frame starts after slot rows");
++
++    // The CTRL write is sent half a round trip after a round trip of the
++    // transfer, so the round trip after next carries it. Line 47 holds its
++    // last pixel in a hole until that round trip's ring edge. The step to
++    // DRAIN then comes 3 cycles after the edge that takes the pixel, as the
++    // rise of pwr_sw_en came after its own round trip's edge.
++    say($sformatf("domain request cleared in the %0d idle cycles between a line with r = 2 and a frame start", OFF_GAP));
++    began = pix_edge;
++    if (transfer_edge < 0) fail("no rise of pwr_sw_en since the last reset gives the phase of the transfer");
++    before_set = work;
++    after_set = next_slot_set(work);
++    program_set(after_set);
++    prior = corrected_lines();
++    frame = add_slot_frame(2, LINE_CYCLES, MIN_GAP);
++    held = plans[$];
++    held.hole_at = LINE_CYCLES - 1;
++    held.hole_ring = NEVER;
++    following = add_slot_frame(-1, random.between(8, 16), OFF_GAP);
++    wait_line(frame, 1);
++    commit();
++    wait_line(frame, 47);
++    first = driven_line_edge;
++    watched_first = first;
++    watched_last = NEVER;
++    watched_checked = 0;
++    wait_until(first + 4);
++    expect_slot_line("the line before the request", 2, before_set);
++
++    while (driving != held || drive_index != held.hole_at) @(negedge clk_pix);
++    while (ring_queue.size() > 0 || ring_driving != null || ring_idle_left > 0) @(negedge clk_ring);
++    do @(negedge clk_ring); while ((ring_edge - transfer_edge) % TRANSFER_RING != TRANSFER_RING / 2);
++    held.hole_ring = ring_edge + TRANSFER_RING + TRANSFER_RING / 2;
++    ring_write(REG_CTRL, 16'h0000);
++    if (ctrl_edge <= held.hole_ring - TRANSFER_RING || ctrl_edge >= held.hole_ring)
++      fail($sformatf("the CTRL write took effect at ring edge %0d, outside the round trip of edge %0d", ctrl_edge, held.hole_ring));
++
++    while (driven_frame != following) @(negedge clk_pix);
++    ended = last_pixel_edge;
++    watched_last = ended - 1;
++    wait_until(ended + LATENCY + 2);
++    kept = corrected_lines();
++    if (watched_checked < LINE_CYCLES)
++      fail($sformatf("%0d output cycles of the line before the request were checked, expected %0d", watched_checked, LINE_CYCLES));
++    if (kept - prior < 47) fail($sformatf("%0d corrected lines in the frame before the request, expected at least 47", kept - prior));
++    wait_power(PW_OFF, 20000);
++    say($sformatf("last pixel held %0d cycles and taken at edge %0d, frame start at edge %0d, pwr_sw_en fell at edge %0d",
++                  ended - first - LINE_CYCLES, ended, ended + OFF_GAP + 1, last_fall_edge));
++    if (last_fall_edge - ended <= DRAIN_LINE_CYCLES)
++      fail("the request to go off reached the pixel domain before the last line had ended");
++    if (last_fall_edge - ended >= DRAIN_LINE_CYCLES + OFF_GAP)
++      fail("the request to go off reached the pixel domain after the frame start");
++    wait_plans();
++    pix_cycles(LATENCY + 4);
++    watched_first = NEVER;
++    watched_last = NEVER;
++    if (corrected_lines() != kept) fail("a line of the frame after the request left corrected");
++
++    power_up(good);
++    wait_until(corrected_from(good, int'(work.pwr_delay)));
++    say($sformatf("domain off in the gap and on again in %0d pixel cycles", pix_edge - began));
++
++    // the set committed in the frame is the ring's last snapshot, and the
++    // first corrected frame after the reset must use it
++    say($sformatf("rst_pix_n of 40 cycles asserted in the %0d idle cycles between a line with r = 1 and a frame start", RESET_GAP));
++    began = pix_edge;
++    before_set = work;
++    after_set = next_slot_set(work);
++    program_set(after_set);
++    prior = corrected_lines();
++    frame = add_slot_frame(1, LINE_CYCLES, MIN_GAP);
++    following = add_slot_frame(-1, random.between(8, 16), RESET_GAP);
++    wait_line(frame, 1);
++    commit();
++    wait_line(frame, 47);
++    first = driven_line_edge;
++    watched_first = first;
++    watched_last = first + LINE_CYCLES - 1;
++    watched_checked = 0;
++    wait_until(first + 4);
++    expect_slot_line("the line before rst_pix_n", 1, before_set);
++
++    ended = first + LINE_CYCLES;
++    reset_edge = ended + random.between(0, RESET_GAP - 1);
++    while (pix_edge < reset_edge) @(negedge clk_pix);
++    checked_before = reset_cycles_checked;
++    pix_reset(40);
++    kept = corrected_lines();
++    if (reset_cycles_checked - checked_before < 40)
++      fail($sformatf("%0d output cycles were checked during rst_pix_n, expected 40", reset_cycles_checked - checked_before));
++    if (watched_checked < LINE_CYCLES - LATENCY)
++      fail($sformatf("%0d output cycles of the line before rst_pix_n were checked, expected %0d", watched_checked, LINE_CYCLES - LATENCY));
++    // the first input taken after the release leaves LATENCY + 2 edges after it
++    do begin
++      @(negedge clk_pix);
++      if (pix_o_valid !== 1'b0 || pix_o_data !== '0) fail("a cycle from before rst_pix_n left after its release");
++    end while (pix_since_release <= LATENCY);
++    watched_first = NEVER;
++    watched_last = NEVER;
++
++    load_planes(reload, STORE_WORDS, 0, 1);
++    wait_plans();
++    if (kept - prior < 47) fail($sformatf("%0d corrected lines in the frame before rst_pix_n, expected at least 47", kept - prior));
++    if (corrected_lines() != kept) fail("a line after rst_pix_n left corrected before the power-up");
++    power_up(good);
++    wait_until(corrected_from(good, int'(work.pwr_delay)));
++    prior = corrected_lines();
++    frame = add_slot_frame(3, LINE_CYCLES, MIN_GAP);
++    wait_line(frame, 47);
++    wait_until(driven_line_edge + 4);
++    expect_slot_line("line 47 of the first corrected frame after rst_pix_n", 3, after_set);
++    wait_plans();
++    expect_lines(prior, 48, "first corrected frame after rst_pix_n");
++    say($sformatf("rst_pix_n in the gap, reload and power-up in %0d pixel cycles", pix_edge - began));
 +  endtask
 +
    // cases that break the input rules of the frame timing on purpose, with
    // their documented outcomes, and waits that involve the ring
    task automatic run_review();
-@@ -2256,28 +2328,8 @@
+@@ -2256,28 +2535,8 @@
      wait_plans();
      expect_lines(prior, 96, "frames of FRAME_LINES lines after the power-up");
  
@@ -269,7 +553,7 @@
  
      say("reload with a new PLANE_RANGE committed before the LOAD");
      frame = add_frame(48, MIN_GAP, '{-1});
-@@ -2446,7 +2498,7 @@
+@@ -2446,7 +2705,7 @@
    end
  
    function automatic string selected();
@@ -278,7 +562,7 @@
      foreach (names[k])
        if (contains(test, names[k])) return names[k];
      return "";
-@@ -2531,6 +2583,14 @@
+@@ -2531,6 +2790,14 @@
        finish_run();
      end
    end
