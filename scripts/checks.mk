@@ -15,6 +15,8 @@ ISOLATION_NETLISTS ?= $(CHECK_TOP_NETLIST) $(CHECK_SW_NETLIST)
 SCAN_TOP_NETLIST ?= $(CHECK_TOP_NETLIST)
 SCAN_SW_NETLIST ?= $(CHECK_SW_NETLIST)
 TM2_GDS ?= build/pnr/dmc_top/6_final.gds build/pnr/dmc_sw/6_final.gds
+XRESET_DESIGN ?= designs/dmc_top.json
+SCAN_SEARCH ?= build/pnr
 
 CHECK_RUN = SIM_CMD="$(SIM_CMD)" PDK_ROOT=$(PDK_ROOT) CHECK_THREADS=$(CHECK_THREADS) python3
 
@@ -23,15 +25,16 @@ CHECK_RUN = SIM_CMD="$(SIM_CMD)" PDK_ROOT=$(PDK_ROOT) CHECK_THREADS=$(CHECK_THRE
 checks: check-xreset check-isolation check-scan check-tm2 check-upf check-bad
 
 check-xreset: $(XRESET_NETLISTS)
-	$(CHECK_RUN) scripts/xsim_reset.py --out $(CHECKS_DIR)/xreset/rtl
+	$(CHECK_RUN) scripts/xsim_reset.py --design $(XRESET_DESIGN) --out $(CHECKS_DIR)/xreset/rtl
 	$(CHECK_RUN) scripts/xsim_reset.py --out $(CHECKS_DIR)/xreset/netlist $(XRESET_NETLISTS)
 
 check-isolation: $(ISOLATION_NETLISTS)
 	$(CHECK_RUN) scripts/xsim_isolation.py --out $(CHECKS_DIR)/isolation/netlist $(ISOLATION_NETLISTS)
 
 check-scan: $(SCAN_SW_NETLIST) $(SCAN_TOP_NETLIST)
-	$(CHECK_RUN) scripts/scan_shift.py --top dmc_sw --out $(CHECKS_DIR)/scan/dmc_sw $(SCAN_SW_NETLIST)
-	$(CHECK_RUN) scripts/scan_shift.py --top dmc_top --out $(CHECKS_DIR)/scan/dmc_top $(SCAN_TOP_NETLIST) $(SCAN_SW_NETLIST)
+	$(CHECK_RUN) scripts/scan_shift.py --top dmc_sw --search $(SCAN_SEARCH) --out $(CHECKS_DIR)/scan/dmc_sw $(SCAN_SW_NETLIST)
+	$(CHECK_RUN) scripts/scan_shift.py --top dmc_top --search $(SCAN_SEARCH) --out $(CHECKS_DIR)/scan/dmc_top \
+		$(SCAN_TOP_NETLIST) $(SCAN_SW_NETLIST)
 
 check-tm2:
 	$(CHECK_PYTHON) scripts/check_topmetal2.py $(TM2_GDS)

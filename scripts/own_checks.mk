@@ -22,6 +22,7 @@ OWN_SW_DEF ?= $(firstword $(wildcard build/pnr/dmc_sw/6_final.def build/pnr/dmc_
 OWN_SW_LEF ?= build/views/dmc_sw.lef
 OWN_TOP_SYNTH ?= build/syn/dmc_top/dmc_top.v
 OWN_SW_SYNTH ?= build/syn/dmc_sw/dmc_sw.v
+OWN_DESIGN_FILE ?= designs/dmc_top.json
 
 # targets of the specification
 CLOCK_LATENCY_MAX ?= 3.0
@@ -37,10 +38,11 @@ OWN_DESIGN = --instance $(OWN_SW_INSTANCE) --top-netlist $(OWN_TOP_NETLIST) --sw
 FLAT_RUN = $(OWN_RUN) scripts/flat_timing.py $(OWN_DESIGN)
 CLOCK_TREE_RUN = $(OWN_RUN) scripts/clock_tree.py $(OWN_DESIGN) \
 	--max-latency $(CLOCK_LATENCY_MAX) --max-skew $(CLOCK_SKEW_MAX)
-IDLE_POWER_RUN = $(OWN_RUN) scripts/idle_power.py $(OWN_DESIGN) --top-synth $(OWN_TOP_SYNTH) --sw-synth $(OWN_SW_SYNTH) \
+IDLE_POWER_RUN = $(OWN_RUN) scripts/idle_power.py $(OWN_DESIGN) --design $(OWN_DESIGN_FILE) \
+	--top-synth $(OWN_TOP_SYNTH) --sw-synth $(OWN_SW_SYNTH) \
 	--max-ratio-pct $(IDLE_POWER_MAX_PCT)
 
-.PHONY: check-own check-flat check-clock-tree check-idle-power check-own-bad check-own-bad-timing
+.PHONY: check-own check-flat check-clock-tree check-idle-power check-own-bad check-own-bad-timing FORCE
 
 check-own: check-flat check-clock-tree check-idle-power check-own-bad
 
@@ -54,8 +56,13 @@ check-clock-tree:
 	$(CLOCK_TREE_RUN) --corners fast --out $(OWN_DIR)/clock_tree_fast || status=1; \
 	exit $$status
 
-check-idle-power:
-	$(IDLE_POWER_RUN) --out $(OWN_DIR)/idle_power
+# one run of the idle power simulations serves the check and its faulty case
+$(OWN_DIR)/idle_power/status: FORCE
+	mkdir -p $(OWN_DIR)/idle_power
+	$(IDLE_POWER_RUN) --out $(OWN_DIR)/idle_power; echo $$? > $@
+
+check-idle-power: $(OWN_DIR)/idle_power/status
+	exit $$(cat $<)
 
 # Each check must fail on its faulty input with its own verdict, which names
 # the fault, and not because it could not run.
@@ -64,11 +71,9 @@ own_seen_to_fail = mkdir -p $(OWN_BAD); $(1) > $(OWN_BAD)/$(2).log; status=$$?; 
 	echo "$$verdict"; case "$$status $$verdict" in *"cannot run"*) false ;; "1 FAIL $(2): "*"$(3)"*) true ;; *) false ;; esac || \
 	{ echo "$(2) did not fail on its faulty input"; exit 1; }
 
-# The power case takes the simulations of the check-idle-power run, which
-# therefore comes first and takes about nine minutes, so CI runs only the
-# timing cases.
-check-own-bad: check-own-bad-timing
-	$(IDLE_POWER_RUN) --out $(OWN_DIR)/idle_power || true
+# The power case takes the simulations of the idle power run (about nine
+# minutes), so CI runs only the timing cases.
+check-own-bad: check-own-bad-timing $(OWN_DIR)/idle_power/status
 	$(call own_seen_to_fail,$(IDLE_POWER_RUN) --out $(OWN_BAD)/idle_power --reuse $(OWN_DIR)/idle_power \
 		--edit tests/cases/idle_gate_open.tcl,idle_power,idle against)
 

@@ -13,6 +13,7 @@ def main():
     parser.add_argument("netlists", nargs="*",
                         help="netlists of dmc_top and dmc_sw (the RTL of designs/dmc_top.json without any)")
     parser.add_argument("--out", default="build/checks/xreset")
+    parser.add_argument("--design", default="designs/dmc_top.json", help="design file of the RTL run")
     parser.add_argument("--cycles", type=int, default=400, help="clk_pix cycles checked after the resets")
     parser.add_argument("--ring-cycles", type=int, default=64, help="clk_ring cycles checked after the resets")
     parser.add_argument("--seed", type=int, default=1)
@@ -28,7 +29,7 @@ def main():
             design = xsim.require([Path(name).resolve() for name in options.netlists])
             label = " + ".join(path.name for path in design)
         else:
-            design = xsim.rtl_files()
+            design = xsim.rtl_files(options.design)
         defines = ["FUNCTIONAL", f"CHECK_LANES={xsim.lanes(design)}"]
         files = xsim.file_list(out, design + bench, libraries=xsim.cell_models() + xsim.sram_models(),
                                defines=defines)
