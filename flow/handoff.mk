@@ -1,5 +1,11 @@
+# The views are those of release 1.1: the changed partition and release 1.0's
+# top around it. 'make views-1.0' writes release 1.0's into their own folder.
 HANDOFF_DIR := build/views/handoff
 HANDOFF_WORK := build/h_views
+HANDOFF_PNR := $(ECO_PNR)
+HANDOFF_SW_VIEWS := $(ECO_SW_VIEWS)
+HANDOFF_SIGNOFF := build/signoff/{level}_eco
+HANDOFF_TOP_VIEWS_ENV := PARTITION_VIEWS=$(CURDIR)/$(ECO_VIEWS_DIR)
 HANDOFF_STAMPS := $(HANDOFF_WORK)/stamps
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_VIEW_SDC := constraints/dmc_top_func.sdc
@@ -27,12 +33,16 @@ HANDOFF_COPIES := $(patsubst upf/%,$(HANDOFF_DIR)/%,$(wildcard upf/*.upf))
 HANDOFF_FILES := $(HANDOFF_DIR)/dmc_top.gds $(HANDOFF_DIR)/dmc_top.lef $(HANDOFF_DIR)/dmc_top.v \
 	$(HANDOFF_DIR)/dmc_sw.v $(HANDOFF_SPEFS) $(HANDOFF_LIBS) $(HANDOFF_SDCS) $(HANDOFF_COPIES)
 
-.PHONY: views views-check views-check-bad
+.PHONY: views views-check views-check-bad views-1.0
 
 views: views-check
 
+views-1.0: $(SW_VIEWS)
+	$(MAKE) views HANDOFF_DIR=build/views/handoff_1.0 HANDOFF_WORK=build/h_views_1.0 HANDOFF_PNR=$(PNR_DIR) \
+		HANDOFF_SW_VIEWS="$(SW_VIEWS)" HANDOFF_SIGNOFF=build/signoff/{level} HANDOFF_TOP_VIEWS_ENV="$(TOP_VIEWS_ENV)"
+
 # one view of one level in a session: $(call handoff_run,LEVEL,SETTINGS,SDC,VIEW,CORNER,EXTRA)
-handoff_run = $(call pnr_run,$(HANDOFF_WORK)/$(1),flow/handoff_views.tcl,$(2),,$(3),$(PNR_DIR)/$(1)/6_final.odb,\
+handoff_run = $(call pnr_run,$(HANDOFF_WORK)/$(1),flow/handoff_views.tcl,$(2),,$(3),$(HANDOFF_PNR)/$(1)/6_final.odb,\
 	HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR) VIEW_SDC=$(abspath $(3)) VIEW=$(4) CORNER=$(5) $(6),$(4)_$(5))
 
 HANDOFF_SCRIPTS := flow/handoff_views.tcl flow/load.tcl flow/spef_corners.py
@@ -41,11 +51,11 @@ HANDOFF_SCRIPTS := flow/handoff_views.tcl flow/load.tcl flow/spef_corners.py
 # layout flow, whose stages write into the levels' own folders.
 
 $(HANDOFF_STAMPS)/dmc_sw: FORCE
-	@$(STAMP) $@ --text '$(PNR_VERSION)' $(HANDOFF_SCRIPTS) flow/settings_sw.tcl $(SW_HANDOFF_SDC) $(SW_PNR)/6_final.odb
+	@$(STAMP) $@ --text '$(PNR_VERSION)' $(HANDOFF_SCRIPTS) flow/settings_sw.tcl $(SW_HANDOFF_SDC) $(HANDOFF_PNR)/dmc_sw/6_final.odb
 
 $(HANDOFF_STAMPS)/dmc_top: FORCE
 	@$(STAMP) $@ --text '$(PNR_VERSION)' $(HANDOFF_SCRIPTS) flow/settings_top.tcl $(HANDOFF_MODE_SDCS) \
-		$(TOP_PNR)/6_final.odb $(SW_VIEWS)
+		$(HANDOFF_PNR)/dmc_top/6_final.odb $(HANDOFF_SW_VIEWS)
 
 # netlists, the top's abstract and the flow's own extraction of both levels
 
@@ -58,9 +68,9 @@ $(HANDOFF_DIR)/dmc_sw.v $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/dmc_
 $(HANDOFF_DIR)/dmc_top.v $(HANDOFF_DIR)/dmc_top.lef \
 		$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/dmc_top/dmc_top_$(corner).spef) &: $(HANDOFF_STAMPS)/dmc_top
 	mkdir -p $(HANDOFF_DIR)
-	$(call handoff_run,dmc_top,settings_top.tcl,$(HANDOFF_VIEW_SDC),netlist,slow,$(TOP_VIEWS_ENV))
-	$(call handoff_run,dmc_top,settings_top.tcl,$(HANDOFF_VIEW_SDC),lef,slow,$(TOP_VIEWS_ENV))
-	$(call handoff_run,dmc_top,settings_top.tcl,$(HANDOFF_VIEW_SDC),spef,slow,$(TOP_VIEWS_ENV))
+	$(call handoff_run,dmc_top,settings_top.tcl,$(HANDOFF_VIEW_SDC),netlist,slow,$(HANDOFF_TOP_VIEWS_ENV))
+	$(call handoff_run,dmc_top,settings_top.tcl,$(HANDOFF_VIEW_SDC),lef,slow,$(HANDOFF_TOP_VIEWS_ENV))
+	$(call handoff_run,dmc_top,settings_top.tcl,$(HANDOFF_VIEW_SDC),spef,slow,$(HANDOFF_TOP_VIEWS_ENV))
 
 # Sign-off's parasitics stand in for the flow's own where it has extracted
 # the level's final layout, that is, where they are newer than its database.
@@ -71,8 +81,8 @@ $(HANDOFF_SPEFS) &: FORCE $(foreach level,dmc_sw dmc_top,$(foreach corner,$(HAND
 	for level in dmc_sw dmc_top; do \
 	for corner in $(HANDOFF_CORNERS); do \
 	case $$corner in slow) pvt=$(pvt_slow) ;; typ) pvt=$(pvt_typ) ;; fast) pvt=$(pvt_fast) ;; esac; \
-	source=build/signoff/$$level/parasitics/$$pvt.spef; \
-	if [ ! -f $$source ] || [ ! $$source -nt $(PNR_DIR)/$$level/6_final.odb ]; then \
+	source=$(subst {level},$$level,$(HANDOFF_SIGNOFF))/parasitics/$$pvt.spef; \
+	if [ ! -f $$source ] || [ ! $$source -nt $(HANDOFF_PNR)/$$level/6_final.odb ]; then \
 		source=$(HANDOFF_WORK)/$$level/$${level}_$$corner.spef; fi; \
 	echo "$(HANDOFF_DIR)/$${level}_$$pvt.spef from $$source"; \
 	cmp -s $$source $(HANDOFF_DIR)/$${level}_$$pvt.spef || cp $$source $(HANDOFF_DIR)/$${level}_$$pvt.spef || exit 1; \
@@ -101,14 +111,14 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_models,$(corner))))
 # of the sign-off installation that a chip team does not have. The register
 # that stands for the mean clock arrival is picked at the slow corner.
 # $(call handoff_sdc,MODE,VIEW,FILE)
-handoff_sdc = $(call pnr_run,$(HANDOFF_WORK)/dmc_top,flow/handoff_views.tcl,settings_top.tcl,,$(call mode_sdc,$(1)),$(TOP_PNR)/6_final.odb,\
+handoff_sdc = $(call pnr_run,$(HANDOFF_WORK)/dmc_top,flow/handoff_views.tcl,settings_top.tcl,,$(call mode_sdc,$(1)),$(HANDOFF_PNR)/dmc_top/6_final.odb,\
 	HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR) VIEW_SDC="$(abspath $(call mode_sdc,$(1)))" VIEW=$(2) CORNER=slow \
 	MODE_SDC=$(CURDIR)/$(3) PARTITION_VIEWS=$(CURDIR)/$(HANDOFF_PARTITION) \
 	SPEF=$(CURDIR)/$(HANDOFF_DIR)/dmc_top_$(pvt_slow).spef,$(2)_$(1))
 
 # the origin of the functional mode's port budgets at a corner, against the
 # mean clock arrival there: $(call handoff_origin,CORNER)
-handoff_origin = $(call pnr_run,$(HANDOFF_WORK)/dmc_top,flow/handoff_views.tcl,settings_top.tcl,,$(call mode_sdc,func),$(TOP_PNR)/6_final.odb,\
+handoff_origin = $(call pnr_run,$(HANDOFF_WORK)/dmc_top,flow/handoff_views.tcl,settings_top.tcl,,$(call mode_sdc,func),$(HANDOFF_PNR)/dmc_top/6_final.odb,\
 	HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR) VIEW_SDC="$(abspath $(call mode_sdc,func))" VIEW=sdc_origin CORNER=$(1) \
 	MODE_SDC=$(CURDIR)/$(HANDOFF_DIR)/dmc_top_func.sdc PARTITION_VIEWS=$(CURDIR)/$(HANDOFF_PARTITION) \
 	SPEF=$(CURDIR)/$(HANDOFF_DIR)/dmc_top_$(pvt_$(1)).spef,sdc_origin_$(1))
@@ -123,7 +133,7 @@ $(HANDOFF_SDCS) &: $(HANDOFF_DIR)/dmc_top_$(pvt_slow).spef $(HANDOFF_PARTITION)/
 # the top's GDS already holds the partition's layout
 $(HANDOFF_DIR)/dmc_top.gds: FORCE
 	mkdir -p $(HANDOFF_DIR)
-	cmp -s $(TOP_PNR)/6_final.gds $@ || cp $(TOP_PNR)/6_final.gds $@
+	cmp -s $(HANDOFF_PNR)/dmc_top/6_final.gds $@ || cp $(HANDOFF_PNR)/dmc_top/6_final.gds $@
 
 $(HANDOFF_DIR)/%.upf: upf/%.upf
 	mkdir -p $(HANDOFF_DIR)
@@ -134,7 +144,7 @@ $(HANDOFF_DIR)/%.upf: upf/%.upf
 # the final netlists
 
 VIEWS_CHECK = PNR_EXE="$(PNR_EXE)" PLATFORM_DIR=$(PLATFORM_DIR) PDK_ROOT=$(PDK_ROOT) python3 scripts/check_views.py \
-	--def $(TOP_PNR)/6_final.def --threads $(TOOL_THREADS) --tolerance $(VIEWS_TOLERANCE) \
+	--def $(HANDOFF_PNR)/dmc_top/6_final.def --threads $(TOOL_THREADS) --tolerance $(VIEWS_TOLERANCE) \
 	--top-netlist $(HANDOFF_DIR)/dmc_top.v --sw-netlist $(HANDOFF_DIR)/dmc_sw.v \
 	--top-spef '$(HANDOFF_DIR)/dmc_top_{corner}.spef' --sw-spef '$(HANDOFF_DIR)/dmc_sw_{corner}.spef'
 
