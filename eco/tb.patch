@@ -128,7 +128,41 @@
          domain_request = data[0];
          if (data[0]) begin
            if (power_state == PW_OFF && !rise_expected) begin
-@@ -812,6 +802,7 @@
+@@ -679,6 +669,8 @@
+     bit [15:0] value = register_value(address);
+     bit special = address == REG_STATUS || address == REG_NOTREADY;
+     if (node_out.size() != count) fail($sformatf("ring frame of %0d bytes left as %0d bytes", count, node_out.size()));
++    if (node_frame != null && node_frame.bytes != node_bytes)
++      fail($sformatf("ring frame %p went in as %p", node_frame.bytes, node_bytes));
+     for (int index = 0; index < count; index++) begin
+       bit [7:0] replaced = index == 2 ? value[15:8] : value[7:0];
+       ring_bytes_checked++;
+@@ -718,13 +710,23 @@
+     end
+   endfunction
+ 
++  // Frames from concurrent processes are queued one at a time, in the order
++  // of their tickets. A frame queued while another is on the wire was seen
++  // to be started in the middle of it by one simulator's build of the driver.
++  int ring_tickets = 0;
++  int ring_serving = 0;
++
+   task automatic ring_send(ring_frame frame);
+-    int limit = ring_edge + 20000;
++    int ticket = ring_tickets++;
++    int limit;
++    wait (ring_serving == ticket);
++    limit = ring_edge + 20000;
+     ring_queue.push_back(frame);
+     while (!frame.done) begin
+       @(posedge clk_ring);
+       if (ring_edge > limit) fail("a ring frame was never sent");
+     end
++    ring_serving++;
+   endtask
+ 
+   task automatic ring_bytes(bit [7:0] bytes[$], output ring_frame frame);
+@@ -812,6 +814,7 @@
    event pix_reset_event;
  
    always @(negedge rst_pix_n) if (power_checks) begin
@@ -136,7 +170,7 @@
      // pixels in flight are lost
      for (int slot = 0; slot < 16; slot++) input_taken[slot] = 0;
      post(EV_POWER_OFF, -1, -1, 0);
-@@ -835,6 +826,7 @@
+@@ -835,6 +838,7 @@
    end
  
    always @(negedge rst_ring_n) if (power_checks) begin
@@ -144,7 +178,7 @@
      post(EV_RING_RESET, pix_edge, pix_edge, 0);
      commit_waiting = 0;
      commit_armed = 0;
-@@ -874,30 +866,10 @@
+@@ -874,30 +878,10 @@
    bit checking = 0;
    int last_pixel_edge = 0;
  
@@ -179,7 +213,7 @@
  
    int out_line_first = -1;
    int out_line_last = 0;
-@@ -1067,6 +1039,7 @@
+@@ -1067,6 +1051,7 @@
      if (checking) begin
        checked_cycles++;
        if (rst_pix_n !== 1'b1) begin
@@ -187,7 +221,7 @@
          if ({pix_o_valid, pix_o_line, pix_o_frame, pix_o_slot} !== 4'b0 || pix_o_data !== '0)
            fail("pix_o is not low during rst_pix_n");
          if (plane_ready !== 1'b0) fail("plane_ready is not low during rst_pix_n");
-@@ -1105,9 +1078,6 @@
+@@ -1105,9 +1090,6 @@
            end
            if (id == fault_skip && source < fault_input_before) begin
              // mixed cycle of a late supply fault
@@ -197,7 +231,7 @@
            end else if (id >= fault_out_from && source < fault_input_before) begin
              checked_bypass_cycles++;
              if (pix_o_data !== input_data[slot])
-@@ -1138,7 +1108,7 @@
+@@ -1138,7 +1120,7 @@
                      $display("  history %0d lane %0d: %s", k, lane, models.histories[k].explain(models.histories[k].predicted_x[source % 16] + lane,
                               input_data[slot][PIXEL_BITS*lane +: PIXEL_BITS]));
                fail($sformatf("pixel data of input cycle %0d fits none of %0d histories; first: %s", source, count, where));
@@ -206,7 +240,7 @@
            end
          end
        end
-@@ -2208,6 +2178,315 @@
+@@ -2208,6 +2190,317 @@
      expect_lines(prior, 48, "frame with the slot after the cut line");
    endtask
  
@@ -386,7 +420,9 @@
 +            wait_line(frames[t], 2);
 +            read_notready(count_before);
 +            if (driven_frame != frames[t]) fail("NOTREADY was read after the frame start");
++            // the count is at most 16 ring cycles old when read
 +            wait_line(frames[t + 1], 1);
++            pix_cycles(ring_to_pix(24));
 +            read_notready(count_after);
 +            if (driven_frame != frames[t + 1]) fail("NOTREADY was read after the next frame start");
 +            if (count_after != count_before + 1)
@@ -522,7 +558,7 @@
    // cases that break the input rules of the frame timing on purpose, with
    // their documented outcomes, and waits that involve the ring
    task automatic run_review();
-@@ -2256,28 +2535,8 @@
+@@ -2256,28 +2549,8 @@
      wait_plans();
      expect_lines(prior, 96, "frames of FRAME_LINES lines after the power-up");
  
@@ -553,7 +589,7 @@
  
      say("reload with a new PLANE_RANGE committed before the LOAD");
      frame = add_frame(48, MIN_GAP, '{-1});
-@@ -2446,7 +2705,7 @@
+@@ -2446,7 +2719,7 @@
    end
  
    function automatic string selected();
@@ -562,7 +598,7 @@
      foreach (names[k])
        if (contains(test, names[k])) return names[k];
      return "";
-@@ -2531,6 +2790,14 @@
+@@ -2531,6 +2804,14 @@
        finish_run();
      end
    end

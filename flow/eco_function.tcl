@@ -74,10 +74,17 @@ proc port_net {block name} {
   return $net
 }
 
+# The database keeps the brackets of a flattened name escaped, as the
+# netlist's escaped identifiers gave them, and so do the new names: unescaped,
+# the netlist writer takes them for bits of a bus.
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
 proc new_net {block name} {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block [db_name $name]]
   }
   return $net
 }
@@ -88,7 +95,7 @@ foreach net [$block getNets] {
   dict set released_nets [$net getName] 1
 }
 proc fresh_net {block name} {
-  if {[dict exists $::released_nets $name]} {
+  if {[dict exists $::released_nets [db_name $name]]} {
     error "eco: the released layout already holds a net $name"
   }
   return [new_net $block $name]
@@ -163,7 +170,7 @@ set new_registers {}
 foreach register $eco_added_registers {
   lassign $register name master_name q_net
   set master [$db findMaster $scan_family[lindex [split $master_name _] end]]
-  set inst [odb::dbInst_create $block $master $name]
+  set inst [odb::dbInst_create $block $master [db_name $name]]
   [$inst findITerm Q] connect [fresh_net $block $q_net]
   lappend added $inst
   lappend new_registers $inst
@@ -456,12 +463,15 @@ foreach inst $added {
   $inst setLocation [expr {int($x) - [[$inst getMaster] getWidth] / 2}] [expr {int($y) - [[$inst getMaster] getHeight] / 2}]
   $inst setPlacementStatus PLACED
 }
-foreach name [dict keys $released_insts] {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL" && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
+proc lock_placed {block released_insts} {
+  dict for {name record} $released_insts {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
   }
 }
+lock_placed $block $released_insts
 detailed_placement
 proc restore_status {block released_insts} {
   dict for {name record} $released_insts {
@@ -490,7 +500,7 @@ foreach item $tie_pins {
   lassign $::env([expr {$value ? "ECO_TIE_HIGH" : "ECO_TIE_LOW"}]) master output
   if {$chosen eq ""} {
     set chosen [odb::dbInst_create $block [$db findMaster $master] "eco_tie_[llength $ties]"]
-    [$chosen findITerm $output] connect [odb::dbNet_create $block "eco_tie_[llength $ties]"]
+    [$chosen findITerm $output] connect [odb::dbNet_create $block "eco_tie_net_[llength $ties]"]
     $chosen setLocation [expr {int($x)}] [expr {int($y)}]
     $chosen setPlacementStatus PLACED
     lappend ties [list $chosen $value $x $y 0]
@@ -521,6 +531,52 @@ foreach inst $added {
   set displacement [expr {max($displacement, $distance)}]
 }
 puts "eco: [llength $added] cells placed, at most [format %.1f $displacement] um from where their nets pull them"
+
+# A new gate drives its registers through a clock buffer placed among them,
+# since the gate alone is too weak for the clock slew limit.
+set gate_buffers {}
+foreach gate $new_gates {
+  set gclk [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  set x 0.0
+  set y 0.0
+  foreach iterm [$gclk getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend sinks $iterm
+      lassign [pin_place $iterm] px py
+      set x [expr {$x + $px}]
+      set y [expr {$y + $py}]
+    }
+  }
+  set buffer [odb::dbInst_create $block [$db findMaster $::env(ECO_CLOCK_BUFFER)] "[$gate getName]_buffer"]
+  set net [odb::dbNet_create $block "[$gate getName]_buffered"]
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $gclk
+  [$buffer findITerm X] connect $net
+  $gclk setSigType CLOCK
+  $net setSigType CLOCK
+  $buffer setLocation [expr {int($x / [llength $sinks])}] [expr {int($y / [llength $sinks])}]
+  $buffer setPlacementStatus PLACED
+  lappend gate_buffers $buffer
+}
+if {[llength $gate_buffers] > 0} {
+  foreach inst $added {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  lock_placed $block $released_insts
+  detailed_placement
+  foreach inst $added {
+    $inst setPlacementStatus PLACED
+  }
+  restore_status $block $released_insts
+  lappend added {*}$gate_buffers
+}
+puts "eco: [llength $gate_buffers] clock buffers behind the new gates"
 
 # Each new register's clock pin joins the leaf with the nearest sink under its
 # own root (the clock port, or the clock gate that the synthesized netlist
@@ -690,19 +746,11 @@ proc hold_released {block released_insts before value} {
     }
   }
 }
-proc lock_released {block released_insts} {
-  dict for {name record} $released_insts {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-}
 proc repair_changes {block released_insts before} {
   hold_released $block $released_insts $before 1
-  lock_released $block $released_insts
-  repair_design -slew_margin [expr {100 * $::env(LIMIT_MARGIN)}] -cap_margin [expr {100 * $::env(LIMIT_MARGIN)}]
-  repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
+  lock_placed $block $released_insts
+  repair_design -slew_margin [expr {100 * $::env(ECO_LIMIT_MARGIN)}] -cap_margin [expr {100 * $::env(ECO_LIMIT_MARGIN)}]
+  repair_timing -setup -hold -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
   detailed_placement
   restore_status $block $released_insts
   hold_released $block $released_insts $before 0
@@ -763,7 +811,9 @@ route_changes $block $before
 set spef_name eco_function
 source $::env(FLOW_DIR)/extract.tcl
 for {set round 1} {$round <= $::env(ECO_REPAIR_ROUNDS)
-     && ([sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0)} {incr round} {
+     && ([sta::worst_slack -max] < $::env(ECO_SETUP_MARGIN) || [sta::worst_slack -min] < 0
+         || [sta::max_capacitance_check_slack_limit] < $::env(ECO_LIMIT_MARGIN)
+         || [sta::max_slew_check_slack_limit] < $::env(ECO_LIMIT_MARGIN))} {incr round} {
   puts [format "eco: repair round %d from setup %.3f ns, hold %.3f ns" $round [sta::worst_slack -max] [sta::worst_slack -min]]
   set round_before [pin_record $block]
   remove_fillers
@@ -798,6 +848,15 @@ dict for {name record} $released_insts {
   }
 }
 puts "eco: $created cells added, [llength $gone] removed, [llength $resized] resized, $moved moved"
+set file [open $::env(BUILD_DIR)/frozen_except.toml w]
+puts $file "# generated by flow/eco_function.tcl (make eco-route): the released cells that the change removes"
+puts $file "\[frozen\]"
+puts $file "except = \["
+foreach name [lsort $gone] {
+  puts $file "  \"[string map {\\ ""} $name]\","
+}
+puts $file "\]"
+close $file
 set file [open $::env(BUILD_DIR)/eco_function_cells.txt w]
 foreach name [lsort $gone] {
   puts $file "removed $name"

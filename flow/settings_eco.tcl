@@ -29,5 +29,13 @@ set ::env(ECO_TIE_LOW) "sg13g2_tielo L_LO"
 set ::env(ECO_TIE_LOADS) 4
 set ::env(ECO_TIE_REACH) 20
 
-# repair rounds on extracted wires after the first route
+# Repair rounds on extracted wires after the first route, while the changed
+# logic has less than these margins. Sign-off's extraction put the new paths
+# from the table ports 0.35 ns worse than the flow's own, and a load of the
+# changed logic 3% higher.
 set ::env(ECO_REPAIR_ROUNDS) 2
+set ::env(ECO_SETUP_MARGIN) 0.4
+set ::env(ECO_LIMIT_MARGIN) 0.2
+
+# the buffer between a new clock gate and its registers
+set ::env(ECO_CLOCK_BUFFER) sg13g2_buf_8
