@@ -17,6 +17,24 @@ run of release 1.0 (run 31) and from its sign-off runs, unless another
 source is named. The floorplan, the outline and the pin positions have not
 changed since run 24.
 
+Releases
+--------
+
+Release 1.1 changes one outcome at the pixel ports: every pixel of a line is
+corrected with the configuration set in force when its line started, whatever
+the gap before the next frame start (interface document, section Pixel
+stream). Release 1.0 needs at least 6 idle cycles after a line in the 16 rows
+after a slot before a frame start. The change lies inside ``dmc_sw``: the
+pins, the pin order and the outline of both levels, the top's cells and
+wires, the ports' timing budgets and the register map are those of release
+1.0.
+
+The block holds no spare cells, so a change after tapeout cannot be made in
+metal alone. Release 1.1 is an all-layer ECO on release 1.0's routed
+partition: new cells on free sites, every released cell in its place, and
+only the nets whose pins changed routed again (``flow/eco_function.tcl``).
+``make`` still builds release 1.0's databases, which the ECO starts from.
+
 Outline
 -------
 
@@ -653,9 +671,12 @@ Pixel stream rules
 The source must keep the pixel stream rules of the interface document
 (section Pixel stream). A line that is to be corrected needs 2,880 / ``LANES``
 = 576 valid cycles, a gap of at least 24 invalid cycles before its
-``pix_i_line``, and a line count below ``FRAME_LINES``. The two frame timing
-rules of that section's table are not enforced by the block and hold while
-the switched domain is on.
+``pix_i_line``, and a line count below ``FRAME_LINES``. The frame timing rule
+of that section's table (at least ``FRAME_LINES`` lines in the frame after a
+``COMMIT``) is not enforced by the block and holds while the switched domain
+is on. Release 1.0 has a second rule, at least 6 idle cycles between the last
+pixel of a line in the 16 rows after a slot and the ``pix_i_line`` of a frame
+start, which release 1.1 no longer needs.
 
 ``FRAME_LINES`` (48 to 1,080, 1,080 after reset) must equal the number of
 lines in the source's frames. Lines at and after ``FRAME_LINES`` pass
@@ -686,8 +707,9 @@ levels with the release bars. The limits that remain:
 - The timing model differs from flat timing by up to 12 ps, on the
   partition's scan ports (the release run's views at the slow corner), and
   the read-back allows 30 ps.
-- The pixel stream must keep the two frame-timing rules of the interface
-  document (section Pixel stream), which the block does not enforce.
+- The pixel stream must keep the frame-timing rule of the interface document
+  (section Pixel stream), which the block does not enforce, and for release
+  1.0 the second rule that release 1.1 drops.
 - The kit's extra DRC rules found no error in the block's drawing. Their
   off-grid rule flags 18,432 edges of Metal1 pin shapes over the top, all
   inside the kit's SRAM layouts, which it flags alone too.

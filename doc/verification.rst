@@ -284,3 +284,73 @@ and 25 and ``dmc_sw`` 8.
        is claimed. The frame starts tried in that window fail on the RTL
        itself (the two listed misses), so no passing run reaches the
        mutant.
+
+Release 1.1
+-----------
+
+Release 1.1 is verified with the testbench of release 1.0 patched by
+``eco/tb.patch`` and run on the patched RTL (``make eco-source`` writes the
+copy and its design files). The twelve runs keep their names and stimulus. The
+patch changes three things:
+
+- The stimulus no longer asserts the rule of 6 idle cycles before a frame
+  start that follows a line with r below 16, and the waiver of ``review``
+  that checked release 1.0's outcome is gone, so every such pixel is checked
+  against the reference model like any other.
+- The directed test ``slot_frame`` (``run_slot_frame``) runs inside
+  ``review``, in place of that case, and alone with ``+test=slot_frame``.
+- The reference model is unchanged. It computes each pixel from the set in
+  force in the cycle in which the pixel enters, and the set changes only at a
+  frame start, which is the outcome of release 1.1.
+- The ring driver lets one frame onto the wire at a time, in the order the
+  callers asked, and checks that the design received each frame as it was
+  queued. The directed test sends frames from two branches at once, and in
+  the sign-off simulator a read then merged with a write into a frame of five
+  bytes, which the node forwards and does not execute, so the read gave 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Trials of ``slot_frame``
+     - Stimulus and checks
+   * - 48 frame starts behind a slot-row line
+     - r = 0, 1 and 15 on the last line of a frame of 48 lines, that line
+       full (2,880 / ``LANES`` valid cycles) or cut short (12 cycles and
+       more), then 0 to 7 idle cycles before the next frame start. A
+       ``COMMIT`` in each frame changes all 16 zone gains and all 16 decay
+       values for the next frame. The model must show the watched line
+       ready, with a valid pre-slot line, the trial's r and its own set, and
+       the new set in force after the frame start. Every output cycle is
+       compared with the model, and the run fails if fewer cycles of the
+       watched lines were checked than they hold.
+   * - Slot marker on the new frame's first line, gap 0
+     - Old line with r = 0 or 15, complete or cut short. Line 0 must be not
+       ready and counted once in ``NOTREADY``. Line 1 is slot-corrected with
+       r = 1 and the new set after a complete old line, and has r = 16 after
+       a cut one.
+   * - Bypass selected in a gap of 5 cycles
+     - ``domain_req`` cleared so that the sequencer leaves ON 3 cycles after
+       the line's last pixel (``pwr_sw_en`` must fall 15 to 18 cycles after
+       it). The old line leaves the corrected path with the old set, and no
+       line of the new frame is corrected.
+   * - ``rst_pix_n`` of 40 cycles in the gap
+     - Outputs low while it is asserted, nothing from before it leaves
+       later, and after a load and a power-up the first corrected frame uses
+       the set committed before the reset.
+
+On release 1.0's RTL the directed test fails at its first trial (r = 0, full
+line, gap 0), on the sixth cycle before the end of the line, whose pixels come
+out with the new frame's zone gain and decay value::
+
+    BENCH FAIL pixel data of input cycle 15190 fits none of 1 histories; first:
+    line 0 of frame at 15196 (corrected path, not ready, r=1, set 2, planes
+    valid, frame of 48 lines, gap 0) (at 121616.0 ns, pixel cycle 15202, test
+    slot_frame, seed 1)
+
+A copy of the test that counted the wrong cycles instead of stopping found
+6 - g of them for gaps g of 0 to 5 and none for 6 and 7, in every r and line
+length. The same ``review`` run fails there, and the other eleven runs pass on
+release 1.0's RTL with the patched testbench. On the patched RTL every run
+passes. The test alone takes about 195,000 pixel cycles (9 s in the
+simulator), and ``review`` grows from 438,000 to 566,000 cycles.

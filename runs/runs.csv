@@ -131,3 +131,12 @@ run_31,dmc_top,route,make synth LANES=5 (release run 1c6fe20),0.393,0.000,0.066,
 run_31,dmc_top,eco,make synth LANES=5 (release run 1c6fe20),0.186,0.000,0.077,,,,0:04.15,395
 run_31,dmc_top,eco_1,make synth LANES=5 (release run 1c6fe20),0.003,0.000,0.090,,,,0:04.31,396
 run_31,dmc_top,eco_2,make synth LANES=5 (release run 1c6fe20),0.133,0.000,0.131,,,,0:04.28,402
+run_32a,dmc_sw,eco,release 1.1 RTL a (next-state selects),-19.651,-248.116,0.128,,0,,,
+run_32a2,dmc_sw,eco,release 1.1 RTL a with estimated new nets,-4.723,-60.252,0.126,,0,,,
+run_32b,dmc_sw,eco global route,release 1.1 RTL b (two reads a byte),,,,11.91,,,,
+run_32c,dmc_sw,eco global route,release 1.1 RTL b north strip,,,,3.80,,,,
+run_32d,dmc_sw,eco,release 1.1 RTL c (pipelines east),-4.259,,0.123,1.83,0,,,
+run_32e,dmc_sw,eco detailed route,release 1.1 RTL c with kept reads,,,,,17282,,,
+run_32f,dmc_sw,eco,release 1.1 RTL d (net name taken from the released layout),-0.390,-6.980,-0.904,,0,,,
+run_32g,dmc_sw,eco,release 1.1 RTL d,0.146,0.000,0.129,,0,,,
+run_32h,dmc_sw,eco,release 1.1 RTL d (escaped names and a buffer behind each new gate),0.088,0.000,0.131,,0,,,

@@ -38,6 +38,14 @@ step "layout" make ci-layout
 # equivalence of the last netlists with the RTL
 step "equivalence" make equiv-final
 
+# release 1.1: the function checks of the patched partition, the functional
+# ECO on release 1.0's routed partition through detailed routing, and the
+# equivalence of its netlist with the patched RTL
+step "release 1.1 function dmc_sw" bash -c "make eco-source && signoff run signoff/dmc_sw_eco.toml \
+  --only lock,design,bench,coverage,mutants --out build/ci/signoff_dmc_sw_eco -j $threads"
+step "release 1.1 layout" make eco-route
+step "release 1.1 equivalence" make eco-equiv-final
+
 # the own checks on their bad inputs
 step "own checks on bad inputs" make check-bad check-own-bad-timing floorplan-check-case
 
