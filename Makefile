@@ -108,8 +108,10 @@ $(TOP_PNR)/power_sources.toml: $(STAMPS)/power_sources
 include scripts/checks.mk
 include scripts/own_checks.mk
 CHECK_TARGETS ?= checks check-own
+ECO_CHECK_TARGETS ?= check-eco
 
-signoff: signoff-sw signoff-top $(CHECK_TARGETS)
+# release 1.0's levels, then release 1.1's ECO on them (flow/eco.mk)
+signoff: signoff-sw signoff-top signoff-eco $(CHECK_TARGETS) $(ECO_CHECK_TARGETS)
 
 signoff-sw: $(SW_PNR)/6_final.gds
 	signoff run signoff/dmc_sw.toml -j $(TOOL_THREADS) $(SIGNOFF_FLAGS)

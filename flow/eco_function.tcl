@@ -732,6 +732,24 @@ write_def $::env(BUILD_DIR)/eco_placed.def
 
 # Repairs reach only the changed logic: the released cells, and the released
 # nets whose pins the change left alone, are held as they are.
+# A released net that the router took a new way and that now misses its load
+# or slew limit is repaired too.
+proc limit_nets {} {
+  set file $::env(BUILD_DIR)/eco_limits.rpt
+  report_check_types -max_capacitance -max_slew -violators > $file
+  set stream [open $file]
+  set nets {}
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^\s*(\S+/\S+)\s.*VIOLATED} $line -> pin_name]} {
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+      if {$pin ne ""} {
+        lappend nets [get_full_name [get_nets -of_objects $pin]]
+      }
+    }
+  }
+  close $stream
+  return $nets
+}
 proc hold_released {block released_insts before value} {
   dict for {name record} $released_insts {
     set inst [$block findInst $name]
@@ -739,11 +757,17 @@ proc hold_released {block released_insts before value} {
       $inst setDoNotTouch $value
     }
   }
+  set free [expr {$value ? [limit_nets] : {}}]
   set record [pin_record $block]
   dict for {name pins} $record {
     if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
-      [$block findNet $name] setDoNotTouch $value
+      set net [$block findNet $name]
+      $net setDoNotTouch [expr {$value && [lsearch -exact $free [string map {\\ ""} $name]] < 0
+                                && [lsearch -exact $free $name] < 0}]
     }
+  }
+  if {$value && [llength $free] > 0} {
+    puts "eco: [llength $free] nets over their load or slew limit repaired: [lrange $free 0 4]"
   }
 }
 proc repair_changes {block released_insts before} {
