@@ -138,7 +138,8 @@ ECO_CHECK_VARS := CHECKS_DIR=$(ECO_DIR)/checks CHECK_TOP_NETLIST=$(ECO_TOP_PNR)/
 	OWN_SW_SPEF=build/signoff/dmc_sw_eco/parasitics/{corner}.spef \
 	OWN_TOP_DEF=$(ECO_TOP_PNR)/6_final.def OWN_SW_DEF=$(ECO_SW_PNR)/6_final.def OWN_SW_LEF=$(ECO_VIEWS_DIR)/dmc_sw.lef \
 	OWN_SW_SYNTH=$(ECO_SW_NETLIST) OWN_DESIGN_FILE=$(ECO_DESIGNS)/dmc_top.json
-ECO_CHECKS := check-xreset check-isolation check-scan check-tm2 check-upf check-flat check-clock-tree check-idle-power
+ECO_CHECKS := check-xreset check-isolation check-scan check-tm2 check-upf check-flat check-clock-tree check-idle-power \
+	eco-top-unchanged eco-top-unchanged-bad
 
 .PHONY: check-eco
 
@@ -153,3 +154,16 @@ eco-equiv-final: $(ECO_DIR)/eqf/dmc_sw/passed
 $(ECO_DIR)/eqf/dmc_sw/passed: $(ECO_SW_PNR)/6_final.v $(ECO_SW_RTL) tools/equiv.sh
 	$(call equiv,dmc_sw,$(ECO_SW_PNR)/6_final.v,$(ECO_DIR)/eqf/dmc_sw,'clk_pix',$(ECO_SW_RTL))
 	touch $@
+
+# The top's final DEF must equal release 1.0's, since sign-off's frozen check
+# refuses a start equal to the final layout; the faulty case moves one cell.
+.PHONY: eco-top-unchanged eco-top-unchanged-bad
+
+eco-top-unchanged: $(ECO_TOP_PNR)/6_final.def
+	cmp $(TOP_PNR)/6_final.def $(ECO_TOP_PNR)/6_final.def
+	echo "top unchanged: $(ECO_TOP_PNR)/6_final.def equals $(TOP_PNR)/6_final.def"
+
+eco-top-unchanged-bad: $(ECO_TOP_PNR)/6_final.def
+	sed '0,/ + PLACED ( \([0-9]*\) /s// + PLACED ( 1\1 /' $(ECO_TOP_PNR)/6_final.def > $(ECO_DIR)/top_moved.def
+	! cmp -s $(TOP_PNR)/6_final.def $(ECO_DIR)/top_moved.def
+	echo "top unchanged check refuses a DEF with one cell moved"
