@@ -649,6 +649,32 @@ dict for {name root} $clock_roots {
   if {$best eq ""} {
     error "eco: no clock leaf with a load to spare for [$inst getName]"
   }
+
+  # A new gate and the buffer behind it delay its registers by about as much
+  # as ECO_GATE_LEVELS levels of the tree, so the gate joins the tree that
+  # many levels above the leaf, on a net with a load to spare.
+  if {[$inst findITerm GCLK] ne "NULL"} {
+    set path [list $best]
+    set upper $best
+    for {set level 0} {$level < $::env(ECO_GATE_LEVELS)} {incr level} {
+      set driver [driver_of $upper]
+      if {$driver eq "" || ![regexp {^sg13g2_(buf|clkbuf)_} [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set upper [[[$driver getInst] findITerm A] getNet]
+      if {[llength [$upper getBTerms]] > 0} {
+        break
+      }
+      lappend path $upper
+    }
+    foreach net [lreverse $path] {
+      if {[sink_count $net] < $::env(ECO_MAX_FANOUT)} {
+        set best $net
+        break
+      }
+    }
+    puts "eco: clock gate [$inst getName] on [$best getName]"
+  }
   [$inst findITerm CLK] connect $best
 }
 

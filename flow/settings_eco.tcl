@@ -37,5 +37,9 @@ set ::env(ECO_REPAIR_ROUNDS) 2
 set ::env(ECO_SETUP_MARGIN) 0.4
 set ::env(ECO_LIMIT_MARGIN) 0.2
 
-# the buffer between a new clock gate and its registers
+# the buffer between a new clock gate and its registers, and the levels of
+# the clock tree above the leaf that the gate joins: at the slow corner the
+# gate takes about 0.41 ns and the buffer 0.27 ns there, and a level of the
+# tree about 0.2 ns
 set ::env(ECO_CLOCK_BUFFER) sg13g2_buf_8
+set ::env(ECO_GATE_LEVELS) 4

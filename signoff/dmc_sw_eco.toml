@@ -20,3 +20,27 @@ reason = "the change removes the zone and row pipelines of the slot correction a
 [[rebuilt]]
 committed = "signoff/dmc_sw_eco_frozen.toml"
 built = "build/eco/pnr/dmc_sw/frozen_except.toml"
+
+# Ceilings of the change: the patch holds 291 cone cells, 104 flip-flops, two
+# clock gates with their buffers and about 45 tie cells, and repair and
+# antenna diodes add up to as many again; the nets whose pins change are
+# about 1,130, and the router may take as many neighbours a new way.
+[[goal]]
+figure = "cells_added"
+max = 900
+
+[[goal]]
+figure = "cells_removed"
+max = 300
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2500
