@@ -613,7 +613,10 @@ lockup latches are used and the two clocks may shift with any phase. Chain n
 runs from ``scan_in[n]`` to ``scan_out[n]``, and ``scan_out[11:0]`` pass the
 isolation clamps. The lengths are those of the chain files of the layouts
 (``scan_chains.json``) of run 31: 6,034 flip-flops in ``dmc_sw`` and 4,136
-in the top.
+in the top. Release 1.1's ECO takes 40 flip-flops out of the partition's
+chains and inserts 104 where each adds the least wire, so its chains hold
+6,098 flip-flops, 478 to 545 a chain (chain files of run 33); each still ends
+on its released last flip-flop.
 
 .. list-table::
    :header-rows: 1

@@ -137,7 +137,7 @@ ECO_CHECK_VARS := CHECKS_DIR=$(ECO_DIR)/checks CHECK_TOP_NETLIST=$(ECO_TOP_PNR)/
 	OWN_TOP_SPEF=build/signoff/dmc_top_eco/parasitics/{corner}.spef \
 	OWN_SW_SPEF=build/signoff/dmc_sw_eco/parasitics/{corner}.spef \
 	OWN_TOP_DEF=$(ECO_TOP_PNR)/6_final.def OWN_SW_DEF=$(ECO_SW_PNR)/6_final.def OWN_SW_LEF=$(ECO_VIEWS_DIR)/dmc_sw.lef \
-	OWN_SW_SYNTH=$(ECO_SW_NETLIST) OWN_DESIGN_FILE=$(ECO_DESIGNS)/dmc_top.json
+	OWN_SW_SYNTH=$(ECO_SW_NETLIST) OWN_DESIGN_FILE=$(ECO_DESIGNS)/dmc_top.json OWN_CONFIG=signoff/dmc_top_eco.toml
 ECO_CHECKS := check-xreset check-isolation check-scan check-tm2 check-upf check-flat check-clock-tree check-idle-power \
 	eco-top-unchanged eco-top-unchanged-bad
 

@@ -32,10 +32,26 @@ def require(path, what):
 
 
 def configuration(path):
+    """A sign-off configuration with the files that it includes, whose
+    tables and lists add up."""
     try:
-        return tomllib.loads(Path(path).read_text())
+        config = tomllib.loads(Path(path).read_text())
     except (OSError, tomllib.TOMLDecodeError) as error:
         raise CannotRun(f"sign-off configuration {path}: {error}")
+    included = config.pop("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        merge(config, configuration(ROOT / name))
+    return config
+
+
+def merge(config, other):
+    for key, value in other.items():
+        if key not in config:
+            config[key] = value
+        elif isinstance(value, list):
+            config[key] = config[key] + value
+        elif isinstance(value, dict):
+            merge(config[key], value)
 
 
 def kit_macros(config):

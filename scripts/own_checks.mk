@@ -23,6 +23,7 @@ OWN_SW_LEF ?= build/views/dmc_sw.lef
 OWN_TOP_SYNTH ?= build/syn/dmc_top/dmc_top.v
 OWN_SW_SYNTH ?= build/syn/dmc_sw/dmc_sw.v
 OWN_DESIGN_FILE ?= designs/dmc_top.json
+OWN_CONFIG ?= signoff/dmc_top.toml
 
 # targets of the specification
 CLOCK_LATENCY_MAX ?= 3.0
@@ -31,7 +32,7 @@ IDLE_POWER_MAX_PCT ?= 15
 
 OWN_RUN = PNR_EXE="$(PNR_EXE)" SIM_ACTIVITY='$(SIM_ACTIVITY)' PLATFORM_DIR=$(PLATFORM_DIR) PDK_ROOT=$(PDK_ROOT) \
 	THREADS=$(OWN_THREADS) python3
-OWN_DESIGN = --instance $(OWN_SW_INSTANCE) --top-netlist $(OWN_TOP_NETLIST) --sw-netlist $(OWN_SW_NETLIST) \
+OWN_DESIGN = --config $(OWN_CONFIG) --instance $(OWN_SW_INSTANCE) --top-netlist $(OWN_TOP_NETLIST) --sw-netlist $(OWN_SW_NETLIST) \
 	--top-spef '$(OWN_TOP_SPEF)' --sw-spef '$(OWN_SW_SPEF)' --sw-lef $(OWN_SW_LEF) \
 	$(if $(OWN_TOP_DEF),--top-def $(OWN_TOP_DEF)) $(if $(OWN_SW_DEF),--sw-def $(OWN_SW_DEF))
 
