@@ -16,7 +16,7 @@ ECO_TOP_PNR := $(ECO_PNR)/dmc_top
 ECO_VIEWS_DIR := $(ECO_DIR)/views
 ECO_SW_VIEWS := $(patsubst $(VIEWS_DIR)/%,$(ECO_VIEWS_DIR)/%,$(SW_VIEWS))
 
-.PHONY: eco eco-source eco-synth eco-equiv eco-layout eco-route
+.PHONY: eco eco-source eco-synth eco-equiv eco-layout eco-route eco-images
 
 eco: eco-equiv eco-layout
 
@@ -167,3 +167,7 @@ eco-top-unchanged-bad: $(ECO_TOP_PNR)/6_final.def
 	sed '0,/ + PLACED ( \([0-9]*\) /s// + PLACED ( 1\1 /' $(ECO_TOP_PNR)/6_final.def > $(ECO_DIR)/top_moved.def
 	! cmp -s $(TOP_PNR)/6_final.def $(ECO_DIR)/top_moved.def
 	echo "top unchanged check refuses a DEF with one cell moved"
+
+# picture of the changed partition
+eco-images: $(ECO_SW_PNR)/6_final.odb
+	$(call IMAGE_RUN,$(ECO_SW_PNR),,6_final,Metal4 Metal5,runs/dmc_sw_eco_route.png,480)

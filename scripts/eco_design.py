@@ -28,8 +28,10 @@ def main():
     if source.exists():
         shutil.rmtree(source)
     source.mkdir(parents=True)
+    # copies take the time of the copy, so that make sees them newer than the
+    # stamp that asked for them
     for folder in COPIED:
-        shutil.copytree(folder, source / folder)
+        shutil.copytree(folder, source / folder, copy_function=shutil.copy)
     for patch in args.patch:
         result = subprocess.run(["patch", "-p1", "--forward", "--no-backup-if-mismatch", "-d", str(source),
                                  "-i", str(Path(patch).resolve())], capture_output=True, text=True)
