@@ -174,8 +174,11 @@ The two then differ only where the model abstracts:
   timing, the top's own outputs included, while its early delays and its
   setup and hold values agree within 2.5 ps.
 
-The largest differences, model less flat timing, from ``make views`` on the
-final layouts of the release run (run 31) with sign-off's parasitics:
+On release 1.1's views (run 33) the largest differences are +0.011 ns at the
+slow corner, +0.003 ns at the typical and +0.002 ns at the fast one, over the
+same 1,736 arcs. The largest differences, model less flat timing, from ``make
+views`` on the final layouts of release 1.0's release run (run 31) with
+sign-off's parasitics:
 
 .. list-table::
    :header-rows: 1
@@ -702,7 +705,9 @@ levels with the release bars. The limits that remain:
   reference register's clock arrival lies within 9.6 ps of the mean over the
   top's registers and of the register nearest to that mean, at every corner
   and for both clocks; the largest is ``clk_pix`` at the fast corner, where
-  the handed-over budgets start 9.6 ps later than sign-off's.
+  the handed-over budgets start 9.6 ps later than sign-off's. On release
+  1.1's views (run 33) the reference register lies within 2.0 ps of the mean
+  at every corner.
 - The IR drop figures assume the supplies at the taps above. Other feed
   points on the straps have not been analysed.
 - A fall of ``pwr_sw_good`` within the setup window of a ``clk_pix`` edge can

@@ -352,5 +352,12 @@ A copy of the test that counted the wrong cycles instead of stopping found
 6 - g of them for gaps g of 0 to 5 and none for 6 and 7, in every r and line
 length. The same ``review`` run fails there, and the other eleven runs pass on
 release 1.0's RTL with the patched testbench. On the patched RTL every run
-passes. The test alone takes about 195,000 pixel cycles (9 s in the
-simulator), and ``review`` grows from 438,000 to 566,000 cycles.
+passes, in the project's simulator and in sign-off's. The test alone takes
+about 195,000 pixel cycles (9 s in the simulator), and ``review`` grows from
+438,000 to 566,000 cycles, so the twelve runs now take 43 to 46 s together,
+over the 40 s that sign-off asks for.
+
+Sign-off of release 1.1 (run 33) gives the same mutant survivors as release
+1.0: ``dmc_sw`` 29 of 30 and 20 of 20 in control logic, with 549 of 549 lines
+and 235 of 235 branches covered; the top 27 of 30 and 20 of 20, with 99.5%
+of lines and 98.1% of branches.

@@ -107,3 +107,85 @@ each fixed in the ECO stage or the testbench patch before the next run:
      - Two branches of the directed test queued ring frames at once, and a
        read merged with a write; the driver now sends one frame at a time
        and checks each as received
+
+Run 33: the candidate
+---------------------
+
+Run 33 is the last ECO (``make eco-layout`` on the main build, whose release
+1.0 DEFs and netlists equal those of release 1.0's release run byte for
+byte), its two sign-off runs with ``--record`` and ``make check-eco``, all at
+``TOOL_THREADS`` = 8. The two new clock gates join the tree on
+``clknet_4_4__f_clk_pix``; the ECO stage ends at setup +0.190 ns and hold
++0.129 ns on the flow's extraction, with no router or antenna violation.
+Sign-off's report lines (``runs/signoff/eco_run_33.txt``)::
+
+    SIGNOFF PASS dmc_sw_eco: 31 passed; not applicable: levels, faults, record
+    SIGNOFF OPEN dmc_top_eco (not signed off): 31 passed; open: frozen; not applicable: faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (run 31)
+     - Release 1.1 (run 33)
+   * - Setup slack, ``dmc_sw`` and top (sign-off, slow corner)
+     - +0.204, +0.143 ns
+     - +0.135, +0.143 ns
+   * - Hold slack, ``dmc_sw`` and top
+     - +0.108, +0.124 ns
+     - +0.111, +0.124 ns
+   * - Flat setup and hold over both levels (``check-flat``)
+     - +0.078, +0.026 ns
+     - +0.069, +0.052 ns
+   * - ``clk_pix`` insertion and skew, both levels, slow corner
+     - 2.198 to 2.651 ns, 0.453 ns
+     - 2.198 to 2.662 ns, 0.464 ns
+   * - ``clk_pix`` insertion and skew, both levels, fast corner
+     - 0.923 to 1.233 ns, 0.310 ns
+     - 0.923 to 1.248 ns, 0.325 ns
+   * - Skew at ``dmc_sw`` alone (sign-off figure)
+     - 0.266 ns
+     - 0.404 ns
+   * - Power at the peak, top and ``dmc_sw`` (typical corner)
+     - 153.76, 111.34 mW
+     - 154.27, 111.86 mW
+   * - Idle power (``check-idle-power``)
+     - 11.515 of 128.314 mW, 9.0%
+     - 11.516 of 128.723 mW, 8.9%
+   * - IR drop, top: VDD_AON, VDD_SW, VSS
+     - 0.68%, 0.74%, 0.94%
+     - 0.68%, 0.75%, 0.94%
+   * - IR drop, ``dmc_sw``: VDD_SW, VSS
+     - 0.10%, 0.16%
+     - 0.10%, 0.16%
+   * - IR drop over both levels at 1.25 times peak
+     - 0.85%, 1.05%, 1.38%
+     - 0.85%, 1.06%, 1.38%
+   * - ``dmc_sw`` placed cells, cell area, utilization
+     - 90,013, 1,241,296 um2, 66.1%
+     - 90,409, 1,248,654 um2, 66.3%
+   * - ``dmc_sw`` flip-flops, scan chains
+     - 6,034, 502 to 503 a chain
+     - 6,098, 478 to 545 a chain
+   * - ``dmc_sw`` wire length
+     - 5,585,967 um
+     - 5,706,420 um
+   * - Cells added, removed, moved, resized; nets routed again
+     - 
+     - 671, 275, 0, 0; 2,204 (sign-off ``frozen``)
+
+Every own check passed on release 1.1's layouts: four-state reset on the RTL
+and both final netlists, isolation with every net of ``u_sw`` unknown
+(141,120 bypass pixels equal to the model), scan shift through all 32 chains
+(12 in ``dmc_sw`` of 478 to 545 flip-flops), power intent on the synthesized
+and final netlists, no TopMetal2 shape in either GDS, flat timing, the clock
+trees at both corners, idle power, and ``eco-top-unchanged`` with its faulty
+case. ``make views`` read back release 1.1's views: each mode's SDC written
+again unchanged, the timing models within +0.011 ns (slow), +0.003 ns (typ)
+and +0.002 ns (fast) of flat timing over 1,736 arcs, the budgets' origin
+within 2.0 ps of the mean clock arrival at every corner; ``make
+views-check-bad`` fails all three faulty views.
+
+Not done in run 33: the release run from a clean checkout, the kit's extra
+DRC rules and density run on release 1.1's GDS, and ``--release`` on the
+configurations.

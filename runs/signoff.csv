@@ -17,6 +17,24 @@ dmc_sw,setup_slack_ns,0.203722
 dmc_sw,synth_cells,79812
 dmc_sw,timed_endpoints,27780
 dmc_sw,wire_length_um,5.58597e+06
+dmc_sw_eco,bench_idle_from_ns,989916
+dmc_sw_eco,bench_idle_to_ns,1.00592e+06
+dmc_sw_eco,bench_lane_throughput_pct,100
+dmc_sw_eco,bench_latency_cycles,12
+dmc_sw_eco,bench_peak_from_ns,450220
+dmc_sw_eco,bench_peak_to_ns,469420
+dmc_sw_eco,cell_area_um2,1.24865e+06
+dmc_sw_eco,core_area_um2,3.23123e+06
+dmc_sw_eco,die_area_um2,3.2568e+06
+dmc_sw_eco,excepted_endpoints,0
+dmc_sw_eco,exceptions,4
+dmc_sw_eco,hold_slack_ns,0.111495
+dmc_sw_eco,period_ns,8
+dmc_sw_eco,power_mw,111.858
+dmc_sw_eco,setup_slack_ns,0.134709
+dmc_sw_eco,synth_cells,79113
+dmc_sw_eco,timed_endpoints,28040
+dmc_sw_eco,wire_length_um,5.70642e+06
 dmc_top,bench_idle_from_ns,989916
 dmc_top,bench_idle_to_ns,1.00592e+06
 dmc_top,bench_lane_throughput_pct,100
@@ -36,3 +54,22 @@ dmc_top,setup_slack_ns,0.142938
 dmc_top,synth_cells,10117
 dmc_top,timed_endpoints,39310
 dmc_top,wire_length_um,3.02208e+06
+dmc_top_eco,bench_idle_from_ns,989916
+dmc_top_eco,bench_idle_to_ns,1.00592e+06
+dmc_top_eco,bench_lane_throughput_pct,100
+dmc_top_eco,bench_latency_cycles,12
+dmc_top_eco,bench_peak_from_ns,450220
+dmc_top_eco,bench_peak_to_ns,469420
+dmc_top_eco,cell_area_um2,406716
+dmc_top_eco,core_area_um2,6.56741e+06
+dmc_top_eco,die_area_um2,6.798e+06
+dmc_top_eco,excepted_endpoints,8414
+dmc_top_eco,exceptions,33
+dmc_top_eco,hold_slack_ns,0.124302
+dmc_top_eco,max_delays_ns,28
+dmc_top_eco,period_ns,8
+dmc_top_eco,power_mw,154.272
+dmc_top_eco,setup_slack_ns,0.142938
+dmc_top_eco,synth_cells,10117
+dmc_top_eco,timed_endpoints,39310
+dmc_top_eco,wire_length_um,3.02208e+06
