@@ -186,6 +186,18 @@ and +0.002 ns (fast) of flat timing over 1,736 arcs, the budgets' origin
 within 2.0 ps of the mean clock arrival at every corner; ``make
 views-check-bad`` fails all three faulty views.
 
-Not done in run 33: the release run from a clean checkout, the kit's extra
-DRC rules and density run on release 1.1's GDS, and ``--release`` on the
-configurations.
+Release 1.0's final DEFs and netlists of the main build, whose floorplan,
+power grid and placement stages of ``dmc_sw`` ran again in this session and
+gave the same databases, equal release 1.0's release run byte for byte
+(``cmp`` against the release run's files; SHA-256 beginning ``aa49de17``
+and ``fa2a297c`` for the DEFs of ``dmc_sw`` and the top, ``6fd8d00d`` and
+``d49fb5bb`` for their netlists). ``make signoff`` as a whole, release 1.0
+and 1.1 together, was not run in this form; its parts ran one by one.
+
+``signoff run signoff/dmc_sw_eco.toml --release`` on the same files then
+gave SIGNOFF PASS dmc_sw_eco: 32 passed, its ``record`` check against the
+committed figures included. ``--release`` on ``dmc_top_eco`` would refuse
+the open row and was not run.
+
+Not done in run 33: the release run from a clean checkout, and the kit's extra
+DRC rules and density run on release 1.1's GDS.
