@@ -140,3 +140,4 @@ run_32e,dmc_sw,eco detailed route,release 1.1 RTL c with kept reads,,,,,17282,,,
 run_32f,dmc_sw,eco,release 1.1 RTL d (net name taken from the released layout),-0.390,-6.980,-0.904,,0,,,
 run_32g,dmc_sw,eco,release 1.1 RTL d,0.146,0.000,0.129,,0,,,
 run_32h,dmc_sw,eco,release 1.1 RTL d (escaped names and a buffer behind each new gate),0.088,0.000,0.131,,0,,,
+run_33,dmc_sw,eco,release 1.1 candidate (gates four levels above the leaf),0.190,0.000,0.129,,0,1248654,,
