@@ -307,6 +307,9 @@ patch changes three things:
   queued. The directed test sends frames from two branches at once, and in
   the sign-off simulator a read then merged with a write into a frame of five
   bytes, which the node forwards and does not execute, so the read gave 0.
+  A waiting caller wakes on an event that the previous frame's caller
+  raises. A first version waited on the count of frames served, and that
+  level wait made every run three times slower in sign-off's simulator.
 
 .. list-table::
    :header-rows: 1
@@ -353,9 +356,13 @@ A copy of the test that counted the wrong cycles instead of stopping found
 length. The same ``review`` run fails there, and the other eleven runs pass on
 release 1.0's RTL with the patched testbench. On the patched RTL every run
 passes, in the project's simulator and in sign-off's. The test alone takes
-about 195,000 pixel cycles (9 s in the simulator), and ``review`` grows from
-438,000 to 566,000 cycles, so the twelve runs now take 43 to 46 s together,
-over the 40 s that sign-off asks for.
+about 195,000 pixel cycles, and ``review`` grows from 438,000 to 566,000
+cycles. With the level wait of the first ring driver the twelve runs took 46
+to 48 s together in sign-off's simulator (run 33), over the 40 s that sign-off
+asks for; with the event they take 15 s there (sign-off's bench check alone,
+on the main build), against 22 s for release 1.0's testbench on release 1.0's
+RTL. The failure on release 1.0's RTL above was seen again, the same cycle,
+with the event-driven ring driver.
 
 Sign-off of release 1.1 (run 33) gives the same mutant survivors as release
 1.0: ``dmc_sw`` 29 of 30 and 20 of 20 in control logic, with 549 of 549 lines

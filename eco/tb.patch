@@ -137,21 +137,24 @@
      for (int index = 0; index < count; index++) begin
        bit [7:0] replaced = index == 2 ? value[15:8] : value[7:0];
        ring_bytes_checked++;
-@@ -718,13 +710,23 @@
+@@ -718,13 +710,27 @@
      end
    endfunction
  
 +  // Frames from concurrent processes are queued one at a time, in the order
 +  // of their tickets. A frame queued while another is on the wire was seen
 +  // to be started in the middle of it by one simulator's build of the driver.
++  // A waiting sender wakes on ring_served, not on a level wait: a wait on
++  // the count made every run of that simulator's build three times slower.
 +  int ring_tickets = 0;
 +  int ring_serving = 0;
++  event ring_served;
 +
    task automatic ring_send(ring_frame frame);
 -    int limit = ring_edge + 20000;
 +    int ticket = ring_tickets++;
 +    int limit;
-+    wait (ring_serving == ticket);
++    while (ring_serving != ticket) @(ring_served);
 +    limit = ring_edge + 20000;
      ring_queue.push_back(frame);
      while (!frame.done) begin
@@ -159,10 +162,11 @@
        if (ring_edge > limit) fail("a ring frame was never sent");
      end
 +    ring_serving++;
++    ->ring_served;
    endtask
  
    task automatic ring_bytes(bit [7:0] bytes[$], output ring_frame frame);
-@@ -812,6 +814,7 @@
+@@ -812,6 +818,7 @@
    event pix_reset_event;
  
    always @(negedge rst_pix_n) if (power_checks) begin
@@ -170,7 +174,7 @@
      // pixels in flight are lost
      for (int slot = 0; slot < 16; slot++) input_taken[slot] = 0;
      post(EV_POWER_OFF, -1, -1, 0);
-@@ -835,6 +838,7 @@
+@@ -835,6 +842,7 @@
    end
  
    always @(negedge rst_ring_n) if (power_checks) begin
@@ -178,7 +182,7 @@
      post(EV_RING_RESET, pix_edge, pix_edge, 0);
      commit_waiting = 0;
      commit_armed = 0;
-@@ -874,30 +878,10 @@
+@@ -874,30 +882,10 @@
    bit checking = 0;
    int last_pixel_edge = 0;
  
@@ -213,7 +217,7 @@
  
    int out_line_first = -1;
    int out_line_last = 0;
-@@ -1067,6 +1051,7 @@
+@@ -1067,6 +1055,7 @@
      if (checking) begin
        checked_cycles++;
        if (rst_pix_n !== 1'b1) begin
@@ -221,7 +225,7 @@
          if ({pix_o_valid, pix_o_line, pix_o_frame, pix_o_slot} !== 4'b0 || pix_o_data !== '0)
            fail("pix_o is not low during rst_pix_n");
          if (plane_ready !== 1'b0) fail("plane_ready is not low during rst_pix_n");
-@@ -1105,9 +1090,6 @@
+@@ -1105,9 +1094,6 @@
            end
            if (id == fault_skip && source < fault_input_before) begin
              // mixed cycle of a late supply fault
@@ -231,7 +235,7 @@
            end else if (id >= fault_out_from && source < fault_input_before) begin
              checked_bypass_cycles++;
              if (pix_o_data !== input_data[slot])
-@@ -1138,7 +1120,7 @@
+@@ -1138,7 +1124,7 @@
                      $display("  history %0d lane %0d: %s", k, lane, models.histories[k].explain(models.histories[k].predicted_x[source % 16] + lane,
                               input_data[slot][PIXEL_BITS*lane +: PIXEL_BITS]));
                fail($sformatf("pixel data of input cycle %0d fits none of %0d histories; first: %s", source, count, where));
@@ -240,7 +244,7 @@
            end
          end
        end
-@@ -2208,6 +2190,317 @@
+@@ -2208,6 +2194,317 @@
      expect_lines(prior, 48, "frame with the slot after the cut line");
    endtask
  
@@ -558,7 +562,7 @@
    // cases that break the input rules of the frame timing on purpose, with
    // their documented outcomes, and waits that involve the ring
    task automatic run_review();
-@@ -2256,28 +2549,8 @@
+@@ -2256,28 +2553,8 @@
      wait_plans();
      expect_lines(prior, 96, "frames of FRAME_LINES lines after the power-up");
  
@@ -589,7 +593,7 @@
  
      say("reload with a new PLANE_RANGE committed before the LOAD");
      frame = add_frame(48, MIN_GAP, '{-1});
-@@ -2446,7 +2719,7 @@
+@@ -2446,7 +2723,7 @@
    end
  
    function automatic string selected();
@@ -598,7 +602,7 @@
      foreach (names[k])
        if (contains(test, names[k])) return names[k];
      return "";
-@@ -2531,6 +2804,14 @@
+@@ -2531,6 +2808,14 @@
        finish_run();
      end
    end
