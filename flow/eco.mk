@@ -171,3 +171,15 @@ eco-top-unchanged-bad: $(ECO_TOP_PNR)/6_final.def
 # picture of the changed partition
 eco-images: $(ECO_SW_PNR)/6_final.odb
 	$(call IMAGE_RUN,$(ECO_SW_PNR),,6_final,Metal4 Metal5,runs/dmc_sw_eco_route.png,480)
+
+# the kit's extra DRC rules and density on release 1.1's GDS, as for release
+# 1.0's (flow/layout.mk), in a folder of their own; make -j3 runs the levels
+# side by side
+.PHONY: drc-extra-eco drc-density-eco
+ECO_DRC = DRC_SW_GDS=$(ECO_SW_PNR)/6_final.gds DRC_TOP_GDS=$(ECO_TOP_PNR)/6_final.gds DRC_EXTRA_DIR=build/drc_extra_eco
+
+drc-extra-eco: $(ECO_SW_PNR)/6_final.gds $(ECO_TOP_PNR)/6_final.gds
+	$(MAKE) drc-extra $(ECO_DRC)
+
+drc-density-eco: $(ECO_TOP_PNR)/6_final.gds
+	$(MAKE) drc-density $(ECO_DRC)

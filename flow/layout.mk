@@ -17,7 +17,8 @@ SW_SCRIPTS := $(LAYOUT_COMMON) flow/settings_sw.tcl flow/extract.tcl flow/spef_c
 TOP_SCRIPTS := $(LAYOUT_COMMON) flow/settings_top.tcl flow/extract.tcl flow/spef_corners.py
 
 .PHONY: layout floorplan place partition-views cts route final gds layout-check floorplan-check-case layout-images \
-	route-check early early-sw early-top ci-layout clock-report drc-extra drc-density
+	route-check early early-sw early-top ci-layout clock-report drc-extra drc-density \
+	drc-extra-dmc_sw drc-extra-dmc_top drc-extra-srams
 
 layout: gds layout-check
 
@@ -215,23 +216,31 @@ layout-images: $(SW_PNR)/6_final.odb $(TOP_PNR)/6_final.odb
 # SRAM layouts are checked alone for the off-grid rule that flags their pins,
 # and the rules that each run found are printed at the end.
 DRC_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
-DRC_EXTRA_DIR := build/drc_extra
+DRC_EXTRA_DIR ?= build/drc_extra
+DRC_SW_GDS ?= $(SW_PNR)/6_final.gds
+DRC_TOP_GDS ?= $(TOP_PNR)/6_final.gds
 DRC_SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 DRC_RUN = $(or $(PYTHON_EXE),python3) $(DRC_DECK)
 
-drc-extra: $(SW_PNR)/6_final.gds $(TOP_PNR)/6_final.gds
-	mkdir -p $(DRC_EXTRA_DIR)
-	-$(DRC_RUN) --path=$(SW_PNR)/6_final.gds --topcell=dmc_sw \
-		--run_dir=$(CURDIR)/$(DRC_EXTRA_DIR)/dmc_sw --mp=2 --no_density > $(DRC_EXTRA_DIR)/dmc_sw.log 2>&1
-	-$(DRC_RUN) --path=$(TOP_PNR)/6_final.gds --topcell=dmc_top \
-		--run_dir=$(CURDIR)/$(DRC_EXTRA_DIR)/dmc_top --mp=2 --no_density > $(DRC_EXTRA_DIR)/dmc_top.log 2>&1
-	-$(foreach sram,$(DRC_SRAMS),$(DRC_RUN) --path=$(KIT_REF)/sg13g2_sram/gds/$(sram).gds --topcell=$(sram) \
-		--table=offgrid --run_dir=$(CURDIR)/$(DRC_EXTRA_DIR)/$(sram) > $(DRC_EXTRA_DIR)/$(sram).log 2>&1;)
+# one target a level, so that make -j runs them side by side
+drc-extra: drc-extra-dmc_sw drc-extra-dmc_top drc-extra-srams
 	grep -H "Violated rules\|errors for\|Total DRC Run time" $(DRC_EXTRA_DIR)/*.log
 
-# the kit's density rules on the top's final GDS, which holds no fill
-drc-density: $(TOP_PNR)/6_final.gds
+drc-extra-dmc_sw: $(DRC_SW_GDS)
+drc-extra-dmc_top: $(DRC_TOP_GDS)
+drc-extra-dmc_sw drc-extra-dmc_top:
 	mkdir -p $(DRC_EXTRA_DIR)
-	-$(DRC_RUN) --path=$(TOP_PNR)/6_final.gds --topcell=dmc_top --run_dir=$(CURDIR)/$(DRC_EXTRA_DIR)/density \
+	-$(DRC_RUN) --path=$< --topcell=$(@:drc-extra-%=%) \
+		--run_dir=$(CURDIR)/$(DRC_EXTRA_DIR)/$(@:drc-extra-%=%) --mp=2 --no_density > $(DRC_EXTRA_DIR)/$(@:drc-extra-%=%).log 2>&1
+
+drc-extra-srams:
+	mkdir -p $(DRC_EXTRA_DIR)
+	-$(foreach sram,$(DRC_SRAMS),$(DRC_RUN) --path=$(KIT_REF)/sg13g2_sram/gds/$(sram).gds --topcell=$(sram) \
+		--table=offgrid --run_dir=$(CURDIR)/$(DRC_EXTRA_DIR)/$(sram) > $(DRC_EXTRA_DIR)/$(sram).log 2>&1;)
+
+# the kit's density rules on the top's final GDS, which holds no fill
+drc-density: $(DRC_TOP_GDS)
+	mkdir -p $(DRC_EXTRA_DIR)
+	-$(DRC_RUN) --path=$< --topcell=dmc_top --run_dir=$(CURDIR)/$(DRC_EXTRA_DIR)/density \
 		--density_only --density_thr=$(TOOL_THREADS) > $(DRC_EXTRA_DIR)/density.log 2>&1
 	grep "Density % =" $(DRC_EXTRA_DIR)/density/*.log
