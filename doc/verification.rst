@@ -364,7 +364,7 @@ on the main build), against 22 s for release 1.0's testbench on release 1.0's
 RTL. The failure on release 1.0's RTL above was seen again, the same cycle,
 with the event-driven ring driver.
 
-Sign-off of release 1.1 (run 33) gives the same mutant survivors as release
-1.0: ``dmc_sw`` 29 of 30 and 20 of 20 in control logic, with 549 of 549 lines
-and 235 of 235 branches covered; the top 27 of 30 and 20 of 20, with 99.5%
-of lines and 98.1% of branches.
+Sign-off of release 1.1 (run 33, and again its release run, run 34) gives
+the same mutant survivors as release 1.0: ``dmc_sw`` 29 of 30 and 20 of 20 in
+control logic, with 549 of 549 lines and 235 of 235 branches covered; the
+top 27 of 30 and 20 of 20, with 99.5% of lines and 98.1% of branches.

@@ -118,3 +118,41 @@ windows lie below the local minimum of 25% on Metal1 to Metal4 (4, 30, 18
 and 7 windows). TopMetal2 is empty, as the block's routing rules require.
 These are the rules that fill meets; the block hands its fill and density
 to chip integration.
+
+Release 1.1
+-----------
+
+``make -j3 drc-extra-eco`` and ``make drc-density-eco`` ran the same rules on
+release 1.1's GDS of the main build (run 33's ECO). Those GDS files equal the
+release run's of 1.1 (run 34) record for record apart from the dates of
+their library and structure records (SHA-256 of each file with those dates
+set to zero). The two levels ran side by side, two tables at a time each,
+beside the release run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - GDS
+     - Rules, time
+     - Result
+   * - ``dmc_sw``
+     - 862, 87 minutes
+     - no error in the drawing; 7,168 ``metal1_pin_Offgrid`` markers, 1,024
+       in the 512 x 64 macro's own cell and 6,144 in ``dmc_sw``, inside the
+       SRAM instances as in release 1.0
+   * - ``dmc_top``
+     - 862, 127 minutes
+     - no error in the drawing, the extra rules included; 18,432
+       ``metal1_pin_Offgrid`` markers, 10,240 in ``dmc_top`` and 8,192 in
+       ``dmc_sw``, as in release 1.0
+   * - Density, ``dmc_top``
+     - 18 minutes at eight threads
+     - Activ 31.82%, GatPoly 21.62%, Metal1 to Metal5 27.24, 18.47, 23.11,
+       28.20 and 38.56%, TopMetal1 56.15%, TopMetal2 0%; the same windows
+       under the local minimum as release 1.0 (4, 30, 18 and 7 on Metal1 to
+       Metal4)
+
+A stricter copy of the kit's antenna deck, in which a diode protects a
+layer's ratio only when the layers up to that one already join it to the
+gate, ran on the top's GDS of release 1.1 by hand (``klayout -b -r`` on the copy, 30 minutes): it reported no item in
+any of its 31 rules. Release 1.0's GDS was last checked so at run 12.

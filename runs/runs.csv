@@ -141,3 +141,17 @@ run_32f,dmc_sw,eco,release 1.1 RTL d (net name taken from the released layout),-
 run_32g,dmc_sw,eco,release 1.1 RTL d,0.146,0.000,0.129,,0,,,
 run_32h,dmc_sw,eco,release 1.1 RTL d (escaped names and a buffer behind each new gate),0.088,0.000,0.131,,0,,,
 run_33,dmc_sw,eco,release 1.1 candidate (gates four levels above the leaf),0.190,0.000,0.129,,0,1248654,,
+run_34,dmc_sw,place,make synth LANES=5 (release run of 1.1 32ca024),0.546,0.000,-0.648,0.0988,,,0:26.06,1189
+run_34,dmc_sw,cts,make synth LANES=5 (release run of 1.1 32ca024),0.565,0.000,0.101,,,,0:32.46,1626
+run_34,dmc_sw,route,make synth LANES=5 (release run of 1.1 32ca024),0.088,0.000,0.080,,0,,1:30.04,1858
+run_34,dmc_sw,eco,make synth LANES=5 (release run of 1.1 32ca024),-0.312,-0.793,0.072,,,,0:12.57,831
+run_34,dmc_sw,eco_1,make synth LANES=5 (release run of 1.1 32ca024),0.218,0.000,0.093,,,,0:11.65,834
+run_34,dmc_sw,eco_2,make synth LANES=5 (release run of 1.1 32ca024),0.218,0.000,0.127,,,,0:12.04,838
+run_34,dmc_sw,eco_3,make synth LANES=5 (release run of 1.1 32ca024),0.218,0.000,0.128,,,,0:13.31,836
+run_34,dmc_top,place,make synth LANES=5 (release run of 1.1 32ca024),0.655,0.000,-0.570,0.0996,,,0:12.69,479
+run_34,dmc_top,cts,make synth LANES=5 (release run of 1.1 32ca024),0.482,0.000,0.101,,,,0:07.98,482
+run_34,dmc_top,route,make synth LANES=5 (release run of 1.1 32ca024),0.393,0.000,0.066,,0,,0:58.60,985
+run_34,dmc_top,eco,make synth LANES=5 (release run of 1.1 32ca024),0.186,0.000,0.077,,,,0:04.94,397
+run_34,dmc_top,eco_1,make synth LANES=5 (release run of 1.1 32ca024),0.003,0.000,0.090,,,,0:04.42,396
+run_34,dmc_top,eco_2,make synth LANES=5 (release run of 1.1 32ca024),0.133,0.000,0.131,,,,0:04.67,400
+run_34,dmc_sw,eco_function,release 1.1 (release run 32ca024),0.190,0.000,0.129,,0,1248654,3:12.56,2220
