@@ -1,5 +1,6 @@
 PNR_DIR := build/pnr
 VIEWS_DIR := build/views
+FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 PDK_ROOT ?= /opt/pdk
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref

@@ -2,6 +2,7 @@ ifndef PNR_EXE
 include tools/tools.mk
 endif
 
+FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 PDK_ROOT ?= /opt/pdk
 
