@@ -3,6 +3,11 @@ SHELL := bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
+# the machine's kit and flow folders, for every script that reads them
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME
+
 include tools/tools.mk
 
 # A stamp holds the hash of a step's inputs and is touched only when that hash
