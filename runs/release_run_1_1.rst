@@ -143,3 +143,11 @@ on release 1.1's GDS of the main build, which equals this run's apart from
 dates (``runs/drc_extra.rst``, Release 1.1): no error in the drawing, the
 same off-grid markers inside the kit's SRAMs and the same density figures as
 release 1.0.
+
+Commits after the release
+-------------------------
+
+The commits after 32ca024 change documents and run records, and the
+Makefiles: ``FLOW_HOME`` and ``PDK_ROOT`` default to the machine's folders
+and are exported, so that CI runs with an empty environment. Their values
+are those that the release run had, so no stage or figure changes.
