@@ -154,5 +154,6 @@ beside the release run:
 
 A stricter copy of the kit's antenna deck, in which a diode protects a
 layer's ratio only when the layers up to that one already join it to the
-gate, ran on the top's GDS of release 1.1 by hand (``klayout -b -r`` on the copy, 30 minutes): it reported no item in
-any of its 31 rules. Release 1.0's GDS was last checked so at run 12.
+gate, ran on the top's GDS of release 1.1 outside make (``klayout -b -r`` on
+the copy, 30 minutes): it reported no item in any of its 31 rules. Release
+1.0's GDS was last checked so at run 12.
