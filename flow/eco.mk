@@ -155,8 +155,8 @@ $(ECO_DIR)/eqf/dmc_sw/passed: $(ECO_SW_PNR)/6_final.v $(ECO_SW_RTL) tools/equiv.
 	$(call equiv,dmc_sw,$(ECO_SW_PNR)/6_final.v,$(ECO_DIR)/eqf/dmc_sw,'clk_pix',$(ECO_SW_RTL))
 	touch $@
 
-# The top's final DEF must equal release 1.0's, since sign-off's frozen check
-# refuses a start equal to the final layout; the faulty case moves one cell.
+# The top of release 1.1 is release 1.0's, so its final DEF must equal the
+# released one. The faulty case moves one cell.
 .PHONY: eco-top-unchanged eco-top-unchanged-bad
 
 eco-top-unchanged: $(ECO_TOP_PNR)/6_final.def
