@@ -131,15 +131,16 @@ signoff-top-eco: signoff-sw-eco $(ECO_TOP_PNR)/6_final.gds $(ECO_SW_VIEWS) $(TOP
 # the project's own checks on release 1.1's layouts and sign-off's netlists
 ECO_CHECK_VARS := CHECKS_DIR=$(ECO_DIR)/checks CHECK_TOP_NETLIST=$(ECO_TOP_PNR)/6_final.v \
 	CHECK_SW_NETLIST=$(ECO_SW_PNR)/6_final.v TM2_GDS="$(ECO_TOP_PNR)/6_final.gds $(ECO_SW_PNR)/6_final.gds" \
-	XRESET_DESIGN=$(ECO_DESIGNS)/dmc_top.json SCAN_SEARCH=$(ECO_PNR) UPF_SW_SYNTH=$(ECO_SW_NETLIST) \
+	XRESET_DESIGN=$(ECO_DESIGNS)/dmc_top.json POWER_OFF_DESIGN=$(ECO_DESIGNS)/dmc_top.json \
+	SCAN_SEARCH=$(ECO_PNR) UPF_SW_SYNTH=$(ECO_SW_NETLIST) \
 	OWN_DIR=$(ECO_DIR)/own OWN_TOP_NETLIST=build/signoff/dmc_top_eco/layout/final.v \
 	OWN_SW_NETLIST=build/signoff/dmc_sw_eco/layout/final.v \
 	OWN_TOP_SPEF=build/signoff/dmc_top_eco/parasitics/{corner}.spef \
 	OWN_SW_SPEF=build/signoff/dmc_sw_eco/parasitics/{corner}.spef \
 	OWN_TOP_DEF=$(ECO_TOP_PNR)/6_final.def OWN_SW_DEF=$(ECO_SW_PNR)/6_final.def OWN_SW_LEF=$(ECO_VIEWS_DIR)/dmc_sw.lef \
 	OWN_SW_SYNTH=$(ECO_SW_NETLIST) OWN_DESIGN_FILE=$(ECO_DESIGNS)/dmc_top.json OWN_CONFIG=signoff/dmc_top_eco.toml
-ECO_CHECKS := check-xreset check-isolation check-scan check-tm2 check-upf check-flat check-clock-tree check-idle-power \
-	eco-top-unchanged eco-top-unchanged-bad
+ECO_CHECKS := check-xreset check-isolation check-scan check-tm2 check-upf check-power-off check-flat check-clock-tree \
+	check-idle-power eco-top-unchanged eco-top-unchanged-bad
 
 .PHONY: check-eco
 

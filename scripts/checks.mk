@@ -16,13 +16,14 @@ SCAN_TOP_NETLIST ?= $(CHECK_TOP_NETLIST)
 SCAN_SW_NETLIST ?= $(CHECK_SW_NETLIST)
 TM2_GDS ?= build/pnr/dmc_top/6_final.gds build/pnr/dmc_sw/6_final.gds
 XRESET_DESIGN ?= designs/dmc_top.json
+POWER_OFF_DESIGN ?= designs/dmc_top.json
 SCAN_SEARCH ?= build/pnr
 
 CHECK_RUN = SIM_CMD="$(SIM_CMD)" PDK_ROOT=$(PDK_ROOT) CHECK_THREADS=$(CHECK_THREADS) python3
 
-.PHONY: checks check-xreset check-isolation check-scan check-tm2 check-bad
+.PHONY: checks check-xreset check-isolation check-scan check-tm2 check-power-off check-bad
 
-checks: check-xreset check-isolation check-scan check-tm2 check-upf check-bad
+checks: check-xreset check-isolation check-scan check-tm2 check-upf check-power-off check-bad
 
 check-xreset: $(XRESET_NETLISTS)
 	$(CHECK_RUN) scripts/xsim_reset.py --design $(XRESET_DESIGN) --out $(CHECKS_DIR)/xreset/rtl
@@ -38,6 +39,11 @@ check-scan: $(SCAN_SW_NETLIST) $(SCAN_TOP_NETLIST)
 
 check-tm2:
 	$(CHECK_PYTHON) scripts/check_topmetal2.py $(TM2_GDS)
+
+# the testbench on the RTL with the partition's outputs unknown while its
+# supply is off
+check-power-off:
+	$(CHECK_RUN) scripts/xsim_power_off.py --design $(POWER_OFF_DESIGN) --out $(CHECKS_DIR)/power_off
 
 # power intent of both levels, against the synthesized netlists and then the
 # final ones, whose supply pins come from their DEFs
@@ -81,6 +87,10 @@ check-bad: $(BAD_TOP_NETLIST)
 	$(CHECK_RUN) scripts/xsim_reset.py --out $(BAD_DIR)/xreset/control
 	$(call seen_to_fail,$(CHECK_RUN) scripts/xsim_reset.py --out $(BAD_DIR)/xreset/case \
 		tests/cases/xreset_unreset_output.sv,xsim_reset)
+	$(CHECK_RUN) scripts/xsim_power_off.py --design $(POWER_OFF_DESIGN) --run +test=power \
+		--out $(BAD_DIR)/power_off/control
+	$(call seen_to_fail,$(CHECK_RUN) scripts/xsim_power_off.py --design $(POWER_OFF_DESIGN) --run +test=power \
+		--replace tests/cases/power_off_open_clamp.sv --out $(BAD_DIR)/power_off/case,xsim_power_off)
 	python3 tests/xsim/tie_pins.py tests/cases/isolation_open_clamp.txt $(BAD_TOP_NETLIST) $(BAD_DIR)/isolation/dmc_top.v
 	$(CHECK_RUN) scripts/xsim_isolation.py --out $(BAD_DIR)/isolation/control $(BAD_TOP_NETLIST) $(BAD_SW_NETLIST)
 	$(call seen_to_fail,$(CHECK_RUN) scripts/xsim_isolation.py --out $(BAD_DIR)/isolation/case \
