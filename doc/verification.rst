@@ -168,6 +168,30 @@ Only ``review`` waives them, each for the one case that shows its outcome.
      - ``review``: frames of 48 lines with ``FRAME_LINES`` of 80, then
        ``STATUS.commit_pending`` read as 1
 
+Supply off
+----------
+
+In the RTL the switched partition keeps its values while its supply is off,
+so the testbench alone never sees what a powered-down domain gives. The own
+check ``check-power-off`` runs the testbench in four states on the RTL of a
+design file (release 1.0's in ``make checks``, release 1.1's in ``make
+check-eco``) and forces every output of ``u_sw`` unknown at the partition
+boundary from time zero, and from each fall of ``pwr_sw_en``, until
+``rst_sw_n`` rises, the edge at which the clamps open. It takes the runs that
+switch the domain off by command: ``power``, ``resets`` with seeds 1 and 3,
+and ``review``.
+
+After both resets have been released, a run fails when a top-level output or
+an input pin of a plane-store macro is unknown at a falling edge of
+``clk_pix``, or when a known bit of a register outside ``u_sw`` turns
+unknown. The registers are the targets of nonblocking assignments in the
+always-on modules and the clock gates' latches, 153 registers of 4,147 bits,
+read from the RTL. A register without a reset may stay unknown until it is
+first loaded. The testbench's own comparisons fail on an unknown output as
+well, so the bypass pixels must also equal the model. The case with the
+clamp-enable inverter's input tied low (``tests/cases/power_off_open_clamp.sv``)
+fails in the first checked cycle.
+
 Listed misses
 -------------
 
@@ -242,14 +266,13 @@ and 25 and ``dmc_sw`` 8.
        simulation.
    * - top 25, ``iso_enable``: the input of the clamp-enable inverter stuck
        at 0, so every clamp stays open
-     - Not killed. Read from the RTL and not proved: while the clamps are
-       closed the partition is held in reset by ``rst_sw_n``, so its outputs
-       sit at 0, the clamp value, except in the few cycles after a
-       ``pwr_sw_good`` drop before that reset, in which the output select has
-       already taken the bypass. The fault shows only
-       where the switched domain's outputs are unknown, which the four-state
-       isolation run on the final netlists covers (its open-clamp case fails
-       with the outputs and registers that the clamp lets unknowns into).
+     - Killed by the own check ``check-power-off`` (section Supply off), in
+       its first checked cycle, where ``scan_out`` is unknown; the enables of
+       the first plane-store macro and registers of ``cfg_sync`` and
+       ``plane_store`` follow. Sign-off's runs cannot kill it. Their
+       simulator has two states, their testbench may not reach inside
+       ``dut``, and while the clamps are closed the partition is held in
+       reset by ``rst_sw_n``, so its outputs sit at 0, the clamp value.
    * - top 11, ``cfg_sync``: ``answer_now`` stuck at 1 in ``copy``
      - Not killed, and no run that checks the ports against the interface
        document can kill it. Without ``copy``, a copy transfer that
@@ -271,19 +294,19 @@ and 25 and ``dmc_sw`` 8.
        and the mailbox load is not visible at the ports. The sweep was not
        built.
    * - dmc_sw 8, ``node_rows``: the valid term stuck at 1 at a frame start
-     - Not killed. The drawn mutant changes buffer 0 alone. A frame start
-       then marks buffer 0 valid if it is claimed for the next frame,
-       written or not. In normal frames the claimed row is being decoded
-       and the first line that reads it comes after it is written. A
+     - Not killed by release 1.0's testbench, whose runs all pass on the RTL
+       (section Listed misses). The drawn mutant changes buffer 0 alone. A
+       frame start then marks buffer 0 valid if it is claimed for the next
+       frame, written or not. In normal frames the claimed row is being
+       decoded and the first line that reads it comes after it is written. A
        ``LOAD`` after the copy point leaves an old claim for the next frame
        in a buffer, and the ``review`` cases with a frame start 240 to 360
-       cycles after the load kill the same change on buffer 2 (a mutated
-       copy of ``node_rows`` in the simulator: line 1 of the first such
-       frame fits no history). After a load the decoder claims buffer 0
-       first, so an old claim there lasts only until row 0 of the new load
-       is claimed. The frame starts tried in that window fail on the RTL
-       itself (the two listed misses), so no passing run reaches the
-       mutant.
+       cycles after the load reach the same change on buffer 2 only. After a
+       load the decoder claims buffer 0 again for row 0 of the new load once
+       the copy is answered, 6 cycles after the last word of the load when
+       no ``COMMIT`` waits, and no run of release 1.0's testbench places a
+       frame start in that window. Release 1.1's testbench does, and kills
+       the mutant (section Release 1.1).
 
 Release 1.1
 -----------
@@ -291,7 +314,7 @@ Release 1.1
 Release 1.1 is verified with the testbench of release 1.0 patched by
 ``eco/tb.patch`` and run on the patched RTL (``make eco-source`` writes the
 copy and its design files). The twelve runs keep their names and stimulus. The
-patch changes three things:
+patch makes these changes:
 
 - The stimulus no longer asserts the rule of 6 idle cycles before a frame
   start that follows a line with r below 16, and the waiver of ``review``
@@ -310,6 +333,22 @@ patch changes three things:
   A waiting caller wakes on an event that the previous frame's caller
   raises. A first version waited on the count of frames served, and that
   level wait made every run three times slower in sign-off's simulator.
+- The last case of ``review`` (``run_claim_window``) places frame starts in
+  the window in which buffer 0 of the node-row buffers still holds a claim
+  for the next frame from before a ``LOAD``. In frames of 49 lines the
+  second frame after a power-up or a load decodes row 1 of the next frame
+  into buffer 0, and line 16, which reads row 1 alone, shows an old row
+  there. A ``LOAD`` in line 48 of that frame is followed by frame starts 2,
+  3, 4 and 5 cycles after the last word of the load, each checked against
+  the model on every output cycle of lines 0 to 16 (6,071 cycles). Once the
+  load has ended, the decoder claims buffer 0 for row 0 of the new load 7
+  cycles after the last word, and a frame start reaches the buffers 2
+  cycles after it enters, so these four distances span the window. Only
+  an old claim of row 1 or later can show, because line 0 is judged before
+  the frame start and lines 1 to 15 also read row 1. The frames pass
+  unchanged on the patched RTL, with nothing corrected from the old load.
+  With the mutant ``dmc_sw`` 8 on buffer 0, line 16 of the first such frame
+  is corrected with the old load's row 1 and fits no history.
 
 .. list-table::
    :header-rows: 1
@@ -364,7 +403,33 @@ on the main build), against 22 s for release 1.0's testbench on release 1.0's
 RTL. The failure on release 1.0's RTL above was seen again, the same cycle,
 with the event-driven ring driver.
 
-Sign-off of release 1.1 (run 33, and again its release run, run 34) gives
-the same mutant survivors as release 1.0: ``dmc_sw`` 29 of 30 and 20 of 20 in
-control logic, with 549 of 549 lines and 235 of 235 branches covered; the
-top 27 of 30 and 20 of 20, with 99.5% of lines and 98.1% of branches.
+Sign-off of release 1.1 (candidate runs 33 and 34, before ``run_claim_window``)
+gave the same mutant survivors as release 1.0: ``dmc_sw`` 29 of 30, the
+node-row valid term surviving, and the top 27 of 30. With
+``run_claim_window`` sign-off's ``bench``, ``coverage`` and ``mutants``
+checks on the main build give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All mutants
+     - Control logic
+     - Lines
+     - Branches
+   * - ``dmc_top``
+     - 27 of 30 caught (2 proved equivalent, 1 set aside)
+     - 20 of 20
+     - 987 of 992 (99.50%)
+     - 424 of 432 (98.15%)
+   * - ``dmc_sw``
+     - 30 of 30 caught
+     - 20 of 20 (2 more proved equivalent)
+     - 549 of 549 (100%)
+     - 235 of 235 (100%)
+
+The survivors that remain are top 11, 18 and 25, answered in section Mutant
+survivors. Top 25 is killed by ``check-power-off``, which sign-off's mutant
+check does not run. The twelve runs take 16 to 17 s together in sign-off's
+simulator, and ``review`` grows from 566,000 to 638,000 checked output
+cycles.

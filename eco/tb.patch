@@ -244,7 +244,7 @@
            end
          end
        end
-@@ -2208,6 +2194,317 @@
+@@ -2208,6 +2194,401 @@
      expect_lines(prior, 48, "frame with the slot after the cut line");
    endtask
  
@@ -559,10 +559,94 @@
 +    say($sformatf("rst_pix_n in the gap, reload and power-up in %0d pixel cycles", pix_edge - began));
 +  endtask
 +
++  // Frames of 49 lines end on line 48, which reads row 3 alone, so rows 0
++  // and 1 of the next frame are both decoded before the frame ends. The
++  // buffers take the rows in turn, and in the second frame after a power-up
++  // or a load row 1 goes into the first buffer. A LOAD in line 48 of that
++  // frame leaves the claim behind, and the decoder claims the first buffer
++  // again for row 0 of the new load once it has answered the copy. A frame
++  // start in between finds the old row 1 still claimed for it. The frame
++  // must pass unchanged, line 16, which reads row 1 alone, included.
++  localparam int CLAIM_LINES = 49;
++
++  function automatic int add_claim_frame(int full_line, int first_gap, output int watched);
++    int id = frames_planned++;
++    watched = 0;
++    for (int number = 0; number < CLAIM_LINES; number++) begin
++      int cycles = number == 0 || number == full_line ? LINE_CYCLES : random.between(6, 40);
++      void'(add_line(id, number, number == 0, 0, cycles, number == 0 ? first_gap : MIN_GAP));
++      if (number <= 16) watched += cycles;
++    end
++    return id;
++  endfunction
++
++  task automatic run_claim_window();
++    int distances[$] = '{2, 3, 4, 5};
++    plane_image images[2];
++    int good;
++    int frame;
++    int window;
++    int prior;
++    int span;
++    int count;
++    int expected = 0;
++    int began = pix_edge;
++
++    images[0] = new_image(0);
++    images[1] = new_image(0);
++    say("LOAD in the last line of a frame of 49 lines, then a frame start 2 to 5 cycles after the last word of the load");
++    power_down();
++    program_set(random_set(CLAIM_LINES, 64));
++    commit();
++    pix_cycles(ring_to_pix(24));
++    power_up(good);
++    wait_until(corrected_from(good, 64));
++    prior = corrected_lines();
++    watched_checked = 0;
++    void'(add_claim_frame(-1, 40, span));
++    frame = add_claim_frame(CLAIM_LINES - 1, MIN_GAP, span);
++    foreach (distances[t]) begin
++      wait_line(frame, CLAIM_LINES - 1);
++      if (driven_frame != frame) fail("the last line of the frame before the LOAD was missed");
++      ring_write(REG_LOAD, 16'h0000);
++      load_held_back(images[t % 2], 10);
++      wait_plans();
++
++      // without stalls the last word is taken at the second edge after it is
++      // queued, and the frame start comes exactly its gap later
++      @(negedge clk_pix);
++      stall_percent = 0;
++      word_queue.push_back(held_word);
++      last_queue.push_back(1);
++      window = add_claim_frame(16, distances[t], span);
++      expected += span;
++      wait_load(held_loads);
++      wait_line(window, 0);
++      if (driven_frame != window || driven_line_edge - models.env.load_done != distances[t])
++        fail($sformatf("frame start %0d cycles after the last word of the load, expected %0d", driven_line_edge - models.env.load_done, distances[t]));
++      watched_first = driven_line_edge;
++      watched_last = NEVER;
++      wait_line(window, 17);
++      watched_last = driven_line_edge - MIN_GAP - 1;
++      void'(add_claim_frame(-1, MIN_GAP, span));
++      frame = add_claim_frame(CLAIM_LINES - 1, MIN_GAP, span);
++    end
++    wait_plans();
++    pix_cycles(LATENCY + 4);
++    watched_first = NEVER;
++    watched_last = NEVER;
++    say($sformatf("%0d output cycles checked on lines 0 to 16 after the frame starts, %0d expected, %0d trials in %0d pixel cycles",
++                  watched_checked, expected, distances.size(), pix_edge - began));
++    if (watched_checked == 0 || watched_checked < expected)
++      fail($sformatf("%0d output cycles of lines 0 to 16 after the frame starts were checked, expected %0d", watched_checked, expected));
++    expect_lines(prior, 2 * 48 * (distances.size() + 1), "corrected frames around the LOAD in line 48");
++    read_notready(count);
++  endtask
++
    // cases that break the input rules of the frame timing on purpose, with
    // their documented outcomes, and waits that involve the ring
    task automatic run_review();
-@@ -2256,28 +2553,8 @@
+@@ -2256,28 +2637,8 @@
      wait_plans();
      expect_lines(prior, 96, "frames of FRAME_LINES lines after the power-up");
  
@@ -593,7 +677,16 @@
  
      say("reload with a new PLANE_RANGE committed before the LOAD");
      frame = add_frame(48, MIN_GAP, '{-1});
-@@ -2446,7 +2723,7 @@
+@@ -2362,6 +2723,8 @@
+     pix_cycles(150);
+     frame = add_short_frame(64);
+     wait_plans();
++
++    run_claim_window();
+   endtask
+ 
+   task automatic run_workload();
+@@ -2446,7 +2809,7 @@
    end
  
    function automatic string selected();
@@ -602,7 +695,7 @@
      foreach (names[k])
        if (contains(test, names[k])) return names[k];
      return "";
-@@ -2531,6 +2808,14 @@
+@@ -2531,6 +2894,14 @@
        finish_run();
      end
    end
