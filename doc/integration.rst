@@ -34,7 +34,8 @@ metal alone. Release 1.1 is an all-layer ECO on release 1.0's routed
 partition: new cells on free sites, every released cell in its place, and
 only the nets whose pins changed routed again (``flow/eco_function.tcl``).
 ``make`` still builds release 1.0's databases, which the ECO starts from.
-Release 1.0 is commit 1c6fe20 and release 1.1 commit 32ca024.
+Release 1.0 is commit 1c6fe20 and release 1.1 commit 1694f16, both signed off
+at both levels by their release runs.
 
 Outline
 -------
@@ -175,7 +176,7 @@ The two then differ only where the model abstracts:
   timing, the top's own outputs included, while its early delays and its
   setup and hold values agree within 2.5 ps.
 
-On release 1.1's views (run 34, its release run) the largest differences are +0.011 ns at the
+On release 1.1's views (run 35, its release run) the largest differences are +0.011 ns at the
 slow corner, +0.003 ns at the typical and +0.002 ns at the fast one, over the
 same 1,736 arcs. The largest differences, model less flat timing, from ``make
 views`` on the final layouts of release 1.0's release run (run 31) with
@@ -696,12 +697,12 @@ snapshot is in force at once.
 Open items and limits
 ---------------------
 
-The release run of release 1.0 (``runs/release_run.rst``) signed off both
-levels with the release bars. The release run of release 1.1
-(``runs/release_run_1_1.rst``) signed off the changed partition with the
-release bars; the top, unchanged from release 1.0, stays SIGNOFF OPEN on the
-sign-off command's ``frozen`` check, which cannot judge a layout equal to its
-start (``signoff/pending``). The limits that remain:
+The release runs of release 1.0 (``runs/release_run.rst``) and of release
+1.1 (``runs/release_run_1_1.rst``) signed off both levels with the release
+bars. The top of release 1.1 is release 1.0's top: its DEF, netlist and
+database are the released files, and ``make eco-top-unchanged`` compares the
+DEF with release 1.0's byte for byte, so its sign-off configuration holds no
+``[frozen]`` table. The limits that remain:
 
 - The handed-over constraints count the port budgets from one register per
   clock, picked at the slow corner, while sign-off picks one per corner.
@@ -711,7 +712,7 @@ start (``signoff/pending``). The limits that remain:
   top's registers and of the register nearest to that mean, at every corner
   and for both clocks; the largest is ``clk_pix`` at the fast corner, where
   the handed-over budgets start 9.6 ps later than sign-off's. On release
-  1.1's views (run 34) the reference register lies within 2.0 ps of the mean
+  1.1's views (run 35) the reference register lies within 2.0 ps of the mean
   at every corner.
 - The IR drop figures assume the supplies at the taps above. Other feed
   points on the straps have not been analysed.

@@ -406,8 +406,7 @@ with the event-driven ring driver.
 Sign-off of release 1.1 (candidate runs 33 and 34, before ``run_claim_window``)
 gave the same mutant survivors as release 1.0: ``dmc_sw`` 29 of 30, the
 node-row valid term surviving, and the top 27 of 30. With
-``run_claim_window`` sign-off's ``bench``, ``coverage`` and ``mutants``
-checks on the main build give:
+``run_claim_window`` the release run of release 1.1 (run 35) gives:
 
 .. list-table::
    :header-rows: 1
@@ -431,5 +430,5 @@ checks on the main build give:
 The survivors that remain are top 11, 18 and 25, answered in section Mutant
 survivors. Top 25 is killed by ``check-power-off``, which sign-off's mutant
 check does not run. The twelve runs take 16 to 17 s together in sign-off's
-simulator, and ``review`` grows from 566,000 to 638,000 checked output
-cycles.
+simulator (run 35), and ``review`` grows from 566,000 to 638,000 checked
+output cycles.

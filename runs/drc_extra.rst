@@ -124,7 +124,7 @@ Release 1.1
 
 ``make -j3 drc-extra-eco`` and ``make drc-density-eco`` ran the same rules on
 release 1.1's GDS of the main build (run 33's ECO). Those GDS files equal the
-release run's of 1.1 (run 34) record for record apart from the dates of
+release runs' of 1.1 (runs 34 and 35) record for record apart from the dates of
 their library and structure records (SHA-256 of each file with those dates
 set to zero). The two levels ran side by side, two tables at a time each,
 beside the release run:

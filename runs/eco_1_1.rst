@@ -201,5 +201,6 @@ the open row and was not run.
 
 Not done in run 33: the release run from a clean checkout, and the kit's extra
 DRC rules and density run on release 1.1's GDS. Both were made afterwards:
-the release run is run 34 (``runs/release_run_1_1.rst``), and the kit's
+the release run is run 35 (``runs/release_run_1_1.rst``; run 34 was the
+release run of the candidate 32ca024), and the kit's
 rules ran on run 33's GDS (``runs/drc_extra.rst``, Release 1.1).

@@ -155,3 +155,17 @@ run_34,dmc_top,eco,make synth LANES=5 (release run of 1.1 32ca024),0.186,0.000,0
 run_34,dmc_top,eco_1,make synth LANES=5 (release run of 1.1 32ca024),0.003,0.000,0.090,,,,0:04.42,396
 run_34,dmc_top,eco_2,make synth LANES=5 (release run of 1.1 32ca024),0.133,0.000,0.131,,,,0:04.67,400
 run_34,dmc_sw,eco_function,release 1.1 (release run 32ca024),0.190,0.000,0.129,,0,1248654,3:12.56,2220
+run_35,dmc_sw,place,make synth LANES=5 (release run of 1.1 1694f16),0.546,0.000,-0.648,0.0988,,,0:28.44,1197
+run_35,dmc_sw,cts,make synth LANES=5 (release run of 1.1 1694f16),0.565,0.000,0.101,,,,0:34.20,1626
+run_35,dmc_sw,route,make synth LANES=5 (release run of 1.1 1694f16),0.088,0.000,0.080,,0,,1:33.17,1804
+run_35,dmc_sw,eco,make synth LANES=5 (release run of 1.1 1694f16),-0.312,-0.793,0.072,,,,0:15.52,833
+run_35,dmc_sw,eco_1,make synth LANES=5 (release run of 1.1 1694f16),0.218,0.000,0.093,,,,0:12.42,836
+run_35,dmc_sw,eco_2,make synth LANES=5 (release run of 1.1 1694f16),0.218,0.000,0.127,,,,0:13.49,834
+run_35,dmc_sw,eco_3,make synth LANES=5 (release run of 1.1 1694f16),0.218,0.000,0.128,,,,0:13.68,834
+run_35,dmc_top,place,make synth LANES=5 (release run of 1.1 1694f16),0.655,0.000,-0.570,0.0996,,,0:10.57,459
+run_35,dmc_top,cts,make synth LANES=5 (release run of 1.1 1694f16),0.482,0.000,0.101,,,,0:06.48,486
+run_35,dmc_top,route,make synth LANES=5 (release run of 1.1 1694f16),0.393,0.000,0.066,,0,,0:53.12,992
+run_35,dmc_top,eco,make synth LANES=5 (release run of 1.1 1694f16),0.186,0.000,0.077,,,,0:04.77,393
+run_35,dmc_top,eco_1,make synth LANES=5 (release run of 1.1 1694f16),0.003,0.000,0.090,,,,0:04.45,398
+run_35,dmc_top,eco_2,make synth LANES=5 (release run of 1.1 1694f16),0.133,0.000,0.131,,,,0:04.69,396
+run_35,dmc_sw,eco_function,release 1.1 (release run 1694f16),0.190,0.000,0.129,,0,1248654,3:18.30,2198
