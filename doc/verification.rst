@@ -174,8 +174,7 @@ Supply off
 In the RTL the switched partition keeps its values while its supply is off,
 so the testbench alone never sees what a powered-down domain gives. The own
 check ``check-power-off`` runs the testbench in four states on the RTL of a
-design file (release 1.0's in ``make checks``, release 1.1's in ``make
-check-eco``) and forces every output of ``u_sw`` unknown at the partition
+design file and forces every output of ``u_sw`` unknown at the partition
 boundary from time zero, and from each fall of ``pwr_sw_en``, until
 ``rst_sw_n`` rises, the edge at which the clamps open. It takes the runs that
 switch the domain off by command: ``power``, ``resets`` with seeds 1 and 3,
@@ -184,13 +183,20 @@ and ``review``.
 After both resets have been released, a run fails when a top-level output or
 an input pin of a plane-store macro is unknown at a falling edge of
 ``clk_pix``, or when a known bit of a register outside ``u_sw`` turns
-unknown. The registers are the targets of nonblocking assignments in the
-always-on modules and the clock gates' latches, 153 registers of 4,147 bits,
-read from the RTL. A register without a reset may stay unknown until it is
-first loaded. The testbench's own comparisons fail on an unknown output as
-well, so the bypass pixels must also equal the model. The case with the
-clamp-enable inverter's input tied low (``tests/cases/power_off_open_clamp.sv``)
-fails in the first checked cycle.
+unknown. The registers are taken from the design as Yosys elaborates it
+(``read_slang``, ``proc``): every storage cell and memory of the flattened top
+outside ``u_sw``, named after the variable that its output drives, with the
+clock gates' latches and the macros' input pins. That is 153 registers of
+4,147 bits, so a blocking assignment or a generate block neither hides a
+register nor stops the check. A register without a reset may stay unknown
+until it is first loaded. The testbench's own comparisons fail on an unknown
+output as well, so the bypass pixels must also equal the model. Two faulty
+cases fail in ``make check-bad``: the clamp-enable inverter's input tied low
+(``tests/cases/power_off_open_clamp.sv``) fails in the first checked cycle,
+and a register declared in a generate block and written with a blocking
+assignment from an unclamped partition output
+(``tests/cases/power_off_generate_flag.sv``) fails on that register. The text
+reading that the check used up to release 1.1 passed the second case.
 
 Listed misses
 -------------

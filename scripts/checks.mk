@@ -91,6 +91,8 @@ check-bad: $(BAD_TOP_NETLIST)
 		--out $(BAD_DIR)/power_off/control
 	$(call seen_to_fail,$(CHECK_RUN) scripts/xsim_power_off.py --design $(POWER_OFF_DESIGN) --run +test=power \
 		--replace tests/cases/power_off_open_clamp.sv --out $(BAD_DIR)/power_off/case,xsim_power_off)
+	$(call seen_to_fail,$(CHECK_RUN) scripts/xsim_power_off.py --design $(POWER_OFF_DESIGN) --run +test=power \
+		--replace tests/cases/power_off_generate_flag.sv --out $(BAD_DIR)/power_off/generate_flag,xsim_power_off)
 	python3 tests/xsim/tie_pins.py tests/cases/isolation_open_clamp.txt $(BAD_TOP_NETLIST) $(BAD_DIR)/isolation/dmc_top.v
 	$(CHECK_RUN) scripts/xsim_isolation.py --out $(BAD_DIR)/isolation/control $(BAD_TOP_NETLIST) $(BAD_SW_NETLIST)
 	$(call seen_to_fail,$(CHECK_RUN) scripts/xsim_isolation.py --out $(BAD_DIR)/isolation/case \

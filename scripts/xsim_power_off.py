@@ -4,7 +4,9 @@ output of the switched partition unknown while its supply is off."""
 
 import argparse
 import json
+import os
 import re
+import subprocess
 import sys
 import time
 from pathlib import Path
@@ -107,44 +109,6 @@ class RtlModule:
             found.append((cell, name.group(1), self.body[start + 1:closing(self.body, start) - 1]))
         return found
 
-    def registers(self):
-        """Every variable given a nonblocking assignment in a clocked block."""
-        names = []
-        for match in re.finditer(r"\balways(_ff|_latch)?\b", self.body):
-            position = match.end()
-            event = re.match(r"\s*@\s*", self.body[position:])
-            if event:
-                position += event.end()
-                if self.body.startswith("(", position):
-                    position = closing(self.body, position)
-                else:
-                    position += re.match(r"\*|\w+", self.body[position:]).end()
-            if match.group(1) is None and not re.search(r"\b(pos|neg)edge\b", self.body[match.end():position]):
-                continue
-            block = statement(self.body, position)
-            lhs = r"(?:^|[;:)]|\bbegin\b|\belse\b|\bend\b)\s*([A-Za-z_]\w*)\s*(?:\[[^\]]*\]\s*)*<="
-            for name in re.findall(lhs, block):
-                if name not in names:
-                    names.append(name)
-        return names
-
-
-def statement(text, position):
-    """The text of one procedural statement, with its nested blocks and
-    else branches."""
-    depth = 0
-    for match in re.finditer(r"\b(begin|case[xz]?|fork|end|endcase|join\w*)\b|;", text[position:]):
-        word = match.group(1)
-        if word in ("begin", "case", "casex", "casez", "fork"):
-            depth += 1
-        elif word is not None:
-            depth -= 1
-        end = position + match.end()
-        if depth == 0 and (word is not None or match.group(0) == ";"):
-            if not re.match(r"\s*else\b", text[end:]):
-                return text[position:end]
-    raise xsim.CheckError("a clocked block without an end")
-
 
 def read_modules(paths):
     modules = {}
@@ -166,25 +130,98 @@ def replace_file(files, replacement):
     raise xsim.CheckError(f"no file of the design defines {', '.join(sorted(defined))}")
 
 
-def always_on(modules):
-    """Module types below the top outside the partition, and the partition's
-    instance in the top."""
+def partition(modules):
+    """The partition's instance in the top and its connection text."""
     if TOP not in modules or PARTITION not in modules:
         raise xsim.CheckError(f"the design has no module {TOP} or {PARTITION}")
-    partition = [(name, ports) for cell, name, ports in modules[TOP].instances(modules) if cell == PARTITION]
-    if len(partition) != 1:
-        raise xsim.CheckError(f"{TOP} holds {len(partition)} instances of {PARTITION}, not one")
-    types = []
-    pending = [TOP]
-    while pending:
-        name = pending.pop(0)
-        if name in types:
+    found = [(name, ports) for cell, name, ports in modules[TOP].instances(modules) if cell == PARTITION]
+    if len(found) != 1:
+        raise xsim.CheckError(f"{TOP} holds {len(found)} instances of {PARTITION}, not one")
+    return found[0]
+
+
+def elaborate(out, files, defines, include_dirs):
+    """The flattened top as Yosys elaborates it, with the kit's cells and
+    macros as black boxes."""
+    ref = xsim.kit_ref()
+    libraries = [ref / "sg13g2_stdcell" / "lib" / "sg13g2_stdcell_typ_1p20V_25C.lib"]
+    libraries += [ref / "sg13g2_sram" / "lib" / f"{model.stem}_typ_1p20V_25C.lib"
+                  for model in xsim.sram_models() if re.search(r"_\d+x\d+_", model.stem)]
+    xsim.require(libraries)
+    options = [f"-D {name}" for name in defines] + [f"-I {folder}" for folder in include_dirs]
+    script = out / "elaborate.ys"
+    design = out / "elaborated.json"
+    script.write_text(
+        "read_liberty -lib " + " ".join(str(path) for path in libraries) + "\n"
+        f"read_slang -j {os.environ.get('CHECK_THREADS', '4')} --top {TOP} "
+        + " ".join(options + [str(path) for path in files]) + "\n"
+        f"hierarchy -top {TOP}\nproc\nwrite_json {design}\n")
+    log = out / "elaborate.log"
+    command = [os.environ.get("YOSYS", "yosys"), "-q", "-l", str(log), "-s", str(script)]
+    try:
+        done = subprocess.run(command, cwd=out, capture_output=True, text=True, timeout=600)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        raise xsim.CheckError(f"cannot elaborate the RTL: {error}")
+    if done.returncode != 0 or not design.is_file():
+        text = log.read_text(errors="replace") if log.is_file() else done.stderr
+        errors = re.findall(r"^.*\berror:.*$", text, re.M) or re.findall(r"^ERROR:.*$", text, re.M)
+        raise xsim.CheckError(f"elaboration failed: {errors[0].strip() if errors else done.returncode} ({log})")
+    modules = json.loads(design.read_text())["modules"]
+    if TOP not in modules:
+        raise xsim.CheckError(f"no {TOP} in the elaborated design ({design})")
+    return modules
+
+
+def hierarchical(name, attributes):
+    return ".".join(attributes["hdlname"].split()) if "hdlname" in attributes else name
+
+
+def always_on(modules, instance, directions):
+    """Every register of the elaborated top outside the partition, with the
+    kit cells that hold state and the macros' input pins. Each entry is
+    (kind, path below the top, width or None for the simulator's own)."""
+    top = modules[TOP]
+
+    # A storage cell's Q goes to the variable it was written to. Where a bit
+    # has more than one name, the deepest one is taken, so that a port does
+    # not count its register twice.
+    owners = {}
+    for name, net in top["netnames"].items():
+        if not net["hide_name"]:
+            path = hierarchical(name, net["attributes"])
+            for bit in net["bits"]:
+                owners.setdefault(bit, []).append((-path.count("."), path))
+    registers = set()
+    for name, cell in top["cells"].items():
+        if not cell["type"].startswith("$") or "Q" not in cell["connections"]:
             continue
-        types.append(name)
-        for cell, _, _ in modules[name].instances(modules):
-            if cell in modules and cell != PARTITION:
-                pending.append(cell)
-    return types, partition[0]
+        for bit in cell["connections"]["Q"]:
+            if isinstance(bit, str):
+                continue
+            if bit not in owners:
+                source = cell["attributes"].get("src", name)
+                raise xsim.CheckError(f"a {cell['type']} at {source} drives no named variable")
+            registers.add(min(owners[bit])[1])
+    for name, memory in top.get("memories", {}).items():
+        registers.add(hierarchical(name, memory["attributes"]))
+    found = [("register", path, None) for path in sorted(registers) if path.split(".")[0] != instance]
+
+    # kit cells and macros, which the elaboration keeps as black boxes
+    for name, cell in sorted(top["cells"].items()):
+        kind = cell["type"]
+        path = hierarchical(name, cell["attributes"])
+        if kind.startswith("$") or path.split(".")[0] == instance:
+            continue
+        if not KIT_CELL.fullmatch(kind):
+            raise xsim.CheckError(f"{path} of {kind} was not flattened")
+        for pattern, pin in KIT_REGISTERS.items():
+            if pattern.fullmatch(kind):
+                found.append(("register", f"{path}.{pin}", 1))
+        if MACRO.fullmatch(kind):
+            if kind not in directions:
+                raise xsim.CheckError(f"no model of {kind}")
+            found += [("macro", f"{path}.{pin}", None) for pin, way in directions[kind].items() if way == "input"]
+    return found
 
 
 def boundary_nets(modules, ports):
@@ -217,37 +254,30 @@ def boundary_file(path, instance, nets, source):
     Path(path).write_text("\n".join(lines) + "\n")
 
 
-def watch(kind, module, name, reference, width=None):
-    label = re.sub(r"\W", "_", name)
+def watch(kind, module, name, reference, width=None, label=None):
+    label = label or re.sub(r"\W", "_", name)
     size = width if width is not None else f"$bits({reference})"
     value = reference if width is not None else f"{{>>{{{reference}}}}}"
     return (f'bind {module} power_off_unknown #(.KIND("{kind}"), .NAME("{name}"), .WIDTH({size})) '
             f"u_power_off_{kind}_{label} (.value({value}));")
 
 
-def watch_file(path, modules, types, directions, source):
+def watch_file(path, outputs, signals, source):
     lines = [f"// made by scripts/xsim_power_off.py from {source}"]
     counts = {"register": 0, "macro": 0, "output": 0}
-    for port in modules[TOP].outputs:
+    for port in outputs:
         lines.append(watch("output", TOP, port, port))
         counts["output"] += 1
-    for name in types:
-        module = modules[name]
-        for register in module.registers():
-            lines.append(watch("register", name, register, register))
-            counts["register"] += 1
-        for cell, instance, _ in module.instances(modules):
-            for pattern, pin in KIT_REGISTERS.items():
-                if pattern.fullmatch(cell):
-                    lines.append(watch("register", name, f"{instance}.{pin}", f"{instance}.{pin}", 1))
-                    counts["register"] += 1
-            if MACRO.fullmatch(cell):
-                if cell not in directions:
-                    raise xsim.CheckError(f"no model of {cell}")
-                for pin, kind in directions[cell].items():
-                    if kind == "input":
-                        lines.append(watch("macro", name, f"{instance}.{pin}", f"{instance}.{pin}"))
-                        counts["macro"] += 1
+
+    # everything is bound into the top and reached by its path from there
+    labels = set()
+    for kind, name, width in signals:
+        label = re.sub(r"\W", "_", name)
+        while label in labels:
+            label += "_"
+        labels.add(label)
+        lines.append(watch(kind, TOP, name, name, width, label))
+        counts[kind] += 1
     Path(path).write_text("\n".join(lines) + "\n")
     return counts
 
@@ -376,15 +406,18 @@ def main():
         period = description["clocks"][0]["period_ns"]
 
         modules = read_modules(files)
-        types, (instance, ports) = always_on(modules)
+        instance, ports = partition(modules)
         nets = boundary_nets(modules, ports)
         srams = xsim.sram_models()
         directions = netlist.cell_directions(srams)
+        rtl_defines = listed(description.get("defines"))
+        rtl_include_dirs = [xsim.ROOT / name for name in listed(description.get("inc"))]
+        signals = always_on(elaborate(out, files, rtl_defines, rtl_include_dirs), instance, directions)
         boundary_file(out / "power_off_boundary.svh", instance, nets, options.design)
-        counts = watch_file(out / "power_off_watch.svh", modules, types, directions, options.design)
+        counts = watch_file(out / "power_off_watch.svh", modules[TOP].outputs, signals, options.design)
 
-        defines = listed(description.get("defines")) + listed(bench.get("defines"))
-        include_dirs = [xsim.ROOT / name for name in listed(description.get("inc")) + listed(bench.get("inc"))]
+        defines = rtl_defines + listed(bench.get("defines"))
+        include_dirs = rtl_include_dirs + [xsim.ROOT / name for name in listed(bench.get("inc"))]
         file_list = xsim.file_list(out, files + bench_files + [BENCH], libraries=xsim.cell_models() + srams,
                                    include_dirs=include_dirs + [out], defines=defines)
 
