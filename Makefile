@@ -95,8 +95,8 @@ build/bench/passed: $(STAMPS)/bench
 # layout of both levels, from flow/layout.mk
 
 include flow/layout.mk
-include flow/eco.mk
 include flow/handoff.mk
+include scripts/pins.mk
 
 # supply taps of the top's grid as the sign-off's power sources; the
 # result is committed as signoff/dmc_top_power.toml
@@ -112,11 +112,9 @@ $(TOP_PNR)/power_sources.toml: $(STAMPS)/power_sources
 # runs/signoff.csv
 include scripts/checks.mk
 include scripts/own_checks.mk
-CHECK_TARGETS ?= checks check-own
-ECO_CHECK_TARGETS ?= check-eco
+CHECK_TARGETS ?= checks check-own check-pins check-pins-bad
 
-# release 1.0's levels, then release 1.1's ECO on them (flow/eco.mk)
-signoff: signoff-sw signoff-top signoff-eco $(CHECK_TARGETS) $(ECO_CHECK_TARGETS)
+signoff: signoff-sw signoff-top $(CHECK_TARGETS)
 
 signoff-sw: $(SW_PNR)/6_final.gds
 	signoff run signoff/dmc_sw.toml -j $(TOOL_THREADS) $(SIGNOFF_FLAGS)

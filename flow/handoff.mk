@@ -1,11 +1,9 @@
-# The views are those of release 1.1: the changed partition and release 1.0's
-# top around it. 'make views-1.0' writes release 1.0's into their own folder.
 HANDOFF_DIR := build/views/handoff
 HANDOFF_WORK := build/h_views
-HANDOFF_PNR := $(ECO_PNR)
-HANDOFF_SW_VIEWS := $(ECO_SW_VIEWS)
-HANDOFF_SIGNOFF := build/signoff/{level}_eco
-HANDOFF_TOP_VIEWS_ENV := PARTITION_VIEWS=$(CURDIR)/$(ECO_VIEWS_DIR)
+HANDOFF_PNR := $(PNR_DIR)
+HANDOFF_SW_VIEWS := $(SW_VIEWS)
+HANDOFF_SIGNOFF := build/signoff/{level}
+HANDOFF_TOP_VIEWS_ENV := $(TOP_VIEWS_ENV)
 HANDOFF_STAMPS := $(HANDOFF_WORK)/stamps
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_VIEW_SDC := constraints/dmc_top_func.sdc
@@ -33,13 +31,9 @@ HANDOFF_COPIES := $(patsubst upf/%,$(HANDOFF_DIR)/%,$(wildcard upf/*.upf))
 HANDOFF_FILES := $(HANDOFF_DIR)/dmc_top.gds $(HANDOFF_DIR)/dmc_top.lef $(HANDOFF_DIR)/dmc_top.v \
 	$(HANDOFF_DIR)/dmc_sw.v $(HANDOFF_SPEFS) $(HANDOFF_LIBS) $(HANDOFF_SDCS) $(HANDOFF_COPIES)
 
-.PHONY: views views-check views-check-bad views-1.0
+.PHONY: views views-check views-check-bad
 
 views: views-check
-
-views-1.0: $(SW_VIEWS)
-	$(MAKE) views HANDOFF_DIR=build/views/handoff_1.0 HANDOFF_WORK=build/h_views_1.0 HANDOFF_PNR=$(PNR_DIR) \
-		HANDOFF_SW_VIEWS="$(SW_VIEWS)" HANDOFF_SIGNOFF=build/signoff/{level} HANDOFF_TOP_VIEWS_ENV="$(TOP_VIEWS_ENV)"
 
 # one view of one level in a session: $(call handoff_run,LEVEL,SETTINGS,SDC,VIEW,CORNER,EXTRA)
 handoff_run = $(call pnr_run,$(HANDOFF_WORK)/$(1),flow/handoff_views.tcl,$(2),,$(3),$(HANDOFF_PNR)/$(1)/6_final.odb,\

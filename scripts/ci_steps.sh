@@ -23,23 +23,14 @@ step() {
 
 threads=${TOOL_THREADS:-8}
 
-# release 1.1's patched copy of the RTL and testbench
-step "release 1.1 source" make eco-source
-
 # The function checks and the layout run side by side, each on its own
-# threads, to keep CI near 30 minutes with release 1.1's steps; only the
-# layout side runs make.
+# threads, to keep CI near 30 minutes; only the layout side runs make.
 function_checks() {
   for level in dmc_sw dmc_top; do
     step "signoff function $level" \
       signoff run "signoff/$level.toml" --only lock,design,bench,coverage,mutants \
         --out "build/ci/signoff_$level" -j "$threads"
   done
-
-  # release 1.1: the patched partition's testbench and coverage; its mutants
-  # run in make signoff
-  step "release 1.1 function dmc_sw" signoff run signoff/dmc_sw_eco.toml --only lock,design,bench,coverage \
-    --out build/ci/signoff_dmc_sw_eco -j "$threads"
 }
 function_checks > build/ci/function.log 2>&1 &
 function_job=$!
@@ -51,13 +42,11 @@ step "layout" make ci-layout
 # equivalence of the last netlists with the RTL
 step "equivalence" make equiv-final
 
-# release 1.1: the functional ECO on release 1.0's routed partition through
-# detailed routing, and the equivalence of its netlist with the patched RTL
-step "release 1.1 layout" make eco-route
-step "release 1.1 equivalence" make eco-equiv-final
+# the top's outline, pins and pin order against release 1.1's
+step "pins" make check-pins
 
 # the own checks on their bad inputs
-step "own checks on bad inputs" make check-bad check-own-bad-timing floorplan-check-case
+step "own checks on bad inputs" make check-bad check-own-bad-timing floorplan-check-case check-pins-bad
 
 wait "$function_job"
 cat build/ci/function.log
