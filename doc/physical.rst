@@ -485,6 +485,121 @@ answered the skew moved between 0.51 and 0.86 ns from layout to layout (runs
 ``clk_ring`` has its own tree, 1.289 to 1.502 ns at the slow corner and
 0.615 to 0.724 ns at the fast one (closing run, own clock-tree check).
 
+Spare cells
+-----------
+
+From release 1.2 both levels hold spare cells, so that a fix after tape-out
+can be made in the metal layers alone. A fix cuts a spare input from its tie
+cell and joins it to the logic, and takes the spare's open output to the new
+load. Every spare cell, tie cell, filler and decap keeps its place, so the
+base layers stay those of the release.
+
+Spares stand in clusters. A cluster of ``dmc_sw`` lies inside the partition
+on VDD_SW, and a cluster of the top lies in the top's always-on region on
+VDD_AON. No cluster stands in the other domain's region, in the partition's
+10 um keep-out, or within a further 20 um channel round the partition at the
+top, nor inside an SRAM's keep-out.
+
+Each cluster holds the same mix of 15 cells. Release 1.1's change is the
+guide to what a fix needs: its patch added 104 flip-flops and 291 gates, of
+which 133 were ``sg13g2_a22oi_1``, 29 ``nand4``, 27 ``nor2``, 21 ``inv``
+and 15 ``nand2``, the rest single digits (``xor2``, ``a21oi``, ``buf_1``,
+``buf_2``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Per cluster
+     - Use in a fix
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - a register, of the one kind that the design uses, with reset and scan
+   * - ``sg13g2_mux2_1``
+     - 2
+     - a select, or the hold path of a register that loads on an enable
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - any function, with the inverters
+   * - ``sg13g2_inv_1``
+     - 2
+     - an inverted enable or output
+   * - ``sg13g2_a22oi_1``
+     - 1
+     - a two-way select of a data bit, the most common cell of release 1.1's
+       patch
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - a gated set or clear
+   * - ``sg13g2_xor2_1``
+     - 1
+     - a compare or a conditional inversion
+   * - ``sg13g2_buf_1``, ``sg13g2_buf_4``
+     - 1 each
+     - a delay for hold, and the driver of a long fix wire
+
+No clock gate is spared. A gate's output would have to take flip-flops off
+the balanced tree by new clock wires, and a fix with two registers a cluster
+loads on an enable through the spare mux at less risk. Release 1.1's two new
+gates each served a bank of over 40 registers, far beyond what spares can
+build.
+
+Every spare input other than a flip-flop's clock, reset, scan enable and scan
+data is tied low by an ``sg13g2_tielo`` of its own cluster, never by a supply
+wire, so that a fix cuts a tie branch and the cell keeps its place. A tie cell
+holds at most 8 inputs, the kit's fanout limit, so a cluster has 4 of them
+for its 29 tied inputs. Outputs stay open.
+
+The count is 1% of each level's cells. Release 1.1's ``dmc_sw`` has about
+90,400 placed cells and its top about 18,600, so ``dmc_sw`` takes 61 clusters
+(ceil(904 / 15)) and the top 13 (ceil(186 / 15)). The planner
+(``flow/spares.py``) raises a level's count until no logic cell lies farther
+from a cluster than the reach, after the first global placement.
+
+The reach comes from wire delay at the 8 ns cycle. A fix at distance d adds
+about 2d of wire: from the logic to the spare's input and back from its
+output. On the signal layers a wire has 0.17 fF and 2.1 ohm per um, so at
+250 um a leg carries about 45 fF, and its own RC delay (11 ps) is small
+beside the drive. An ``sg13g2_nand2_1`` at the slow corner takes about 0.2 ns
+more into 45 fF than into a local load, so both legs cost about 0.4 ns, 5% of
+the cycle, which a path needs in slack before it can take the fix. The reach
+on the final layout is therefore 250 um by Manhattan distance. The planner
+aims at 200 um, so that legalization and timing-driven placement, which move
+the logic but not the spares, leave the final figure under 250 um.
+
+The planner seeds each cluster at the logic farthest from those already
+chosen, moves each centre to the minimax point of the logic nearest to it,
+and keeps the set with the smallest largest distance. A centre then moves to
+the nearest 20 um bucket of logic outside the keep-outs.
+
+Spare flip-flops are sinks of their domain's clock tree and balanced with the
+rest:
+
+- In ``dmc_sw`` they hang on the partition's ``clk_pix`` pin, which the top's
+  root gate stops during the idle window, so the idle window still sees no
+  partition clock edge. Their reset is the net that holds most of the
+  partition's flip-flops (the synchronized ``rst_sw_n``), and the scan
+  stitch takes them into the partition's chains 0 to 11 by place.
+- In the top, each cluster's two flip-flops take the clock of most
+  flip-flops within the reach of the cluster, ``clk_pix`` or ``clk_ring``,
+  with that clock's reset net (most flip-flops again), and join that clock's
+  chains (12 to 17 for ``clk_pix``, 18 and 19 for ``clk_ring``).
+
+Spares are created after the first global placement and before the scan
+stitch, legalized by the first detailed placement and then fixed (``FIRM``)
+before timing-driven placement, repair and the clock tree. Every spare cell
+other than a flip-flop, every tie cell and every tie net is kept
+(``dont_touch``) from its creation, and the flip-flops from just after the
+tree is built, because the tree builder refuses a kept sink. Repair, resizing
+and the closing ECO stage therefore neither move, resize nor remove them.
+
+Names let a script find them by query: ``spare_sw_NN_TYPE_I`` in ``dmc_sw``
+and ``spare_aon_NN_TYPE_I`` in the top, where NN is the cluster, TYPE the
+cell without its ``sg13g2_`` prefix (``sdfrbpq_1``, ``nand2_1``) and I the
+copy. A cluster's tie cells and their nets are ``spare_sw_NN_tie_I``.
+``make views`` lists every spare with its type, place and domain for the
+integration notes.
+
 Power grid
 ----------
 
