@@ -6,7 +6,11 @@ the design, first as planned and then as written in the specification and the
 interface document, each with its severity, the fix that followed and the test
 or run that covers it. The change of release 1.1 (rows marked Release 1.1) was
 reviewed in the same way before its RTL was written, from the requirements,
-the specification and a description of the change alone.
+the specification and a description of the change alone. The spare-cell plan
+of release 1.2 (rows marked Release 1.2) was reviewed by working cases through
+the physical design document's section Spare cells, with the RTL, the
+synthesized netlists of both levels and early placements with spare cells,
+before the flow's spare steps were final. Its rows give the fix as made.
 
 .. list-table::
    :header-rows: 1
@@ -400,3 +404,150 @@ the specification and a description of the change alone.
        in the cycle in which the pixel is in stage 6 (6 - g cycles).
      - Directed test ``slot_frame`` on release 1.0's RTL: 6 - g wrong cycles
        for gaps 0 to 5, none at 6 and 7.
+   * - Release 1.2, a pipeline stage for one control bit in a pixel lane of
+       ``dmc_sw``, loaded on an enable through the spare mux, which must reset
+       to 0 like ``valid`` and ``correct``. The plan gives a spare flip-flop
+       the reset net of most flip-flops and calls it ``rst_sw_n``, but 5,669
+       of the 6,098 flip-flops of the synthesized ``dmc_sw`` have no reset and
+       hold their reset pin on the tie-high net, against 429 on ``rst_sw_n``.
+       In the placed partition every spare flip-flop has its reset on a
+       tie-high cell, one of which serves clusters 00, 01, 03 and 11. Built as
+       the plan reads, the stage holds an unknown value through the edge under
+       reset that RELEASE gives until its first enable, and where it feeds
+       ``busy`` or ``rows_ready`` the unknown leaves through the clamps when
+       they open. A register that must reset to 1, made by storing the
+       complement between two spare inverters, fails in the same way. At the
+       top the rule still finds the synchronized resets (377 against 303
+       flip-flops for ``clk_ring``).
+     - high
+     - A spare flip-flop takes the reset tree of its clock that holds most
+       flip-flops, counted through buffers, and a net driven by a tie cell is
+       never counted (``rst_sw_n`` in ``dmc_sw``). It joins that tree at the
+       reset pin net of its nearest flip-flop.
+     - Floorplan check in CI (``spare-reset``: no spare flip-flop reset by a
+       tie cell or by a net that resets no other flip-flop).
+   * - Release 1.2, a fix in ``reg_ring`` that needs one more register, in
+       the west hub, where ``reg_ring`` (680 flip-flops on ``clk_ring``)
+       lies beside ``cfg_sync`` and ``pix_input`` (770 on ``clk_pix``). Each
+       top cluster takes the clock of most flip-flops within its reach, so the
+       plan bounds the distance to a cluster but not to a spare flip-flop of
+       the clock that a fix needs. A placement of the top with 39 clusters
+       gave 4 of them ``clk_ring``, and 300 of the 682 ring flip-flops lay
+       more than 250 um from a spare flip-flop of their clock (943 um at
+       most). A spare flip-flop of the other clock cannot serve, because a
+       new clock wire takes it off its balanced tree and leaves its chain on
+       two clocks without lockup latches. A gate more in the ring's address
+       decode holds, since a spare gate serves either clock.
+     - medium
+     - A cluster holds a spare flip-flop for each clock that has flip-flops
+       within 200 um of it, so every flip-flop has a spare flip-flop of its
+       own clock within reach. A fix never moves a spare flip-flop to another
+       clock.
+     - Floorplan check (``spare-reach`` for each clock, ``spare-scan``), and
+       the largest distances of the final layout in the release run record.
+   * - Release 1.2, a fix at the far ends of the top's always-on region, and
+       the figure of 250 um on the final layout. The planner reads the cells
+       of the first global placement, before port buffers, repair, clock
+       trees, hold buffers and the ECO rounds. At the top that placement left
+       29 cells over the partition's outline, which no allowed place brings
+       within 200 um, and the planner on that input had not ended after 25
+       minutes. In the final ``dmc_sw`` every cell of the netlist lay within
+       223 um of a cluster, but 18 repair buffers north of node row 0 lay up
+       to 277 um away. A placement of the top left 60 cells of the netlist
+       up to 318 um from a cluster, and 66 repair buffers up to 359 um. The
+       plan does not say which cells the final figure counts, so the release
+       run has no rule to judge it by. The top's count is set by the reach
+       and not by 1%, about 40 clusters against the 13 planned.
+     - medium
+     - The top makes its clusters once placement and its repair are done.
+       ``dmc_sw`` makes them after the first global placement with an aim of
+       170 um, since clusters made later, alone or as a top-up, crowded its
+       SRAM channels and global routing failed. The planner takes every port and the partition's
+       pins, leaves out cells over the partition, and ends with an error
+       where logic cannot be covered. The final figure counts every standard
+       cell other than spares, ties, fillers, decap and diodes, repair and
+       clock buffers included, to the centre of the nearest cluster. The top's
+       count is set by the reach, about 40 clusters.
+     - Floorplan check on the final layouts in ``make signoff``
+       (``spare-reach``, at most 250 um), and the release run record.
+   * - Release 1.2, a hold fix after tape-out with the spare
+       ``sg13g2_buf_1``, which the plan names as the delay for hold. At the
+       fast corner it takes 0.036 ns into a local load and 0.078 ns into
+       23 fF (the kit's Liberty), so a fix of the 0.1 ns margin that the flow
+       keeps at SRAM inputs needs a long wire to a far cluster and its
+       inverters as well, and that wire costs about 0.4 ns of setup at the
+       slow corner.
+     - medium
+     - Each cluster holds one ``sg13g2_dlygate4sd3_1`` (0.24 ns at the fast
+       corner and 0.54 ns at the slow corner into 1 fF), with its input tied
+       like the others. The four tie cells of a ``dmc_sw`` cluster hold its
+       30 tied inputs.
+     - Floorplan check in CI (each cluster's mix), and sign-off ``slack`` of
+       the fixed layout.
+   * - Release 1.2, a fix made the way release 1.1's change was, by the
+       functional ECO, which placed new cells, tied constants with new tie
+       cells, repaired with new buffers, cured antennas with new diodes and
+       placed the fillers again. Each of these changes the base layers. The
+       plan says that a fix joins spare cells in metal, but gives no way to
+       make one and no check that the fixed layout keeps the release's
+       cells, and sign-off's DRC and LVS pass a layout with new base layers.
+     - medium
+     - The plan states that a metal-only fix changes connections alone. It
+       creates, removes, moves and resizes no instance (fillers and diodes
+       included), takes constants from spare tie cells and cures antennas with
+       jumpers. A check that compares the fixed layout with the release's
+       instance by instance is not written yet.
+     - Not covered.
+   * - Release 1.2, a fix in the ``node_fetch`` channel or north of node row
+       0 of ``dmc_sw``, served by a cluster on the other side of the row. The
+       reach is a Manhattan distance, but no wire crosses a row of macros
+       upright (they obstruct Metal1 to Metal4, and Metal5 runs east and
+       west), so a leg goes round through a 20 um gap between macros, up to
+       about 420 um longer than its Manhattan distance. In the placed
+       partition 8 repair buffers north of row 0 had their nearest cluster
+       across the row (191 to 201 um), and the nearest that no macro separates
+       lay 256 to 266 um away.
+     - low
+     - Not changed. The reach stays a Manhattan distance, and the detour
+       round a macro row is left to the fix's own timing.
+     - Not covered: the floorplan check measures Manhattan distance.
+   * - Release 1.2, a fix that takes one more signal out of ``dmc_sw``, or
+       that reads an output of ``dmc_sw`` at the top. The new output needs a
+       clamp in the always-on region, and the top's clusters hold no
+       ``sg13g2_and2_1``. A spare ``nand2`` and ``inv`` give the function,
+       but the isolation check and the power intent know the clamps as
+       ``sg13g2_and2`` cells, and a top spare that reads a partition output
+       ahead of its clamp turns unknown while VDD_SW is off.
+     - low
+     - Each top cluster holds one ``sg13g2_and2_1`` with both inputs tied,
+       and the plan states that a top fix reads the partition's outputs
+       behind the clamps and takes only spares of the top.
+     - The four-state isolation check (``make check-isolation``) on the
+       fixed netlists.
+   * - Release 1.2, finding spares by name. Repair gave the 24 tie-high cells
+       that it added for the spare flip-flops' resets in ``dmc_sw`` names
+       such as ``spare_sw_01_sdfrbpq_1_1_51366``, which the spare prefix
+       matches, so the spare list and the count take them for spares. The
+       plan names the tie cells of both levels ``spare_sw_NN_tie_I`` (the
+       top's are ``spare_aon_NN_tie_I``) and says that outputs stay open,
+       where a spare flip-flop's output drives the next scan input. The list
+       gives no spare flip-flop's clock, reset or place in its chain, which a
+       fix at the top needs (a spare flip-flop that ends a chain must not
+       become the first stage of a synchronizer).
+     - low
+     - The tie-high cells came from the reset fault above and are gone. Spares
+       are still found by prefix, and the floorplan check fails on a cell
+       that carries the prefix but is no spare (``spare-name``). The list of
+       ``make views`` gives each spare flip-flop's clock, chain and place in
+       the chain, and the plan names the top's tie cells and the flip-flops'
+       outputs that feed their chain.
+     - The spare list that ``make views`` writes for the integration notes,
+       and the floorplan check in CI (``spare-name``, ``spare-count``).
+   * - Release 1.2, the checks on a layout after a fix. A used spare keeps its
+       name, so the floorplan check finds a spare input that is not tied and
+       a cluster short of its mix, and the spare count per domain falls.
+     - low
+     - Not changed in this release. A list of used spares that the check
+       reads would hold only the unused spares to the tie, mix and count
+       rules.
+     - Not covered.

@@ -500,43 +500,62 @@ VDD_AON. No cluster stands in the other domain's region, in the partition's
 10 um keep-out, or within a further 20 um channel round the partition at the
 top, nor inside an SRAM's keep-out.
 
-Each cluster holds the same mix of 15 cells. Release 1.1's change is the
-guide to what a fix needs: its patch added 104 flip-flops and 291 gates, of
-which 133 were ``sg13g2_a22oi_1``, 29 ``nand4``, 27 ``nor2``, 21 ``inv``
-and 15 ``nand2``, the rest single digits (``xor2``, ``a21oi``, ``buf_1``,
-``buf_2``).
+Release 1.1's change is the guide to what a fix needs: its patch added 104
+flip-flops and 291 gates, of which 133 were ``sg13g2_a22oi_1``, 29 ``nand4``,
+27 ``nor2``, 21 ``inv`` and 15 ``nand2``, the rest single digits (``xor2``,
+``a21oi``, ``buf_1``, ``buf_2``). A cluster of ``dmc_sw`` holds 16 cells and
+a cluster of the top 11, with one flip-flop more for each further clock within
+its reach:
 
 .. list-table::
    :header-rows: 1
 
    * - Cell
-     - Per cluster
+     - ``dmc_sw``
+     - Top
      - Use in a fix
    * - ``sg13g2_sdfrbpq_1``
      - 2
+     - 1
      - a register, of the one kind that the design uses, with reset and scan
    * - ``sg13g2_mux2_1``
      - 2
+     - 1
      - a select, or the hold path of a register that loads on an enable
    * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
      - 2 each
+     - 1 each
      - any function, with the inverters
    * - ``sg13g2_inv_1``
      - 2
+     - 1
      - an inverted enable or output
    * - ``sg13g2_a22oi_1``
+     - 1
      - 1
      - a two-way select of a data bit, the most common cell of release 1.1's
        patch
    * - ``sg13g2_a21oi_1``
      - 1
+     -
      - a gated set or clear
    * - ``sg13g2_xor2_1``
+     - 1
      - 1
      - a compare or a conditional inversion
    * - ``sg13g2_buf_1``, ``sg13g2_buf_4``
      - 1 each
-     - a delay for hold, and the driver of a long fix wire
+     - 1 each
+     - a short delay, and the driver of a long fix wire
+   * - ``sg13g2_dlygate4sd3_1``
+     - 1
+     - 1
+     - a hold fix (0.24 ns at the fast corner, where ``buf_1`` gives 0.04 ns)
+   * - ``sg13g2_and2_1``
+     -
+     - 1
+     - a clamp for a new output of the partition, of the kind that the
+       isolation check and the power intent know
 
 No clock gate is spared. A gate's output would have to take flip-flops off
 the balanced tree by new clock wires, and a fix with two registers a cluster
@@ -547,14 +566,11 @@ build.
 Every spare input other than a flip-flop's clock, reset, scan enable and scan
 data is tied low by an ``sg13g2_tielo`` of its own cluster, never by a supply
 wire, so that a fix cuts a tie branch and the cell keeps its place. A tie cell
-holds at most 8 inputs, the kit's fanout limit, so a cluster has 4 of them
-for its 29 tied inputs. Outputs stay open.
-
-The count is 1% of each level's cells. Release 1.1's ``dmc_sw`` has about
-90,400 placed cells and its top about 18,600, so ``dmc_sw`` takes 61 clusters
-(ceil(904 / 15)) and the top 13 (ceil(186 / 15)). The planner
-(``flow/spares.py``) raises a level's count until no logic cell lies farther
-from a cluster than the reach, after the first global placement.
+holds at most 8 inputs, the kit's fanout limit, so a cluster of ``dmc_sw``
+has 4 of them for its 30 tied inputs and a cluster of the top 3 for its 20
+or 21.
+Outputs stay open, apart from a flip-flop's output, which feeds the next
+scan input.
 
 The reach comes from wire delay at the 8 ns cycle. A fix at distance d adds
 about 2d of wire: from the logic to the spare's input and back from its
@@ -562,33 +578,63 @@ output. On the signal layers a wire has 0.17 fF and 2.1 ohm per um, so at
 250 um a leg carries about 45 fF, and its own RC delay (11 ps) is small
 beside the drive. An ``sg13g2_nand2_1`` at the slow corner takes about 0.2 ns
 more into 45 fF than into a local load, so both legs cost about 0.4 ns, 5% of
-the cycle, which a path needs in slack before it can take the fix. The reach
-on the final layout is therefore 250 um by Manhattan distance. The planner
-aims at 200 um, so that legalization and timing-driven placement, which move
-the logic but not the spares, leave the final figure under 250 um.
+the cycle, which a path needs in slack before it can take the fix. No logic
+cell of the final layout may therefore lie farther than 250 um from a cluster
+of its own domain, by Manhattan distance.
 
-The planner seeds each cluster at the logic farthest from those already
-chosen, moves each centre to the minimax point of the logic nearest to it,
-and keeps the set with the smallest largest distance. A centre then moves to
-the nearest 20 um bucket of logic outside the keep-outs.
+The count is about 1% of each level's cells, and at least what the reach
+needs. Release 1.1's ``dmc_sw`` has about 90,400 placed cells, so it takes at
+least 57 clusters of 16 (ceil(904 / 16)). The top's 18,600 cells would take
+17 clusters of 11, but its always-on logic lies in long channels along the
+band's SRAMs, the partition and the east column, and about 40 clusters are
+needed to bring every cell within reach. The top's cluster is therefore the
+smallest that holds every type, and its spares come to about 2% of its
+cells.
+
+The planner (``flow/spares.py``) takes the placed logic with every port and
+every pin of the partition (moved out past the partition's keep-out and
+channel), since buffers stand there later. It picks, one after another, the
+place outside the keep-outs that brings the most logic not yet covered within
+its aim, until all of it is covered, then adds places at the logic farthest
+from the rest up to the planned count.
+
+- ``dmc_sw`` makes its clusters after the first global placement, so that
+  timing-driven placement spreads the logic round them, with an aim of
+  170 um. Clusters made once placement was done, in the full SRAM channels,
+  made global routing fail in two trials, the second with clusters added
+  only where repair had left logic out of reach.
+- The top's logic moves far in timing-driven placement, so the top makes its
+  clusters only once placement and its repair are done, with an aim of
+  200 um.
+
+The margin to the reach of 250 um covers the buffers of the clock tree,
+timing repair and the closing ECO stage.
 
 Spare flip-flops are sinks of their domain's clock tree and balanced with the
-rest:
+rest. Each takes its clock's reset: the reset tree on most of that clock's
+flip-flops, never a net driven by a tie cell (most of the partition's
+flip-flops have no reset and hold their reset pin on a tie cell). The spares
+join the tree at its root once repair has built it, and a second repair gives
+them a tree of their own. On the shared tree they cost 0.13 ns of recovery
+slack in ``dmc_sw`` at sign-off, and on the leaf nets of their nearest
+flip-flops the wires grew long. A spare flip-flop takes the scan enable net
+of the nearest flip-flop of its clock. Made after the first global placement,
+it is stitched with the rest; made later, it enters the nearest flip-flop's
+chain just ahead of it:
 
 - In ``dmc_sw`` they hang on the partition's ``clk_pix`` pin, which the top's
   root gate stops during the idle window, so the idle window still sees no
-  partition clock edge. Their reset is the net that holds most of the
-  partition's flip-flops (the synchronized ``rst_sw_n``), and the scan
-  stitch takes them into the partition's chains 0 to 11 by place.
-- In the top, each cluster's two flip-flops take the clock of most
-  flip-flops within the reach of the cluster, ``clk_pix`` or ``clk_ring``,
-  with that clock's reset net (most flip-flops again), and join that clock's
-  chains (12 to 17 for ``clk_pix``, 18 and 19 for ``clk_ring``).
+  partition clock edge. Their reset is ``rst_sw_n``, and their chains are the
+  partition's chains 0 to 11.
+- In the top, a cluster holds a spare flip-flop for each clock, ``clk_pix``
+  or ``clk_ring``, that has flip-flops within 200 um of it, with that clock's
+  reset, and each joins a chain of its clock (12 to 17 for ``clk_pix``, 18 and 19 for ``clk_ring``). Every
+  flip-flop so has a spare flip-flop of its own clock within reach. A fix
+  never moves a spare flip-flop to the other clock.
 
-Spares are created after the first global placement and before the scan
-stitch, legalized by the first detailed placement and then fixed (``FIRM``)
-before timing-driven placement, repair and the clock tree. Every spare cell
-other than a flip-flop, every tie cell and every tie net is kept
+Spares are legalized and then fixed (``FIRM``) within the placement stage,
+before the clock tree. Every spare
+cell other than a flip-flop, every tie cell and every tie net is kept
 (``dont_touch``) from its creation, and the flip-flops from just after the
 tree is built, because the tree builder refuses a kept sink. Repair, resizing
 and the closing ECO stage therefore neither move, resize nor remove them.
@@ -596,9 +642,19 @@ and the closing ECO stage therefore neither move, resize nor remove them.
 Names let a script find them by query: ``spare_sw_NN_TYPE_I`` in ``dmc_sw``
 and ``spare_aon_NN_TYPE_I`` in the top, where NN is the cluster, TYPE the
 cell without its ``sg13g2_`` prefix (``sdfrbpq_1``, ``nand2_1``) and I the
-copy. A cluster's tie cells and their nets are ``spare_sw_NN_tie_I``.
-``make views`` lists every spare with its type, place and domain for the
-integration notes.
+copy. A cluster's tie cells and their nets are ``spare_sw_NN_tie_I`` and
+``spare_aon_NN_tie_I``. ``make views`` lists every spare with its type,
+place, domain and cluster, and a spare flip-flop's clock, chain and place in
+the chain, for the integration notes. The floorplan and scan check of CI holds the count, each
+cluster's mix, region and supply, the tied inputs, the flip-flops' clocks,
+resets and chains, and the reach of every logic cell to a cluster and of
+every flip-flop to a spare flip-flop of its clock.
+
+A fix after tape-out changes connections alone. It creates, removes, moves
+and resizes no instance (fillers and antenna diodes included), takes
+constants from the spare tie cells and cures antennas with jumpers. A top fix
+reads the partition's outputs behind the clamps and uses only the top's
+spares, since a spare of ``dmc_sw`` goes unknown while VDD_SW is off.
 
 Power grid
 ----------
