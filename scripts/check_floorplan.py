@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds the placed levels to the floorplan and scan targets.
+"""Holds the placed levels to the floorplan, scan and spare-cell targets.
 
     check_floorplan.py --sw build/pnr/dmc_sw --top build/pnr/dmc_top
 
@@ -21,6 +21,15 @@ LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMet
 ORIENTATIONS = {"N": "R0", "FS": "MX", "FN": "MY", "S": "R180"}
 EDGES = {"north": "top", "south": "bottom", "west": "left", "east": "right"}
 FILLERS = re.compile(r"sg13g2_(fill|decap|antennanp)")
+TAPS = re.compile(r"tap", re.I)
+SUPPLY_NAME = re.compile(r"(VDD|VSS|VCC|GND|VPWR|VGND)\w*!?", re.I)
+FLOP_PINS = {"CLK", "RESET_B", "SCE", "SCD"}
+
+# spare cells
+SPARE_SHARE_MIN = 0.009
+SPARE_REACH_LIMIT = 250.0
+CLUSTER_SPAN = 60.0
+BUCKET = 20.0
 
 
 class Report:
@@ -50,7 +59,7 @@ def read_def(path):
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [int(value) / units for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
     layout = {"units": units, "die": die, "components": {}, "pins": {}, "blockages": [],
-              "special_layers": set(), "net_layers": set(), "nets": {}}
+              "special_layers": set(), "net_layers": set(), "nets": {}, "net_use": {}, "special_nets": {}}
     for item in statements(text, "COMPONENTS"):
         match = re.match(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", item, re.S)
         if not match:
@@ -81,12 +90,22 @@ def read_def(path):
                 layout["blockages"].append([int(value) / units for value in box])
     for item in statements(text, "SPECIALNETS"):
         layout["special_layers"].update(re.findall(r"(?:ROUTED|NEW)\s+(\S+)", item))
+        layout["special_nets"][item.split()[1]] = connections(item)
     for item in statements(text, "NETS"):
         name = item.split()[1]
-        layout["nets"][name] = [(inst, unescape(pin) if inst == "PIN" else pin)
-                                for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", item)]
+        layout["nets"][name] = [(inst, unescape(pin) if inst == "PIN" else pin) for inst, pin in connections(item)]
+        use = re.search(r"\+\s+USE\s+(\w+)", item)
+        if use:
+            layout["net_use"][name] = use.group(1)
         layout["net_layers"].update(re.findall(r"(?:ROUTED|NEW)\s+(\S+)", item))
     return layout
+
+
+def connections(item):
+    # only the part ahead of the first option, so that the points of routed
+    # wires are not taken for pins
+    head = re.split(r"\s\+\s", item, maxsplit=1)[0]
+    return re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
 
 
 def read_lef_macros(paths):
@@ -103,13 +122,17 @@ def read_lef_macros(paths):
                     continue
                 if words[0] == "MACRO":
                     name = words[1]
-                    macros[name] = {"size": None, "pins": {}}
+                    macros[name] = {"size": None, "pins": {}, "uses": {}}
                 elif name and words[0] == "SIZE":
                     macros[name]["size"] = (float(words[1]), float(words[3]))
                 elif name and words[0] == "PIN":
                     pin = words[1]
                 elif name and pin and words[0] == "DIRECTION":
                     macros[name]["pins"][pin] = words[1]
+                elif name and pin and words[0] == "USE":
+                    macros[name]["uses"][pin] = words[1]
+                elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                    pin = None
     return macros
 
 
@@ -376,7 +399,7 @@ def check_scan(report, level, layout, settings, folder, macros):
     path = os.path.join(folder, "scan_chains.json")
     if not os.path.isfile(path):
         report.fail("scan", f"{level}: no chain order at {path}")
-        return
+        return None
     with open(path) as handle:
         chains = json.load(handle)
     scan_cell = settings["SCAN_CELL"]
@@ -433,6 +456,7 @@ def check_scan(report, level, layout, settings, folder, macros):
         report.fail("scan", f"{level}: planned chains missing: {missing}")
     lengths = [len(chain["flops"]) for chain in chains["chains"]]
     report.ok("scan", f"{level}: {len(chains['chains'])} chains, {min(lengths, default=0)} to {max(lengths, default=0)} long")
+    return chains
 
 
 def through_buffers(layout, macros, pins_of, net):
@@ -462,6 +486,452 @@ def first_stage(layout, macros, pins_of, name, clock, pattern):
     return clock_port(layout, macros, pins_of, pins_of.get((source[0], "CLK"))) != clock
 
 
+def read_settings(level):
+    # floorplan.read_settings takes a line at a time, so a quoted value that
+    # runs on over a backslash is read again here
+    settings = floorplan.read_settings(level)
+    name = {"dmc_sw": "settings_sw.tcl", "dmc_top": "settings_top.tcl"}[level]
+    with open(os.path.join(floorplan.FLOW, name)) as handle:
+        text = handle.read().replace("\\\n", " ")
+    for key, value in re.findall(r'^\s*set\s+::env\((\w+)\)\s+"([^"]*)"', text, re.M):
+        settings[key] = " ".join(value.split())
+    return settings
+
+
+def report_some(report, key, level, problems, limit=5):
+    for text in problems[:limit]:
+        report.fail(key, f"{level}: {text}")
+    if len(problems) > limit:
+        report.fail(key, f"{level}: {len(problems)} in all")
+
+
+def cell_box(component, macros):
+    width, height = macros[component["master"]]["size"]
+    return [component["x"], component["y"], component["x"] + width, component["y"] + height]
+
+
+def centre_of(box):
+    return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+
+def find_spares(layout, prefix):
+    spare = re.compile(rf"{re.escape(prefix)}_(\d+)_([a-z0-9]+_\d+)_(\d+)$")
+    tie = re.compile(rf"{re.escape(prefix)}_(\d+)_tie_(\d+)$")
+    clusters = {}
+    strays = []
+    for name in layout["components"]:
+        if not name.startswith(prefix + "_"):
+            continue
+        match = tie.match(name) or spare.match(name)
+        if not match:
+            strays.append(name)
+            continue
+        cluster = clusters.setdefault(match.group(1), {"cells": [], "ties": []})
+        cluster["ties" if match.re is tie else "cells"].append(name)
+    return clusters, strays
+
+
+def pin_direction(layout, macros, inst, pin):
+    if inst == "PIN":
+        port = layout["pins"].get(pin)
+        return port["direction"] if port else None
+    master = layout["components"].get(inst, {}).get("master")
+    return macros.get(master, {}).get("pins", {}).get(pin)
+
+
+def supply_of(layout, net):
+    if net in layout["special_nets"] or layout["net_use"].get(net) in ("POWER", "GROUND"):
+        return True
+    return bool(SUPPLY_NAME.fullmatch(unescape(net)))
+
+
+def scan_loads(layout, macros, pins_of, net, source, depth=0):
+    """Loads of a spare flip-flop's Q that are not the scan path: the next SCD,
+    a scan_out port, or either of them behind repair buffers."""
+    wrong = []
+    for inst, pin in layout["nets"].get(net, []):
+        if (inst, pin) == source:
+            continue
+        if inst == "PIN":
+            if not pin.startswith("scan_out"):
+                wrong.append(f"port {pin}")
+            continue
+        master = layout["components"].get(inst, {}).get("master", "")
+        # an antenna diode that the router put on the scan net is no load
+        if pin == "SCD" or re.match(r"sg13g2_antenna", master):
+            continue
+        if pin == "A" and depth < 16 and re.match(r"sg13g2_(buf|inv|dlygate)", master):
+            outputs = [name for name, direction in macros[master]["pins"].items() if direction == "OUTPUT"]
+            following = pins_of.get((inst, outputs[0])) if outputs else None
+            if following:
+                wrong += scan_loads(layout, macros, pins_of, following, (inst, outputs[0]), depth + 1)
+            continue
+        wrong.append(f"{unescape(inst)} {pin}")
+    return wrong
+
+
+def supply_pins(layout):
+    """Supply nets of cell pins by SPECIALNETS: those named per instance, and
+    those given for every instance by a wildcard."""
+    named = {}
+    every = {}
+    for net, members in layout["special_nets"].items():
+        for inst, pin in members:
+            if inst == "*":
+                every.setdefault(pin, []).append(net)
+            elif inst != "PIN":
+                named.setdefault((inst, pin), []).append(net)
+    return named, every
+
+
+def check_spares(report, level, layout, settings, plan, macros, chains):
+    wanted = ["SPARE_PREFIX", "SPARE_MIX", "SPARE_TIE", "SPARE_TIE_FANOUT", "SPARE_CLUSTERS", "SPARE_CLOCKS", "POWER_NET"]
+    if level == "dmc_top":
+        wanted.append("SPARE_GAP")
+    missing = [key for key in wanted if key not in settings]
+    if missing:
+        report.fail("spare-count", f"{level}: cannot run, the settings lack {', '.join(missing)}")
+        return
+    prefix = settings["SPARE_PREFIX"]
+    words = settings["SPARE_MIX"].split()
+    mix = {master: int(count) for master, count in zip(words[0::2], words[1::2])}
+    tie_master, tie_pin = settings["SPARE_TIE"].split()
+    unknown = sorted(master for master in list(mix) + [tie_master] if master not in macros)
+    if unknown:
+        report.fail("spare-count", f"{level}: cannot run, no LEF for {', '.join(unknown)}")
+        return
+    fanout = int(settings["SPARE_TIE_FANOUT"])
+    clocks = settings["SPARE_CLOCKS"].split()
+    power = settings["POWER_NET"]
+    tied_inputs = sum(count * sum(1 for pin, direction in macros[master]["pins"].items()
+                                  if direction == "INPUT" and pin not in FLOP_PINS
+                                  and macros[master]["uses"].get(pin) not in ("POWER", "GROUND"))
+                      for master, count in mix.items())
+    ties_each = -(-tied_inputs // fanout)
+    flop_tied = sum(1 for pin, direction in macros[settings["SCAN_CELL"]]["pins"].items()
+                    if direction == "INPUT" and pin not in FLOP_PINS
+                    and macros[settings["SCAN_CELL"]]["uses"].get(pin) not in ("POWER", "GROUND")) \
+        if settings.get("SCAN_CELL") in macros else 0
+    components = layout["components"]
+    clusters, strays = find_spares(layout, prefix)
+    cluster_of = {name: number for number, cluster in clusters.items() for name in cluster["cells"] + cluster["ties"]}
+    pins_of = net_index(layout)
+
+    # count
+    spares = [name for cluster in clusters.values() for name in cluster["cells"]]
+    ties = [name for cluster in clusters.values() for name in cluster["ties"]]
+    cells = [name for name, item in components.items()
+             if item["master"].startswith("sg13g2_") and not FILLERS.match(item["master"])
+             and not TAPS.search(item["master"])]
+    share = len(spares) / len(cells) if cells else 0.0
+    text = (f"{len(clusters)} clusters, {len(spares)} spares and {len(ties)} tie cells; "
+            f"the spares are {100 * share:.2f}% of {len(cells)} cells")
+    planned = int(settings["SPARE_CLUSTERS"])
+    if len(clusters) < planned:
+        report.fail("spare-count", f"{level}: {text}, {planned} clusters planned")
+    if share < SPARE_SHARE_MIN:
+        report.fail("spare-count", f"{level}: {text}, at least {100 * SPARE_SHARE_MIN:.1f}% wanted")
+    if len(clusters) >= planned and share >= SPARE_SHARE_MIN:
+        report.ok("spare-count", f"{level}: {text}, at least {planned} clusters and {100 * SPARE_SHARE_MIN:.1f}%")
+    if strays:
+        report_some(report, "spare-name", level, [f"{unescape(name)} ({components[name]['master']}) carries the "
+                                                  f"spare prefix but is no spare" for name in sorted(strays)])
+    else:
+        report.ok("spare-name", f"{level}: every cell named {prefix}_* is a spare or a spare's tie")
+
+    # mix and extent of each cluster
+    problems = []
+    unplaced = []
+    boxes = {}
+    flop_master = settings.get("SCAN_CELL")
+    for number, cluster in sorted(clusters.items()):
+        counts = {}
+        for name in cluster["cells"]:
+            counts[components[name]["master"]] = counts.get(components[name]["master"], 0) + 1
+        # a cluster holds the mix's flip-flops once for each clock within its reach
+        wanted_mix = dict(mix)
+        if flop_master in mix and counts.get(flop_master, 0) % mix[flop_master] == 0 \
+                and 1 <= counts.get(flop_master, 0) // mix[flop_master] <= len(clocks):
+            wanted_mix[flop_master] = counts[flop_master]
+        if counts != wanted_mix:
+            extra = {master: count - wanted_mix.get(master, 0) for master, count in counts.items()
+                     if count > wanted_mix.get(master, 0)}
+            short = {master: count - counts.get(master, 0) for master, count in wanted_mix.items()
+                     if counts.get(master, 0) < count}
+            problems.append(f"cluster {number} has {extra or 'nothing'} beyond the mix and lacks {short or 'nothing'}")
+        inputs = tied_inputs + (wanted_mix.get(flop_master, 0) - mix.get(flop_master, 0)) * flop_tied
+        wanted_ties = -(-inputs // fanout)
+        wrong_ties = [name for name in cluster["ties"] if components[name]["master"] != tie_master]
+        if len(cluster["ties"]) != wanted_ties or wrong_ties:
+            problems.append(f"cluster {number} has {len(cluster['ties'])} tie cells ({len(wrong_ties)} not {tie_master}), "
+                            f"{wanted_ties} wanted for {inputs} inputs")
+        for name in cluster["cells"] + cluster["ties"]:
+            if components[name].get("placed"):
+                boxes[name] = cell_box(components[name], macros)
+            else:
+                unplaced.append(name)
+        placed = [boxes[name] for name in cluster["cells"] + cluster["ties"] if name in boxes]
+        if placed:
+            span = max(max(box[2] for box in placed) - min(box[0] for box in placed),
+                       max(box[3] for box in placed) - min(box[1] for box in placed))
+            cluster["span"] = span
+            if span > CLUSTER_SPAN:
+                problems.append(f"cluster {number} spreads over {span:.1f} um, at most {CLUSTER_SPAN:.0f}")
+    report_some(report, "spare-mix", level, problems)
+    if not problems:
+        widest = max((cluster.get("span", 0.0) for cluster in clusters.values()), default=0.0)
+        report.ok("spare-mix", f"{level}: every cluster holds the mix of {sum(mix.values())} cells, its flip-flops "
+                  f"once for each clock within reach, and {ties_each} or more ties, the widest spans {widest:.1f} um "
+                  f"of at most {CLUSTER_SPAN:.0f}")
+
+    # region and domain
+    keepouts = []
+    for name, component in components.items():
+        if component["master"].startswith("RM_IHPSG13") and component.get("placed"):
+            halo = max([plan["halo"]] + (component["halo"] or []))
+            box = box_of(component, macros)
+            keepouts.append((f"the keep-out of {unescape(name)}", [box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo]))
+    if level == "dmc_top":
+        partition = plan["partition"]
+        box = partition["box"]
+        instance = components.get(partition["instance"])
+        if instance and instance.get("placed") and instance["master"] in macros:
+            box = box_of(instance, macros)
+        margin = partition["halo"] + float(settings["SPARE_GAP"])
+        keepouts.append((f"the partition's keep-out and channel ({margin:.0f} um)",
+                         [box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin]))
+    problems = [f"{unescape(name)} has no place" for name in unplaced]
+    for name, box in sorted(boxes.items()):
+        if not inside(box, plan["core"]):
+            problems.append(f"{unescape(name)} at ({box[0]:.2f}, {box[1]:.2f}) leaves the core")
+        for what, keepout in keepouts:
+            if overlap(box, keepout):
+                problems.append(f"{unescape(name)} at ({box[0]:.2f}, {box[1]:.2f}) lies in {what}")
+    report_some(report, "spare-region", level, problems)
+    if not problems:
+        srams = sum(1 for what, _ in keepouts if "partition" not in what)
+        text = f"{level}: {len(boxes)} spare and tie cells inside the core, outside {srams} SRAM keep-outs"
+        if level == "dmc_top":
+            text += f" and the partition's keep-out and channel ({margin:.0f} um)"
+        report.ok("spare-region", text)
+
+    named, every = supply_pins(layout)
+    problems = []
+    checked = 0
+    ungiven = 0
+    for name in boxes:
+        master = components[name]["master"]
+        for pin, use in macros[master]["uses"].items():
+            if use != "POWER":
+                continue
+            nets = named.get((name, pin)) or every.get(pin, [])
+            if len(set(nets)) != 1:
+                ungiven += 1
+                if named.get((name, pin)):
+                    problems.append(f"{unescape(name)} {pin} joins {sorted(set(nets))}")
+                continue
+            checked += 1
+            if nets[0] != power:
+                problems.append(f"{unescape(name)} {pin} is on {nets[0]}, not {power}")
+    report_some(report, "spare-domain", level, problems)
+    if not problems:
+        if checked:
+            report.ok("spare-domain", f"{level}: {checked} spare power pins on {power} by the layout's supply nets"
+                      + (f", {ungiven} not given" if ungiven else ""))
+        else:
+            report.ok("spare-domain", f"{level}: the layout gives no supply connections of the spares, unchecked")
+
+    # tied inputs and open outputs
+    problems = []
+    tied = 0
+    scan_outputs = 0
+    for name in spares:
+        master = components[name]["master"]
+        number = cluster_of[name]
+        for pin, direction in sorted(macros[master]["pins"].items()):
+            if macros[master]["uses"].get(pin) in ("POWER", "GROUND"):
+                continue
+            net = pins_of.get((name, pin))
+            if direction == "OUTPUT":
+                loads = [member for member in layout["nets"].get(net, []) if member != (name, pin)] if net else []
+                if not loads:
+                    continue
+                if pin == "Q" and "SCD" in macros[master]["pins"]:
+                    wrong = scan_loads(layout, macros, pins_of, net, (name, pin))
+                    if wrong:
+                        problems.append(f"{unescape(name)} Q drives {', '.join(wrong[:3])} beside the scan chain")
+                    scan_outputs += 1
+                    continue
+                named_loads = ", ".join(" ".join(map(unescape, load)) for load in loads[:3])
+                problems.append(f"{unescape(name)} {pin} drives {named_loads}" +
+                                (f" and {len(loads) - 3} more" if len(loads) > 3 else ""))
+                continue
+            if direction != "INPUT" or pin in FLOP_PINS:
+                continue
+            supplies = named.get((name, pin))
+            if supplies:
+                problems.append(f"{unescape(name)} {pin} is on supply net {supplies[0]}")
+                continue
+            if net is None:
+                problems.append(f"{unescape(name)} {pin} is unconnected")
+                continue
+            if supply_of(layout, net):
+                problems.append(f"{unescape(name)} {pin} is on supply net {unescape(net)}")
+                continue
+            members = layout["nets"].get(net, [])
+            ports = [port for inst, port in members if inst == "PIN"]
+            drivers = [(inst, driven) for inst, driven in members
+                       if inst != "PIN" and pin_direction(layout, macros, inst, driven) == "OUTPUT"]
+            if ports:
+                problems.append(f"{unescape(name)} {pin} reaches port {ports[0]}")
+            elif not drivers:
+                problems.append(f"{unescape(name)} {pin} is on {unescape(net)}, which has no driver")
+            elif len(drivers) != 1 or components[drivers[0][0]]["master"] != tie_master or drivers[0][1] != tie_pin:
+                problems.append(f"{unescape(name)} {pin} is driven by {[' '.join(map(unescape, item)) for item in drivers]}, "
+                                f"not by one {tie_master}")
+            elif cluster_of.get(drivers[0][0]) != number:
+                problems.append(f"{unescape(name)} {pin} is tied by {unescape(drivers[0][0])} of another cluster")
+            else:
+                tied += 1
+    for name in ties:
+        net = pins_of.get((name, tie_pin))
+        if net is None:
+            continue
+        if supply_of(layout, net):
+            problems.append(f"tie {unescape(name)} drives supply net {unescape(net)}")
+            continue
+        loads = [member for member in layout["nets"].get(net, []) if member != (name, tie_pin)]
+        if len(loads) > fanout:
+            problems.append(f"tie {unescape(name)} holds {len(loads)} loads, at most {fanout}")
+        strangers = [member for member in loads if cluster_of.get(member[0]) != cluster_of[name] or member[0] in ties]
+        if strangers:
+            problems.append(f"tie {unescape(name)} reaches {' '.join(map(unescape, strangers[0]))} outside its cluster's spares")
+    report_some(report, "spare-tie", level, problems)
+    if not problems:
+        report.ok("spare-tie", f"{level}: {tied} spare inputs on {len(ties)} tie nets of their own cluster, at most "
+                  f"{fanout} a tie; outputs open but for {scan_outputs} flip-flop outputs on the scan path")
+
+    # flip-flops: clock, reset and scan
+    flops = [name for name in spares if "CLK" in macros[components[name]["master"]]["pins"]]
+    stitched = {}
+    for chain in (chains or {}).get("chains", []):
+        for flop in chain["flops"]:
+            stitched[unescape(flop)] = chain
+    clock_of = {}
+    problems = []
+    for name in flops:
+        clock_of[name] = clock_port(layout, macros, pins_of, pins_of.get((name, "CLK")))
+        if clock_of[name] not in clocks:
+            problems.append(f"{unescape(name)} is clocked from {clock_of[name]}, not from {' or '.join(clocks)}")
+    report_some(report, "spare-clock", level, problems)
+    if not problems:
+        counts = {clock: sum(1 for value in clock_of.values() if value == clock) for clock in clocks}
+        report.ok("spare-clock", f"{level}: {len(flops)} spare flip-flops, " +
+                  ", ".join(f"{count} on {clock}" for clock, count in counts.items()))
+
+    roots = {}
+    for name, component in components.items():
+        if name in cluster_of or "RESET_B" not in macros.get(component["master"], {}).get("pins", {}):
+            continue
+        source, _ = through_buffers(layout, macros, pins_of, pins_of.get((name, "RESET_B")))
+        roots[source] = roots.get(source, 0) + 1
+    problems = []
+    for name in flops:
+        source, _ = through_buffers(layout, macros, pins_of, pins_of.get((name, "RESET_B")))
+        if source is None:
+            problems.append(f"{unescape(name)} RESET_B has no driver")
+        elif source[0] != "PIN" and re.match(r"sg13g2_tie", components[source[0]]["master"]):
+            problems.append(f"{unescape(name)} RESET_B is tied by {unescape(source[0])} "
+                            f"({components[source[0]]['master']})")
+        elif not roots.get(source):
+            problems.append(f"{unescape(name)} RESET_B comes from {' '.join(map(unescape, source))}, "
+                            f"which resets no other flip-flop")
+    report_some(report, "spare-reset", level, problems)
+    if not problems:
+        report.ok("spare-reset", f"{level}: {len(flops)} spare flip-flops reset with other flip-flops, none by a tie cell")
+
+    problems = []
+    for name in flops:
+        source, _ = through_buffers(layout, macros, pins_of, pins_of.get((name, "SCE")))
+        if source != ("PIN", "scan_en"):
+            problems.append(f"{unescape(name)} SCE comes from {' '.join(map(unescape, source)) if source else 'nothing'}, "
+                            f"not scan_en")
+        chain = stitched.get(unescape(name))
+        if chain is None:
+            problems.append(f"{unescape(name)} is on no scan chain")
+        elif chain["clock"] != clock_of[name]:
+            problems.append(f"{unescape(name)} on {clock_of[name]} is on chain {chain['index']} of {chain['clock']}")
+    report_some(report, "spare-scan", level, problems)
+    if not problems:
+        report.ok("spare-scan", f"{level}: {len(flops)} spare flip-flops on scan_en and on chains of their own clock")
+
+    # reach
+    centres = []
+    for number, cluster in sorted(clusters.items()):
+        points = [centre_of(boxes[name]) for name in cluster["cells"] + cluster["ties"] if name in boxes]
+        if points:
+            centres.append((sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points), number))
+    logic = [name for name in cells if name not in cluster_of and components[name].get("placed")]
+    farthest = spare_reach(components, macros, logic, centres)
+    if farthest is None:
+        report.fail("spare-reach", f"{level}: no spare clusters or no logic to measure")
+        return
+    distance, name, point, centre = farthest
+    text = (f"{level}: largest distance {distance:.1f} um, from {unescape(name)} at ({point[0]:.1f}, {point[1]:.1f}) "
+            f"to cluster {centre[2]} at ({centre[0]:.1f}, {centre[1]:.1f}), over {len(logic)} cells")
+    if distance > SPARE_REACH_LIMIT:
+        report.fail("spare-reach", f"{text}, at most {SPARE_REACH_LIMIT:.0f} um")
+    else:
+        report.ok("spare-reach", f"{text}, at most {SPARE_REACH_LIMIT:.0f} um")
+
+    # every flip-flop has a spare flip-flop of its own clock within reach
+    for clock in clocks:
+        spare_places = [centre_of(boxes[name]) + (name,) for name in flops
+                        if clock_of.get(name) == clock and name in boxes]
+        own = [other for other, component in components.items()
+               if other not in cluster_of and component.get("placed")
+               and "CLK" in macros.get(component["master"], {}).get("pins", {})
+               and component["master"].startswith("sg13g2_sdf")
+               and clock_port(layout, macros, pins_of, pins_of.get((other, "CLK"))) == clock]
+        if not own:
+            continue
+        if not spare_places:
+            report.fail("spare-reach", f"{level}: {len(own)} flip-flops on {clock} and no spare flip-flop on it")
+            continue
+        farthest = spare_reach(components, macros, own, spare_places)
+        distance, name, point, centre = farthest
+        text = (f"{level}: flip-flops on {clock}: largest distance {distance:.1f} um to a spare flip-flop of that "
+                f"clock, from {unescape(name)} to {unescape(centre[2])}, over {len(own)} flip-flops")
+        if distance > SPARE_REACH_LIMIT:
+            report.fail("spare-reach", f"{text}, at most {SPARE_REACH_LIMIT:.0f} um")
+        else:
+            report.ok("spare-reach", f"{text}, at most {SPARE_REACH_LIMIT:.0f} um")
+
+
+def spare_reach(components, macros, logic, centres):
+    """Logic cell farthest from its nearest cluster centre, by Manhattan
+    distance. A cell lies within BUCKET of its bucket's middle, so only the
+    centres within 2 BUCKET of the middle's nearest can be nearest to it."""
+    if not logic or not centres:
+        return None
+    buckets = {}
+    for name in logic:
+        x, y = centre_of(cell_box(components[name], macros))
+        buckets.setdefault((int(x // BUCKET), int(y // BUCKET)), []).append((x, y, name))
+    farthest = None
+    for (column, row), members in buckets.items():
+        middle_x = (column + 0.5) * BUCKET
+        middle_y = (row + 0.5) * BUCKET
+        distances = [abs(middle_x - x) + abs(middle_y - y) for x, y, _ in centres]
+        nearest = min(distances)
+        candidates = [centre for centre, distance in zip(centres, distances) if distance <= nearest + 2 * BUCKET]
+        for x, y, name in members:
+            distance, centre = min((abs(x - cx) + abs(y - cy), (cx, cy, number)) for cx, cy, number in candidates)
+            if farthest is None or distance > farthest[0]:
+                farthest = (distance, name, (x, y), centre)
+    return farthest
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--sw", help="build folder of dmc_sw")
@@ -482,7 +952,7 @@ def main():
             continue
         layout = read_def(path)
         plan = floorplan.plan(level)
-        settings = floorplan.read_settings(level)
+        settings = read_settings(level)
         if any(abs(a - b) > 0.01 for a, b in zip(layout["die"], plan["die"])):
             report.fail("outline", f"{level}: die {layout['die']}, planned {plan['die']}")
         unknown = sorted({item["master"] for item in layout["components"].values() if item["master"] not in macros})
@@ -496,7 +966,8 @@ def main():
         else:
             check_pins_sw(report, layout, plan)
         check_layers(report, level, layout, settings)
-        check_scan(report, level, layout, settings, folder, macros)
+        chains = check_scan(report, level, layout, settings, folder, macros)
+        check_spares(report, level, layout, settings, plan, macros, chains)
         areas[level] = standard_cell_area(layout, macros)
 
         if level == "dmc_sw":
