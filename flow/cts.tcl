@@ -24,6 +24,16 @@ foreach inst [$block getInsts] {
   lappend srams [list $inst [$net getName]]
 }
 
+# the tree builder refuses a sink that is kept, so spare flip-flops are kept
+# again only once the tree stands
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {[string match $::env(SPARE_PREFIX)_* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+    $inst setDoNotTouch 0
+    lappend spare_flops $inst
+  }
+}
+
 # the kit's fanout limit of 8 binds the tree too, so clusters stay at 8 sinks
 # or fewer; CTS_ARGS adds the options of a particular tree builder
 set extra_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
@@ -287,6 +297,10 @@ if {[info exists ::env(PARTITION_VIEWS)]} {
   set balance_apply 1
   set balance_estimate 1
   source $::env(FLOW_DIR)/balance.tcl
+}
+
+foreach inst $spare_flops {
+  $inst setDoNotTouch 1
 }
 
 # port budgets count from the mean arrival of the built tree, so the

@@ -64,7 +64,7 @@ source $::env(FLOW_DIR)/clock_raise.tcl
 puts "eco: setup [format %.3f $setup] hold [format %.3f $hold], $limits slew, load or fanout violations,\
   $violations router violations, $antennas antenna violations"
 
-if {$setup < 0 || $hold < 0 || $limits > 0 || $violations > 0 || $antennas > 0 || $raise_count > 0
+if {$setup < $::env(ECO_SETUP_TARGET) || $hold < $::env(ECO_HOLD_TARGET) || $limits > 0 || $violations > 0 || $antennas > 0 || $raise_count > 0
     || ([info exists ::env(PARTITION_VIEWS)] && $balance_excess > $::env(CLOCK_BALANCE_TOLERANCE))} {
   set file [open $::env(BUILD_DIR)/eco_needed w]
   puts $file "setup $setup hold $hold limits $limits violations $violations antennas $antennas clock $balance_excess early leaves $raise_count"

@@ -17,7 +17,7 @@ FLOORPLAN_SCRIPTS := flow/floorplan.py flow/settings_sw.tcl flow/settings_top.tc
 SW_SCRIPTS := $(LAYOUT_COMMON) flow/settings_sw.tcl flow/extract.tcl flow/spef_corners.py
 TOP_SCRIPTS := $(LAYOUT_COMMON) flow/settings_top.tcl flow/extract.tcl flow/spef_corners.py
 
-.PHONY: layout floorplan place partition-views cts route final gds layout-check floorplan-check-case layout-images \
+.PHONY: layout floorplan place partition-views cts route final gds layout-check layout-check-final floorplan-check-case layout-images \
 	route-check early early-sw early-top ci-layout clock-report drc-extra drc-density \
 	drc-extra-dmc_sw drc-extra-dmc_top drc-extra-srams
 
@@ -101,7 +101,7 @@ SW_ECO_RUN = $(call pnr_run,$(SW_PNR),flow/eco.tcl,settings_sw.tcl,,$(SW_SDC),$(
 
 $(eval $(call stage,$(SW_PNR),1_floorplan,$(SW_SCRIPTS) flow/floorplan.tcl flow/scan_swap.tcl,$(SW_FLOORPLAN_RUN),$(SW_NETLIST) $(SW_PNR)/floorplan_data.tcl $(SW_SDC)))
 $(eval $(call stage,$(SW_PNR),2_pdn,$(SW_SCRIPTS) flow/pdn_sw.tcl,$(SW_PDN_RUN),$(SW_PNR)/1_floorplan.odb))
-$(eval $(call stage,$(SW_PNR),3_place,$(SW_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl,$(SW_PLACE_RUN),$(SW_PNR)/2_pdn.odb))
+$(eval $(call stage,$(SW_PNR),3_place,$(SW_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/spares.py,$(SW_PLACE_RUN),$(SW_PNR)/2_pdn.odb))
 $(eval $(call stage,$(SW_PNR),4_cts,$(SW_SCRIPTS) flow/cts.tcl,$(SW_CTS_RUN),$(SW_PNR)/3_place.odb))
 $(eval $(call stage,$(SW_PNR),5_route,$(SW_SCRIPTS) flow/route.tcl flow/clock_routing.tcl,$(SW_ROUTE_RUN),$(SW_PNR)/4_cts.odb))
 $(eval $(call stage,$(SW_PNR),6_final,$(SW_SCRIPTS) $(ECO_SCRIPTS),$(SW_ECO_RUN),$(SW_PNR)/5_route.odb))
@@ -142,7 +142,7 @@ TOP_ECO_RUN = $(call pnr_run,$(TOP_PNR),flow/eco.tcl,settings_top.tcl,,$(TOP_SDC
 
 $(eval $(call stage,$(TOP_PNR),1_floorplan,$(TOP_SCRIPTS) flow/floorplan.tcl flow/scan_swap.tcl,$(TOP_FLOORPLAN_RUN),$(TOP_NETLIST) $(TOP_PNR)/floorplan_data.tcl $(TOP_SDC) $(SW_VIEWS)))
 $(eval $(call stage,$(TOP_PNR),2_pdn,$(TOP_SCRIPTS) flow/pdn_top.tcl,$(TOP_PDN_RUN),$(TOP_PNR)/1_floorplan.odb))
-$(eval $(call stage,$(TOP_PNR),3_place,$(TOP_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl,$(TOP_PLACE_RUN),$(TOP_PNR)/2_pdn.odb))
+$(eval $(call stage,$(TOP_PNR),3_place,$(TOP_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/spares.py,$(TOP_PLACE_RUN),$(TOP_PNR)/2_pdn.odb))
 $(eval $(call stage,$(TOP_PNR),4_cts,$(TOP_SCRIPTS) flow/cts.tcl flow/balance.tcl flow/clock_sinks.tcl,$(TOP_CTS_RUN),$(TOP_PNR)/3_place.odb))
 $(eval $(call stage,$(TOP_PNR),5_route,$(TOP_SCRIPTS) flow/route.tcl flow/boundary_diodes.tcl flow/clock_routing.tcl,$(TOP_ROUTE_RUN),$(TOP_PNR)/4_cts.odb))
 $(eval $(call stage,$(TOP_PNR),6_final,$(TOP_SCRIPTS) $(ECO_SCRIPTS),$(TOP_ECO_RUN),$(TOP_PNR)/5_route.odb))
@@ -155,15 +155,21 @@ $(TOP_PNR)/6_final.gds: $(TOP_PNR)/6_final.odb $(SW_PNR)/6_final.gds $(VIEWS_DIR
 layout-check: $(SW_PNR)/3_place.odb $(TOP_PNR)/3_place.odb floorplan-check-case
 	python3 scripts/check_floorplan.py --sw $(SW_PNR) --top $(TOP_PNR)
 
+# the same on the final layouts, where the spares' reach is judged
+layout-check-final: $(SW_PNR)/6_final.odb $(TOP_PNR)/6_final.odb
+	python3 scripts/check_floorplan.py --sw $(SW_PNR) --top $(TOP_PNR) --stage 6_final
+
 # the check must refuse a layout with known faults, each of them
 FLOORPLAN_CASE := tests/cases/floorplan_bad
-FLOORPLAN_CASE_FAULTS := macro-orientation macro-region macro-overlap halo pin-edge scan scan-clock
+FLOORPLAN_CASE_FAULTS := macro-orientation macro-region macro-overlap halo pin-edge scan scan-clock spare-count spare-name spare-mix spare-region spare-domain spare-tie spare-clock spare-reset spare-scan spare-reach
 
 # the case follows the floorplan, so it is written anew from its generator
 floorplan-check-case:
 	python3 $(FLOORPLAN_CASE)/make_case.py $(PNR_DIR)/floorplan_case
-	! python3 scripts/check_floorplan.py --sw $(PNR_DIR)/floorplan_case --quiet > $(PNR_DIR)/floorplan_case.txt
+	! python3 scripts/check_floorplan.py --sw $(PNR_DIR)/floorplan_case --top $(PNR_DIR)/floorplan_case/top --quiet \
+		> $(PNR_DIR)/floorplan_case.txt
 	for fault in $(FLOORPLAN_CASE_FAULTS); do grep -q "^FAIL $$fault:" $(PNR_DIR)/floorplan_case.txt || exit 1; done
+	grep -q "^FAIL spare-region: dmc_top: .* partition" $(PNR_DIR)/floorplan_case.txt
 
 # routed levels against what CI refuses: unconstrained endpoints, constraints
 # that match nothing, illegal macros, open supplies, unrouted nets, router

@@ -32,6 +32,10 @@ if {[info exists ::env(CLOCK_ROOT_CELL)]} {
 
 # first placement, for the order of the scan chains
 global_placement -density $::env(PLACE_DENSITY)
+if {$::env(SPARE_STAGE) eq "global"} {
+  set spare_stage global
+  source $::env(FLOW_DIR)/spares.tcl
+}
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
 # each SRAM's capture registers go beside its read data pins, on the side
@@ -70,6 +74,11 @@ foreach inst $capture {
   $inst setPlacementStatus FIRM
 }
 puts "capture registers: [llength $capture] placed at the SRAM read pins"
+foreach inst [$block getInsts] {
+  if {[string match $::env(SPARE_PREFIX)_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 
 # timing-driven placement with the chains in place
 global_placement -incremental -density $::env(PLACE_DENSITY) -timing_driven -routability_driven \
@@ -132,6 +141,21 @@ foreach inst $capture {
 repair_timing -setup
 detailed_placement
 optimize_mirroring
+if {$::env(SPARE_STAGE) eq "repair"} {
+  # the capture registers hold their places at the read pins while the
+  # spares are legalized round them
+  foreach inst $capture {
+    $inst setPlacementStatus FIRM
+  }
+  set spare_stage repair
+  source $::env(FLOW_DIR)/spares.tcl
+  foreach inst $capture {
+    $inst setPlacementStatus PLACED
+  }
+}
+spare_connect_resets
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
 check_placement
 global_connect
 

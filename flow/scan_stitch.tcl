@@ -240,14 +240,17 @@ foreach chain $chains {
 }
 
 # chain order for the shift simulation
-set file [open $::env(BUILD_DIR)/scan_chains.json w]
-puts $file "\{\"domain\": \"$::env(SCAN_DOMAIN)\", \"cell\": \"$::env(SCAN_CELL)\", \"chains\": \["
-set separator ""
-foreach chain $chains {
-  lassign $chain index clock order
-  set names [join [lmap name $order {format "\"%s\"" [string map {\\ "" \" \\\"} $name]}] ", "]
-  puts $file "$separator \{\"index\": $index, \"clock\": \"$clock\", \"scan_in\": \"scan_in\[$index\]\", \"scan_out\": \"scan_out\[$index\]\", \"flops\": \[$names\]\}"
-  set separator ","
+proc write_scan_chains {chains} {
+  set file [open $::env(BUILD_DIR)/scan_chains.json w]
+  puts $file "\{\"domain\": \"$::env(SCAN_DOMAIN)\", \"cell\": \"$::env(SCAN_CELL)\", \"chains\": \["
+  set separator ""
+  foreach chain $chains {
+    lassign $chain index clock order
+    set names [join [lmap name $order {format "\"%s\"" [string map {\\ "" \" \\\"} $name]}] ", "]
+    puts $file "$separator \{\"index\": $index, \"clock\": \"$clock\", \"scan_in\": \"scan_in\[$index\]\", \"scan_out\": \"scan_out\[$index\]\", \"flops\": \[$names\]\}"
+    set separator ","
+  }
+  puts $file "\]\}"
+  close $file
 }
-puts $file "\]\}"
-close $file
+write_scan_chains $chains

@@ -59,6 +59,12 @@ set ::env(MIN_CLOCK_ROUTING_LAYER) Metal4
 set ::env(MAX_CLOCK_ROUTING_LAYER) Metal5
 set ::env(HOLD_SLACK_MARGIN) 0.1
 
+# closing ECO: sign-off's extraction read up to 55 ps worse setup and 25 ps
+# worse hold than the flow's on the partition, so rounds go on until the flow
+# sees this much
+set ::env(ECO_SETUP_TARGET) 0.05
+set ::env(ECO_HOLD_TARGET) 0.03
+
 # routing
 set ::env(MIN_ROUTING_LAYER) Metal2
 set ::env(MAX_ROUTING_LAYER) Metal5
@@ -66,3 +72,18 @@ set ::env(GRT_LAYER_ADJUSTMENTS) "Metal2 0.65 Metal3 0.5 Metal4-Metal5 0.15"
 set ::env(FILL_CELLS) "sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8"
 set ::env(ANTENNA_DIODE) sg13g2_antennanp
 set ::env(ANTENNA_MARGIN) 10
+
+# spares
+# the partition's logic stays near its first places, so its spares are made
+# there; clusters added after repair crowded the SRAM channels and failed
+# global routing
+set ::env(SPARE_STAGE) global
+set ::env(SPARE_PREFIX) spare_sw
+set ::env(SPARE_MIX) "sg13g2_sdfrbpq_1 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_inv_1 2 sg13g2_mux2_1 2 sg13g2_a22oi_1 1 sg13g2_a21oi_1 1 sg13g2_xor2_1 1 sg13g2_buf_1 1 sg13g2_buf_4 1 sg13g2_dlygate4sd3_1 1"
+set ::env(SPARE_TIE) "sg13g2_tielo L_LO"
+set ::env(SPARE_RESET_BUFFER) sg13g2_buf_4
+set ::env(SPARE_TIE_FANOUT) 8
+set ::env(SPARE_CLUSTERS) 57
+set ::env(SPARE_REACH) 210
+set ::env(SPARE_SITES) 1
+set ::env(SPARE_CLOCKS) clk_pix
