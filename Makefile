@@ -112,7 +112,7 @@ $(TOP_PNR)/power_sources.toml: $(STAMPS)/power_sources
 # runs/signoff.csv
 include scripts/checks.mk
 include scripts/own_checks.mk
-CHECK_TARGETS ?= checks check-own check-pins check-pins-bad
+CHECK_TARGETS ?= checks check-own check-pins check-pins-bad layout-check-final ir-fast ir-sum-bad
 
 signoff: signoff-sw signoff-top $(CHECK_TARGETS)
 
@@ -121,6 +121,24 @@ signoff-sw: $(SW_PNR)/6_final.gds
 
 signoff-top: signoff-sw $(TOP_PNR)/6_final.gds $(TOP_PNR)/power_sources.toml
 	signoff run signoff/dmc_top.toml -j $(TOOL_THREADS) $(SIGNOFF_FLAGS)
+
+# Static drop at the fast corner, each level in a run of its own, and the drop
+# over both levels at 1.25 times peak power at both corners. Run after the
+# levels' sign-off, whose typical drops it reads.
+IR_FAST_DIR := build/signoff/ir_fast
+IR_SUM = python3 scripts/ir_sum.py --factor 1.25 --max-pct 2.0
+
+.PHONY: ir-fast ir-sum-bad
+
+ir-fast: $(SW_PNR)/6_final.gds $(TOP_PNR)/6_final.gds $(TOP_PNR)/power_sources.toml
+	signoff run signoff/dmc_sw_ir_fast.toml --only ir --out $(IR_FAST_DIR)/dmc_sw -j $(TOOL_THREADS)
+	signoff run signoff/dmc_top_ir_fast.toml --only ir --out $(IR_FAST_DIR)/dmc_top -j $(TOOL_THREADS)
+	$(IR_SUM) --top build/signoff/dmc_top/report.json --sw build/signoff/dmc_sw/report.json --label typical
+	$(IR_SUM) --top $(IR_FAST_DIR)/dmc_top/report.json --sw $(IR_FAST_DIR)/dmc_sw/report.json --label fast
+
+ir-sum-bad:
+	verdict=$$($(IR_SUM) --top tests/cases/ir_sum_over/top.json --sw tests/cases/ir_sum_over/sw.json --label case \
+		| tail -n 1); echo "$$verdict"; case "$$verdict" in "FAIL ir_sum: case: over"*) true ;; *) false ;; esac
 
 # the layout part of CI: both levels through routing and the ECO, the routed
 # checks, sign-off's early checks on the placed DEFs and the floorplan check
