@@ -29,7 +29,8 @@ HANDOFF_SPEFS := $(foreach level,dmc_top dmc_sw,$(foreach pvt,$(HANDOFF_PVTS),$(
 HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/dmc_top_$(mode).sdc)
 HANDOFF_COPIES := $(patsubst upf/%,$(HANDOFF_DIR)/%,$(wildcard upf/*.upf))
 HANDOFF_FILES := $(HANDOFF_DIR)/dmc_top.gds $(HANDOFF_DIR)/dmc_top.lef $(HANDOFF_DIR)/dmc_top.v \
-	$(HANDOFF_DIR)/dmc_sw.v $(HANDOFF_SPEFS) $(HANDOFF_LIBS) $(HANDOFF_SDCS) $(HANDOFF_COPIES)
+	$(HANDOFF_DIR)/dmc_sw.v $(HANDOFF_SPEFS) $(HANDOFF_LIBS) $(HANDOFF_SDCS) $(HANDOFF_COPIES) \
+	$(HANDOFF_DIR)/spares.csv
 
 .PHONY: views views-check views-check-bad
 
@@ -128,6 +129,14 @@ $(HANDOFF_SDCS) &: $(HANDOFF_DIR)/dmc_top_$(pvt_slow).spef $(HANDOFF_PARTITION)/
 $(HANDOFF_DIR)/dmc_top.gds: FORCE
 	mkdir -p $(HANDOFF_DIR)
 	cmp -s $(HANDOFF_PNR)/dmc_top/6_final.gds $@ || cp $(HANDOFF_PNR)/dmc_top/6_final.gds $@
+
+# spare cells of both levels for metal-only fixes, as the integration notes
+# list them
+$(HANDOFF_DIR)/spares.csv: $(HANDOFF_PNR)/dmc_sw/6_final.def $(HANDOFF_PNR)/dmc_top/6_final.def scripts/spare_list.py
+	mkdir -p $(HANDOFF_DIR)
+	python3 scripts/spare_list.py --sw-def $(HANDOFF_PNR)/dmc_sw/6_final.def \
+		--top-def $(HANDOFF_PNR)/dmc_top/6_final.def --sw-chains $(HANDOFF_PNR)/dmc_sw/scan_chains.json \
+		--top-chains $(HANDOFF_PNR)/dmc_top/scan_chains.json --out $@
 
 $(HANDOFF_DIR)/%.upf: upf/%.upf
 	mkdir -p $(HANDOFF_DIR)
