@@ -466,8 +466,9 @@ before the flow's spare steps were final. Its rows give the fix as made.
        pins, leaves out cells over the partition, and ends with an error
        where logic cannot be covered. The final figure counts every standard
        cell other than spares, ties, fillers, decap and diodes, repair and
-       clock buffers included, to the centre of the nearest cluster. The top's
-       count is set by the reach, about 40 clusters.
+       clock buffers included, to the centre of the nearest cluster. Every row
+       counts as logic to come, every 20 um. The top's count is set by the
+       reach, 57 clusters.
      - Floorplan check on the final layouts in ``make signoff``
        (``spare-reach``, at most 250 um), and the release run record.
    * - Release 1.2, a hold fix after tape-out with the spare

@@ -29,13 +29,13 @@ pins, the pin order and the outline of both levels, the top's cells and
 wires, the ports' timing budgets and the register map are those of release
 1.0.
 
-The block holds no spare cells, so a change after tapeout cannot be made in
-metal alone. Release 1.1 is an all-layer ECO on release 1.0's routed
-partition: new cells on free sites, every released cell in its place, and
-only the nets whose pins changed routed again (``flow/eco_function.tcl``).
-``make`` still builds release 1.0's databases, which the ECO starts from.
-Release 1.0 is commit 1c6fe20 and release 1.1 commit 1694f16, both signed off
-at both levels by their release runs.
+Release 1.1 was an all-layer ECO on release 1.0's routed partition, since
+release 1.0 holds no spare cells. Release 1.2 has release 1.1's function and
+is laid out again from synthesis at the same top outline, pins and pin order,
+with spare cells in both domains, so that a later fix can be made in metal
+alone (section Spare cells). Release 1.0 is commit 1c6fe20 and release 1.1
+commit 1694f16, both signed off at both levels by their release runs, and
+each builds from its own commit.
 
 Outline
 -------
@@ -673,6 +673,29 @@ directly and must be held released during shift. It also forces ``pwr_sw_en``
 high, makes the partition's reset follow ``rst_pix_n``, holds the clamps open
 and opens every clock gate.
 
+Spare cells
+-----------
+
+Both levels hold clusters of spare cells for metal-only fixes, planned in the
+physical design document (section Spare cells). ``make views`` writes the
+list of every spare (``spares.csv`` among the hand-off views): name, type,
+place in the top's coordinates, level, supply domain and cluster, and for a
+spare flip-flop its clock, scan chain and place in the chain. Spares of
+``dmc_sw`` are named ``spare_sw_NN_TYPE_I`` and lie in the partition on
+VDD_SW, spares of the top ``spare_aon_NN_TYPE_I`` in the always-on region on
+VDD_AON, and a cluster's tie cells ``spare_sw_NN_tie_I`` or
+``spare_aon_NN_tie_I``.
+
+A fix made with them changes connections alone. It cuts a spare input from
+its tie cell and joins it to the logic, takes the spare's open output to the
+new load, and creates, removes, moves or resizes no instance, fillers and
+antenna diodes included. Antennas are cured with jumpers. A fix at the top
+reads the partition's outputs behind the clamps and uses only the top's
+spares, since a spare of ``dmc_sw`` is unknown while VDD_SW is off. A spare
+flip-flop keeps its clock, reset and chain; its output may take new loads
+beside the next scan input. No check of the project yet compares a fixed
+layout with the release instance by instance.
+
 Pixel stream rules
 ------------------
 
@@ -699,10 +722,7 @@ Open items and limits
 
 The release runs of release 1.0 (``runs/release_run.rst``) and of release
 1.1 (``runs/release_run_1_1.rst``) signed off both levels with the release
-bars. The top of release 1.1 is release 1.0's top: its DEF, netlist and
-database are the released files, and ``make eco-top-unchanged`` compares the
-DEF with release 1.0's byte for byte, so its sign-off configuration holds no
-``[frozen]`` table. The limits that remain:
+bars. The limits that remain:
 
 - The handed-over constraints count the port budgets from one register per
   clock, picked at the slow corner, while sign-off picks one per corner.

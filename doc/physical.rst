@@ -585,30 +585,36 @@ of its own domain, by Manhattan distance.
 The count is about 1% of each level's cells, and at least what the reach
 needs. Release 1.1's ``dmc_sw`` has about 90,400 placed cells, so it takes at
 least 57 clusters of 16 (ceil(904 / 16)). The top's 18,600 cells would take
-17 clusters of 11, but its always-on logic lies in long channels along the
-band's SRAMs, the partition and the east column, and about 40 clusters are
-needed to bring every cell within reach. The top's cluster is therefore the
-smallest that holds every type, and its spares come to about 2% of its
-cells.
+17 clusters of 11, but its always-on region is wide and its logic lies in
+long channels along the band's SRAMs, the partition and the east column, so
+that about 57 clusters are needed to bring every row within reach. The top's
+cluster is therefore the smallest that holds every type, and its spares come
+to about 3% of its cells, where those of ``dmc_sw`` come to about 1%.
 
-The planner (``flow/spares.py``) takes the placed logic with every port and
+The planner (``flow/spares.py``) takes the placed logic, every port and
 every pin of the partition (moved out past the partition's keep-out and
-channel), since buffers stand there later. It picks, one after another, the
-place outside the keep-outs that brings the most logic not yet covered within
-its aim, until all of it is covered, then adds places at the logic farthest
-from the rest up to the planned count.
+channel), and a point every 20 um along every row outside the keep-outs. The
+rows count because timing-driven placement, the clock tree and repair put
+logic where the first placement left none: in trials that planned on the
+logic alone, a cell in the strip north of the partition's top SRAM row and a
+clock buffer in the top's channel north of the east column ended 262 and
+282 um from a cluster. The planner picks, one after another, the place
+outside the keep-outs that brings the most points not yet covered within its
+aim, until all are covered, then adds places at the points farthest from the
+rest up to the planned count.
 
 - ``dmc_sw`` makes its clusters after the first global placement, so that
   timing-driven placement spreads the logic round them, with an aim of
-  170 um. Clusters made once placement was done, in the full SRAM channels,
-  made global routing fail in two trials, the second with clusters added
-  only where repair had left logic out of reach.
-- The top's logic moves far in timing-driven placement, so the top makes its
-  clusters only once placement and its repair are done, with an aim of
-  200 um.
+  210 um. Clusters made once placement was done, in the full SRAM channels,
+  made global routing fail in two trials.
+- The top makes its clusters once placement and its repair are done, with an
+  aim of 220 um, so that each cluster's flip-flops take the clocks of the
+  flip-flops as they will stay. The capture registers are held at the SRAM
+  read pins while the spares are legalized; in a trial without that, the
+  read path of one macro missed setup by 78 ps at sign-off.
 
-The margin to the reach of 250 um covers the buffers of the clock tree,
-timing repair and the closing ECO stage.
+The margin to the reach of 250 um covers the legalization of the clusters and
+the 20 um grid of the planner.
 
 Spare flip-flops are sinks of their domain's clock tree and balanced with the
 rest. Each takes its clock's reset: the reset tree on most of that clock's

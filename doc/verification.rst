@@ -317,10 +317,11 @@ and 25 and ``dmc_sw`` 8.
 Release 1.1
 -----------
 
-Release 1.1 is verified with the testbench of release 1.0 patched by
-``eco/tb.patch`` and run on the patched RTL (``make eco-source`` writes the
-copy and its design files). The twelve runs keep their names and stimulus. The
-patch makes these changes:
+Release 1.1 was verified with the testbench of release 1.0 patched for the
+change and run on the patched RTL. From release 1.2 both are merged into
+``tb/`` and ``rtl/``, and the testbench of every later release is this one.
+The twelve runs keep their names and stimulus. The patch made these
+changes:
 
 - The stimulus no longer asserts the rule of 6 idle cycles before a frame
   start that follows a line with r below 16, and the waiver of ``review``

@@ -46,7 +46,7 @@ step "equivalence" make equiv-final
 step "pins" make check-pins
 
 # the own checks on their bad inputs
-step "own checks on bad inputs" make check-bad check-own-bad-timing floorplan-check-case check-pins-bad
+step "own checks on bad inputs" make check-bad check-own-bad-timing floorplan-check-case check-pins-bad ir-sum-bad
 
 wait "$function_job"
 cat build/ci/function.log
