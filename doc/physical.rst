@@ -648,8 +648,9 @@ and the closing ECO stage therefore neither move, resize nor remove them.
 Names let a script find them by query: ``spare_sw_NN_TYPE_I`` in ``dmc_sw``
 and ``spare_aon_NN_TYPE_I`` in the top, where NN is the cluster, TYPE the
 cell without its ``sg13g2_`` prefix (``sdfrbpq_1``, ``nand2_1``) and I the
-copy. A cluster's tie cells and their nets are ``spare_sw_NN_tie_I`` and
-``spare_aon_NN_tie_I``. ``make views`` lists every spare with its type,
+copy. A cluster's tie cells are ``spare_sw_NN_tie_I`` and
+``spare_aon_NN_tie_I``, and their nets carry the suffix ``_lo``, since a net
+of a Verilog netlist may not share an instance's name. ``make views`` lists every spare with its type,
 place, domain and cluster, and a spare flip-flop's clock, chain and place in
 the chain, for the integration notes. The floorplan and scan check of CI holds the count, each
 cluster's mix, region and supply, the tied inputs, the flip-flops' clocks,

@@ -281,7 +281,7 @@ foreach centre $centres {
   set ties [expr {([llength $inputs] + $::env(SPARE_TIE_FANOUT) - 1) / $::env(SPARE_TIE_FANOUT)}]
   for {set index 0} {$index < $ties} {incr index} {
     set tie [odb::dbInst_create $block $tie_master "${tag}_tie_$index"]
-    set net [odb::dbNet_create $block "${tag}_tie_$index"]
+    set net [odb::dbNet_create $block "${tag}_tie_${index}_lo"]
     [$tie findITerm $tie_pin] connect $net
     set first [expr {$index * $::env(SPARE_TIE_FANOUT)}]
     foreach iterm [lrange $inputs $first [expr {$first + $::env(SPARE_TIE_FANOUT) - 1}]] {
