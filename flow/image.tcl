@@ -28,6 +28,13 @@ set view {
     gui::set_display_controls "Nets/Power" visible true
     gui::set_display_controls "Nets/Ground" visible true
   }
+  if {[info exists ::env(IMAGE_HIGHLIGHT)]} {
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[string match $::env(IMAGE_HIGHLIGHT) [$inst getName]]} {
+        gui::highlight_inst [$inst getName] 0
+      }
+    }
+  }
   save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE_PNG)
 }
 gui::show $view false

@@ -215,6 +215,8 @@ layout-images: $(SW_PNR)/6_final.odb $(TOP_PNR)/6_final.odb
 	$(call IMAGE_RUN,$(SW_PNR),,6_final,Metal4 Metal5,runs/dmc_sw_route.png,480)
 	$(call IMAGE_RUN,$(TOP_PNR),$(TOP_VIEWS_ENV),6_final,Metal4 Metal5 TopMetal1,runs/dmc_top_route.png,640)
 	$(call IMAGE_RUN,$(TOP_PNR),$(TOP_VIEWS_ENV) IMAGE_SUPPLIES=1,2_pdn,TopMetal1,runs/dmc_top_grid.png,640)
+	$(call IMAGE_RUN,$(SW_PNR),IMAGE_HIGHLIGHT='spare_sw_*',6_final,,runs/dmc_sw_spares.png,480)
+	$(call IMAGE_RUN,$(TOP_PNR),$(TOP_VIEWS_ENV) IMAGE_HIGHLIGHT='spare_aon_*',6_final,,runs/dmc_top_spares.png,640)
 
 # the kit's whole DRC deck, its extra rules included, on both final GDS; sign-off
 # leaves the extra rules out, and they run for over an hour a level, so this
