@@ -131,14 +131,16 @@ IR_SUM = python3 scripts/ir_sum.py --factor 1.25 --max-pct 2.0
 .PHONY: ir-fast ir-sum-bad
 
 ir-fast: $(SW_PNR)/6_final.gds $(TOP_PNR)/6_final.gds $(TOP_PNR)/power_sources.toml
-	signoff run signoff/dmc_sw_ir_fast.toml --only ir --out $(IR_FAST_DIR)/dmc_sw -j $(TOOL_THREADS)
-	signoff run signoff/dmc_top_ir_fast.toml --only ir --out $(IR_FAST_DIR)/dmc_top -j $(TOOL_THREADS)
+	signoff run signoff/dmc_sw_ir_fast.toml --only power,ir --out $(IR_FAST_DIR)/dmc_sw -j $(TOOL_THREADS)
+	signoff run signoff/dmc_top_ir_fast.toml --only power,ir --out $(IR_FAST_DIR)/dmc_top -j $(TOOL_THREADS)
 	$(IR_SUM) --top build/signoff/dmc_top/report.json --sw build/signoff/dmc_sw/report.json --label typical
 	$(IR_SUM) --top $(IR_FAST_DIR)/dmc_top/report.json --sw $(IR_FAST_DIR)/dmc_sw/report.json --label fast
 
 ir-sum-bad:
 	verdict=$$($(IR_SUM) --top tests/cases/ir_sum_over/top.json --sw tests/cases/ir_sum_over/sw.json --label case \
 		| tail -n 1); echo "$$verdict"; case "$$verdict" in "FAIL ir_sum: case: over"*) true ;; *) false ;; esac
+	verdict=$$($(IR_SUM) --top tests/cases/ir_sum_over/top_no_partition.json --sw tests/cases/ir_sum_over/sw.json \
+		--label case | tail -n 1); echo "$$verdict"; case "$$verdict" in *"VDD_SW of the top carry no drop"*) true ;; *) false ;; esac
 
 # the layout part of CI: both levels through routing and the ECO, the routed
 # checks, sign-off's early checks on the placed DEFs and the floorplan check

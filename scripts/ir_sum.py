@@ -44,6 +44,13 @@ def main():
 
     top = drops(args.top)
     partition = drops(args.sw)
+    # a rail without drop drew no current, as when the partition's power was
+    # missing from the top's run
+    for label, found in (("top", top), ("partition", partition)):
+        idle = sorted(rail for rail, value in found.items() if value <= 0.0)
+        if idle:
+            print(f"FAIL ir_sum: cannot run: rails {', '.join(idle)} of the {label} carry no drop, so no current")
+            return 2
     unknown = sorted(set(partition) - set(top))
     if unknown:
         print(f"FAIL ir_sum: cannot run: partition rails {unknown} have no drop at the top")
