@@ -124,7 +124,9 @@ signoff-top: signoff-sw $(TOP_PNR)/6_final.gds $(TOP_PNR)/power_sources.toml
 
 # Static drop at the fast corner, each level in a run of its own, and the drop
 # over both levels at 1.25 times peak power at both corners. Run after the
-# levels' sign-off, whose typical drops it reads.
+# levels' sign-off, whose typical drops it reads. A run of some checks only
+# does not count a hardened block with its own run, so the top's run is told
+# the partition's power at that corner.
 IR_FAST_DIR := build/signoff/ir_fast
 IR_SUM = python3 scripts/ir_sum.py --factor 1.25 --max-pct 2.0
 
@@ -132,7 +134,9 @@ IR_SUM = python3 scripts/ir_sum.py --factor 1.25 --max-pct 2.0
 
 ir-fast: $(SW_PNR)/6_final.gds $(TOP_PNR)/6_final.gds $(TOP_PNR)/power_sources.toml
 	signoff run signoff/dmc_sw_ir_fast.toml --only power,ir --out $(IR_FAST_DIR)/dmc_sw -j $(TOOL_THREADS)
-	signoff run signoff/dmc_top_ir_fast.toml --only power,ir --out $(IR_FAST_DIR)/dmc_top -j $(TOOL_THREADS)
+	python3 scripts/macro_power.py --base signoff/dmc_top_ir_fast.toml --macro dmc_sw \
+		--report $(IR_FAST_DIR)/dmc_sw/report.json --out $(IR_FAST_DIR)/dmc_top_ir_fast.toml
+	signoff run $(IR_FAST_DIR)/dmc_top_ir_fast.toml --only power,ir --out $(IR_FAST_DIR)/dmc_top -j $(TOOL_THREADS)
 	$(IR_SUM) --top build/signoff/dmc_top/report.json --sw build/signoff/dmc_sw/report.json --label typical
 	$(IR_SUM) --top $(IR_FAST_DIR)/dmc_top/report.json --sw $(IR_FAST_DIR)/dmc_sw/report.json --label fast
 
