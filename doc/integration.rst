@@ -617,11 +617,9 @@ Every flip-flop is a scan flip-flop (``sg13g2_sdfrbpq_1``, a few ``_2`` in
 lockup latches are used and the two clocks may shift with any phase. Chain n
 runs from ``scan_in[n]`` to ``scan_out[n]``, and ``scan_out[11:0]`` pass the
 isolation clamps. The lengths are those of the chain files of the layouts
-(``scan_chains.json``) of run 31: 6,034 flip-flops in ``dmc_sw`` and 4,136
-in the top. Release 1.1's ECO takes 40 flip-flops out of the partition's
-chains and inserts 104 where each adds the least wire, so its chains hold
-6,098 flip-flops, 478 to 545 a chain (chain files of runs 33 and 34); each still ends
-on its released last flip-flop.
+(``scan_chains.json``) of release 1.2's release run (run 38): 6,218
+flip-flops in ``dmc_sw``, 120 of them spares, and 4,207 in the top, 71 of
+them spares.
 
 .. list-table::
    :header-rows: 1
@@ -635,17 +633,17 @@ on its released last flip-flop.
      - ``dmc_sw``
      - PD_SW
      - ``clk_pix``
-     - 502 (chains 0 and 6), 503 (the others)
+     - 519 (chains 5 and 11), 518 (the others)
    * - 12 to 17
      - ``dmc_top``
      - PD_AON
      - ``clk_pix``
-     - 575 (chains 12 and 15), 576 (the others)
+     - 579 to 583, 600 (chain 17)
    * - 18 and 19
      - ``dmc_top``
      - PD_AON
      - ``clk_ring``
-     - 341
+     - 351 and 347
 
 The stitch ends every chain on a flip-flop with a reset, so every scan output
 is known after reset (four-state reset check of the release run's final
@@ -678,7 +676,8 @@ Spare cells
 
 Both levels hold clusters of spare cells for metal-only fixes, planned in the
 physical design document (section Spare cells). ``make views`` writes the
-list of every spare (``spares.csv`` among the hand-off views): name, type,
+list of every spare (``spares.csv`` among the hand-off views), and the
+document Spare cell list gives it for release 1.2 (run 38): name, type,
 place in the top's coordinates, level, supply domain and cluster, and for a
 spare flip-flop its clock, scan chain and place in the chain. Spares of
 ``dmc_sw`` are named ``spare_sw_NN_TYPE_I`` and lie in the partition on
@@ -733,7 +732,8 @@ bars. The limits that remain:
   and for both clocks; the largest is ``clk_pix`` at the fast corner, where
   the handed-over budgets start 9.6 ps later than sign-off's. On release
   1.1's views (run 35) the reference register lies within 2.0 ps of the mean
-  at every corner.
+  at every corner, and on release 1.2's (run 38) within 10.1 ps, for
+  ``clk_pix`` at the typical and fast corners.
 - The IR drop figures assume the supplies at the taps above. Other feed
   points on the straps have not been analysed.
 - A fall of ``pwr_sw_good`` within the setup window of a ``clk_pix`` edge can

@@ -761,46 +761,67 @@ the odd eighth points of the partition's width for VDD_SW.
 
 The static drop allowed at peak power is 1.6% (2% at 1.25 times peak), of
 which the top takes 1.1% (13.2 mV at 1.2 V) and ``dmc_sw`` 0.5% (6.0 mV).
-Sign-off's drop at the workload's peak window (rows just after a slot),
-closing run, with ``dmc_sw`` at 111.3 mW and both levels at 153.8 mW. The
+Sign-off's drop is taken at the workload's peak window (rows just after a
+slot), at the typical corner (1.20 V, 25 C), the sign-off's power corner, and
+at the fast corner (1.32 V, -40 C), where the power is highest
+(``make ir-fast``, each level in a run of its own with ``power.corner`` set
+there, and the partition counted at the top with its own run's power). The
 sum of the two levels is the drop from a tap to a cell of the partition, and
 the requirement holds it to 2% at 1.25 times peak power, where the drop
-scales with the current:
+scales with the current. Release 1.2's release run (run 38), with ``dmc_sw``
+at 114.2 mW and both levels at 157.8 mW at the typical corner, and 140.2 and
+192.6 mW at the fast corner:
 
 .. list-table::
    :header-rows: 1
 
-   * - Net
+   * - Corner, net
      - ``dmc_top``
      - ``dmc_sw``
      - Sum
      - Sum at 1.25 times peak
      - Bound
-   * - VDD_AON
-     - 0.678% (8.1 mV)
+   * - Typical, VDD_AON
+     - 0.671%
      -
-     - 0.678%
-     - 0.85%
+     - 0.671%
+     - 0.84%
      - 2%
-   * - VDD_SW
-     - 0.743% (8.9 mV)
-     - 0.100% (1.2 mV)
-     - 0.843%
-     - 1.05%
+   * - Typical, VDD_SW
+     - 0.763%
+     - 0.103%
+     - 0.866%
+     - 1.08%
      - 2%
-   * - VSS
-     - 0.941% (11.3 mV)
-     - 0.160% (1.9 mV)
-     - 1.101%
-     - 1.38%
+   * - Typical, VSS
+     - 0.966%
+     - 0.108%
+     - 1.074%
+     - 1.34%
+     - 2%
+   * - Fast, VDD_AON
+     - 0.667%
+     -
+     - 0.667%
+     - 0.83%
+     - 2%
+   * - Fast, VDD_SW
+     - 0.774%
+     - 0.095%
+     - 0.869%
+     - 1.09%
+     - 2%
+   * - Fast, VSS
+     - 0.976%
+     - 0.098%
+     - 1.074%
+     - 1.34%
      - 2%
 
-Peak power is taken at the typical corner (1.20 V, 25 C), the sign-off's
-power corner, at which the supplies are nominal and the drop is a share of
-1.2 V. Power at the fast corner's 1.32 V is about 1.21 times as high by the
-square of the voltage, which the factor of 1.25 covers; leakage is 0.02 mW
-in ``dmc_sw`` and changes nothing. The sign-off bounds of each level (1.1%
-at the top and 0.5% in ``dmc_sw``) hold at peak power itself.
+At the fast corner the drop is a share of 1.32 V, so the higher current
+changes the share little: the worst sum stays 1.34% at 1.25 times peak, and
+the grid needs no strengthening. The sign-off bounds of each level (1.1% at
+the top and 0.5% in ``dmc_sw``) hold at peak power itself at both corners.
 
 The top's worst VSS and VDD_SW drops lie over the middle of ``dmc_sw``, whose
 current reaches the taps through its Metal5 pins and the TopMetal1 straps.

@@ -169,3 +169,16 @@ run_35,dmc_top,eco,make synth LANES=5 (release run of 1.1 1694f16),0.186,0.000,0
 run_35,dmc_top,eco_1,make synth LANES=5 (release run of 1.1 1694f16),0.003,0.000,0.090,,,,0:04.45,398
 run_35,dmc_top,eco_2,make synth LANES=5 (release run of 1.1 1694f16),0.133,0.000,0.131,,,,0:04.69,396
 run_35,dmc_sw,eco_function,release 1.1 (release run 1694f16),0.190,0.000,0.129,,0,1248654,3:18.30,2198
+run_38,dmc_sw,place,make synth LANES=5 (release run of 1.2 e285ccb),-0.111,-0.209,-0.612,0.0994,,,0:38.87,1219
+run_38,dmc_sw,cts,make synth LANES=5 (release run of 1.2 e285ccb),0.380,0.000,0.101,,,,0:22.41,1207
+run_38,dmc_sw,route,make synth LANES=5 (release run of 1.2 e285ccb),-0.672,-12.630,0.068,,0,,1:17.33,1923
+run_38,dmc_sw,eco,make synth LANES=5 (release run of 1.2 e285ccb),-0.572,-16.152,0.048,,,,0:11.44,850
+run_38,dmc_sw,eco_1,make synth LANES=5 (release run of 1.2 e285ccb),0.028,0.000,0.122,,,,0:11.75,849
+run_38,dmc_sw,eco_2,make synth LANES=5 (release run of 1.2 e285ccb),0.054,0.000,0.124,,,,0:12.17,851
+run_38,dmc_top,place,make synth LANES=5 (release run of 1.2 e285ccb),0.236,0.000,-0.503,0.0994,,,0:16.57,465
+run_38,dmc_top,cts,make synth LANES=5 (release run of 1.2 e285ccb),0.553,0.000,0.100,,,,0:07.80,504
+run_38,dmc_top,route,make synth LANES=5 (release run of 1.2 e285ccb),0.126,0.000,0.003,,0,,1:13.85,1243
+run_38,dmc_top,eco,make synth LANES=5 (release run of 1.2 e285ccb),-0.239,-0.416,0.057,,,,0:04.66,443
+run_38,dmc_top,eco_1,make synth LANES=5 (release run of 1.2 e285ccb),0.066,0.000,0.129,,,,0:04.64,432
+run_38,dmc_top,eco_2,make synth LANES=5 (release run of 1.2 e285ccb),0.040,0.000,0.136,,,,0:04.81,432
+run_38,dmc_top,eco_3,make synth LANES=5 (release run of 1.2 e285ccb),0.053,0.000,0.136,,,,0:04.95,440
