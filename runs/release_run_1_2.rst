@@ -237,6 +237,6 @@ Not run or not checked
 
 The kit's extra DRC rules, its density rules and the stricter antenna deck
 were not run on release 1.2's GDS. No layout after a metal-only fix exists,
-so the procedure in the integration notes is untried. CI was run on commit 1aa7e9d, whose
-code is release 1.2's: all 6 steps passed in 16 minutes in a clean clone with
-only ``PATH`` in the environment.
+so the procedure in the integration notes is untried. CI was run on commit
+1aa7e9d, whose code is release 1.2's: all 6 steps passed in 16 minutes in a
+clean clone with only ``PATH`` in the environment.
