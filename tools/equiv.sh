@@ -79,4 +79,16 @@ threads: ${TOOL_THREADS:-8}
 JOB
 
 cd "$work"
+# With EQUIV_EXPECT=different, a faulty case passes only on eqcheck's own
+# verdict that the designs differ; a crash or an undecided proof fails it.
+if [ "${EQUIV_EXPECT:-equal}" = different ]; then
+  status=0
+  "${EQCHECK:-eqcheck}" --config job.yaml > eqcheck.log 2>&1 || status=$?
+  if [ "$status" -eq 1 ] && grep -q "Verdict: NOT-EQUIVALENT" eqcheck.log; then
+    echo "equiv: $top differs from the RTL, as the case expects"
+    exit 0
+  fi
+  echo "equiv: $top was expected to differ from the RTL (exit $status)"
+  exit 1
+fi
 "${EQCHECK:-eqcheck}" --config job.yaml > eqcheck.log 2>&1

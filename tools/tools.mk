@@ -38,6 +38,8 @@ bench = python3 tools/bench.py --design $(1) --out $(2) --simulator "$(POPPY) si
 # equivalence of a netlist with the RTL
 # $(call equiv,TOP,NETLIST,OUT,CLOCKS,FILES), NETLIST a synthesis folder or a final netlist
 equiv = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) bash tools/equiv.sh $(1) $(2) $(3) "$(4)" $(5)
+# the same, passing only where the netlist differs from the RTL
+equiv_differs = EQUIV_EXPECT=different $(call equiv,$(1),$(2),$(3),$(4),$(5))
 
 # One testbench run that also writes the switching activity of a window as
 # SAIF, for the own idle power check. The check fills in the fields in braces
