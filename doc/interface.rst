@@ -210,7 +210,9 @@ The markers are read only in a cycle with ``pix_i_valid`` high:
 - ``pix_i_line`` starts a line. The column count restarts at 0 and the line
   count advances by one.
 - ``pix_i_frame`` goes with ``pix_i_line`` and starts a frame. The line count
-  restarts at 0.
+  restarts at 0. Without ``pix_i_slot`` the frame start also sets r to 16,
+  whether its line is ready or not, so that no line is slot-corrected until
+  the next slot.
 - ``pix_i_slot`` goes with ``pix_i_line`` and says that a touch-sense slot lay
   before this line. Its rows-since-slot count r is 0, and r advances by one at
   each later line, up to 16.
@@ -294,6 +296,11 @@ rows after a slot (r below 16) and before the ``pix_i_line`` of a frame start.
 When that rule is broken, up to 6 of the last cycles of the line, fewer the
 longer the gap, are slot-corrected with the zone gains and decay values of the
 new frame.
+
+Releases 1.0 to 1.2 also carry r across a frame start without ``pix_i_slot``.
+After a slot in the last 15 rows of a frame, the first rows of the next frame
+are then slot-corrected with the previous frame's pre-slot line and the decay
+value of an r that leaves out the lines of the vertical blanking.
 
 One rule on the frame timing applies while the switched domain is on. The
 block does not enforce it, and the table gives the outcome when it is broken.
@@ -391,8 +398,8 @@ ignore writes.
    * - 0x00
      - ``ID``
      - read
-     - 0xDC00 + ``LANES``
-     - Block code and lane count
+     - 0xDC10 + ``LANES``
+     - Block code, metal revision and lane count (see below)
    * - 0x01
      - ``CTRL``
      - read, write
@@ -451,6 +458,37 @@ ignore writes.
      - read, write
      - 0x0000
      - Bits 7 to 0: decay value K for r = 0 to 15, unsigned
+
+``ID`` fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Name
+     - Content
+   * - 15 to 8
+     - ``block``
+     - 0xDC
+   * - 7 to 4
+     - ``revision``
+     - Metal revision. Every metal-only change steps it.
+   * - 3 to 0
+     - ``lanes``
+     - ``LANES``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - ``revision``
+     - ``ID`` with ``LANES`` of 5
+   * - 1.0 to 1.2
+     - 0
+     - 0xDC05
+   * - 1.3
+     - 1
+     - 0xDC15
 
 ``STATUS`` bits:
 

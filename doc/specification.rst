@@ -77,6 +77,12 @@ store sets r to 16, so that the rows after it are not slot-corrected. This
 covers a power-up during a slot, when the store still holds whatever the
 macros powered up with.
 
+A frame start without a slot marker also sets r to 16 (interface document,
+section Pixel stream). The lines of the vertical blanking never pass
+``dmc_sw``, so a count carried across the frame start would correct the first
+rows of a frame with the previous frame's pre-slot line and a decay value
+K[r] for an r that is short by the whole blanking.
+
 Plane format
 ------------
 

@@ -80,6 +80,12 @@ stimulus and the phase and period of ``clk_ring`` (50 ns within 0.3%).
        waits, and four ``LOAD`` commands after the copy point of a frame of
        64 lines, each followed by a frame start 240, 300, 360 and, last, 150
        cycles after the last word of the load.
+   * - ``+test=frame_start``
+     - Frame starts after a last line with r = 0 to 16, with and without
+       ``pix_i_slot``, on ready lines and on lines that are not ready. The
+       readiness and r of every line are read from its pixels and judged
+       against the rows-since-slot rule (section Release 1.3). Only the
+       patched copy of release 1.3 runs it.
 
 Every run checks, besides the pixel data, the output markers of each cycle,
 zero data while ``pix_o_valid`` is low, the outputs during ``rst_pix_n``,
@@ -439,3 +445,83 @@ survivors. Top 25 is killed by ``check-power-off``, which sign-off's mutant
 check does not run. The twelve runs take 16 to 17 s together in sign-off's
 simulator (run 35), and ``review`` grows from 566,000 to 638,000 checked
 output cycles.
+
+Release 1.3
+-----------
+
+Release 1.3 is a metal-only change on the layouts of release 1.2. A frame
+start without ``pix_i_slot`` sets r to 16, and ``ID`` holds the metal
+revision 1 in bits 7 to 4 (interface document, sections Pixel stream and
+Register map). The design files and the sources are shared with release 1.2,
+so the changes to the RTL, the model and the testbench are kept as three
+patches in ``eco/``. ``scripts/eco_design.py`` applies them to a copy and,
+with the option ``--bench-plusargs '+test=frame_start'``, adds the new run to
+the end of the copied run list. The testbench patch makes these changes:
+
+- The reference model sets r to 16 at every line start with ``pix_i_frame``
+  and without ``pix_i_slot`` among the lines that reach the partition, whether
+  the line is ready or not, as ``frame_timing`` does. Its ``ID`` value holds
+  revision 1.
+- Every ring read of ``ID`` checks bits 7 to 4 against the model's revision
+  and names the metal revision when they differ. The testbench takes the
+  revision from the model, so the patched testbench also runs on release
+  1.2's model, which expects revision 0.
+- The directed test ``frame_start`` (``run_frame_start``) runs alone with
+  ``+test=frame_start``.
+
+The directed test loads planes that hold one code for each plane, so every
+ready pixel gets the same gain and offset. The zone gains lie between 96 and
+255, and the decay value rises by 8 to 18 from one r to the next. Every output
+line is recorded with its input pixels, and the test finds which of these fit
+the line: not ready, no slot correction, or slot correction with r = 0 to 15
+and the gray levels of the last valid pre-slot line. Exactly one must fit, and
+it must be the state that the test counts from its own stimulus by the rule
+and the state that the model gave the line. The rule is judged on the pixels,
+so the test does not depend on the model for it. All lines are compared with
+the model as in any other run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Trials of ``frame_start``
+     - Stimulus and expected outcome
+   * - 17 frame starts after slots near the end of a frame
+     - A slot on line 47, then on lines 46 down to 31, of frames of 48 lines,
+       so that line 47 has r = 0 to 16. The next frame starts after 24 to 43
+       idle cycles without ``pix_i_slot``, and its lines have r = 16 until
+       its own slot. With the slot on line 31, r reaches 16 on line 47 itself.
+   * - ``pix_i_slot`` on line 0 of a ready frame start
+     - After a complete line with r = 3, line 0 has r = 0 with that line as
+       the pre-slot line, and line 1 r = 1. After a cut line with r = 3, r
+       is 16.
+   * - Frame starts on lines that are not ready
+     - Gaps of 5, 0 and 23 idle cycles after lines with r = 2, 7 and 13 and
+       no ``pix_i_slot``. Line 0 leaves unchanged and line 1 has r = 16. A
+       gap of 3 cycles with ``pix_i_slot`` after a complete line with r = 3
+       gives an unchanged line 0 with r = 0 and a line 1 with r = 1.
+
+The run drives 25 frames (1,200 lines) in 104,757 pixel cycles, and 154 of
+its ready lines have an r that differs from a count carried across the frame
+start. It fails when none does.
+
+On release 1.2's RTL and model with only the testbench patch (``make
+eco-bench-old``, which requires the failure), the test fails at the first of
+these lines, line 0 of the frame after the
+slot on line 47::
+
+    BENCH FAIL frame start rule: line 0 of frame 1 (no slot marker, 35 idle
+    cycles after a complete line with r = 0): the output fits r = 1, the
+    model has r = 1, the rule gives no slot correction (r = 16) (at
+    908236.0 ns, pixel cycle 113529, test frame_start, seed 1)
+
+A copy of the test that printed each fault instead of stopping reported all
+154 lines, and each of them fitted exactly one r, the one that release 1.2's
+model gave it. The patched testbench with the patched model fails on
+release 1.2's RTL at the first read of ``ID`` (0xDC05, metal revision 0).
+
+On the patched copy all thirteen runs pass in the project's simulator at
+both levels. ``frame_start`` takes 6 to 8 s, and the whole list 100 to
+115 s at each level with four threads. The testbench of the top also builds
+in Verilator, which sign-off uses, and passes all thirteen runs there. That
+build was made outside sign-off, whose own bench check was not run.
