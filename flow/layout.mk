@@ -171,6 +171,23 @@ floorplan-check-case:
 	for fault in $(FLOORPLAN_CASE_FAULTS); do grep -q "^FAIL $$fault:" $(PNR_DIR)/floorplan_case.txt || exit 1; done
 	grep -q "^FAIL spare-region: dmc_top: .* partition" $(PNR_DIR)/floorplan_case.txt
 
+# the check with the lists of used spares must refuse a spare wired into the
+# logic but left off its list, and a listed spare still on its tie; the case
+# is written anew from the final layouts
+SPARES_CASE := tests/cases/spares_used_bad
+SPARES_CASE_DIR := $(PNR_DIR)/spares_case
+SPARES_CASE_CHECK = python3 scripts/check_floorplan.py --sw $(SPARES_CASE_DIR)/dmc_sw --top $(SPARES_CASE_DIR)/dmc_top \
+	--stage 6_final --sw-used $(SPARES_CASE_DIR)/dmc_sw_spares_used.csv --top-used $(SPARES_CASE_DIR)/dmc_top_spares_used.csv
+
+.PHONY: spares-check-case
+
+spares-check-case: $(SW_PNR)/6_final.odb $(TOP_PNR)/6_final.odb
+	python3 $(SPARES_CASE)/make_case.py --sw $(SW_PNR) --top $(TOP_PNR) $(SPARES_CASE_DIR)
+	! $(SPARES_CASE_CHECK) --quiet > $(SPARES_CASE_DIR).txt
+	grep -q "^FAIL spare-unlisted: dmc_sw: spare_sw_12_inv_1_0 " $(SPARES_CASE_DIR).txt
+	grep -q "^FAIL spare-used: dmc_sw: spare_sw_12_nand2_1_0 is on the list .* still tied" $(SPARES_CASE_DIR).txt
+	grep -q "^floorplan check: [0-9]* failures (spare-tie, spare-unlisted, spare-used)$$" $(SPARES_CASE_DIR).txt
+
 # routed levels against what CI refuses: unconstrained endpoints, constraints
 # that match nothing, illegal macros, open supplies, unrouted nets, router
 # violations and negative slack that the open items don't list

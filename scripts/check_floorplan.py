@@ -8,6 +8,7 @@ scan_chains.json. Exits 1 on any failure, and when a check can't be run.
 """
 
 import argparse
+import csv
 import json
 import os
 import re
@@ -30,6 +31,8 @@ SPARE_SHARE_MIN = 0.009
 SPARE_REACH_LIMIT = 250.0
 CLUSTER_SPAN = 60.0
 BUCKET = 20.0
+USED_HEADER = ["spare", "master", "cluster", "gate", "pin", "net"]
+TIE_CELLS = re.compile(r"sg13g2_tie")
 
 
 class Report:
@@ -448,7 +451,7 @@ def check_scan(report, level, layout, settings, folder, macros):
             report.ok("scan", f"{level}: chain {index} passes {inversions} inverting repair links")
         if last and first_stage(layout, macros, pins_of, last, chain["clock"], settings["SCAN_SYNC_FIRST_STAGE"]):
             report.fail("scan-sync", f"{level}: chain {index} ends on {chain['flops'][-1]}, the first stage of a synchronizer")
-    unstitched = [name for name in flops if name not in seen]
+    unstitched = sorted(name for name in flops if name not in seen)
     if unstitched:
         report.fail("scan", f"{level}: {len(unstitched)} flip-flops on no chain, such as {unescape(unstitched[0])}")
     missing = sorted(set(planned) - {chain["index"] for chain in chains["chains"]})
@@ -584,7 +587,144 @@ def supply_pins(layout):
     return named, every
 
 
-def check_spares(report, level, layout, settings, plan, macros, chains):
+def read_used(path):
+    """Spares that a metal-only change used, by name: master, cluster, gate
+    and the net of each listed pin, as the layout's DEF writes it."""
+    used = {}
+    problems = []
+    header = None
+    with open(path, newline="") as handle:
+        for number, line in enumerate(handle, 1):
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = [field.strip() for field in next(csv.reader([line.rstrip("\r\n")]))]
+            where = f"{os.path.basename(path)} line {number}"
+            if header is None:
+                if fields != USED_HEADER:
+                    problems.append(f"{where} is no header {','.join(USED_HEADER)}")
+                    return used, problems
+                header = fields
+                continue
+            if len(fields) != len(USED_HEADER) or not all(fields) or not fields[2].isdigit():
+                problems.append(f"{where} cannot be read: {line.strip()}")
+                continue
+            spare, master, cluster, gate, pin, net = fields
+            entry = used.setdefault(spare, {"master": master, "cluster": cluster, "gate": gate, "pins": {}})
+            if (entry["master"], int(entry["cluster"]), entry["gate"]) != (master, int(cluster), gate):
+                problems.append(f"{where} gives {spare} as {master} of cluster {cluster} for {gate}, an earlier "
+                                f"line as {entry['master']} of cluster {entry['cluster']} for {entry['gate']}")
+            elif pin in entry["pins"]:
+                problems.append(f"{where} lists {spare} {pin} a second time")
+            else:
+                entry["pins"][pin] = net
+    if header is None:
+        problems.append(f"{os.path.basename(path)} has no header {','.join(USED_HEADER)}")
+    return used, problems
+
+
+def net_drivers(layout, macros, net):
+    return [(inst, pin) for inst, pin in layout["nets"].get(net, [])
+            if pin_direction(layout, macros, inst, pin) == ("INPUT" if inst == "PIN" else "OUTPUT")]
+
+
+def check_used(report, level, layout, macros, spares, cluster_of, pins_of, used):
+    """Listed spares against the layout. Returns the listed names that are
+    spares of the level, and the problems found."""
+    components = layout["components"]
+    named, _ = supply_pins(layout)
+    problems = []
+    found = []
+    for name, entry in sorted(used.items()):
+        if name not in spares:
+            what = ("a tie cell" if name in cluster_of else
+                    f"a {components[name]['master']} of the logic" if name in components else "in no cell of the layout")
+            problems.append(f"{name} on the list is no spare of {level}, it is {what}")
+            continue
+        found.append(name)
+        master = components[name]["master"]
+        if entry["master"] != master:
+            problems.append(f"{name} is {master}, the list gives {entry['master']}")
+        if int(entry["cluster"]) != int(cluster_of[name]):
+            problems.append(f"{name} is in cluster {cluster_of[name]}, the list gives {entry['cluster']}")
+        signals = {pin: direction for pin, direction in macros[master]["pins"].items()
+                   if macros[master]["uses"].get(pin) not in ("POWER", "GROUND")}
+        for pin in sorted(set(entry["pins"]) - set(signals)):
+            problems.append(f"{name} ({master}) has no signal pin {pin}")
+        on_tie = []
+        constants = []
+        for pin, direction in sorted(signals.items()):
+            net = pins_of.get((name, pin))
+            given = entry["pins"].get(pin)
+            if given is None and not (direction == "INPUT" and pin in FLOP_PINS):
+                problems.append(f"{name} {pin} is on {unescape(net) if net else 'no net'} and not on the list")
+                continue
+            if direction == "INPUT":
+                if named.get((name, pin)) or (net and supply_of(layout, net)):
+                    on_tie.append(f"{pin} on {(named.get((name, pin)) or [net])[0]}")
+                    continue
+                drivers = net_drivers(layout, macros, net) if net else []
+                ties = [inst for inst, _ in drivers if inst != "PIN" and TIE_CELLS.match(components[inst]["master"])]
+                # a constant input stays on its own cluster's tie when the list says so
+                if ties and given == net and cluster_of.get(ties[0]) == cluster_of[name]:
+                    constants.append(pin)
+                    continue
+                if ties:
+                    on_tie.append(f"{pin} on {unescape(net)} of {unescape(ties[0])}")
+                    continue
+                if net is None:
+                    problems.append(f"{name} {pin} is unconnected, the list gives {given}")
+                elif given is not None and net != given:
+                    problems.append(f"{name} {pin} is on {net}, the list gives {given}")
+                elif not drivers:
+                    problems.append(f"{name} {pin} is on {unescape(net)}, which has no driver")
+                continue
+            if net is None:
+                problems.append(f"{name} {pin} is open, the list gives {given}")
+                continue
+            if net != given:
+                problems.append(f"{name} {pin} is on {net}, the list gives {given}")
+            members = layout["nets"].get(net, [])
+            if not [member for member in members if member != (name, pin)]:
+                problems.append(f"{name} {pin} drives nothing on {unescape(net)}")
+            others = [member for member in net_drivers(layout, macros, net) if member != (name, pin)]
+            if others:
+                problems.append(f"{name} {pin} shares {unescape(net)} with driver {' '.join(map(unescape, others[0]))}")
+        if on_tie:
+            problems.append(f"{name} is on the list of used spares for {entry['gate']}, yet still tied: {', '.join(on_tie)}")
+        elif constants and len(constants) == len([pin for pin in signals.values() if pin == "INPUT"]):
+            problems.append(f"{name} is on the list of used spares for {entry['gate']}, yet still tied: every input is "
+                            "on a tie")
+    report_some(report, "spare-used", level, problems)
+    return found, problems
+
+
+def wired_in(layout, macros, pins_of, name):
+    """Signs that an unlisted spare takes part in the logic: an input driven
+    by something other than a tie cell, an output with a load off the scan
+    path."""
+    components = layout["components"]
+    master = components[name]["master"]
+    signs = []
+    for pin, direction in sorted(macros[master]["pins"].items()):
+        net = pins_of.get((name, pin))
+        if net is None or macros[master]["uses"].get(pin) in ("POWER", "GROUND"):
+            continue
+        if direction == "INPUT" and pin not in FLOP_PINS:
+            drivers = [member for member in net_drivers(layout, macros, net)
+                       if member[0] == "PIN" or not TIE_CELLS.match(components[member[0]]["master"])]
+            if drivers:
+                signs.append(f"{pin} on {unescape(net)} from {' '.join(map(unescape, drivers[0]))}")
+        elif direction == "OUTPUT":
+            if pin == "Q" and "SCD" in macros[master]["pins"]:
+                loads = scan_loads(layout, macros, pins_of, net, (name, pin))
+            else:
+                loads = [" ".join(map(unescape, member)) for member in layout["nets"].get(net, []) if member != (name, pin)]
+            if loads:
+                signs.append(f"{pin} drives {loads[0]}" + (f" and {len(loads) - 1} more" if len(loads) > 1 else ""))
+    return signs
+
+
+def check_spares(report, level, layout, settings, plan, macros, chains, used=None):
     wanted = ["SPARE_PREFIX", "SPARE_MIX", "SPARE_TIE", "SPARE_TIE_FANOUT", "SPARE_CLUSTERS", "SPARE_CLOCKS", "POWER_NET"]
     if level == "dmc_top":
         wanted.append("SPARE_GAP")
@@ -631,6 +771,12 @@ def check_spares(report, level, layout, settings, plan, macros, chains):
         report.fail("spare-count", f"{level}: {text}, {planned} clusters planned")
     if share < SPARE_SHARE_MIN:
         report.fail("spare-count", f"{level}: {text}, at least {100 * SPARE_SHARE_MIN:.1f}% wanted")
+    if used is not None:
+        counts = {}
+        for name in set(used) & set(spares):
+            counts[components[name]["master"]] = counts.get(components[name]["master"], 0) + 1
+        kinds = ", ".join(f"{count} {master}" for master, count in sorted(counts.items()))
+        text += f", {sum(counts.values())} of the spares used" + (f" ({kinds})" if kinds else "")
     if len(clusters) >= planned and share >= SPARE_SHARE_MIN:
         report.ok("spare-count", f"{level}: {text}, at least {planned} clusters and {100 * SPARE_SHARE_MIN:.1f}%")
     if strays:
@@ -741,11 +887,34 @@ def check_spares(report, level, layout, settings, plan, macros, chains):
         else:
             report.ok("spare-domain", f"{level}: the layout gives no supply connections of the spares, unchecked")
 
+    # spares that a metal-only change used
+    taken = set()
+    if used is not None:
+        found, problems = check_used(report, level, layout, macros, set(spares), cluster_of, pins_of, used)
+        taken = set(found)
+        if not problems:
+            report.ok("spare-used", f"{level}: {len(found)} used spares, on the listed nets and off their ties "
+                      "but for listed constants, "
+                      "its outputs driving a load")
+        problems = []
+        for name in spares:
+            if name in taken:
+                continue
+            signs = wired_in(layout, macros, pins_of, name)
+            if signs:
+                problems.append(f"{name} ({components[name]['master']}, cluster {cluster_of[name]}) is wired into "
+                                f"the logic ({'; '.join(signs[:2])}) and is not on the list of used spares")
+        report_some(report, "spare-unlisted", level, problems)
+        if not problems:
+            report.ok("spare-unlisted", f"{level}: no spare off the list takes part in the logic")
+
     # tied inputs and open outputs
     problems = []
     tied = 0
     scan_outputs = 0
     for name in spares:
+        if name in taken:
+            continue
         master = components[name]["master"]
         number = cluster_of[name]
         for pin, direction in sorted(macros[master]["pins"].items()):
@@ -809,24 +978,26 @@ def check_spares(report, level, layout, settings, plan, macros, chains):
     report_some(report, "spare-tie", level, problems)
     if not problems:
         report.ok("spare-tie", f"{level}: {tied} spare inputs on {len(ties)} tie nets of their own cluster, at most "
-                  f"{fanout} a tie; outputs open but for {scan_outputs} flip-flop outputs on the scan path")
+                  f"{fanout} a tie; outputs open but for {scan_outputs} flip-flop outputs on the scan path"
+                  + (f"; the {len(taken)} used spares are not held to this" if used is not None else ""))
 
     # flip-flops: clock, reset and scan
-    flops = [name for name in spares if "CLK" in macros[components[name]["master"]]["pins"]]
+    all_flops = [name for name in spares if "CLK" in macros[components[name]["master"]]["pins"]]
+    flops = [name for name in all_flops if name not in taken]
+    spared = f"{len(flops)} unused spare flip-flops" if used is not None else f"{len(flops)} spare flip-flops"
     stitched = {}
     for chain in (chains or {}).get("chains", []):
         for flop in chain["flops"]:
             stitched[unescape(flop)] = chain
-    clock_of = {}
+    clock_of = {name: clock_port(layout, macros, pins_of, pins_of.get((name, "CLK"))) for name in all_flops}
     problems = []
     for name in flops:
-        clock_of[name] = clock_port(layout, macros, pins_of, pins_of.get((name, "CLK")))
         if clock_of[name] not in clocks:
             problems.append(f"{unescape(name)} is clocked from {clock_of[name]}, not from {' or '.join(clocks)}")
     report_some(report, "spare-clock", level, problems)
     if not problems:
-        counts = {clock: sum(1 for value in clock_of.values() if value == clock) for clock in clocks}
-        report.ok("spare-clock", f"{level}: {len(flops)} spare flip-flops, " +
+        counts = {clock: sum(1 for name in flops if clock_of[name] == clock) for clock in clocks}
+        report.ok("spare-clock", f"{level}: {spared}, " +
                   ", ".join(f"{count} on {clock}" for clock, count in counts.items()))
 
     roots = {}
@@ -848,7 +1019,7 @@ def check_spares(report, level, layout, settings, plan, macros, chains):
                             f"which resets no other flip-flop")
     report_some(report, "spare-reset", level, problems)
     if not problems:
-        report.ok("spare-reset", f"{level}: {len(flops)} spare flip-flops reset with other flip-flops, none by a tie cell")
+        report.ok("spare-reset", f"{level}: {spared} reset with other flip-flops, none by a tie cell")
 
     problems = []
     for name in flops:
@@ -863,31 +1034,28 @@ def check_spares(report, level, layout, settings, plan, macros, chains):
             problems.append(f"{unescape(name)} on {clock_of[name]} is on chain {chain['index']} of {chain['clock']}")
     report_some(report, "spare-scan", level, problems)
     if not problems:
-        report.ok("spare-scan", f"{level}: {len(flops)} spare flip-flops on scan_en and on chains of their own clock")
+        report.ok("spare-scan", f"{level}: {spared} on scan_en and on chains of their own clock")
 
-    # reach
-    centres = []
-    for number, cluster in sorted(clusters.items()):
-        points = [centre_of(boxes[name]) for name in cluster["cells"] + cluster["ties"] if name in boxes]
-        if points:
-            centres.append((sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points), number))
+    # reach of the full set, held to the bound
+    scope = "every spare, used or not: " if used is not None else ""
+    centres = cluster_centres(clusters, boxes, set())
     logic = [name for name in cells if name not in cluster_of and components[name].get("placed")]
     farthest = spare_reach(components, macros, logic, centres)
     if farthest is None:
         report.fail("spare-reach", f"{level}: no spare clusters or no logic to measure")
         return
-    distance, name, point, centre = farthest
-    text = (f"{level}: largest distance {distance:.1f} um, from {unescape(name)} at ({point[0]:.1f}, {point[1]:.1f}) "
-            f"to cluster {centre[2]} at ({centre[0]:.1f}, {centre[1]:.1f}), over {len(logic)} cells")
-    if distance > SPARE_REACH_LIMIT:
-        report.fail("spare-reach", f"{text}, at most {SPARE_REACH_LIMIT:.0f} um")
+    text = f"{level}: {scope}{cluster_reach_text(farthest, logic)}, at most {SPARE_REACH_LIMIT:.0f} um"
+    if farthest[0] > SPARE_REACH_LIMIT:
+        report.fail("spare-reach", text)
     else:
-        report.ok("spare-reach", f"{text}, at most {SPARE_REACH_LIMIT:.0f} um")
+        report.ok("spare-reach", text)
+    if used is not None:
+        farthest = spare_reach(components, macros, logic, cluster_centres(clusters, boxes, taken))
+        text = cluster_reach_text(farthest, logic) if farthest else "no cluster keeps an unused spare"
+        report.ok("spare-reach", f"{level}: unused spares only, reported and not held to the bound: {text}")
 
     # every flip-flop has a spare flip-flop of its own clock within reach
     for clock in clocks:
-        spare_places = [centre_of(boxes[name]) + (name,) for name in flops
-                        if clock_of.get(name) == clock and name in boxes]
         own = [other for other, component in components.items()
                if other not in cluster_of and component.get("placed")
                and "CLK" in macros.get(component["master"], {}).get("pins", {})
@@ -895,17 +1063,48 @@ def check_spares(report, level, layout, settings, plan, macros, chains):
                and clock_port(layout, macros, pins_of, pins_of.get((other, "CLK"))) == clock]
         if not own:
             continue
+        spare_places = [centre_of(boxes[name]) + (name,) for name in all_flops
+                        if clock_of.get(name) == clock and name in boxes]
         if not spare_places:
             report.fail("spare-reach", f"{level}: {len(own)} flip-flops on {clock} and no spare flip-flop on it")
             continue
         farthest = spare_reach(components, macros, own, spare_places)
-        distance, name, point, centre = farthest
-        text = (f"{level}: flip-flops on {clock}: largest distance {distance:.1f} um to a spare flip-flop of that "
-                f"clock, from {unescape(name)} to {unescape(centre[2])}, over {len(own)} flip-flops")
-        if distance > SPARE_REACH_LIMIT:
-            report.fail("spare-reach", f"{text}, at most {SPARE_REACH_LIMIT:.0f} um")
+        text = f"{level}: {scope}{flop_reach_text(farthest, clock, own)}, at most {SPARE_REACH_LIMIT:.0f} um"
+        if farthest[0] > SPARE_REACH_LIMIT:
+            report.fail("spare-reach", text)
         else:
-            report.ok("spare-reach", f"{text}, at most {SPARE_REACH_LIMIT:.0f} um")
+            report.ok("spare-reach", text)
+        if used is not None:
+            remaining = [place for place in spare_places if place[2] not in taken]
+            farthest = spare_reach(components, macros, own, remaining)
+            text = flop_reach_text(farthest, clock, own) if farthest else f"no unused spare flip-flop on {clock}"
+            report.ok("spare-reach", f"{level}: unused spares only, reported and not held to the bound: {text}")
+
+
+def cluster_centres(clusters, boxes, taken):
+    """Middle of each cluster's spares and ties. With spares taken out, a
+    cluster that keeps none of its spares drops out."""
+    centres = []
+    for number, cluster in sorted(clusters.items()):
+        spares = [name for name in cluster["cells"] if name not in taken]
+        if not spares and cluster["cells"]:
+            continue
+        points = [centre_of(boxes[name]) for name in spares + cluster["ties"] if name in boxes]
+        if points:
+            centres.append((sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points), number))
+    return centres
+
+
+def cluster_reach_text(farthest, logic):
+    distance, name, point, centre = farthest
+    return (f"largest distance {distance:.1f} um, from {unescape(name)} at ({point[0]:.1f}, {point[1]:.1f}) "
+            f"to cluster {centre[2]} at ({centre[0]:.1f}, {centre[1]:.1f}), over {len(logic)} cells")
+
+
+def flop_reach_text(farthest, clock, own):
+    distance, name, point, centre = farthest
+    return (f"flip-flops on {clock}: largest distance {distance:.1f} um to a spare flip-flop of that "
+            f"clock, from {unescape(name)} to {unescape(centre[2])}, over {len(own)} flip-flops")
 
 
 def spare_reach(components, macros, logic, centres):
@@ -938,9 +1137,24 @@ def main():
     parser.add_argument("--top", help="build folder of dmc_top")
     parser.add_argument("--quiet", action="store_true", help="print failures only")
     parser.add_argument("--stage", default="3_place", help="layout read from each folder, 3_place or 6_final")
+    parser.add_argument("--sw-used", help="spares of dmc_sw that a metal-only change used, with their nets")
+    parser.add_argument("--top-used", help="the same for dmc_top")
     args = parser.parse_args()
     report = Report(args.quiet)
     macros = library()
+
+    # lists of used spares
+    lists = {}
+    for level, folder, path in (("dmc_sw", args.sw, args.sw_used), ("dmc_top", args.top, args.top_used)):
+        if not path:
+            continue
+        if not folder:
+            report.fail("spare-used", f"{level}: a list of used spares ({path}) and no layout to hold it to")
+        elif not os.path.isfile(path):
+            report.fail("spare-used", f"{level}: cannot run, no list of used spares at {path}")
+        else:
+            lists[level], problems = read_used(path)
+            report_some(report, "spare-used", level, problems)
 
     areas = {}
     for level, folder in (("dmc_sw", args.sw), ("dmc_top", args.top)):
@@ -967,7 +1181,7 @@ def main():
             check_pins_sw(report, layout, plan)
         check_layers(report, level, layout, settings)
         chains = check_scan(report, level, layout, settings, folder, macros)
-        check_spares(report, level, layout, settings, plan, macros, chains)
+        check_spares(report, level, layout, settings, plan, macros, chains, lists.get(level))
         areas[level] = standard_cell_area(layout, macros)
 
         if level == "dmc_sw":

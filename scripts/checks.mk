@@ -29,8 +29,12 @@ check-xreset: $(XRESET_NETLISTS)
 	$(CHECK_RUN) scripts/xsim_reset.py --design $(XRESET_DESIGN) --out $(CHECKS_DIR)/xreset/rtl
 	$(CHECK_RUN) scripts/xsim_reset.py --out $(CHECKS_DIR)/xreset/netlist $(XRESET_NETLISTS)
 
+# the metal revision that ID reads in the netlists
+ISOLATION_REVISION ?= 0
+
 check-isolation: $(ISOLATION_NETLISTS)
-	$(CHECK_RUN) scripts/xsim_isolation.py --out $(CHECKS_DIR)/isolation/netlist $(ISOLATION_NETLISTS)
+	$(CHECK_RUN) scripts/xsim_isolation.py --revision $(ISOLATION_REVISION) --out $(CHECKS_DIR)/isolation/netlist \
+		$(ISOLATION_NETLISTS)
 
 check-scan: $(SCAN_SW_NETLIST) $(SCAN_TOP_NETLIST)
 	$(CHECK_RUN) scripts/scan_shift.py --top dmc_sw --search $(SCAN_SEARCH) --out $(CHECKS_DIR)/scan/dmc_sw $(SCAN_SW_NETLIST)

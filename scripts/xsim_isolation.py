@@ -309,6 +309,7 @@ def main():
     parser.add_argument("--frames", type=int, default=1, help="full frames, closed by the next frame's first line")
     parser.add_argument("--frame-lines", type=int, default=48, help="lines of a frame and the FRAME_LINES value")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--revision", type=int, default=0, help="metal revision that ID reads in bits 7 to 4")
     parser.add_argument("--timeout", type=int, default=900, help="seconds")
     options = parser.parse_args()
 
@@ -362,7 +363,7 @@ def main():
             f"enabled from {common[0]}{', inverted' if common[1] else ''}\n"
             f"{forced} nets of u_sw forced unknown, its {inputs} input port bits left to the always-on drivers\n")
 
-        defines = ["FUNCTIONAL", f"CHECK_LANES={lanes}"]
+        defines = ["FUNCTIONAL", f"CHECK_LANES={lanes}", f"CHECK_REVISION={options.revision}"]
         files = xsim.file_list(out, design + [MODEL, BENCH], libraries=cells + srams,
                                include_dirs=[out], defines=defines)
         plusargs = [f"+first_load={options.first_load}", f"+second_load={options.second_load}",

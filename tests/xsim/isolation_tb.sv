@@ -17,7 +17,7 @@ module isolation_tb;
   `include "bench_common.svh"
 
   localparam int LINE_CYCLES = 2880 / LANES;
-  localparam logic [15:0] ID_VALUE = 16'hDC00 + 16'(LANES);
+  localparam logic [15:0] ID_VALUE = 16'hDC00 + 16'(16 * `CHECK_REVISION) + 16'(LANES);
 
   // registers, macro pins, clamp enables and outputs of the netlists
   `include "isolation_watch.svh"
