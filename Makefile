@@ -33,7 +33,7 @@ COMMA := ,
 
 .PHONY: all check synth equiv equiv-final bench layout signoff signoff-sw signoff-top ci ci-layout clean clean-layout FORCE
 
-all: synth layout
+all: synth layout eco-layout
 
 check: equiv bench
 
@@ -96,6 +96,7 @@ build/bench/passed: $(STAMPS)/bench
 
 include flow/layout.mk
 include flow/handoff.mk
+include flow/eco.mk
 include scripts/pins.mk
 
 # supply taps of the top's grid as the sign-off's power sources; the
@@ -112,9 +113,11 @@ $(TOP_PNR)/power_sources.toml: $(STAMPS)/power_sources
 # runs/signoff.csv
 include scripts/checks.mk
 include scripts/own_checks.mk
-CHECK_TARGETS ?= checks check-own check-pins check-pins-bad layout-check-final ir-fast ir-sum-bad
+CHECK_TARGETS ?= checks check-own check-pins check-pins-bad layout-check-final spares-check-case ir-fast ir-sum-bad
+ECO_CHECK_TARGETS ?= eco-equiv check-eco eco-ir-fast
 
-signoff: signoff-sw signoff-top $(CHECK_TARGETS)
+# release 1.2's layouts, then release 1.3's change on them
+signoff: signoff-sw signoff-top $(CHECK_TARGETS) signoff-eco $(ECO_CHECK_TARGETS)
 
 signoff-sw: $(SW_PNR)/6_final.gds
 	signoff run signoff/dmc_sw.toml -j $(TOOL_THREADS) $(SIGNOFF_FLAGS)

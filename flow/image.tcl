@@ -35,6 +35,13 @@ set view {
       }
     }
   }
-  save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE_PNG)
+  if {[info exists ::env(IMAGE_HIGHLIGHT_NETS)]} {
+    select -type Net -name $::env(IMAGE_HIGHLIGHT_NETS) -highlight 1
+  }
+  if {[info exists ::env(IMAGE_AREA)]} {
+    save_image -area $::env(IMAGE_AREA) -width $::env(IMAGE_WIDTH) $::env(IMAGE_PNG)
+  } else {
+    save_image -width $::env(IMAGE_WIDTH) $::env(IMAGE_PNG)
+  }
 }
 gui::show $view false
