@@ -11,6 +11,13 @@ of release 1.2 (rows marked Release 1.2) was reviewed by working cases through
 the physical design document's section Spare cells, with the RTL, the
 synthesized netlists of both levels and early placements with spare cells,
 before the flow's spare steps were final. Its rows give the fix as made.
+The change of release 1.3 (rows marked Release 1.3) was reviewed by working
+eleven cases through the patched RTL, with a small testbench of
+``frame_timing``, the pre-slot store and the lanes against a reference of the
+rule, and through the model and the testbench as they stood. The review ran
+while the change was being mapped onto spare cells. It found no fault in the
+RTL change, so the mapping stood, and its rows give the faults in the model,
+the checks and the specification.
 
 .. list-table::
    :header-rows: 1
@@ -548,7 +555,58 @@ before the flow's spare steps were final. Its rows give the fix as made.
        name, so the floorplan check finds a spare input that is not tied and
        a cluster short of its mix, and the spare count per domain falls.
      - low
-     - Not changed in this release. A list of used spares that the check
-       reads would hold only the unused spares to the tie, mix and count
-       rules.
+     - Not changed in release 1.2. Release 1.3's metal-only stage writes a
+       list of the spares that it used, and the check reads it: a listed spare
+       must sit on its listed nets and off its ties but for listed constants,
+       an unlisted spare stays tied, and the reach of the unused spares is
+       reported beside that of all spares.
+     - ``make eco-layout-check`` on release 1.3's layouts, and its faulty
+       case ``make spares-check-case`` (a used spare left off the list, a
+       listed spare still on its tie).
+   * - Release 1.3, a slot in the last row of a frame, then a frame start
+       without a slot marker. The patched RTL loads r = 16 and leaves the
+       first rows of the new frame uncorrected, but the reference model
+       still carried r across the frame start and predicted a correction
+       with K[1] and K[2]. The full testbench on the patched RTL failed on
+       line 1 of such a frame.
+     - high
+     - The model's patch sets r to 16 at a line start with ``pix_i_frame``
+       and without ``pix_i_slot``, for every line that reaches the
+       partition, ready or not, as ``frame_timing`` does.
+     - Testbench run ``frame_start``, which judges r from the pixels and
+       fails on release 1.2's RTL and model (``make eco-bench-old``).
+   * - Release 1.3, a read of ``ID`` at revision 1 in the four-state isolation
+       check. Its own testbench holds the expected value 0xDC00 + ``LANES``,
+       so the check on release 1.3's netlists would report a wrong ``ID``.
+     - medium
+     - The check takes the metal revision (``--revision``), and the checks on
+       release 1.3's netlists give it 1.
+     - ``make check-eco`` (isolation run on release 1.3's final netlists).
+   * - Release 1.3, a failing read of ``ID`` in the testbench. The message
+       gave the lane count from bits 7 to 0, which now hold the revision too,
+       so a design with 5 lanes would be reported as one with 21.
+     - low
+     - Every ``ID`` read checks bits 7 to 4 against the model's revision
+       first and names the metal revision, and the lane count comes from
+       bits 3 to 0.
+     - Every testbench run that reads ``ID``.
+   * - Release 1.3, the decay value at a frame start without a slot marker.
+       The specification said that a line with r = 16 reads K[0], but the
+       line that ends the count reads the entry after the old count (K[1]
+       after a slot in the last row).
+     - low
+     - The specification (section Pipeline) says which entry is read and
+       that none of these values is used, since ``t_slot`` is low for that
+       line.
+     - Testbench run ``frame_start`` (no slot correction on such lines).
+   * - Release 1.3, and earlier releases, a line that starts within the 12
+       cycles after the partition can come on. The model counts it as
+       unseen and drops it as a pre-slot line, while the RTL sees it whole
+       when its release came first. If the next line is a frame start with a
+       slot that opens the first corrected frame, the RTL corrects it with
+       r = 0 and the model predicts r = 16. This was found by reading and
+       was not simulated.
+     - low
+     - Not changed. The case predates release 1.3, and no run of the
+       testbench has met it.
      - Not covered.

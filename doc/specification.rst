@@ -142,8 +142,10 @@ are kept for repairs.
 The zone gain Z[z] and the decay value K[r] of a pixel are taken from the
 active set in the cycle in which the pixel is in stage 0, with the zone and r
 that it gets in stage 1, and travel with it as 16 bits to the slot correction
-multiply. The zone and r are 4 bits there, so r = 16 and pixels past the
-line's end read K[0] and a zone of 0 to 15, which are never used. The active
+multiply. The zone and r are 4 bits there, so pixels past the line's end
+read a zone of 0 to 15 and a line with r = 16 reads K[0]. At a frame start
+without a slot marker the line reads the entry after the count that it ends.
+None of these values is used. The active
 set changes only in the cycle in which a frame start enters stage 0, or while
 the sequencer is in OFF, DOWN, SUPPLY or SETTLE with ``dmc_sw`` in reset, so
 every pixel of a line gets the set that was in force when the line started.

@@ -85,7 +85,9 @@ stimulus and the phase and period of ``clk_ring`` (50 ns within 0.3%).
        ``pix_i_slot``, on ready lines and on lines that are not ready. The
        readiness and r of every line are read from its pixels and judged
        against the rows-since-slot rule (section Release 1.3). Only the
-       patched copy of release 1.3 runs it.
+       patched copy of release 1.3 has it. There it also ends the
+       ``markers`` run, after a power-down and a reload, since sign-off
+       takes twelve runs at most.
 
 Every run checks, besides the pixel data, the output markers of each cycle,
 zero data while ``pix_o_valid`` is low, the outputs during ``rst_pix_n``,
@@ -454,9 +456,9 @@ start without ``pix_i_slot`` sets r to 16, and ``ID`` holds the metal
 revision 1 in bits 7 to 4 (interface document, sections Pixel stream and
 Register map). The design files and the sources are shared with release 1.2,
 so the changes to the RTL, the model and the testbench are kept as three
-patches in ``eco/``. ``scripts/eco_design.py`` applies them to a copy and,
-with the option ``--bench-plusargs '+test=frame_start'``, adds the new run to
-the end of the copied run list. The testbench patch makes these changes:
+patches in ``eco/``. ``scripts/eco_design.py`` applies them to a copy, and
+its option ``--bench-plusargs`` adds a run to the copied run list. The
+testbench patch makes these changes:
 
 - The reference model sets r to 16 at every line start with ``pix_i_frame``
   and without ``pix_i_slot`` among the lines that reach the partition, whether
@@ -466,8 +468,11 @@ the end of the copied run list. The testbench patch makes these changes:
   and names the metal revision when they differ. The testbench takes the
   revision from the model, so the patched testbench also runs on release
   1.2's model, which expects revision 0.
-- The directed test ``frame_start`` (``run_frame_start``) runs alone with
-  ``+test=frame_start``.
+- The directed test ``frame_start`` (``run_frame_start``) ends the
+  ``markers`` run, after a power-down, a ``LOAD`` command and a reload of
+  its planes, and runs alone with ``+test=frame_start``. Sign-off takes
+  twelve runs at most, so the run list of release 1.3 stays that of release
+  1.2.
 
 The directed test loads planes that hold one code for each plane, so every
 ready pixel gets the same gain and offset. The zone gains lie between 96 and
@@ -520,8 +525,7 @@ A copy of the test that printed each fault instead of stopping reported all
 model gave it. The patched testbench with the patched model fails on
 release 1.2's RTL at the first read of ``ID`` (0xDC05, metal revision 0).
 
-On the patched copy all thirteen runs pass in the project's simulator at
-both levels. ``frame_start`` takes 6 to 8 s, and the whole list 100 to
-115 s at each level with four threads. The testbench of the top also builds
-in Verilator, which sign-off uses, and passes all thirteen runs there. That
-build was made outside sign-off, whose own bench check was not run.
+On the patched copy the twelve runs of the list and ``frame_start`` alone
+pass in the project's simulator at both levels. ``frame_start`` takes 6 to
+8 s alone, and ``markers`` with it 18 s with four threads. Sign-off's bench
+check on release 1.3 runs the list in Verilator (release record).

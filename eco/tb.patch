@@ -107,7 +107,7 @@ diff -ru a/tb/dmc_tb.sv b/tb/dmc_tb.sv
      end
      wait_plans();
      expect_lines(prior, 12, "corrected lines before rst_pix_n");
-@@ -2727,6 +2780,204 @@
+@@ -2727,6 +2780,215 @@
      run_claim_window();
    endtask
  
@@ -249,7 +249,7 @@ diff -ru a/tb/dmc_tb.sv b/tb/dmc_tb.sv
 +    return id;
 +  endfunction
 +
-+  task automatic run_frame_start();
++  task automatic run_frame_start(bit reload);
 +    plane_image image = new;
 +    line_plan lines[$];
 +    int good;
@@ -273,7 +273,18 @@ diff -ru a/tb/dmc_tb.sv b/tb/dmc_tb.sv
 +      for (int p = 0; p < PLANES; p++) image.first[row][p] = 8'(p < 3 ? flat_gain[p] : flat_offset[p - 3]);
 +    program_set(flat_set);
 +    commit();
-+    load_planes(image, STORE_WORDS, 10, 1);
++    if (reload) begin
++      int loaded = loads_completed;
++      ring_write(REG_LOAD, 16'h0000);
++      queue_load(image, STORE_WORDS, 10);
++      while (loads_completed == loaded) begin
++        if (plans.size() == 0) void'(add_filler_frame(4, random.between(10, 80)));
++        @(posedge clk_pix);
++      end
++      wait_plans();
++    end else begin
++      load_planes(image, STORE_WORDS, 10, 1);
++    end
 +    power_up(good);
 +    wait_until(corrected_from(good, 64));
 +
@@ -312,7 +323,7 @@ diff -ru a/tb/dmc_tb.sv b/tb/dmc_tb.sv
    task automatic run_workload();
      config_t set = reset_config();
      plane_image image = new_image(1);
-@@ -2803,13 +3054,14 @@
+@@ -2803,13 +3065,14 @@
      begin
        bit [15:0] id;
        ring_read(REG_ID, id);
@@ -329,7 +340,18 @@ diff -ru a/tb/dmc_tb.sv b/tb/dmc_tb.sv
      foreach (names[k])
        if (contains(test, names[k])) return names[k];
      return "";
-@@ -2902,6 +3154,14 @@
+@@ -2883,6 +3146,10 @@
+     @(start_run);
+     if (selected() == "markers") begin
+       run_markers();
++      // the frame-start trials of release 1.3 share this run, since
++      // sign-off takes twelve runs at most
++      power_down();
++      run_frame_start(1);
+       finish_run();
+     end
+   end
+@@ -2902,6 +3169,14 @@
        finish_run();
      end
    end
@@ -337,7 +359,7 @@ diff -ru a/tb/dmc_tb.sv b/tb/dmc_tb.sv
 +  initial begin
 +    @(start_run);
 +    if (selected() == "frame_start") begin
-+      run_frame_start();
++      run_frame_start(0);
 +      finish_run();
 +    end
 +  end
