@@ -33,9 +33,17 @@ Release 1.1 was an all-layer ECO on release 1.0's routed partition, since
 release 1.0 holds no spare cells. Release 1.2 has release 1.1's function and
 is laid out again from synthesis at the same top outline, pins and pin order,
 with spare cells in both domains, so that a later fix can be made in metal
-alone (section Spare cells). Release 1.0 is commit 1c6fe20 and release 1.1
-commit 1694f16, both signed off at both levels by their release runs, and
-each builds from its own commit.
+alone (section Spare cells). Release 1.0 is commit 1c6fe20, release 1.1
+commit 1694f16 and release 1.2 commit e285ccb, each signed off at both levels
+by its release run, and each builds from its own commit.
+
+Release 1.3 is the first metal-only change on release 1.2's layouts (section
+Metal-only change). At the pixel ports a frame start without ``pix_i_slot``
+now ends the rows-since-slot count, so that no row is slot-corrected until
+the next slot, and ``ID`` reads the metal revision 1 in bits 7 to 4 (0xDC15
+with five lanes, against 0xDC05 before). Software tells the layouts apart by
+that field, which every later metal-only change steps. Cells, fill, pins,
+pin order and outline of both levels are release 1.2's.
 
 Outline
 -------
@@ -688,12 +696,71 @@ VDD_AON, and a cluster's tie cells ``spare_sw_NN_tie_I`` or
 A fix made with them changes connections alone. It cuts a spare input from
 its tie cell and joins it to the logic, takes the spare's open output to the
 new load, and creates, removes, moves or resizes no instance, fillers and
-antenna diodes included. Antennas are cured with jumpers. A fix at the top
-reads the partition's outputs behind the clamps and uses only the top's
-spares, since a spare of ``dmc_sw`` is unknown while VDD_SW is off. A spare
-flip-flop keeps its clock, reset and chain; its output may take new loads
-beside the next scan input. No check of the project yet compares a fixed
-layout with the release instance by instance.
+antenna diodes included. An antenna is cured by routing alone, since a diode
+is a cell. A fix at the top reads the partition's outputs behind the clamps
+and uses only the top's spares, since a spare of ``dmc_sw`` is unknown while
+VDD_SW is off. A spare flip-flop keeps its clock, reset and chain; its output
+may take new loads beside the next scan input. Sign-off's ``frozen`` check,
+with the base layers kept, compares a fixed layout with the release instance
+by instance, and the spare list of ``make views`` gives each spare's use.
+
+Metal-only change
+-----------------
+
+A metal-only change is written at each level as a short list of gates and
+moved pins on the nets of the released netlist (``eco/dmc_sw.change``,
+``eco/dmc_top.change``), after the changed RTL has been reviewed and
+resynthesized. ``make eco-layout`` then runs ``flow/eco_metal.tcl`` on each
+level's final database of the release:
+
+1. Each gate goes to the free spare of its type nearest the cells that it
+   connects (the drivers of its inputs and the cells that its output feeds).
+2. Between the two halves of an incremental global route, the spare's inputs
+   leave their tie cell for the listed nets, its output takes a new net, and
+   the listed pins of released cells move to that net. Inputs that stay
+   constant keep their tie.
+3. The wires of every net that gained or lost a pin are removed, and the
+   router lays only those again (global, then detailed). No diode is
+   added, so an antenna would have to be cured by routing, and the stage
+   reports any that remains.
+4. The stage writes the database, the DEF, the list of used spares
+   (committed as ``eco/LEVEL_spares_used.csv``, which sign-off compares with
+   the built one), the paths through every new net, and then the netlist,
+   the GDS and the partition's views.
+
+Release 1.3 made the change so, on release 1.2's databases as ``make``
+rebuilds them. The figures are those of its release run (run 40), each level
+at eight threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Spares used (cluster)
+     - Released pins moved
+     - Nets routed again
+     - Stage time
+   * - ``dmc_sw``
+     - ``sg13g2_nor2_1``, ``sg13g2_inv_1``, ``sg13g2_mux2_1`` (57)
+     - 6
+     - 10
+     - 29 s
+   * - ``dmc_top``
+     - ``sg13g2_mux2_1`` (41)
+     - 1
+     - 5
+     - 28 s
+
+In ``dmc_sw`` the count's registers load on their clock gate at a line start,
+so the change reads ``in_frame`` and ``in_slot`` from their buffer trees
+beside ``frame_timing`` and replaces ``in_slot`` by ``in_slot | in_frame``
+where the count's next state and its gate enable read it. An earlier try took
+``in_frame`` from its input buffer at the edge, a ``sg13g2_buf_1``, whose
+new 450 um branch slowed the other paths from that port by 0.7 ns; the tap
+point was moved before the change was committed. At the top one mux forces
+bit 4 of the read value at address 0x00. The router left no violation and no
+antenna at either level, and no cell moved. The release record gives the
+timing of the paths through the new nets.
 
 Pixel stream rules
 ------------------
