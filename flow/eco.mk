@@ -237,4 +237,4 @@ ECO_TOP_IMAGE_ENV := $(ECO_TOP_VIEWS_ENV) IMAGE_HIGHLIGHT_NETS='eco_*' IMAGE_ARE
 eco-images: $(ECO_SW_PNR)/6_final.def $(ECO_TOP_PNR)/6_final.def
 	$(call IMAGE_RUN,$(ECO_SW_PNR),$(ECO_SW_IMAGE_ENV),6_final,$(ECO_IMAGE_LAYERS),runs/dmc_sw_metal_eco.png,800)
 	$(call IMAGE_RUN,$(ECO_TOP_PNR),$(ECO_TOP_IMAGE_ENV),6_final,$(ECO_IMAGE_LAYERS),runs/dmc_top_metal_eco.png,800)
--include flow/eco_decks.mk
+include flow/eco_decks.mk
