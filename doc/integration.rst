@@ -786,9 +786,10 @@ snapshot is in force at once.
 Open items and limits
 ---------------------
 
-The release runs of release 1.0 (``runs/release_run.rst``) and of release
-1.1 (``runs/release_run_1_1.rst``) signed off both levels with the release
-bars. The limits that remain:
+The release runs of releases 1.0, 1.1, 1.2 and 1.3 (``runs/release_run.rst``,
+``runs/release_run_1_1.rst``, ``runs/release_run_1_2.rst``,
+``runs/release_run_1_3.rst``) signed off both levels with the release bars.
+The limits that remain:
 
 - The handed-over constraints count the port budgets from one register per
   clock, picked at the slow corner, while sign-off picks one per corner.
@@ -799,8 +800,9 @@ bars. The limits that remain:
   and for both clocks; the largest is ``clk_pix`` at the fast corner, where
   the handed-over budgets start 9.6 ps later than sign-off's. On release
   1.1's views (run 35) the reference register lies within 2.0 ps of the mean
-  at every corner, and on release 1.2's (run 38) within 10.1 ps, for
-  ``clk_pix`` at the typical and fast corners.
+  at every corner, on release 1.2's (run 38) within 10.1 ps, and on release
+  1.3's (run 40) within 8.5 ps, for ``clk_pix`` at the typical and fast
+  corners.
 - The IR drop figures assume the supplies at the taps above. Other feed
   points on the straps have not been analysed.
 - A fall of ``pwr_sw_good`` within the setup window of a ``clk_pix`` edge can
@@ -811,10 +813,14 @@ bars. The limits that remain:
 - The pixel stream must keep the frame-timing rule of the interface document
   (section Pixel stream), which the block does not enforce, and for release
   1.0 the second rule that release 1.1 drops.
-- The kit's extra DRC rules found no error in the block's drawing. Their
-  off-grid rule flags 18,432 edges of Metal1 pin shapes over the top, all
-  inside the kit's SRAM layouts, which it flags alone too.
-- The block holds no metal or active fill. Without it, Activ (31.8%) and
-  Metal1 to Metal4 (18.4% to 28.1%) lie below the kit's global minimum of
-  35%, and TopMetal2 is empty (``make drc-density``): fill and density are
-  left to the chip.
+- The kit's extra DRC rules found no error in the block's drawing, on
+  release 1.3's GDS too (``make drc-extra-eco``). Their off-grid rule flags
+  18,432 edges of Metal1 pin shapes over the top, all inside the kit's SRAM
+  layouts, which it flags alone too. A stricter copy of the kit's antenna
+  deck reports nothing on release 1.3's top (``make antenna-strict-eco``).
+- The block holds no metal or active fill. Without it, Activ (32.0% in
+  release 1.3) and Metal1 to Metal4 (18.4% to 28.1%) lie below the kit's
+  global minimum of 35%, and TopMetal2 is empty (``make drc-density-eco``):
+  fill and density are left to the chip.
+- Release 1.3's change names nets and instances of release 1.2's netlists
+  (``eco/*.change``), so it holds for release 1.2's layouts alone.

@@ -659,9 +659,14 @@ every flip-flop to a spare flip-flop of its clock.
 
 A fix after tape-out changes connections alone. It creates, removes, moves
 and resizes no instance (fillers and antenna diodes included), takes
-constants from the spare tie cells and cures antennas with jumpers. A top fix
+constants from the spare tie cells and cures antennas by routing. A top fix
 reads the partition's outputs behind the clamps and uses only the top's
 spares, since a spare of ``dmc_sw`` goes unknown while VDD_SW is off.
+Release 1.3 is such a fix, made by ``flow/eco_metal.tcl`` (integration notes,
+section Metal-only change). It writes the list of the spares that it used,
+and the floorplan check then holds those spares to their listed nets and the
+rest to their ties, and reports the reach of the unused spares beside that
+of all of them.
 
 Power grid
 ----------

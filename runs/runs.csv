@@ -182,3 +182,35 @@ run_38,dmc_top,eco,make synth LANES=5 (release run of 1.2 e285ccb),-0.239,-0.416
 run_38,dmc_top,eco_1,make synth LANES=5 (release run of 1.2 e285ccb),0.066,0.000,0.129,,,,0:04.64,432
 run_38,dmc_top,eco_2,make synth LANES=5 (release run of 1.2 e285ccb),0.040,0.000,0.136,,,,0:04.81,432
 run_38,dmc_top,eco_3,make synth LANES=5 (release run of 1.2 e285ccb),0.053,0.000,0.136,,,,0:04.95,440
+run_40,dmc_sw,floorplan,"make signoff (release run of 1.3 643a8c1, release 1.2 layouts)",,,,,,2006947,0:01.77,172
+run_40,dmc_sw,pdn_sw,"make signoff (release run of 1.3 643a8c1, release 1.2 layouts)",,,,,,,0:00.55,142
+run_40,dmc_sw,place,"make signoff (release run of 1.3 643a8c1, release 1.2 layouts)",-0.111,-0.209,-0.612,0.0994,,2116404,1:08.26,1230
+run_40,dmc_sw,cts,"make signoff (release run of 1.3 643a8c1, release 1.2 layouts)",0.380,0.000,0.101,,,,0:53.05,1200
+run_40,dmc_sw,route,"make signoff (release run of 1.3 643a8c1, release 1.2 layouts)",-0.672,-12.630,0.068,,0,,2:00.60,1961
+run_40,dmc_sw,eco,"make signoff (release run of 1.3 643a8c1, release 1.2 layouts)",-0.572,-16.152,0.048,,,,0:20.34,852
+run_40,dmc_sw,eco_fix_1,"make signoff (release run of 1.3 643a8c1, release 1.2 layouts)",0.028,0.000,0.122,,0,,1:06.58,1747
+run_40,dmc_sw,eco_1,"make signoff (release run of 1.3 643a8c1, release 1.2 layouts)",0.028,0.000,0.122,,,,0:14.00,853
+run_40,dmc_sw,eco_fix_2,"make signoff (release run of 1.3 643a8c1, release 1.2 layouts)",0.054,0.000,0.124,,0,,0:41.61,1733
+run_40,dmc_sw,eco_2,"make signoff (release run of 1.3 643a8c1, release 1.2 layouts)",0.054,0.000,0.124,,,,0:12.63,851
+run_40,dmc_sw,views_lef_slow,"make signoff (release run of 1.3 643a8c1, release 1.2 layouts)",,,,,,,0:00.79,429
+run_40,dmc_sw,views_lib_slow,"make signoff (release run of 1.3 643a8c1, release 1.2 layouts)",,,,,,,0:10.60,772
+run_40,dmc_sw,views_lib_fast,"make signoff (release run of 1.3 643a8c1, release 1.2 layouts)",,,,,,,0:09.61,772
+run_40,dmc_sw,views_lib_typ,"make signoff (release run of 1.3 643a8c1, release 1.2 layouts)",,,,,,,0:11.29,772
+run_40,dmc_top,floorplan,"make signoff (release run of 1.3 643a8c1, release 1.2 layouts)",,,,,,5076288,0:00.60,77
+run_40,dmc_top,pdn_top,"make signoff (release run of 1.3 643a8c1, release 1.2 layouts)",,,,,,,0:00.37,108
+run_40,dmc_top,place,"make signoff (release run of 1.3 643a8c1, release 1.2 layouts)",0.236,0.000,-0.503,0.0994,,5134149,0:21.50,451
+run_40,dmc_top,cts,"make signoff (release run of 1.3 643a8c1, release 1.2 layouts)",0.553,0.000,0.100,,,,0:10.80,525
+run_40,dmc_top,route,"make signoff (release run of 1.3 643a8c1, release 1.2 layouts)",0.126,0.000,0.003,,0,,1:46.93,1255
+run_40,dmc_top,eco,"make signoff (release run of 1.3 643a8c1, release 1.2 layouts)",-0.239,-0.416,0.057,,,,0:07.81,435
+run_40,dmc_top,eco_fix_1,"make signoff (release run of 1.3 643a8c1, release 1.2 layouts)",0.066,0.000,0.129,,0,,0:49.07,1100
+run_40,dmc_top,eco_1,"make signoff (release run of 1.3 643a8c1, release 1.2 layouts)",0.066,0.000,0.129,,,,0:08.94,430
+run_40,dmc_top,eco_fix_2,"make signoff (release run of 1.3 643a8c1, release 1.2 layouts)",0.040,0.000,0.136,,0,,0:41.46,1179
+run_40,dmc_top,eco_2,"make signoff (release run of 1.3 643a8c1, release 1.2 layouts)",0.040,0.000,0.136,,,,0:08.81,444
+run_40,dmc_top,eco_fix_3,"make signoff (release run of 1.3 643a8c1, release 1.2 layouts)",0.053,0.000,0.136,,0,,0:29.86,1142
+run_40,dmc_top,eco_3,"make signoff (release run of 1.3 643a8c1, release 1.2 layouts)",0.053,0.000,0.136,,,,0:07.11,436
+run_40,dmc_sw,eco_metal,"make signoff (release run of 1.3 643a8c1, metal-only change)",0.054,0.000,0.124,,0,,0:32.87,1517
+run_40,dmc_sw,views_lef_slow,"make signoff (release run of 1.3 643a8c1, metal-only change)",,,,,,,0:00.97,429
+run_40,dmc_sw,views_lib_slow,"make signoff (release run of 1.3 643a8c1, metal-only change)",,,,,,,0:10.91,770
+run_40,dmc_sw,views_lib_fast,"make signoff (release run of 1.3 643a8c1, metal-only change)",,,,,,,0:08.93,772
+run_40,dmc_sw,views_lib_typ,"make signoff (release run of 1.3 643a8c1, metal-only change)",,,,,,,0:09.80,772
+run_40,dmc_top,eco_metal,"make signoff (release run of 1.3 643a8c1, metal-only change)",0.054,0.000,0.136,,0,,0:33.99,1037
