@@ -316,13 +316,14 @@ ran on release 1.3's GDS files, which release 1.2's never had (records in
 CI
 --
 
-A CI dry run of commit 3dc712e (the release commit with the pictures'
-framing) ran in a clean clone with an empty build folder and an environment
-that held only ``PATH``, by ``.ci/run``, at ``TOOL_THREADS`` = 4 beside steps
-1 and 2 of this run and the hand-off decks: all 10 steps passed in 33
-minutes, the metal-only stage, its spare check and the proof of its netlists
-among them, with the function checks of the four configurations beside the
-layout.
+A CI dry run of commit 765cfbd (this record's commit) ran by ``.ci/run`` in a
+clean clone with an empty build folder and an environment that held only
+``PATH``, at ``TOOL_THREADS`` = 8 on an otherwise idle machine: all 10 steps
+passed in 25 minutes, the metal-only stage, its spare check, the proof of its
+netlists and the faulty cases among them, with the function checks of the
+four configurations beside the layout. An earlier dry run of commit 3dc712e
+at four threads, beside steps 1 and 2 of this run and the hand-off decks,
+passed the same 10 steps in 33 minutes.
 
 What was not run or stays open
 ------------------------------
