@@ -31,9 +31,9 @@ TOP_NETLIST := $(TOP_SYNTH)/dmc_top.v
 
 COMMA := ,
 
-.PHONY: all check synth equiv equiv-final bench layout signoff signoff-sw signoff-top ci ci-layout clean clean-layout FORCE
+.PHONY: all check synth equiv equiv-final equiv-final-bad bench layout signoff signoff-sw signoff-top ci ci-layout clean clean-layout FORCE
 
-all: synth layout eco-layout
+all: synth layout
 
 check: equiv bench
 
@@ -96,7 +96,6 @@ build/bench/passed: $(STAMPS)/bench
 
 include flow/layout.mk
 include flow/handoff.mk
-include flow/eco.mk
 include scripts/pins.mk
 
 # supply taps of the top's grid as the sign-off's power sources; the
@@ -114,10 +113,8 @@ $(TOP_PNR)/power_sources.toml: $(STAMPS)/power_sources
 include scripts/checks.mk
 include scripts/own_checks.mk
 CHECK_TARGETS ?= checks check-own check-pins check-pins-bad layout-check-final spares-check-case ir-fast ir-sum-bad
-ECO_CHECK_TARGETS ?= eco-equiv check-eco eco-ir-fast
 
-# release 1.2's layouts, then release 1.3's change on them
-signoff: signoff-sw signoff-top $(CHECK_TARGETS) signoff-eco $(ECO_CHECK_TARGETS)
+signoff: signoff-sw signoff-top $(CHECK_TARGETS)
 
 signoff-sw: $(SW_PNR)/6_final.gds
 	signoff run signoff/dmc_sw.toml -j $(TOOL_THREADS) $(SIGNOFF_FLAGS)
@@ -175,3 +172,16 @@ build/eqf/dmc_sw/passed: $(SW_PNR)/6_final.v $(SW_RTL) tools/equiv.sh
 build/eqf/dmc_top/passed: $(TOP_PNR)/6_final.v $(TOP_RTL) tools/equiv.sh
 	$(call equiv,dmc_top,$(TOP_PNR)/6_final.v,build/eqf/dmc_top,'clk_pix'$(COMMA) 'clk_ring',$(TOP_RTL))
 	touch $@
+
+# the same proof must refuse the top's final netlist against RTL whose ID
+# carries another revision
+EQUIV_BAD_DIR := build/eqf_bad
+EQUIV_BAD_RTL := $(addprefix $(EQUIV_BAD_DIR)/src/,$(TOP_RTL))
+
+equiv-final-bad: $(TOP_PNR)/6_final.v $(TOP_RTL) tools/equiv.sh
+	rm -rf $(EQUIV_BAD_DIR)/src
+	mkdir -p $(EQUIV_BAD_DIR)/src
+	cp --parents $(TOP_RTL) $(EQUIV_BAD_DIR)/src
+	sed -i 's/REVISION = 4.d1;/REVISION = 4'"'"'d2;/' $(EQUIV_BAD_DIR)/src/rtl/top/reg_ring.sv
+	grep -q "REVISION = 4'd2;" $(EQUIV_BAD_DIR)/src/rtl/top/reg_ring.sv
+	$(call equiv_differs,dmc_top,$(TOP_PNR)/6_final.v,$(EQUIV_BAD_DIR)/dmc_top,'clk_pix'$(COMMA) 'clk_ring',$(EQUIV_BAD_RTL))

@@ -1,12 +1,9 @@
-# the hand-off is release 1.3's, the metal-only change on release 1.2's
-# layouts (flow/eco.mk)
 HANDOFF_DIR := build/views/handoff
 HANDOFF_WORK := build/h_views
-HANDOFF_PNR := build/eco/pnr
-HANDOFF_SW_VIEWS := $(patsubst $(VIEWS_DIR)/%,build/eco/views/%,$(SW_VIEWS))
-HANDOFF_SIGNOFF := build/signoff/{level}_eco
-HANDOFF_TOP_VIEWS_ENV := PARTITION_VIEWS=$(CURDIR)/build/eco/views
-HANDOFF_SPARES_USED := eco/dmc_sw_spares_used.csv eco/dmc_top_spares_used.csv
+HANDOFF_PNR := $(PNR_DIR)
+HANDOFF_SW_VIEWS := $(SW_VIEWS)
+HANDOFF_SIGNOFF := build/signoff/{level}
+HANDOFF_TOP_VIEWS_ENV := $(TOP_VIEWS_ENV)
 HANDOFF_STAMPS := $(HANDOFF_WORK)/stamps
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_VIEW_SDC := constraints/dmc_top_func.sdc
@@ -135,13 +132,11 @@ $(HANDOFF_DIR)/dmc_top.gds: FORCE
 
 # spare cells of both levels for metal-only fixes, as the integration notes
 # list them
-$(HANDOFF_DIR)/spares.csv: $(HANDOFF_PNR)/dmc_sw/6_final.def $(HANDOFF_PNR)/dmc_top/6_final.def scripts/spare_list.py \
-		$(HANDOFF_SPARES_USED)
+$(HANDOFF_DIR)/spares.csv: $(HANDOFF_PNR)/dmc_sw/6_final.def $(HANDOFF_PNR)/dmc_top/6_final.def scripts/spare_list.py
 	mkdir -p $(HANDOFF_DIR)
 	python3 scripts/spare_list.py --sw-def $(HANDOFF_PNR)/dmc_sw/6_final.def \
 		--top-def $(HANDOFF_PNR)/dmc_top/6_final.def --sw-chains $(HANDOFF_PNR)/dmc_sw/scan_chains.json \
-		--top-chains $(HANDOFF_PNR)/dmc_top/scan_chains.json --out $@ \
-		--sw-used $(word 1,$(HANDOFF_SPARES_USED)) --top-used $(word 2,$(HANDOFF_SPARES_USED))
+		--top-chains $(HANDOFF_PNR)/dmc_top/scan_chains.json --out $@
 
 $(HANDOFF_DIR)/%.upf: upf/%.upf
 	mkdir -p $(HANDOFF_DIR)

@@ -17,7 +17,7 @@ FLOORPLAN_SCRIPTS := flow/floorplan.py flow/settings_sw.tcl flow/settings_top.tc
 SW_SCRIPTS := $(LAYOUT_COMMON) flow/settings_sw.tcl flow/extract.tcl flow/spef_corners.py
 TOP_SCRIPTS := $(LAYOUT_COMMON) flow/settings_top.tcl flow/extract.tcl flow/spef_corners.py
 
-.PHONY: layout floorplan place partition-views cts route final gds layout-check layout-check-final floorplan-check-case layout-images \
+.PHONY: antenna-strict layout floorplan place partition-views cts route final gds layout-check layout-check-final floorplan-check-case layout-images \
 	route-check early early-sw early-top ci-layout clock-report drc-extra drc-density \
 	drc-extra-dmc_sw drc-extra-dmc_top drc-extra-srams
 
@@ -270,3 +270,22 @@ drc-density: $(DRC_TOP_GDS)
 	-$(DRC_RUN) --path=$< --topcell=dmc_top --run_dir=$(CURDIR)/$(DRC_EXTRA_DIR)/density \
 		--density_only --density_thr=$(TOOL_THREADS) > $(DRC_EXTRA_DIR)/density.log 2>&1
 	grep "Density % =" $(DRC_EXTRA_DIR)/density/*.log
+
+# the kit's antenna deck with a diode counted for a layer's ratio only once
+# the layers up to that one join it to the gate; the copy is written anew
+# each run and the target fails on any item
+ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+ANTENNA_STRICT := $(DRC_EXTRA_DIR)/antenna_strict
+ANTENNA_THREADS ?= 1
+
+# KLayout puts a relative report path beside the layout and still exits 0
+# when it cannot write there, so the paths are absolute and the count fails
+# on a missing report.
+antenna-strict: $(DRC_TOP_GDS) scripts/antenna_strict.py
+	mkdir -p $(DRC_EXTRA_DIR)
+	python3 scripts/antenna_strict.py copy $(ANTENNA_DECK) $(ANTENNA_STRICT).drc
+	rm -f $(ANTENNA_STRICT).lyrdb
+	/usr/bin/time -v -o $(ANTENNA_STRICT).time klayout -b -r $(ANTENNA_STRICT).drc -rd input=$(abspath $<) \
+		-rd topcell=dmc_top -rd report=$(abspath $(ANTENNA_STRICT)).lyrdb -rd threads=$(ANTENNA_THREADS) \
+		> $(ANTENNA_STRICT).log 2>&1 || { tail -5 $(ANTENNA_STRICT).log; false; }
+	python3 scripts/antenna_strict.py count $(ANTENNA_STRICT).lyrdb | tee $(ANTENNA_STRICT).txt

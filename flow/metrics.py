@@ -9,7 +9,7 @@ import os
 import re
 import sys
 
-STAGES = ["floorplan", "pdn_sw", "pdn_top", "place", "cts", "route", "eco", "eco_fix_1", "eco_1", "eco_fix_2", "eco_2", "eco_fix_3", "eco_3", "eco_metal", "views_lef_slow", "views_lib_slow",
+STAGES = ["floorplan", "pdn_sw", "pdn_top", "place", "cts", "route", "eco", "eco_fix_1", "eco_1", "eco_fix_2", "eco_2", "eco_fix_3", "eco_3", "views_lef_slow", "views_lib_slow",
           "views_lib_fast", "views_lib_typ"]
 
 

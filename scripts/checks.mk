@@ -29,8 +29,8 @@ check-xreset: $(XRESET_NETLISTS)
 	$(CHECK_RUN) scripts/xsim_reset.py --design $(XRESET_DESIGN) --out $(CHECKS_DIR)/xreset/rtl
 	$(CHECK_RUN) scripts/xsim_reset.py --out $(CHECKS_DIR)/xreset/netlist $(XRESET_NETLISTS)
 
-# the metal revision that ID reads in the netlists
-ISOLATION_REVISION ?= 0
+# the revision that ID reads in the netlists
+ISOLATION_REVISION ?= 1
 
 check-isolation: $(ISOLATION_NETLISTS)
 	$(CHECK_RUN) scripts/xsim_isolation.py --revision $(ISOLATION_REVISION) --out $(CHECKS_DIR)/isolation/netlist \

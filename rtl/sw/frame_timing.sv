@@ -128,8 +128,12 @@ module frame_timing #(
         end else if (line_count != '1) begin
           line_count <= line_count + 11'd1;
         end
+        // the blanking lines never pass the block, so a frame start
+        // without a slot marker ends the count until the next slot
         if (in_slot) begin
           slot_rows <= slot_valid ? 5'd0 : 5'd16;
+        end else if (in_frame) begin
+          slot_rows <= 5'd16;
         end else if (!slot_rows[4]) begin
           slot_rows <= slot_rows + 5'd1;
         end

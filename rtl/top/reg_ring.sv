@@ -32,7 +32,9 @@ module reg_ring #(
   output logic [127:0] snapshot_decay
 );
 
-  localparam logic [15:0] ID = 16'hdc00 + 16'(LANES);
+  // metal revision in bits 7 to 4, stepped by every metal-only change
+  localparam logic [3:0] REVISION = 4'd1;
+  localparam logic [15:0] ID = 16'hdc00 + {8'd0, REVISION, 4'd0} + 16'(LANES);
 
   logic        synced;
   logic [2:0]  count;
