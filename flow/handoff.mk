@@ -40,7 +40,7 @@ views: views-check
 handoff_run = $(call pnr_run,$(HANDOFF_WORK)/$(1),flow/handoff_views.tcl,$(2),,$(3),$(HANDOFF_PNR)/$(1)/6_final.odb,\
 	HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR) VIEW_SDC=$(abspath $(3)) VIEW=$(4) CORNER=$(5) $(6),$(4)_$(5))
 
-HANDOFF_SCRIPTS := flow/handoff_views.tcl flow/load.tcl flow/spef_corners.py
+HANDOFF_SCRIPTS := flow/handoff_views.tcl flow/load.tcl flow/extract.tcl flow/rcx.tcl flow/spef_corners.py
 
 # The views take the final databases as they stand and never start the
 # layout flow, whose stages write into the levels' own folders.

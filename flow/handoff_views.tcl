@@ -28,8 +28,8 @@ if {$::env(VIEW) eq "netlist"} {
 
 # nominal extraction, scaled for each corner as sign-off takes it
 if {$::env(VIEW) eq "spef"} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $::env(BUILD_DIR)/$design.spef
+  set spef_name $design
+  source $::env(FLOW_DIR)/extract.tcl
   dict for {corner scale} $::env(EXTRACTION_SCALE) {
     exec python3 $::env(FLOW_DIR)/spef_corners.py $::env(BUILD_DIR)/$design.spef \
       $::env(BUILD_DIR)/${design}_$corner.spef $scale

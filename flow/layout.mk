@@ -10,7 +10,9 @@ TOP_PNR := $(PNR_DIR)/dmc_top
 SW_VIEWS := $(VIEWS_DIR)/dmc_sw.lef $(VIEWS_DIR)/dmc_sw_slow.lib $(VIEWS_DIR)/dmc_sw_fast.lib $(VIEWS_DIR)/dmc_sw_typ.lib
 SW_VIEW_SDC := constraints/dmc_sw_func.sdc
 
-LAYOUT_COMMON := flow/load.tcl
+LAYOUT_COMMON := flow/load.tcl flow/rcx.tcl
+# the flow's parasitics come from OpenROAD's extractor (flow/extract.tcl)
+EXTRACT_VERSION := $(shell openroad -version 2>/dev/null)
 # the ECO stage and every script that it sources, at both levels
 ECO_SCRIPTS := flow/eco.tcl flow/eco_fix.tcl flow/balance.tcl flow/clock_raise.tcl flow/clock_sinks.tcl flow/clock_routing.tcl
 FLOORPLAN_SCRIPTS := flow/floorplan.py flow/settings_sw.tcl flow/settings_top.tcl
@@ -50,7 +52,7 @@ pnr_run = (mkdir -p $(1) && cd $(1) && \
 # one stage with its stamp: $(call stage,LEVEL_DIR,NAME,SCRIPT,RUN,INPUTS)
 define stage
 $(STAMPS)/pnr_$(notdir $(1))_$(2): FORCE $(5)
-	@$$(STAMP) $$@ --text '$$(PNR_VERSION)' --text '$(4)' $(3) $(5)
+	@$$(STAMP) $$@ --text '$$(PNR_VERSION) $$(EXTRACT_VERSION)' --text '$(4)' $(3) $(5)
 
 $(1)/$(2).odb: $(STAMPS)/pnr_$(notdir $(1))_$(2)
 	$(4)
@@ -116,7 +118,7 @@ SW_VIEW_RUN = $(call pnr_run,$(SW_PNR),flow/views.tcl,settings_sw.tcl,,$(SW_SDC)
 	VIEWS_DIR=$(CURDIR)/$(VIEWS_DIR) VIEW_SDC=$(abspath $(SW_VIEW_SDC)) VIEW=$(1) CORNER=$(2),views_$(1)_$(2))
 
 $(STAMPS)/views_sw: FORCE $(SW_VIEW_SOURCE)
-	@$(STAMP) $@ --text '$(PNR_VERSION)' $(SW_SCRIPTS) flow/views.tcl $(SW_VIEW_SDC) $(SW_VIEW_SOURCE)
+	@$(STAMP) $@ --text '$(PNR_VERSION) $(EXTRACT_VERSION)' $(SW_SCRIPTS) flow/views.tcl $(SW_VIEW_SDC) $(SW_VIEW_SOURCE)
 
 $(SW_VIEWS) &: $(STAMPS)/views_sw
 	mkdir -p $(VIEWS_DIR)

@@ -34,7 +34,7 @@ set ::env(PLACE_DENSITY) 0.60
 set ::env(TIMING_DERATE) 0.05
 set ::env(TIMING_CORNERS) "slow fast"
 set ::env(EXTRACTION_SCALE) "slow 1.12 typ 1.0 fast 0.88"
-set ::env(SETUP_SLACK_MARGIN) 0.05
+set ::env(SETUP_SLACK_MARGIN) 0.12
 set ::env(LIMIT_MARGIN) 0.1
 set ::env(MACRO_INPUT_SLEW) 0.5
 set ::env(MACRO_INPUT_BUFFER) sg13g2_buf_4
@@ -59,11 +59,12 @@ set ::env(MIN_CLOCK_ROUTING_LAYER) Metal4
 set ::env(MAX_CLOCK_ROUTING_LAYER) Metal5
 set ::env(HOLD_SLACK_MARGIN) 0.1
 
-# closing ECO: sign-off's extraction read up to 55 ps worse setup and 25 ps
-# worse hold than the flow's on the partition, so rounds go on until the flow
-# sees this much
-set ::env(ECO_SETUP_TARGET) 0.05
-set ::env(ECO_HOLD_TARGET) 0.03
+# closing ECO: rounds go on until the flow sees the release targets (setup
+# +0.100 ns, hold +0.050 ns at sign-off) with the residual gap between the
+# flow's timing and sign-off's on top (physical design document, Timing in
+# the flow and at sign-off)
+set ::env(ECO_SETUP_TARGET) 0.11
+set ::env(ECO_HOLD_TARGET) 0.06
 
 # routing
 set ::env(MIN_ROUTING_LAYER) Metal2
