@@ -31,7 +31,7 @@ TOP_NETLIST := $(TOP_SYNTH)/dmc_top.v
 
 COMMA := ,
 
-.PHONY: all check synth equiv equiv-final equiv-final-bad bench layout signoff signoff-sw signoff-top ci ci-layout clean clean-layout FORCE
+.PHONY: all check synth equiv equiv-final equiv-final-bad bench bench-powerup bench-powerup-bad layout signoff signoff-sw signoff-top ci ci-layout clean clean-layout FORCE
 
 all: synth layout
 
@@ -92,6 +92,31 @@ build/bench/passed: $(STAMPS)/bench
 	$(BENCH_RUN)
 	touch $@
 
+# power-up line sweep, a testbench of its own on the same RTL
+
+POWERUP_DIR := build/bench_powerup
+POWERUP_DESIGN = python3 scripts/bench_design.py designs/dmc_top.json --top dmc_powerup_tb \
+	--files model/dmc_model_pkg.sv tb/dmc_powerup_tb.sv --plusargs +seed=1
+
+bench-powerup:
+	$(POWERUP_DESIGN) --out $(POWERUP_DIR)/design.json
+	$(call bench,$(POWERUP_DIR)/design.json,$(POWERUP_DIR))
+
+# The partition of this copy takes every slot as valid, so a line that never
+# reached it becomes a pre-slot line. The sweep must fail on the
+# specification's rule, which the model's own miss never trips.
+POWERUP_BAD_DIR := build/bench_powerup_bad
+
+bench-powerup-bad:
+	rm -rf $(POWERUP_BAD_DIR)
+	mkdir -p $(POWERUP_BAD_DIR)/rtl
+	sed 's/slot_rows <= slot_valid ?/slot_rows <= 1 ?/' rtl/sw/frame_timing.sv > $(POWERUP_BAD_DIR)/rtl/frame_timing.sv
+	grep -q 'slot_rows <= 1 ?' $(POWERUP_BAD_DIR)/rtl/frame_timing.sv
+	$(POWERUP_DESIGN) --replace rtl/sw/frame_timing.sv=$(POWERUP_BAD_DIR)/rtl/frame_timing.sv \
+		--out $(POWERUP_BAD_DIR)/design.json
+	! $(call bench,$(POWERUP_BAD_DIR)/design.json,$(POWERUP_BAD_DIR))
+	grep 'BENCH FAIL powerup rule:' $(POWERUP_BAD_DIR)/seed=1.log
+
 # layout of both levels, from flow/layout.mk
 
 include flow/layout.mk
@@ -112,7 +137,8 @@ $(TOP_PNR)/power_sources.toml: $(STAMPS)/power_sources
 # runs/signoff.csv
 include scripts/checks.mk
 include scripts/own_checks.mk
-CHECK_TARGETS ?= checks check-own check-pins check-pins-bad layout-check-final spares-check-case ir-fast ir-sum-bad
+CHECK_TARGETS ?= checks check-own check-pins check-pins-bad layout-check-final spares-check-case ir-fast ir-sum-bad \
+	bench-powerup-bad
 
 signoff: signoff-sw signoff-top $(CHECK_TARGETS)
 

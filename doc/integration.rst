@@ -42,8 +42,16 @@ Metal-only change). At the pixel ports a frame start without ``pix_i_slot``
 now ends the rows-since-slot count, so that no row is slot-corrected until
 the next slot, and ``ID`` reads the metal revision 1 in bits 7 to 4 (0xDC15
 with five lanes, against 0xDC05 before). Software tells the layouts apart by
-that field, which every later metal-only change steps. Cells, fill, pins,
-pin order and outline of both levels are release 1.2's.
+that field, which every later change of the function steps. Cells, fill,
+pins, pin order and outline of both levels are release 1.2's. Release 1.3 is
+commit 643a8c1.
+
+Release 1.4 is a base-layer revision with release 1.3's function. Its RTL
+holds release 1.3's change, and both levels are laid out again from
+synthesis at release 1.3's outline, pins and pin order to recover setup
+margin at the pixel clock. ``ID`` stays 0xDC15, since the function is
+unchanged (interface document, section Register map). The layouts hold new
+spare cells, and none of release 1.3's spare assignments carries over.
 
 Outline
 -------
@@ -707,11 +715,14 @@ by instance, and the spare list of ``make views`` gives each spare's use.
 Metal-only change
 -----------------
 
-A metal-only change is written at each level as a short list of gates and
-moved pins on the nets of the released netlist (``eco/dmc_sw.change``,
-``eco/dmc_top.change``), after the changed RTL has been reviewed and
-resynthesized. ``make eco-layout`` then runs ``flow/eco_metal.tcl`` on each
-level's final database of the release:
+Release 1.3 was made with a stage of its own, which stays in its commit
+(643a8c1) and is not part of release 1.4's flow, since its change lists name
+release 1.2's nets. A later metal-only change on release 1.4's layouts takes
+the stage from that commit. The change is written at each level as a short
+list of gates and moved pins on the nets of the released netlist
+(``eco/dmc_sw.change``, ``eco/dmc_top.change``), after the changed RTL has
+been reviewed and resynthesized. ``make eco-layout`` then runs
+``flow/eco_metal.tcl`` on each level's final database of the release:
 
 1. Each gate goes to the free spare of its type nearest the cells that it
    connects (the drivers of its inputs and the cells that its output feeds).
@@ -814,10 +825,11 @@ The limits that remain:
   (section Pixel stream), which the block does not enforce, and for release
   1.0 the second rule that release 1.1 drops.
 - The kit's extra DRC rules found no error in the block's drawing, on
-  release 1.3's GDS too (``make drc-extra-eco``). Their off-grid rule flags
+  release 1.3's GDS too (``make drc-extra-eco`` of that commit). Their off-grid rule flags
   18,432 edges of Metal1 pin shapes over the top, all inside the kit's SRAM
   layouts, which it flags alone too. A stricter copy of the kit's antenna
-  deck reports nothing on release 1.3's top (``make antenna-strict-eco``).
+  deck reports nothing on release 1.3's top (``make antenna-strict-eco`` of
+  that commit, ``make antenna-strict`` since).
 - The block holds no metal or active fill. Without it, Activ (32.0% in
   release 1.3) and Metal1 to Metal4 (18.4% to 28.1%) lie below the kit's
   global minimum of 35%, and TopMetal2 is empty (``make drc-density-eco``):

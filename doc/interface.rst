@@ -399,7 +399,7 @@ ignore writes.
      - ``ID``
      - read
      - 0xDC10 + ``LANES``
-     - Block code, metal revision and lane count (see below)
+     - Block code, revision and lane count (see below)
    * - 0x01
      - ``CTRL``
      - read, write
@@ -472,7 +472,10 @@ ignore writes.
      - 0xDC
    * - 7 to 4
      - ``revision``
-     - Metal revision. Every metal-only change steps it.
+     - Revision of the function. A change of the function steps it, whether
+       it is made in the metal layers alone or in all layers. A base-layer
+       revision that keeps the function keeps it, so software reads the same
+       ``ID`` from every release with one function.
    * - 3 to 0
      - ``lanes``
      - ``LANES``
@@ -486,7 +489,10 @@ ignore writes.
    * - 1.0 to 1.2
      - 0
      - 0xDC05
-   * - 1.3
+   * - 1.3 (metal-only change)
+     - 1
+     - 0xDC15
+   * - 1.4 (base-layer revision of 1.3's function)
      - 1
      - 0xDC15
 

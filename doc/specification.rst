@@ -9,7 +9,8 @@ lost during the slot. The block runs at 125 MHz in IHP SG13G2 and has two power
 domains: the always-on top and the switched partition ``dmc_sw``. The ports,
 the register ring and the order of events that meet are given in the interface
 document. This document gives the arithmetic, the memory formats, the pipeline
-and the structure that the layout follows.
+and the structure that the layout follows. It describes release 1.4, whose
+function is that of release 1.3.
 
 Pixel arithmetic
 ----------------

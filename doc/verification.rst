@@ -454,11 +454,10 @@ Release 1.3
 Release 1.3 is a metal-only change on the layouts of release 1.2. A frame
 start without ``pix_i_slot`` sets r to 16, and ``ID`` holds the metal
 revision 1 in bits 7 to 4 (interface document, sections Pixel stream and
-Register map). The design files and the sources are shared with release 1.2,
-so the changes to the RTL, the model and the testbench are kept as three
-patches in ``eco/``. ``scripts/eco_design.py`` applies them to a copy, and
-its option ``--bench-plusargs`` adds a run to the copied run list. The
-testbench patch makes these changes:
+Register map). Release 1.3 kept its changes to the RTL, the model and the
+testbench as three patches on release 1.2's sources (commit 643a8c1), and
+release 1.4 has them merged into ``rtl/``, ``model/`` and ``tb/``. The
+testbench change is this:
 
 - The reference model sets r to 16 at every line start with ``pix_i_frame``
   and without ``pix_i_slot`` among the lines that reach the partition, whether
@@ -511,7 +510,7 @@ its ready lines have an r that differs from a count carried across the frame
 start. It fails when none does.
 
 On release 1.2's RTL and model with only the testbench patch (``make
-eco-bench-old``, which requires the failure), the test fails at the first of
+eco-bench-old`` of release 1.3, which requires the failure), the test fails at the first of
 these lines, line 0 of the frame after the
 slot on line 47::
 
@@ -529,3 +528,46 @@ On the patched copy the twelve runs of the list and ``frame_start`` alone
 pass in the project's simulator at both levels. ``frame_start`` takes 6 to
 8 s alone, and ``markers`` with it 18 s with four threads. Sign-off's bench
 check on release 1.3 runs the list in Verilator (release record).
+
+Release 1.4
+-----------
+
+Release 1.4 has release 1.3's function, with the RTL, the model and the
+testbench of release 1.3 merged into the sources.
+
+Power-up line
+~~~~~~~~~~~~~
+
+The testbench ``dmc_powerup_tb`` (``make bench-powerup``) sweeps the start of
+one whole line from 3 cycles before to 15 cycles after ``PWR_DELAY`` cycles
+have passed from the rise of ``pwr_sw_good``, with a ``PWR_DELAY`` of 64.
+After each power-up a frame of 48 lines follows 1,000 idle cycles later, with
+``pix_i_slot`` on line 0. The watched line must leave unchanged through the
+bypass. It becomes the pre-slot line of that slot only if its first cycle
+entered stage 0 at or after the edge that released the partition's reset
+(specification, sections Pixel arithmetic and Power domains and sequencing).
+Lines 0 to 15 of the frame are then slot-corrected with r = 0 to 15, and
+otherwise none of the frame's lines is slot-corrected. The planes hold one
+code for each plane, so the testbench computes every output pixel itself and
+requires exactly one outcome on each line. It also requires that no line
+reaches the partition before ``PWR_DELAY`` has passed, that every line from 12
+cycles on does, and that no line is missed after one that was seen. Every
+output cycle is also compared with the reference model. The trials run from
+the latest start to the earliest, so a line that misses the partition finds a
+whole line of an earlier trial in the pre-slot store.
+
+On the RTL the release comes 70 cycles after the rise of ``pwr_sw_good``, the
+watched line reaches the partition from 5 cycles on, and the rule holds in all
+19 trials. The model fails in the 7 trials from 5 to 11 cycles, because it
+takes every line that starts fewer than 12 cycles after ``PWR_DELAY`` as
+missed by the partition. The model is locked, so this failure is a listed
+miss and a row of ``signoff/pending``. ``make bench-powerup-bad`` runs the
+sweep on a copy of ``frame_timing.sv`` that takes every slot as valid, and
+passes only when the sweep fails on the rule (8 trials, from 3 cycles before
+to 4 after). The sweep takes about 8 s.
+
+The specification's crossings table names a two-stage synchronizer for
+``pwr_sw_good``, while the RTL passes it through the reset synchronizer and
+then ``sync_2ff``, which puts the release 2 cycles later than a literal
+reading gives. The specification states no exact cycle, so this is recorded
+as a gap of the document, not a fault.
