@@ -1039,6 +1039,174 @@ port, with derates, so they are not the insertion delay over both levels that
 ``make clock-report`` measures. The figures are recorded in
 ``runs/signoff.csv``, which each later run holds the layouts to.
 
+Timing in the flow and at sign-off
+----------------------------------
+
+Every session that times a routed level (the ECO stage, the partition's
+views, the route check and the hand-off SPEF) takes its parasitics from
+``flow/extract.tcl``. OpenROAD's extractor reads the DEF that the router
+writes, with the kit's rules (the same file that sign-off uses) and the via
+resistances of the technology LEF (20 ohm for Via1 to Via4), and each corner
+reads the result scaled as sign-off takes it. Up to release 1.3 the router
+extracted its own database after the platform's ``setRC.tcl``, which leaves
+2 ohm vias in it, and read 8.5% more capacitance per net than the kit's rules
+give (24% more at the 90th percentile). ``EXTRACTOR=router`` still selects
+that extraction.
+
+``make timing-gap`` compares both with sign-off on routed layouts. It takes
+sign-off's 200 worst setup endpoints of each level at the slow corner in mode
+``func`` (the rows ``slack max setup`` of
+``timing/func/slow_1p08V_125C/sta.tsv``), and the router times the worst path
+to each of them three times with the ECO stage's constraints and corners
+(``flow/timing_gap.tcl``): on the old extraction, on the new one and on
+sign-off's SPEF. ``scripts/timing_gap.py`` splits each difference of slack,
+the flow's minus sign-off's, into the parts below. Each part is the change
+from the same endpoint's path on sign-off's SPEF, and a positive part makes
+the flow's slack larger.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Content
+   * - Cell, wire
+     - Cell and net delays of the data path, without their derate
+   * - Derate
+     - The share of those delays that the late derate of 1.05 adds
+   * - Clock
+     - Capture minus launch clock arrival, with the reconvergence pessimism
+       (for an input port, its external delay counted from the reference
+       register)
+   * - Setup
+     - Library setup time of the endpoint
+   * - Remainder
+     - The router's slack on sign-off's SPEF minus sign-off's own
+
+The top is timed with the partition's Liberty view, as sign-off times it, so
+paths inside ``dmc_sw`` are left out there. The layouts and reports are taken
+as they stand from ``GAP_LAYOUT`` and ``GAP_SIGNOFF`` (by default
+``build/pnr/{level}`` and ``build/signoff/{level}``), the partition's views
+from ``GAP_VIEWS``. The table goes to ``build/timing_gap/timing_gap.csv``, the
+sums of each path to ``timing_gap_paths.csv`` and the figures below to
+``summary.txt``. The script fails when a section of a report is missing, a
+line cannot be parsed or fewer than 200 endpoints are found in the router's
+timer. ``make timing-gap-bad`` passes only when it refuses a sign-off report
+that ends inside a row (``tests/cases/timing_gap_bad``).
+
+Release 1.3's final layouts with their sign-off reports of run 40
+(``dmc_sw_eco`` and ``dmc_top_eco``) give the following differences, in ps,
+in 2 minutes at four threads. The first row of each level is the flow as it
+was up to release 1.3 (router's extraction, constraints read before the
+parasitics), the second the new extraction alone, the third the new
+extraction with the constraints read again on it, which is the flow of
+release 1.4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Flow
+     - Median
+     - Lowest
+     - Highest
+     - Within 10 ps
+   * - ``dmc_sw``
+     - release 1.3
+     - -33.6
+     - -98.9
+     - +54.3
+     - 29 of 200
+   * - ``dmc_sw``
+     - new extraction
+     - -0.8
+     - -31.7
+     - +0.5
+     - 199 of 200
+   * - ``dmc_sw``
+     - release 1.4
+     - -0.8
+     - -4.7
+     - +0.5
+     - 200 of 200
+   * - ``dmc_top``
+     - release 1.3
+     - +6.5
+     - -110.9
+     - +44.4
+     - 118 of 200
+   * - ``dmc_top``
+     - new extraction
+     - -0.2
+     - -85.0
+     - +0.9
+     - 196 of 200
+   * - ``dmc_top``
+     - release 1.4
+     - -0.2
+     - -3.1
+     - +0.9
+     - 200 of 200
+
+**Old extraction.** On ``dmc_sw`` the router's heavier nets added a median
+of 108 ps of cell delay to each path, while its wires, with 2 ohm vias, took
+59 ps off. The clock part ranged from -41 to +62 ps, as the two extractions
+time the branches of the tree differently. The parts nearly cancel, so the
+error depends on the path. Sign-off's ten worst endpoints read 2 to 54 ps
+kinder in the flow, while the median endpoint read 34 ps worse. At sign-off's
+worst endpoint (``u_node_fetch.window[2][40]``, +18.7 ps) the flow read +62.8
+ps, with 193.9 ps more cell delay, 196.2 ps less wire delay and 50.7 ps more
+clock margin. On 34 endpoints of ``dmc_sw`` the old extraction found another
+worst path than sign-off's SPEF, so their parts compare two paths.
+
+**New extraction.** The cell, wire, clock and setup parts are zero to 0.01 ps
+on all 400 paths, since the same extractor runs with the same rules and via
+resistances on the same DEF. What is left is the router's timer. On paths
+from a register it lies 4.7 ps below to 0.9 ps above sign-off. The largest of
+these, at ``u_node_fetch.window[2][40]``, comes from the stages of
+``max_cap75490`` (3.0 ps more in the router) and ``_074134_`` (2.1 ps), both
+heavily loaded.
+
+**Input ports.** With the new extraction alone, five endpoints read more than
+10 ps apart, all behind an input port, with the whole difference in the
+remainder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Endpoints
+     - Port
+     - Difference
+     - Reference register of the flow
+     - Reference register of sign-off
+   * - ``dmc_sw``
+     - ``u_node_rows.address[20]``
+     - ``in_valid``
+     - -31.7 ps
+     - ``u_frame_timing.stage1_data[108]``, 1.915 ns
+     - ``u_plane_decoder.read_count[4]``, 1.883 ns
+   * - ``dmc_top``
+     - ``u_plane_store.next_word[6]``, ``next_word[8]``, ``planes_loaded``,
+       ``port_valid``
+     - ``plane_valid``
+     - -84.3 to -85.0 ps
+     - ``u_plane_store.g_macro[8].u_sram.read_data[18]``, 2.587 ns
+     - ``u_out_select.pix_o_data[144]``, 2.503 ns
+
+A port's budget counts from the register nearest the mean clock arrival
+(``at_mean_arrival`` in the constraints), picked when the constraints are
+read. The ECO stage read them before the parasitics, so it picked that
+register on arrivals without wires, whose mean at the top is 1.67 ns against
+2.38 ns with them. ``flow/extract.tcl`` now reads the constraints again on
+the extracted wires, and the parasitics once more for their loads. The flow
+then stays within 10 ps of sign-off on all 400 endpoints.
+
+The closing ECO rounds aim 10 ps above the release target of +0.100 ns
+(``ECO_SETUP_TARGET``), which covers the router's own timer (4.7 ps at most
+on these paths). Output ports (``output setup``) and hold were not compared.
+The output budgets count from the same register, and sign-off's output slack
+is 0.73 ns or more at the top and 1.21 ns or more in ``dmc_sw``.
+
 Route check
 -----------
 

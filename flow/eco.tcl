@@ -7,7 +7,8 @@ foreach sdc $::env(SDC) {
 file delete -force $::env(BUILD_DIR)/eco_needed
 set rerun [string match *6_final.odb $::env(LOAD_DB)]
 if {!$rerun} {
-  file delete -force $::env(BUILD_DIR)/5_1_eco_drc.rpt {*}[glob -nocomplain $::env(BUILD_DIR)/eco_*_\[0-9\].* $::env(BUILD_DIR)/eco_\[0-9\].*]
+  file delete -force $::env(BUILD_DIR)/5_1_eco_drc.rpt $::env(BUILD_DIR)/eco_dropped \
+    {*}[glob -nocomplain $::env(BUILD_DIR)/eco_*_\[0-9\].* $::env(BUILD_DIR)/eco_\[0-9\].*]
 }
 
 # the routed database goes on unchanged unless a fix follows; it is written
@@ -64,7 +65,9 @@ source $::env(FLOW_DIR)/clock_raise.tcl
 puts "eco: setup [format %.3f $setup] hold [format %.3f $hold], $limits slew, load or fanout violations,\
   $violations router violations, $antennas antenna violations"
 
-if {$setup < $::env(ECO_SETUP_TARGET) || $hold < $::env(ECO_HOLD_TARGET) || $limits > 0 || $violations > 0 || $antennas > 0 || $raise_count > 0
+if {[file exists $::env(BUILD_DIR)/eco_dropped]} {
+  puts "eco: the last round was dropped, the database before it stands"
+} elseif {$setup < $::env(ECO_SETUP_TARGET) || $hold < $::env(ECO_HOLD_TARGET) || $limits > 0 || $violations > 0 || $antennas > 0 || $raise_count > 0
     || ([info exists ::env(PARTITION_VIEWS)] && $balance_excess > $::env(CLOCK_BALANCE_TOLERANCE))} {
   set file [open $::env(BUILD_DIR)/eco_needed w]
   puts $file "setup $setup hold $hold limits $limits violations $violations antennas $antennas clock $balance_excess early leaves $raise_count"

@@ -152,12 +152,18 @@ set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 puts "setup [format %.3f $setup] tns [format %.3f [sta::total_negative_slack -max]] hold [format %.3f $hold]"
 
-# a round that leaves slack worse than it found it is dropped, and the
-# database before it stands
+# A round that leaves slack worse than it found it is dropped, and the
+# database before it stands. A round before the last may leave a small hold
+# miss, which the next round's hold repair takes: on the partition a round
+# gained 0.14 ns of setup and left 26 ps of hold at one SRAM address pin,
+# where the routed wire came out faster than the repair's estimate. A dropped
+# round would only repeat itself, so no further round follows it.
 set margin 0.005
-if {$setup < min($setup_before, 0.0) - $margin || $hold < min($hold_before, 0.0) - $margin} {
+set hold_margin [expr {$::env(ECO_ROUND) < $::env(ECO_ROUNDS) ? $::env(ECO_HOLD_ALLOWANCE) : $margin}]
+if {$setup < min($setup_before, 0.0) - $margin || $hold < min($hold_before, 0.0) - $hold_margin} {
   puts [format "eco: round dropped, setup %.3f to %.3f ns, hold %.3f to %.3f ns" $setup_before $setup $hold_before $hold]
   file delete {*}[glob $::env(BUILD_DIR)/eco_candidate*]
+  close [open $::env(BUILD_DIR)/eco_dropped w]
 } else {
   foreach suffix {.odb .def .spef} {
     file rename -force $::env(BUILD_DIR)/eco_candidate$suffix $::env(BUILD_DIR)/6_final$suffix

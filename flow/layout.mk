@@ -97,7 +97,7 @@ SW_ROUTE_RUN = $(call pnr_run,$(SW_PNR),flow/route.tcl,settings_sw.tcl,,$(SW_SDC
 SW_ECO_RUN = $(call pnr_run,$(SW_PNR),flow/eco.tcl,settings_sw.tcl,,$(SW_SDC),$(SW_PNR)/5_route.odb) && \
 	for round in 1 2 3; do \
 	if [ ! -f $(SW_PNR)/eco_needed ]; then break; fi; \
-	$(call pnr_run,$(SW_PNR),flow/eco_fix.tcl,settings_sw.tcl,,$(SW_SDC),$(SW_PNR)/6_final.odb,,eco_fix_$$$$round) && \
+	$(call pnr_run,$(SW_PNR),flow/eco_fix.tcl,settings_sw.tcl,,$(SW_SDC),$(SW_PNR)/6_final.odb,ECO_ROUND=$$$$round,eco_fix_$$$$round) && \
 	$(call pnr_run,$(SW_PNR),flow/eco.tcl,settings_sw.tcl,,$(SW_SDC),$(SW_PNR)/6_final.odb,,eco_$$$$round) || exit 1; \
 	done
 
@@ -138,7 +138,7 @@ TOP_ROUTE_RUN = $(call pnr_run,$(TOP_PNR),flow/route.tcl,settings_top.tcl,,$(TOP
 TOP_ECO_RUN = $(call pnr_run,$(TOP_PNR),flow/eco.tcl,settings_top.tcl,,$(TOP_SDC),$(TOP_PNR)/5_route.odb,$(TOP_VIEWS_ENV)) && \
 	for round in 1 2 3; do \
 	if [ ! -f $(TOP_PNR)/eco_needed ]; then break; fi; \
-	$(call pnr_run,$(TOP_PNR),flow/eco_fix.tcl,settings_top.tcl,,$(TOP_SDC),$(TOP_PNR)/6_final.odb,$(TOP_VIEWS_ENV),eco_fix_$$$$round) && \
+	$(call pnr_run,$(TOP_PNR),flow/eco_fix.tcl,settings_top.tcl,,$(TOP_SDC),$(TOP_PNR)/6_final.odb,$(TOP_VIEWS_ENV) ECO_ROUND=$$$$round,eco_fix_$$$$round) && \
 	$(call pnr_run,$(TOP_PNR),flow/eco.tcl,settings_top.tcl,,$(TOP_SDC),$(TOP_PNR)/6_final.odb,$(TOP_VIEWS_ENV),eco_$$$$round) || exit 1; \
 	done
 
@@ -291,3 +291,52 @@ antenna-strict: $(DRC_TOP_GDS) scripts/antenna_strict.py
 		-rd topcell=dmc_top -rd report=$(abspath $(ANTENNA_STRICT)).lyrdb -rd threads=$(ANTENNA_THREADS) \
 		> $(ANTENNA_STRICT).log 2>&1 || { tail -5 $(ANTENNA_STRICT).log; false; }
 	python3 scripts/antenna_strict.py count $(ANTENNA_STRICT).lyrdb | tee $(ANTENNA_STRICT).txt
+
+# the flow's timing against sign-off's on a routed level: sign-off's 200 worst
+# setup endpoints at the slow corner, timed by the router on the flow's old and
+# new extraction and on sign-off's SPEF (physical design document, Timing in
+# the flow and at sign-off). {level} stands for dmc_sw or dmc_top, and the top
+# reads the partition's views from GAP_VIEWS, as sign-off does.
+GAP_DIR := build/timing_gap
+GAP_LAYOUT ?= $(PNR_DIR)/{level}
+GAP_SIGNOFF ?= build/signoff/{level}
+GAP_VIEWS ?= $(VIEWS_DIR)
+GAP_COUNT := 200
+gap_layout = $(abspath $(subst {level},$(1),$(GAP_LAYOUT)))
+gap_signoff = $(abspath $(subst {level},$(1),$(GAP_SIGNOFF)))
+
+# one session a kind of parasitics: $(call gap_run,LEVEL,SETTINGS,SDC,NAME,EXTRA)
+gap_run = $(call pnr_run,$(GAP_DIR)/$(1),flow/timing_gap.tcl,$(2),,$(3),,LOAD_DB=$(call gap_layout,$(1))/6_final.odb \
+	GAP_ENDPOINTS=$(CURDIR)/$(GAP_DIR)/$(1)/endpoints.txt $(5),$(4))
+
+# the layouts and sign-off's reports are taken as they stand
+.PHONY: timing-gap timing-gap-bad timing-gap-dmc_sw timing-gap-dmc_top
+
+timing-gap: timing-gap-dmc_sw timing-gap-dmc_top
+	python3 scripts/timing_gap.py table $(GAP_DIR) --count $(GAP_COUNT) \
+		dmc_sw=$(call gap_signoff,dmc_sw) dmc_top=$(call gap_signoff,dmc_top)
+
+timing-gap-dmc_sw:
+	python3 scripts/timing_gap.py endpoints $(call gap_signoff,dmc_sw) $(GAP_DIR)/dmc_sw/endpoints.txt --count $(GAP_COUNT)
+	$(call gap_run,dmc_sw,settings_sw.tcl,$(SW_SDC),router,EXTRACTOR=router)
+	$(call gap_run,dmc_sw,settings_sw.tcl,$(SW_SDC),openroad,EXTRACTOR=openroad)
+	$(call gap_run,dmc_sw,settings_sw.tcl,$(SW_SDC),signoff,SIGNOFF_PARASITICS=$(call gap_signoff,dmc_sw)/parasitics)
+
+GAP_TOP_ENV = PARTITION_VIEWS=$(abspath $(GAP_VIEWS))
+
+timing-gap-dmc_top:
+	python3 scripts/timing_gap.py endpoints $(call gap_signoff,dmc_top) $(GAP_DIR)/dmc_top/endpoints.txt --count $(GAP_COUNT)
+	$(call gap_run,dmc_top,settings_top.tcl,$(TOP_SDC),router,$(GAP_TOP_ENV) EXTRACTOR=router)
+	$(call gap_run,dmc_top,settings_top.tcl,$(TOP_SDC),openroad,$(GAP_TOP_ENV) EXTRACTOR=openroad)
+	$(call gap_run,dmc_top,settings_top.tcl,$(TOP_SDC),signoff,$(GAP_TOP_ENV) SIGNOFF_PARASITICS=$(call gap_signoff,dmc_top)/parasitics)
+
+# The script must refuse a sign-off report cut short, here the first rows of
+# release 1.3's dmc_sw report ending inside a row, and name both faults.
+GAP_BAD := tests/cases/timing_gap_bad
+
+timing-gap-bad:
+	mkdir -p $(GAP_DIR)
+	python3 scripts/timing_gap.py endpoints $(GAP_BAD) $(GAP_DIR)/bad/endpoints.txt > $(GAP_DIR)/bad.log; \
+	status=$$?; verdict=$$(tail -n 1 $(GAP_DIR)/bad.log); echo "$$verdict"; \
+	case "$$status $$verdict" in "1 FAIL timing_gap: "*"line 16 cannot be parsed"*"no 'end' row"*) true ;; *) false ;; esac || \
+	{ echo "timing_gap did not refuse the report cut short"; exit 1; }

@@ -77,6 +77,8 @@ set ::env(HOLD_SLACK_MARGIN) 0.1
 # the flow and at sign-off)
 set ::env(ECO_SETUP_TARGET) 0.11
 set ::env(ECO_HOLD_TARGET) 0.06
+set ::env(ECO_HOLD_ALLOWANCE) 0.03
+set ::env(ECO_ROUNDS) 3
 
 # routing
 set ::env(MIN_ROUTING_LAYER) Metal2

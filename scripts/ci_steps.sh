@@ -48,7 +48,7 @@ step "pins" make check-pins
 
 # the own checks on their bad inputs
 step "own checks on bad inputs" make check-bad check-own-bad-timing floorplan-check-case check-pins-bad ir-sum-bad \
-  spares-check-case equiv-final-bad bench-powerup-bad
+  spares-check-case equiv-final-bad bench-powerup-bad timing-gap-bad
 
 wait "$function_job"
 cat build/ci/function.log
