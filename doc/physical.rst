@@ -6,7 +6,9 @@ given its clock tree, routed and streamed to GDS as a block of its own, and
 its abstract (LEF and one Liberty view a corner, written from the routed
 database) then stands as instance ``u_sw`` in the top. Both levels run the
 same stage scripts in ``flow/`` with their own settings
-(``flow/settings_sw.tcl``, ``flow/settings_top.tcl``). The regions, macro
+(``flow/settings_sw.tcl``, ``flow/settings_top.tcl``), each of which reads
+the values that both levels share from ``flow/settings_common.tcl`` first.
+The Python scripts read them through ``flow/settings.py``. The regions, macro
 slots, pin spans and supply taps are computed by ``flow/floorplan.py`` from the
 macro sizes in the kit's LEF files and the outlines below, and the layout
 scripts find the instances that fill them by query (macros by cell and name

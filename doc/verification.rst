@@ -200,11 +200,12 @@ register nor stops the check. A register without a reset may stay unknown
 until it is first loaded. The testbench's own comparisons fail on an unknown
 output as well, so the bypass pixels must also equal the model. Two faulty
 cases fail in ``make check-bad``: the clamp-enable inverter's input tied low
-(``tests/cases/power_off_open_clamp.sv``) fails in the first checked cycle,
-and a register declared in a generate block and written with a blocking
-assignment from an unclamped partition output
-(``tests/cases/power_off_generate_flag.sv``) fails on that register. The text
-reading that the check used up to release 1.1 passed the second case.
+(``power_off_open_clamp``) fails in the first checked cycle, and a register
+declared in a generate block and written with a blocking assignment from an
+unclamped partition output (``power_off_generate_flag``) fails on that
+register. Both are written at test time by ``tests/cases/rtl_cases.py`` from
+the RTL as it stands, each with its one fault. The text reading that the
+check used up to release 1.1 passed the second case.
 
 Listed misses
 -------------

@@ -10,31 +10,20 @@ close $file
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 
-proc balance_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return "NULL"
-}
-proc balance_arrival {iterm} {
-  return [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
-}
 proc top_mean {block} {
   set total 0.0
   set sinks [clock_sinks $block]
   foreach iterm $sinks {
-    set total [expr {$total + [balance_arrival $iterm]}]
+    set total [expr {$total + [pin_arrival $iterm]}]
   }
   return [expr {$total / [llength $sinks]}]
 }
 
 set block [ord::get_db_block]
 set partition_pin [[$block findInst $::env(PARTITION_INSTANCE)] findITerm $::env(CLOCK_PORT)]
-set balance_excess [expr {([top_mean $block] - [balance_arrival $partition_pin]) * $growth - $partition_mean}]
+set balance_excess [expr {([top_mean $block] - [pin_arrival $partition_pin]) * $growth - $partition_mean}]
 puts [format "clock balance: top registers %.3f ns, partition registers %.3f ns" [top_mean $block] \
-  [expr {[balance_arrival $partition_pin] + $partition_mean}]]
+  [expr {[pin_arrival $partition_pin] + $partition_mean}]]
 
 # the trunk of the top's own registers: from the port down, past the branch
 # to the partition, as long as one buffer alone carries on; single-fanout
@@ -42,24 +31,18 @@ puts [format "clock balance: top registers %.3f ns, partition registers %.3f ns"
 set partition_path {}
 set net [$partition_pin getNet]
 for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-  set driver [balance_driver $net]
+  set driver [driver_of $net]
   if {$driver eq "NULL"} {
     break
   }
   lappend partition_path [$driver getInst]
-  set input ""
-  foreach pin {A CLK} {
-    set iterm [[$driver getInst] findITerm $pin]
-    if {$input eq "" && $iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      set input $iterm
-    }
-  }
-  set net [expr {$input eq "" ? "NULL" : [$input getNet]}]
+  set input [tree_input [$driver getInst]]
+  set net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
 }
 set net [[$block findBTerm $::env(CLOCK_PORT)] getNet]
 set chain {}
 for {set depth 0} {$depth < 64} {incr depth} {
-  set loads [lsearch -all -inline -not -exact [$net getITerms] [balance_driver $net]]
+  set loads [lsearch -all -inline -not -exact [$net getITerms] [driver_of $net]]
   set others [lmap iterm $loads {expr {[$iterm getInst] in $partition_path ? [continue] : $iterm}}]
   set shared [expr {$others eq {} && [llength $loads] == 1}]
   set next [expr {$shared ? [lindex $loads 0] : [lindex $others 0]}]
@@ -76,7 +59,7 @@ for {set depth 0} {$depth < 64} {incr depth} {
 
 set balance_removed 0
 foreach buffer [expr {$balance_apply ? $chain : {}}] {
-  set delay [expr {[balance_arrival [$buffer findITerm X]] - [balance_arrival [$buffer findITerm A]]}]
+  set delay [expr {[pin_arrival [$buffer findITerm X]] - [pin_arrival [$buffer findITerm A]]}]
   if {$balance_excess - $delay / 2 < 0} {
     break
   }

@@ -11,19 +11,14 @@ set_timing_derate -late 1.0
 source $::env(FLOW_DIR)/clock_sinks.tcl
 set block [ord::get_db_block]
 
-proc raise_arrival {iterm} {
-  return [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
-}
-
 # register and macro clock pins of the clock, by the driver of their net
 set leaves [dict create]
 set latest 0.0
 foreach iterm [clock_sinks $block] {
-  set latest [expr {max($latest, [raise_arrival $iterm])}]
-  foreach driver [[$iterm getNet] getITerms] {
-    if {[$driver isOutputSignal]} {
-      dict lappend leaves [$driver getInst] $iterm
-    }
+  set latest [expr {max($latest, [pin_arrival $iterm])}]
+  set driver [driver_of [$iterm getNet]]
+  if {$driver ne "NULL"} {
+    dict lappend leaves [$driver getInst] $iterm
   }
 }
 if {[info exists ::env(PARTITION_VIEWS)]} {
@@ -31,14 +26,14 @@ if {[info exists ::env(PARTITION_VIEWS)]} {
   set partition_latest [lindex [read $file] 5]
   close $file
   set partition_pin [[$block findInst $::env(PARTITION_INSTANCE)] findITerm $::env(CLOCK_PORT)]
-  set latest [expr {max($latest, [raise_arrival $partition_pin] + $partition_latest)}]
+  set latest [expr {max($latest, [pin_arrival $partition_pin] + $partition_latest)}]
 }
 set floor [expr {$latest - $::env(CLOCK_SPREAD)}]
 
 proc raise_earliest {sinks} {
   set earliest 1e9
   foreach iterm $sinks {
-    set earliest [expr {min($earliest, [raise_arrival $iterm])}]
+    set earliest [expr {min($earliest, [pin_arrival $iterm])}]
   }
   return $earliest
 }
@@ -52,7 +47,7 @@ dict for {driver sinks} $leaves {
   if {$earliest >= $floor} {
     continue
   }
-  set input [expr {[$driver findITerm A] ne "NULL" ? [$driver findITerm A] : [$driver findITerm CLK]}]
+  set input [tree_input $driver]
   for {set count 0} {$raise_apply && $count < $::env(CLOCK_RAISE_MAX) && $earliest < $floor} {incr count} {
     while {[$block findInst "clock_raise_buffer_$serial"] ne "NULL"} {
       incr serial

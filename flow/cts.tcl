@@ -44,28 +44,6 @@ clock_tree_synthesis -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BU
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# clock pins, their arrival and the tree cells that drive them
-proc pin_arrival {iterm} {
-  return [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
-}
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return "NULL"
-}
-proc tree_input {inst} {
-  foreach pin {A CLK} {
-    set iterm [$inst findITerm $pin]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
 # A tree net whose driver and sink lie on either side of a macro is routed
 # round it, which in dmc_sw made one leaf net of 0.54 pF and a clock gate
 # 0.3 ns late. A macro blocks a direction where it obstructs every layer of
@@ -116,22 +94,12 @@ proc centre {iterm} {
 }
 
 # tree nets by the gate or port above them, with their driver's place and arrival
-proc tree_source {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set driver [driver_of $net]
-    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-      return [$net getName]
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  return ""
-}
 set tree_nets {}
 foreach net [$block getNets] {
   set driver [driver_of $net]
   if {[$net getSigType] eq "CLOCK" && $driver ne "NULL"
       && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-    lappend tree_nets [list $net [tree_source $net] {*}[centre $driver] [pin_arrival $driver]]
+    lappend tree_nets [list $net [[buffer_root $net] getName] {*}[centre $driver] [pin_arrival $driver]]
   }
 }
 
@@ -226,7 +194,7 @@ foreach item $srams {
         set path {}
       }
       set input [tree_input [$driver getInst]]
-      if {$input eq ""} {
+      if {$input eq "NULL"} {
         break
       }
       set net [$input getNet]
@@ -316,7 +284,7 @@ check_placement
 global_connect
 
 estimate_parasitics -placement
-puts "setup [format %.3f [sta::worst_slack -max]] tns [format %.3f [sta::total_negative_slack -max]] hold [format %.3f [sta::worst_slack -min]]"
+puts [slack_line]
 report_clock_latency -include_internal_latency
 report_clock_skew
 report_checks -path_delay max -group_path_count 5 -fields {fanout} -digits 3 > $::env(BUILD_DIR)/4_cts_paths.rpt

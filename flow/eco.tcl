@@ -1,9 +1,4 @@
-source $::env(FLOW_DIR)/load.tcl
-set_propagated_clock [all_clocks]
-set ::clock_tree_built 1
-foreach sdc $::env(SDC) {
-  read_sdc $sdc
-}
+source $::env(FLOW_DIR)/load_built.tcl
 file delete -force $::env(BUILD_DIR)/eco_needed
 set rerun [string match *6_final.odb $::env(LOAD_DB)]
 if {!$rerun} {

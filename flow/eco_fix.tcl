@@ -1,9 +1,4 @@
-source $::env(FLOW_DIR)/load.tcl
-set_propagated_clock [all_clocks]
-set ::clock_tree_built 1
-foreach sdc $::env(SDC) {
-  read_sdc $sdc
-}
+source $::env(FLOW_DIR)/load_built.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_CLOCK_ROUTING_LAYER)
 set block [ord::get_db_block]
@@ -59,10 +54,9 @@ foreach inst [$block getInsts] {
   while {$net ne "NULL" && ![dict exists $reset_nets [$net getName]]} {
     dict set reset_nets [$net getName] $net
     set next "NULL"
-    foreach driver [$net getITerms] {
-      if {[$driver isOutputSignal] && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-        set next [[[$driver getInst] findITerm A] getNet]
-      }
+    set driver [driver_of $net]
+    if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      set next [[[$driver getInst] findITerm A] getNet]
     }
     set net $next
   }
@@ -134,12 +128,7 @@ proc drc_count {} {
   return $count
 }
 for {set round 1} {$round <= 3 && ([check_antennas] > 0 || [drc_count] > 0)} {incr round} {
-  remove_fillers
-  repair_antennas $::env(ANTENNA_DIODE) -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
-  detailed_placement
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  detailed_route -output_drc $::env(BUILD_DIR)/5_1_eco_drc.rpt
+  antenna_round $::env(BUILD_DIR)/5_1_eco_drc.rpt
 }
 puts "eco: [check_antennas] antenna and [drc_count] router violations left"
 check_placement

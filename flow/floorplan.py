@@ -15,7 +15,7 @@ import os
 import re
 import sys
 
-FLOW = os.path.dirname(os.path.abspath(__file__))
+import settings as layout_settings
 
 PLANE_MACRO = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 NODE_MACRO = "RM_IHPSG13_1P_256x32_c2_bm_bist"
@@ -26,19 +26,6 @@ TM1_OFFSET = 1.64
 TM1_PITCH = 2.28
 TM1_WIDTH = 1.64
 TM1_SPACING = 1.64
-
-
-def read_settings(level):
-    name = {"dmc_sw": "settings_sw.tcl", "dmc_top": "settings_top.tcl"}[level]
-    settings = {}
-    pattern = re.compile(r'^\s*set\s+::env\((\w+)\)\s+(?:"([^"]*)"|\{([^}]*)\}|(\S+))')
-    with open(os.path.join(FLOW, name)) as handle:
-        for line in handle:
-            match = pattern.match(line)
-            if match:
-                value = next(group for group in match.groups()[1:] if group is not None)
-                settings[match.group(1)] = value
-    return settings
 
 
 def numbers(text):
@@ -160,7 +147,7 @@ def plan_top(settings):
     channel = float(settings["MACRO_PIN_CHANNEL"])
     gap = float(settings["MACRO_ROW_GAP"])
     plane_w, plane_h = macro_size(PLANE_MACRO)
-    sw = plan_sw(read_settings("dmc_sw"))
+    sw = plan_sw(layout_settings.level("dmc_sw"))
     sw_origin = core[:2]
     sw_box = [sw_origin[0], sw_origin[1], sw_origin[0] + sw["die"][2], sw_origin[1] + sw["die"][3]]
     column_width = float(settings["EAST_COLUMN_WIDTH"])
@@ -250,7 +237,7 @@ def plan_top(settings):
 
 
 def plan(level):
-    settings = read_settings(level)
+    settings = layout_settings.level(level)
     return plan_sw(settings) if level == "dmc_sw" else plan_top(settings)
 
 

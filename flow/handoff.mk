@@ -36,11 +36,12 @@ HANDOFF_FILES := $(HANDOFF_DIR)/dmc_top.gds $(HANDOFF_DIR)/dmc_top.lef $(HANDOFF
 
 views: views-check
 
-# one view of one level in a session: $(call handoff_run,LEVEL,SETTINGS,SDC,VIEW,CORNER,EXTRA)
-handoff_run = $(call pnr_run,$(HANDOFF_WORK)/$(1),flow/handoff_views.tcl,$(2),,$(3),$(HANDOFF_PNR)/$(1)/6_final.odb,\
-	HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR) VIEW_SDC=$(abspath $(3)) VIEW=$(4) CORNER=$(5) $(6),$(4)_$(5))
+# one view of one level from its final database:
+# $(call handoff_run,LEVEL,SETTINGS,SDC,VIEW,CORNER,EXTRA,LOG)
+handoff_run = $(call view_run,$(HANDOFF_WORK)/$(1),flow/handoff_views.tcl,$(2),$(3),$(HANDOFF_PNR)/$(1)/6_final.odb,$(4),$(5),\
+	HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR) $(6),$(7))
 
-HANDOFF_SCRIPTS := flow/handoff_views.tcl flow/load.tcl flow/extract.tcl flow/rcx.tcl flow/spef_corners.py
+HANDOFF_SCRIPTS := flow/handoff_views.tcl $(LAYOUT_COMMON) flow/extract.tcl flow/spef_corners.py
 
 # The views take the final databases as they stand and never start the
 # layout flow, whose stages write into the levels' own folders.
@@ -106,17 +107,15 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_models,$(corner))))
 # of the sign-off installation that a chip team does not have. The register
 # that stands for the mean clock arrival is picked at the slow corner.
 # $(call handoff_sdc,MODE,VIEW,FILE)
-handoff_sdc = $(call pnr_run,$(HANDOFF_WORK)/dmc_top,flow/handoff_views.tcl,settings_top.tcl,,$(call mode_sdc,$(1)),$(HANDOFF_PNR)/dmc_top/6_final.odb,\
-	HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR) VIEW_SDC="$(abspath $(call mode_sdc,$(1)))" VIEW=$(2) CORNER=slow \
+handoff_sdc = $(call handoff_run,dmc_top,settings_top.tcl,$(call mode_sdc,$(1)),$(2),slow,\
 	MODE_SDC=$(CURDIR)/$(3) PARTITION_VIEWS=$(CURDIR)/$(HANDOFF_PARTITION) \
 	SPEF=$(CURDIR)/$(HANDOFF_DIR)/dmc_top_$(pvt_slow).spef,$(2)_$(1))
 
 # the origin of the functional mode's port budgets at a corner, against the
 # mean clock arrival there: $(call handoff_origin,CORNER)
-handoff_origin = $(call pnr_run,$(HANDOFF_WORK)/dmc_top,flow/handoff_views.tcl,settings_top.tcl,,$(call mode_sdc,func),$(HANDOFF_PNR)/dmc_top/6_final.odb,\
-	HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR) VIEW_SDC="$(abspath $(call mode_sdc,func))" VIEW=sdc_origin CORNER=$(1) \
+handoff_origin = $(call handoff_run,dmc_top,settings_top.tcl,$(call mode_sdc,func),sdc_origin,$(1),\
 	MODE_SDC=$(CURDIR)/$(HANDOFF_DIR)/dmc_top_func.sdc PARTITION_VIEWS=$(CURDIR)/$(HANDOFF_PARTITION) \
-	SPEF=$(CURDIR)/$(HANDOFF_DIR)/dmc_top_$(pvt_$(1)).spef,sdc_origin_$(1))
+	SPEF=$(CURDIR)/$(HANDOFF_DIR)/dmc_top_$(pvt_$(1)).spef)
 
 # copies of the source constraints from earlier hand-offs are removed
 $(HANDOFF_SDCS) &: $(HANDOFF_DIR)/dmc_top_$(pvt_slow).spef $(HANDOFF_PARTITION)/dmc_sw_slow.lib $(HANDOFF_STAMPS)/dmc_top

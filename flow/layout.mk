@@ -10,12 +10,13 @@ TOP_PNR := $(PNR_DIR)/dmc_top
 SW_VIEWS := $(VIEWS_DIR)/dmc_sw.lef $(VIEWS_DIR)/dmc_sw_slow.lib $(VIEWS_DIR)/dmc_sw_fast.lib $(VIEWS_DIR)/dmc_sw_typ.lib
 SW_VIEW_SDC := constraints/dmc_sw_func.sdc
 
-LAYOUT_COMMON := flow/load.tcl flow/rcx.tcl
+LAYOUT_COMMON := flow/load.tcl flow/helpers.tcl flow/settings_common.tcl flow/rcx.tcl
 # the flow's parasitics come from OpenROAD's extractor (flow/extract.tcl)
 EXTRACT_VERSION := $(shell openroad -version 2>/dev/null)
 # the ECO stage and every script that it sources, at both levels
-ECO_SCRIPTS := flow/eco.tcl flow/eco_fix.tcl flow/balance.tcl flow/clock_raise.tcl flow/clock_sinks.tcl flow/clock_routing.tcl
-FLOORPLAN_SCRIPTS := flow/floorplan.py flow/settings_sw.tcl flow/settings_top.tcl
+ECO_SCRIPTS := flow/eco.tcl flow/eco_fix.tcl flow/load_built.tcl flow/balance.tcl flow/clock_raise.tcl flow/clock_sinks.tcl \
+	flow/clock_routing.tcl
+FLOORPLAN_SCRIPTS := flow/floorplan.py flow/settings.py flow/settings_common.tcl flow/settings_sw.tcl flow/settings_top.tcl
 SW_SCRIPTS := $(LAYOUT_COMMON) flow/settings_sw.tcl flow/extract.tcl flow/spef_corners.py
 TOP_SCRIPTS := $(LAYOUT_COMMON) flow/settings_top.tcl flow/extract.tcl flow/spef_corners.py
 
@@ -48,6 +49,20 @@ pnr_run = (mkdir -p $(1) && cd $(1) && \
 	/usr/bin/time -v -o $(or $(8),$(notdir $(basename $(2)))).time \
 	$(PNR_EXE) -exit $(CURDIR)/$(2) > $(or $(8),$(notdir $(basename $(2)))).log 2>&1 || \
 	{ tail -5 $(or $(8),$(notdir $(basename $(2)))).log; false; })
+
+# the closing ECO stage: a check of the routed level, then up to three rounds
+# of fixes, each checked again, while the check asks for one:
+# $(call eco_run,LEVEL_DIR,SETTINGS,SDC,EXTRA)
+eco_run = $(call pnr_run,$(1),flow/eco.tcl,$(2),,$(3),$(1)/5_route.odb,$(4)) && \
+	for round in 1 2 3; do \
+	if [ ! -f $(1)/eco_needed ]; then break; fi; \
+	$(call pnr_run,$(1),flow/eco_fix.tcl,$(2),,$(3),$(1)/6_final.odb,$(4),eco_fix_$$$$round) && \
+	$(call pnr_run,$(1),flow/eco.tcl,$(2),,$(3),$(1)/6_final.odb,$(4),eco_$$$$round) || exit 1; \
+	done
+
+# one view of a level in a session of its own:
+# $(call view_run,FOLDER,SCRIPT,SETTINGS,SDC,INPUT_DB,VIEW,CORNER,EXTRA,LOG)
+view_run = $(call pnr_run,$(1),$(2),$(3),,$(4),$(5),VIEW_SDC="$(abspath $(4))" VIEW=$(6) CORNER=$(7) $(8),$(or $(9),$(6)_$(7)))
 
 # one stage with its stamp: $(call stage,LEVEL_DIR,NAME,SCRIPT,RUN,INPUTS)
 define stage
@@ -94,28 +109,23 @@ SW_PDN_RUN = $(call pnr_run,$(SW_PNR),flow/pdn_sw.tcl,settings_sw.tcl,,$(SW_SDC)
 SW_PLACE_RUN = $(call pnr_run,$(SW_PNR),flow/place.tcl,settings_sw.tcl,,$(SW_SDC),$(SW_PNR)/2_pdn.odb)
 SW_CTS_RUN = $(call pnr_run,$(SW_PNR),flow/cts.tcl,settings_sw.tcl,,$(SW_SDC),$(SW_PNR)/3_place.odb)
 SW_ROUTE_RUN = $(call pnr_run,$(SW_PNR),flow/route.tcl,settings_sw.tcl,,$(SW_SDC),$(SW_PNR)/4_cts.odb)
-SW_ECO_RUN = $(call pnr_run,$(SW_PNR),flow/eco.tcl,settings_sw.tcl,,$(SW_SDC),$(SW_PNR)/5_route.odb) && \
-	for round in 1 2 3; do \
-	if [ ! -f $(SW_PNR)/eco_needed ]; then break; fi; \
-	$(call pnr_run,$(SW_PNR),flow/eco_fix.tcl,settings_sw.tcl,,$(SW_SDC),$(SW_PNR)/6_final.odb,,eco_fix_$$$$round) && \
-	$(call pnr_run,$(SW_PNR),flow/eco.tcl,settings_sw.tcl,,$(SW_SDC),$(SW_PNR)/6_final.odb,,eco_$$$$round) || exit 1; \
-	done
+SW_ECO_RUN = $(call eco_run,$(SW_PNR),settings_sw.tcl,$(SW_SDC))
 
 $(eval $(call stage,$(SW_PNR),1_floorplan,$(SW_SCRIPTS) flow/floorplan.tcl flow/scan_swap.tcl,$(SW_FLOORPLAN_RUN),$(SW_NETLIST) $(SW_PNR)/floorplan_data.tcl $(SW_SDC)))
 $(eval $(call stage,$(SW_PNR),2_pdn,$(SW_SCRIPTS) flow/pdn_sw.tcl,$(SW_PDN_RUN),$(SW_PNR)/1_floorplan.odb))
 $(eval $(call stage,$(SW_PNR),3_place,$(SW_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/spares.py,$(SW_PLACE_RUN),$(SW_PNR)/2_pdn.odb))
 $(eval $(call stage,$(SW_PNR),4_cts,$(SW_SCRIPTS) flow/cts.tcl,$(SW_CTS_RUN),$(SW_PNR)/3_place.odb))
-$(eval $(call stage,$(SW_PNR),5_route,$(SW_SCRIPTS) flow/route.tcl flow/clock_routing.tcl,$(SW_ROUTE_RUN),$(SW_PNR)/4_cts.odb))
+$(eval $(call stage,$(SW_PNR),5_route,$(SW_SCRIPTS) flow/route.tcl flow/load_built.tcl flow/clock_routing.tcl,$(SW_ROUTE_RUN),$(SW_PNR)/4_cts.odb))
 $(eval $(call stage,$(SW_PNR),6_final,$(SW_SCRIPTS) $(ECO_SCRIPTS),$(SW_ECO_RUN),$(SW_PNR)/5_route.odb))
 
 $(SW_PNR)/6_final.gds: $(SW_PNR)/6_final.odb flow/gds_merge.py
 	$(call gds_run,$(SW_PNR))
 
-# partition views, one corner a session, from the routed partition
+# partition views from the routed partition
 
 SW_VIEW_SOURCE := $(SW_PNR)/6_final.odb
-SW_VIEW_RUN = $(call pnr_run,$(SW_PNR),flow/views.tcl,settings_sw.tcl,,$(SW_SDC),$(SW_VIEW_SOURCE),\
-	VIEWS_DIR=$(CURDIR)/$(VIEWS_DIR) VIEW_SDC=$(abspath $(SW_VIEW_SDC)) VIEW=$(1) CORNER=$(2),views_$(1)_$(2))
+SW_VIEW_RUN = $(call view_run,$(SW_PNR),flow/views.tcl,settings_sw.tcl,$(SW_VIEW_SDC),$(SW_VIEW_SOURCE),$(1),$(2),\
+	VIEWS_DIR=$(CURDIR)/$(VIEWS_DIR),views_$(1)_$(2))
 
 $(STAMPS)/views_sw: FORCE $(SW_VIEW_SOURCE)
 	@$(STAMP) $@ --text '$(PNR_VERSION) $(EXTRACT_VERSION)' $(SW_SCRIPTS) flow/views.tcl $(SW_VIEW_SDC) $(SW_VIEW_SOURCE)
@@ -135,18 +145,13 @@ TOP_PDN_RUN = $(call pnr_run,$(TOP_PNR),flow/pdn_top.tcl,settings_top.tcl,,$(TOP
 TOP_PLACE_RUN = $(call pnr_run,$(TOP_PNR),flow/place.tcl,settings_top.tcl,,$(TOP_SDC),$(TOP_PNR)/2_pdn.odb,$(TOP_VIEWS_ENV))
 TOP_CTS_RUN = $(call pnr_run,$(TOP_PNR),flow/cts.tcl,settings_top.tcl,,$(TOP_SDC),$(TOP_PNR)/3_place.odb,$(TOP_VIEWS_ENV))
 TOP_ROUTE_RUN = $(call pnr_run,$(TOP_PNR),flow/route.tcl,settings_top.tcl,,$(TOP_SDC),$(TOP_PNR)/4_cts.odb,$(TOP_VIEWS_ENV))
-TOP_ECO_RUN = $(call pnr_run,$(TOP_PNR),flow/eco.tcl,settings_top.tcl,,$(TOP_SDC),$(TOP_PNR)/5_route.odb,$(TOP_VIEWS_ENV)) && \
-	for round in 1 2 3; do \
-	if [ ! -f $(TOP_PNR)/eco_needed ]; then break; fi; \
-	$(call pnr_run,$(TOP_PNR),flow/eco_fix.tcl,settings_top.tcl,,$(TOP_SDC),$(TOP_PNR)/6_final.odb,$(TOP_VIEWS_ENV),eco_fix_$$$$round) && \
-	$(call pnr_run,$(TOP_PNR),flow/eco.tcl,settings_top.tcl,,$(TOP_SDC),$(TOP_PNR)/6_final.odb,$(TOP_VIEWS_ENV),eco_$$$$round) || exit 1; \
-	done
+TOP_ECO_RUN = $(call eco_run,$(TOP_PNR),settings_top.tcl,$(TOP_SDC),$(TOP_VIEWS_ENV))
 
 $(eval $(call stage,$(TOP_PNR),1_floorplan,$(TOP_SCRIPTS) flow/floorplan.tcl flow/scan_swap.tcl,$(TOP_FLOORPLAN_RUN),$(TOP_NETLIST) $(TOP_PNR)/floorplan_data.tcl $(TOP_SDC) $(SW_VIEWS)))
 $(eval $(call stage,$(TOP_PNR),2_pdn,$(TOP_SCRIPTS) flow/pdn_top.tcl,$(TOP_PDN_RUN),$(TOP_PNR)/1_floorplan.odb))
 $(eval $(call stage,$(TOP_PNR),3_place,$(TOP_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/spares.py,$(TOP_PLACE_RUN),$(TOP_PNR)/2_pdn.odb))
 $(eval $(call stage,$(TOP_PNR),4_cts,$(TOP_SCRIPTS) flow/cts.tcl flow/balance.tcl flow/clock_sinks.tcl,$(TOP_CTS_RUN),$(TOP_PNR)/3_place.odb))
-$(eval $(call stage,$(TOP_PNR),5_route,$(TOP_SCRIPTS) flow/route.tcl flow/boundary_diodes.tcl flow/clock_routing.tcl,$(TOP_ROUTE_RUN),$(TOP_PNR)/4_cts.odb))
+$(eval $(call stage,$(TOP_PNR),5_route,$(TOP_SCRIPTS) flow/route.tcl flow/load_built.tcl flow/boundary_diodes.tcl flow/clock_routing.tcl,$(TOP_ROUTE_RUN),$(TOP_PNR)/4_cts.odb))
 $(eval $(call stage,$(TOP_PNR),6_final,$(TOP_SCRIPTS) $(ECO_SCRIPTS),$(TOP_ECO_RUN),$(TOP_PNR)/5_route.odb))
 
 $(TOP_PNR)/6_final.gds: $(TOP_PNR)/6_final.odb $(SW_PNR)/6_final.gds $(VIEWS_DIR)/dmc_sw.lef flow/gds_merge.py

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/$::env(SETTINGS)
+source $::env(FLOW_DIR)/helpers.tcl
 set_thread_count $::env(THREADS)
 
 set platform_dir $::env(PLATFORM_DIR)

@@ -101,13 +101,8 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
     continue
   }
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    }
-  }
-  if {$driver eq "" || [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
     continue
   }
   set buffer [odb::dbInst_create $block $buffer_master "port_buffer_$port_buffers"]
@@ -161,7 +156,7 @@ global_connect
 
 estimate_parasitics -placement
 report_design_area
-puts "setup [format %.3f [sta::worst_slack -max]] tns [format %.3f [sta::total_negative_slack -max]] hold [format %.3f [sta::worst_slack -min]]"
+puts [slack_line]
 report_worst_slack -max -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3

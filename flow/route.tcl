@@ -1,9 +1,4 @@
-source $::env(FLOW_DIR)/load.tcl
-set_propagated_clock [all_clocks]
-set ::clock_tree_built 1
-foreach sdc $::env(SDC) {
-  read_sdc $sdc
-}
+source $::env(FLOW_DIR)/load_built.tcl
 
 # clock nets on the upper layers; at the top clk_pix comes down from the north
 # edge on TopMetal1 between the straps
@@ -31,7 +26,7 @@ repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
-puts "global route: setup [format %.3f [sta::worst_slack -max]] tns [format %.3f [sta::total_negative_slack -max]] hold [format %.3f [sta::worst_slack -min]]"
+puts "global route: [slack_line]"
 
 # antennas by the global route, then fill cells only: decap cells break
 # Metal1 spacing
@@ -45,18 +40,13 @@ detailed_route -output_drc $::env(BUILD_DIR)/5_route_drc.rpt
 
 # diodes for what the detailed route left, and another route around them
 for {set round 1} {$round <= 2 && [check_antennas] > 0} {incr round} {
-  remove_fillers
-  repair_antennas $::env(ANTENNA_DIODE) -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
-  detailed_placement
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  detailed_route -output_drc $::env(BUILD_DIR)/5_route_drc.rpt
+  antenna_round $::env(BUILD_DIR)/5_route_drc.rpt
 }
 check_antennas -report_file $::env(BUILD_DIR)/5_route_antenna.rpt
 
 check_placement
 estimate_parasitics -global_routing
-puts "setup [format %.3f [sta::worst_slack -max]] tns [format %.3f [sta::total_negative_slack -max]] hold [format %.3f [sta::worst_slack -min]]"
+puts [slack_line]
 
 write_db $::env(BUILD_DIR)/5_route.odb
 write_def $::env(BUILD_DIR)/5_route.def

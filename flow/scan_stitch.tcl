@@ -3,15 +3,6 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_1]
 set scan_family [string range $::env(SCAN_CELL) 0 [string last _ $::env(SCAN_CELL)]]
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
 # clock port behind a clock pin, through buffers, inverters and clock gates
 proc clock_port {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
@@ -21,22 +12,14 @@ proc clock_port {net} {
       }
     }
     set driver [driver_of $net]
-    if {$driver eq ""} {
+    if {$driver eq "NULL"} {
       return ""
     }
-    set inst [$driver getInst]
-    set next ""
-    foreach pin {A CLK} {
-      set iterm [$inst findITerm $pin]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-        set next [$iterm getNet]
-        break
-      }
-    }
-    if {$next eq ""} {
+    set input [tree_input [$driver getInst]]
+    if {$input eq "NULL"} {
       return ""
     }
-    set net $next
+    set net [$input getNet]
   }
   return ""
 }
@@ -52,7 +35,7 @@ proc synchronizer_input {inst clock} {
     return 0
   }
   set driver [driver_of $net]
-  if {$driver eq ""} {
+  if {$driver eq "NULL"} {
     return 0
   }
   set source [$driver getInst]
@@ -75,7 +58,7 @@ proc has_reset {inst} {
     }
   }
   set driver [driver_of $net]
-  if {$driver eq ""} {
+  if {$driver eq "NULL"} {
     return 0
   }
   return [expr {![string match *tiehi* [[[$driver getInst] getMaster] getName]]}]
@@ -218,7 +201,7 @@ foreach chain $chains {
   }
   set out_net [port_net $block "scan_out\[$index\]"]
   set driver [driver_of $out_net]
-  if {$driver ne ""} {
+  if {$driver ne "NULL"} {
     set old [$driver getInst]
     $driver disconnect
     set input [$old findITerm A]

@@ -11,15 +11,6 @@ set prefix $::env(SPARE_PREFIX)
 set spare_flop $::env(SCAN_CELL)
 set scan_family [string range $spare_flop 0 [string last _ $spare_flop]]
 
-proc spare_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
 # clock port above a clock pin, through the clock gates of synthesis
 proc spare_clock_port {net} {
   for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
@@ -28,25 +19,13 @@ proc spare_clock_port {net} {
         return [$bterm getName]
       }
     }
-    set driver [spare_driver $net]
-    if {$driver eq "" || [[$driver getInst] findITerm CLK] eq "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || [[$driver getInst] findITerm CLK] eq "NULL"} {
       return ""
     }
     set net [[[$driver getInst] findITerm CLK] getNet]
   }
   return ""
-}
-
-# net at the root of a buffer tree
-proc spare_root {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set driver [spare_driver $net]
-    if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-      return $net
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  return $net
 }
 
 # flip-flops by clock, with their places, reset nets and roots; a flip-flop
@@ -62,9 +41,9 @@ foreach inst [$block getInsts] {
   set reset [[$inst findITerm RESET_B] getNet]
   set root ""
   if {$reset ne "NULL"} {
-    set root [spare_root $reset]
-    set source [spare_driver $root]
-    if {$source ne "" && [string match sg13g2_tie* [[[$source getInst] getMaster] getName]]} {
+    set root [buffer_root $reset]
+    set source [driver_of $root]
+    if {$source ne "NULL" && [string match sg13g2_tie* [[[$source getInst] getMaster] getName]]} {
       set root ""
     } else {
       dict incr resets "$clock [$root getName]"

@@ -17,6 +17,7 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "flow"))
 import floorplan  # noqa: E402
+import settings as layout_settings  # noqa: E402
 
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 ORIENTATIONS = {"N": "R0", "FS": "MX", "FN": "MY", "S": "R180"}
@@ -487,18 +488,6 @@ def first_stage(layout, macros, pins_of, name, clock, pattern):
     if source is None or source[0] == "PIN" or (source[0], "SCD") not in pins_of:
         return False
     return clock_port(layout, macros, pins_of, pins_of.get((source[0], "CLK"))) != clock
-
-
-def read_settings(level):
-    # floorplan.read_settings takes a line at a time, so a quoted value that
-    # runs on over a backslash is read again here
-    settings = floorplan.read_settings(level)
-    name = {"dmc_sw": "settings_sw.tcl", "dmc_top": "settings_top.tcl"}[level]
-    with open(os.path.join(floorplan.FLOW, name)) as handle:
-        text = handle.read().replace("\\\n", " ")
-    for key, value in re.findall(r'^\s*set\s+::env\((\w+)\)\s+"([^"]*)"', text, re.M):
-        settings[key] = " ".join(value.split())
-    return settings
 
 
 def report_some(report, key, level, problems, limit=5):
@@ -1166,7 +1155,7 @@ def main():
             continue
         layout = read_def(path)
         plan = floorplan.plan(level)
-        settings = read_settings(level)
+        settings = layout_settings.level(level)
         if any(abs(a - b) > 0.01 for a, b in zip(layout["die"], plan["die"])):
             report.fail("outline", f"{level}: die {layout['die']}, planned {plan['die']}")
         unknown = sorted({item["master"] for item in layout["components"].values() if item["master"] not in macros})

@@ -12,6 +12,9 @@ import netlist
 import xsim
 
 ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "flow"))
+import settings as layout_settings  # noqa: E402
+
 TOOL_SCRIPT = ROOT / "flow" / "upf_check.tcl"
 
 VALUE, FLAG, REPEAT = "value", "flag", "repeat"
@@ -364,15 +367,13 @@ def def_supplies(path):
 
 
 def settings_supplies(path, design):
-    text = require(path, "layout settings").read_text()
-    named = re.search(r"set ::env\(DESIGN_NAME\)\s+(\S+)", text)
-    if not named or named.group(1) != design:
+    try:
+        settings = layout_settings.read(require(path, "layout settings"))
+    except ValueError as error:
+        raise CannotRun(str(error))
+    if settings.get("DESIGN_NAME") != design:
         raise CannotRun(f"{shown(path)} is not the settings of {design}")
-    nets = set()
-    for variable in SUPPLY_SETTINGS:
-        found = re.search(r"set ::env\(" + variable + r"\)\s+(\S+)", text)
-        if found:
-            nets.add(found.group(1))
+    nets = {settings[variable] for variable in SUPPLY_SETTINGS if variable in settings}
     if not nets:
         raise CannotRun(f"{shown(path)} names no supply net")
     return nets

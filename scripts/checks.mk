@@ -69,18 +69,14 @@ check-upf: $(CHECK_TOP_NETLIST) $(CHECK_SW_NETLIST)
 	$(UPF_RUN) --top-upf $(UPF_TOP) --top-netlist $(CHECK_TOP_NETLIST) --sw-netlist $(CHECK_SW_NETLIST) \
 		--top-def $(UPF_TOP_DEF) --sw-def $(UPF_SW_DEF) --out $(UPF_DIR)/final
 
-# as seen_to_fail, and the verdict must name the fault of the case
-upf_seen_to_fail = verdict=$$($(1)); status=$$?; echo "$$verdict"; \
-	case "$$status $$verdict" in *"cannot run"*) false ;; "1 FAIL check_upf: "*"$(2)"*) true ;; *) false ;; esac || \
-	{ echo "check_upf did not fail on its case with '$(2)'"; exit 1; }
-UPF_BAD_DIR ?= $(BAD_DIR)/upf
-
 # Each check must fail on its case in tests/cases/ with its own verdict, not
 # for want of a file or a tool, while the same run passes without the fault.
+# Where words are given, the verdict must hold them.
 BAD_DIR := $(CHECKS_DIR)/bad
+UPF_BAD_DIR ?= $(BAD_DIR)/upf
 seen_to_fail = verdict=$$($(1)); status=$$?; echo "$$verdict"; \
-	case "$$status $$verdict" in *"cannot run"*) false ;; "1 FAIL $(2): "*) true ;; *) false ;; esac || \
-	{ echo "$(2) did not fail on its case"; exit 1; }
+	case "$$status $$verdict" in *"cannot run"*) false ;; "1 FAIL $(2): "*"$(3)"*) true ;; *) false ;; esac || \
+	{ echo "$(2) did not fail on its case$(if $(3), with '$(3)')"; exit 1; }
 
 # the clamp case takes the synthesized levels, whose scan outputs are still
 # tied low, so that its control run passes whatever the stitch left on them
@@ -89,18 +85,23 @@ BAD_SW_NETLIST ?= build/syn/dmc_sw/dmc_sw.v
 
 check-bad: $(BAD_TOP_NETLIST)
 	$(CHECK_RUN) scripts/xsim_reset.py --out $(BAD_DIR)/xreset/control
+	python3 tests/cases/rtl_cases.py xreset_unreset_output $(BAD_DIR)/xreset
 	$(call seen_to_fail,$(CHECK_RUN) scripts/xsim_reset.py --out $(BAD_DIR)/xreset/case \
-		tests/cases/xreset_unreset_output.sv,xsim_reset)
+		$(BAD_DIR)/xreset/xreset_unreset_output.sv,xsim_reset,ring_o_data)
 	$(CHECK_RUN) scripts/xsim_power_off.py --design $(POWER_OFF_DESIGN) --run +test=power \
 		--out $(BAD_DIR)/power_off/control
+	python3 tests/cases/rtl_cases.py power_off_open_clamp $(BAD_DIR)/power_off
 	$(call seen_to_fail,$(CHECK_RUN) scripts/xsim_power_off.py --design $(POWER_OFF_DESIGN) --run +test=power \
-		--replace tests/cases/power_off_open_clamp.sv --out $(BAD_DIR)/power_off/case,xsim_power_off)
+		--replace $(BAD_DIR)/power_off/power_off_open_clamp.sv --out $(BAD_DIR)/power_off/case,xsim_power_off)
+	python3 tests/cases/rtl_cases.py power_off_generate_flag $(BAD_DIR)/power_off
 	$(call seen_to_fail,$(CHECK_RUN) scripts/xsim_power_off.py --design $(POWER_OFF_DESIGN) --run +test=power \
-		--replace tests/cases/power_off_generate_flag.sv --out $(BAD_DIR)/power_off/generate_flag,xsim_power_off)
+		--replace $(BAD_DIR)/power_off/power_off_generate_flag.sv \
+		--out $(BAD_DIR)/power_off/generate_flag,xsim_power_off,g_busy)
 	python3 tests/xsim/tie_pins.py tests/cases/isolation_open_clamp.txt $(BAD_TOP_NETLIST) $(BAD_DIR)/isolation/dmc_top.v
-	$(CHECK_RUN) scripts/xsim_isolation.py --out $(BAD_DIR)/isolation/control $(BAD_TOP_NETLIST) $(BAD_SW_NETLIST)
-	$(call seen_to_fail,$(CHECK_RUN) scripts/xsim_isolation.py --out $(BAD_DIR)/isolation/case \
-		$(BAD_DIR)/isolation/dmc_top.v $(BAD_SW_NETLIST),xsim_isolation)
+	$(CHECK_RUN) scripts/xsim_isolation.py --revision $(ISOLATION_REVISION) --out $(BAD_DIR)/isolation/control \
+		$(BAD_TOP_NETLIST) $(BAD_SW_NETLIST)
+	$(call seen_to_fail,$(CHECK_RUN) scripts/xsim_isolation.py --revision $(ISOLATION_REVISION) \
+		--out $(BAD_DIR)/isolation/case $(BAD_DIR)/isolation/dmc_top.v $(BAD_SW_NETLIST),xsim_isolation)
 	python3 tests/scan/mini_netlist.py tests/cases/scan_mini_good.json $(BAD_DIR)/scan/control
 	python3 tests/scan/mini_netlist.py tests/cases/scan_sce_low.json $(BAD_DIR)/scan/case
 	$(CHECK_RUN) scripts/scan_shift.py --top dmc_sw --chains $(BAD_DIR)/scan/control/dmc_sw/scan_chains.json \
@@ -113,16 +114,16 @@ check-bad: $(BAD_TOP_NETLIST)
 	$(CHECK_PYTHON) scripts/check_topmetal2.py $(BAD_DIR)/topmetal2/clean.gds
 	$(call seen_to_fail,$(CHECK_PYTHON) scripts/check_topmetal2.py $(BAD_DIR)/topmetal2/straps.gds,check_topmetal2)
 	$(UPF_RUN) --top-upf $(UPF_TOP) $(UPF_SYNTH) --out $(UPF_BAD_DIR)/control
-	$(call upf_seen_to_fail,$(UPF_RUN) --top-upf $(UPF_TOP) --top-upf tests/cases/upf_isolation_signal.upf \
-		$(UPF_SYNTH) --out $(UPF_BAD_DIR)/isolation_signal,isolation signal is no net)
-	$(call upf_seen_to_fail,$(UPF_RUN) --top-upf $(UPF_TOP) --top-upf tests/cases/upf_wrong_elements.upf \
-		$(UPF_SYNTH) --out $(UPF_BAD_DIR)/wrong_elements,domain element is no instance)
-	$(call upf_seen_to_fail,$(UPF_RUN) --top-upf $(UPF_TOP) --top-upf tests/cases/upf_isolation_sense.upf \
-		$(UPF_SYNTH) --out $(UPF_BAD_DIR)/isolation_sense,enable polarity does not clamp)
-	$(call upf_seen_to_fail,$(UPF_RUN) --top-upf $(UPF_TOP) --top-upf tests/cases/upf_pst_state.upf \
-		$(UPF_SYNTH) --out $(UPF_BAD_DIR)/pst_state,undeclared supply state)
-	$(call upf_seen_to_fail,$(UPF_RUN) --top-upf $(UPF_TOP) --top-upf tests/cases/upf_supply_pins.upf \
-		$(UPF_SYNTH) --out $(UPF_BAD_DIR)/supply_pins,read_upf reports)
+	$(call seen_to_fail,$(UPF_RUN) --top-upf $(UPF_TOP) --top-upf tests/cases/upf_isolation_signal.upf \
+		$(UPF_SYNTH) --out $(UPF_BAD_DIR)/isolation_signal,check_upf,isolation signal is no net)
+	$(call seen_to_fail,$(UPF_RUN) --top-upf $(UPF_TOP) --top-upf tests/cases/upf_wrong_elements.upf \
+		$(UPF_SYNTH) --out $(UPF_BAD_DIR)/wrong_elements,check_upf,domain element is no instance)
+	$(call seen_to_fail,$(UPF_RUN) --top-upf $(UPF_TOP) --top-upf tests/cases/upf_isolation_sense.upf \
+		$(UPF_SYNTH) --out $(UPF_BAD_DIR)/isolation_sense,check_upf,enable polarity does not clamp)
+	$(call seen_to_fail,$(UPF_RUN) --top-upf $(UPF_TOP) --top-upf tests/cases/upf_pst_state.upf \
+		$(UPF_SYNTH) --out $(UPF_BAD_DIR)/pst_state,check_upf,undeclared supply state)
+	$(call seen_to_fail,$(UPF_RUN) --top-upf $(UPF_TOP) --top-upf tests/cases/upf_supply_pins.upf \
+		$(UPF_SYNTH) --out $(UPF_BAD_DIR)/supply_pins,check_upf,read_upf reports)
 	python3 tests/xsim/tie_pins.py tests/cases/upf_unclamped_output.txt $(UPF_TOP_SYNTH) $(UPF_BAD_DIR)/dmc_top.v
-	$(call upf_seen_to_fail,$(UPF_RUN) --top-upf $(UPF_TOP) --top-netlist $(UPF_BAD_DIR)/dmc_top.v \
-		--sw-netlist $(UPF_SW_SYNTH) --out $(UPF_BAD_DIR)/unclamped_output,exactly one clamp)
+	$(call seen_to_fail,$(UPF_RUN) --top-upf $(UPF_TOP) --top-netlist $(UPF_BAD_DIR)/dmc_top.v \
+		--sw-netlist $(UPF_SW_SYNTH) --out $(UPF_BAD_DIR)/unclamped_output,check_upf,exactly one clamp)

@@ -7,13 +7,13 @@ import re
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent.parent
-PORTS = ROOT / "tests" / "xsim" / "dmc_sw_unknown.sv"
-LANES = int(re.search(r"\bLANES\s*=\s*(\d+)", (ROOT / "rtl" / "sw" / "dmc_sw.sv").read_text()).group(1))
+HEADER = re.search(r"\bmodule\s+dmc_sw\b.*?\);", (ROOT / "rtl" / "sw" / "dmc_sw.sv").read_text(), re.S).group(0)
+LANES = int(re.search(r"\bLANES\s*=\s*(\d+)", HEADER).group(1))
 
 
 def partition_ports():
     ports = []
-    for direction, span, name in re.findall(r"^\s*(input|output)\s+logic\s*(\[[^\]]*\])?\s*(\w+)", PORTS.read_text(), re.M):
+    for direction, span, name in re.findall(r"^\s*(input|output)\s+logic\s*(\[[^\]]*\])?\s*(\w+)", HEADER, re.M):
         high = re.fullmatch(r"\[(?:30\*LANES-1|(\d+)):0\]", span) if span else None
         if span and not high:
             raise SystemExit(f"cannot read the range {span} of {name}")
