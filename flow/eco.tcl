@@ -30,13 +30,13 @@ if {[sta::max_slew_check_slack_limit] < $::env(LIMIT_MARGIN) || [sta::max_capaci
   incr limits
 }
 
-# SRAM inputs above MACRO_INPUT_SLEW
+# SRAM inputs and clock pins above MACRO_INPUT_SLEW
 set block [ord::get_db_block]
 set slow_inputs 0
 foreach inst [$block getInsts] {
   if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
     foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ne "CLOCK"
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"
           && [get_property [sta::db_to_sta_pin $iterm] slew_max] > $::env(MACRO_INPUT_SLEW)} {
         incr slow_inputs
       }

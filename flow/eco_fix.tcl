@@ -98,6 +98,33 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: $pin_buffers SRAM inputs buffered"
+
+# An SRAM clock pin above MACRO_INPUT_SLEW gets a stronger driver. The tree
+# hangs each macro's buffers beside the tree net that feeds them, so the last
+# net can run far: at the top one reached 0.5957 ns against the macro's
+# 0.5952. Those nets are routed again.
+set clock_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
+set clock_drivers 0
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm A_CLK]
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]] || [$clock_pin getNet] eq "NULL"
+      || [get_property [sta::db_to_sta_pin $clock_pin] slew_max] <= $::env(MACRO_INPUT_SLEW)} {
+    continue
+  }
+  set driver [driver_of [$clock_pin getNet]]
+  if {$driver eq "NULL" || [[$driver getInst] getMaster] eq $clock_master} {
+    continue
+  }
+  set buffer [$driver getInst]
+  $buffer swapMaster $clock_master
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      dict unset before [[$iterm getNet] getName]
+    }
+  }
+  incr clock_drivers
+}
+puts "eco: $clock_drivers SRAM clock drivers made stronger"
 repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 set rerouted 0

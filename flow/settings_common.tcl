@@ -24,6 +24,7 @@ set ::env(SETUP_SLACK_MARGIN) 0.12
 set ::env(LIMIT_MARGIN) 0.1
 set ::env(MACRO_INPUT_SLEW) 0.5
 set ::env(MACRO_INPUT_BUFFER) sg13g2_buf_4
+set ::env(MACRO_CLOCK_BUFFER) sg13g2_buf_16
 
 # clock tree
 set ::env(CLOCK_PORT) clk_pix
