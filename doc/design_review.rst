@@ -604,9 +604,12 @@ the checks and the specification.
        unseen and drops it as a pre-slot line, while the RTL sees it whole
        when its release came first. If the next line is a frame start with a
        slot that opens the first corrected frame, the RTL corrects it with
-       r = 0 and the model predicts r = 16. This was found by reading and
-       was not simulated.
+       r = 0 and the model predicts r = 16. This was found by reading, and
+       release 1.4 simulated it.
      - low
-     - Not changed. The case predates release 1.3, and no run of the
-       testbench has met it.
-     - Not covered.
+     - The RTL keeps the specification's rule, since a line reaches the
+       partition from the edge that releases ``rst_sw_n``. The locked model
+       is wrong in the 7 trials from 5 to 11 cycles after ``PWR_DELAY`` and
+       stays so, as a listed miss with a row in ``signoff/pending``.
+     - ``make bench-powerup`` (fails on the model, as listed),
+       ``make bench-powerup-bad``.
