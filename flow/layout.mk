@@ -265,17 +265,17 @@ drc-extra-dmc_top: $(DRC_TOP_GDS)
 drc-extra-dmc_sw drc-extra-dmc_top:
 	mkdir -p $(DRC_EXTRA_DIR)
 	-$(DRC_RUN) --path=$< --topcell=$(@:drc-extra-%=%) \
-		--run_dir=$(CURDIR)/$(DRC_EXTRA_DIR)/$(@:drc-extra-%=%) --mp=2 --no_density > $(DRC_EXTRA_DIR)/$(@:drc-extra-%=%).log 2>&1
+		--run_dir=$(abspath $(DRC_EXTRA_DIR))/$(@:drc-extra-%=%) --mp=2 --no_density > $(DRC_EXTRA_DIR)/$(@:drc-extra-%=%).log 2>&1
 
 drc-extra-srams:
 	mkdir -p $(DRC_EXTRA_DIR)
 	-$(foreach sram,$(DRC_SRAMS),$(DRC_RUN) --path=$(KIT_REF)/sg13g2_sram/gds/$(sram).gds --topcell=$(sram) \
-		--table=offgrid --run_dir=$(CURDIR)/$(DRC_EXTRA_DIR)/$(sram) > $(DRC_EXTRA_DIR)/$(sram).log 2>&1;)
+		--table=offgrid --run_dir=$(abspath $(DRC_EXTRA_DIR))/$(sram) > $(DRC_EXTRA_DIR)/$(sram).log 2>&1;)
 
 # the kit's density rules on the top's final GDS, which holds no fill
 drc-density: $(DRC_TOP_GDS)
 	mkdir -p $(DRC_EXTRA_DIR)
-	-$(DRC_RUN) --path=$< --topcell=dmc_top --run_dir=$(CURDIR)/$(DRC_EXTRA_DIR)/density \
+	-$(DRC_RUN) --path=$< --topcell=dmc_top --run_dir=$(abspath $(DRC_EXTRA_DIR))/density \
 		--density_only --density_thr=$(TOOL_THREADS) > $(DRC_EXTRA_DIR)/density.log 2>&1
 	grep "Density % =" $(DRC_EXTRA_DIR)/density/*.log
 

@@ -28,10 +28,21 @@ KINDS = {"output": "output bit", "register": "register", "macro": "macro pin", "
 
 
 def constant_high(bit, drivers):
-    if bit == "1'b1":
-        return True
-    driver = drivers.get(bit)
-    return driver is not None and driver[0] is not None and TIE.get(driver[0].cell) == "1'b1"
+    """A tie-high, also behind the buffers that load repair puts on a tie net
+    with many loads."""
+    for _ in range(16):
+        if bit == "1'b1":
+            return True
+        driver = drivers.get(bit)
+        if driver is None or driver[0] is None:
+            return False
+        cell = driver[0].cell
+        if TIE.get(cell) == "1'b1":
+            return True
+        if not cell.startswith("sg13g2_buf_") or not driver[0].pins.get("A"):
+            return False
+        bit = driver[0].pins["A"][0]
+    return False
 
 
 def find_clamps(module, partition, directions, readers, outputs):
