@@ -19,6 +19,49 @@ while the change was being mapped onto spare cells. It found no fault in the
 RTL change, so the mapping stood, and its rows give the faults in the model,
 the checks and the specification.
 
+Release 1.4 changes no RTL. Its paths were read after synthesis, after
+placement and at sign-off, on its own layouts (run 41):
+
+- After synthesis the worst paths of ``dmc_sw`` run from
+  ``u_frame_timing.s_fy`` and ``s_fx`` through the lanes' weighted sums to
+  ``u_sum.round_q`` and ``sum_q``, about 40 cells deep, at -0.91 ns on the
+  synthesis wire estimate (``build/syn/dmc_sw/paths.txt``).
+- After placement the same family is the worst of the clock group at
+  +0.394 ns, 38 to 42 cells deep (``3_place_paths.rpt``).
+- At sign-off ``dmc_sw`` ends at +0.118 ns on the port path from ``in_line``
+  to ``u_plane_decoder.group_slot[0]``, which spends 3.0 ns of the period in
+  its input budget, and the path of release 1.3 from
+  ``u_node_fetch.pending[0]`` has become ``u_node_fetch.window[1][57]`` at
+  +0.161 ns. The top ends at +0.277 ns.
+
+The slack that release 1.3 lacked was lost in the flow, whose extraction
+misread the worst paths (physical design document, section Timing in the
+flow and at sign-off), and the corrected flow meets the targets on the
+unchanged RTL.
+
+Three RTL changes were written and checked beside the layout work, on
+release 1.3's sign-off report (``u_node_fetch.pending[0]`` to
+``u_node_fetch.window[2][40]`` at +0.019 ns through nets of 392 and 424 fF
+with a 2.1 ns slew, and 192 of the 200 worst endpoints in the lanes' sums
+from ``s_fy`` and ``s_fx``): the column source of ``node_fetch`` and its
+buffer choices held one-hot in registers of their own, written from the next
+values of the registers that they follow, and each lane's weight digits
+looked up from the stage 1 position and registered in the lane in place of
+``s_fx`` and ``s_fy`` (236 more flip-flops, latency unchanged). With them the
+testbench passed its twelve runs, the mutant bars held at both levels, the
+equivalence checker proved ``node_fetch`` equal to release 1.3's from reset
+at ``LANES`` = 5, and a lock-step simulation of the old and new lanes over
+four seeds matched in every cycle, while a proof of the whole partition
+against release 1.3's RTL gave no answer within 30 minutes. They were laid
+out to placement only. Release 1.4 leaves them out, since the corrected flow
+meets every target without them and the lanes' retiming has no proof at the
+partition level.
+
+The mutant run on the changed ``node_fetch`` found that ``parked`` held at 0
+survives the testbench, on release 1.3's ``node_fetch`` too: no run continues
+a line after a gap long enough to park its pair. This is a listed weakness of
+the locked testbench.
+
 .. list-table::
    :header-rows: 1
    :widths: 34 8 38 20

@@ -797,9 +797,10 @@ snapshot is in force at once.
 Open items and limits
 ---------------------
 
-The release runs of releases 1.0, 1.1, 1.2 and 1.3 (``runs/release_run.rst``,
+The release runs of releases 1.0 to 1.4 (``runs/release_run.rst``,
 ``runs/release_run_1_1.rst``, ``runs/release_run_1_2.rst``,
-``runs/release_run_1_3.rst``) signed off both levels with the release bars.
+``runs/release_run_1_3.rst``, ``runs/release_run_1_4.rst``) signed off both
+levels with the release bars.
 The limits that remain:
 
 - The handed-over constraints count the port budgets from one register per
@@ -813,7 +814,10 @@ The limits that remain:
   1.1's views (run 35) the reference register lies within 2.0 ps of the mean
   at every corner, on release 1.2's (run 38) within 10.1 ps, and on release
   1.3's (run 40) within 8.5 ps, for ``clk_pix`` at the typical and fast
-  corners.
+  corners. On release 1.4's views (run 41) it lies within 0.3 ps at the slow
+  corner and 19.1 and 28.5 ps later for ``clk_pix`` at the typical and fast
+  corners, where the register picked at the slow corner arrives that much
+  later than the mean.
 - The IR drop figures assume the supplies at the taps above. Other feed
   points on the straps have not been analysed.
 - A fall of ``pwr_sw_good`` within the setup window of a ``clk_pix`` edge can

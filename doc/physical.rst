@@ -57,11 +57,12 @@ Stages
      - ``5_route``
      - Global route, repair, antenna diodes, fill cells, detailed route
    * - ECO
-     - ``eco.tcl``, ``eco_fix.tcl``, ``balance.tcl``
+     - ``eco.tcl``, ``eco_fix.tcl``, ``balance.tcl``, ``extract.tcl``,
+       ``rcx.tcl``
      - ``6_final``
-     - Extraction, then up to three repair rounds where slack, limits, SRAM
-       input slews, router violations, antennas or the balance of the levels
-       call for one
+     - Extraction by OpenROAD's extractor, then up to three repair rounds
+       where slack, limits, SRAM input and clock slews, router violations,
+       antennas or the balance of the levels call for one
    * - GDS
      - ``gds_merge.py``
      - ``6_final.gds``
@@ -878,8 +879,27 @@ SRAMs' 0.595 ns at the slow corner) gets an ``sg13g2_buf_4`` beside its pin,
 because its slew came from the weak gates ahead of it (an ``sg13g2_o21ai_1``
 behind a slow ``sg13g2_buf_1`` at a plane-store address pin in run 19), which
 no resizing of the pin's own net reaches. Run 24 buffered one such pin at the
-top, and its three rounds end with one SRAM input within 10% of its limit. The database and DEF are written before any
-extraction, which drops the router's patches.
+top, and its three rounds end with one SRAM input within 10% of its limit. An
+SRAM clock pin over ``MACRO_INPUT_SLEW`` gets a stronger driver instead
+(``MACRO_CLOCK_BUFFER``, an ``sg13g2_buf_16``), since the tree hangs a
+macro's clock buffers beside the tree net that feeds them and the last net to
+the pin can run far: in release 1.4's first layout the top's macro 1 reached
+0.5957 ns at sign-off against its 0.5952 ns. The database and DEF are written
+before any extraction, which drops the router's patches.
+
+Release 1.4 stops the rounds once the flow reads +0.110 ns of setup
+(``ECO_SETUP_TARGET``) and +0.060 ns of hold (``ECO_HOLD_TARGET``), which is
+the release targets of +0.100 and +0.050 ns with the flow's largest residual
+against sign-off on its worst endpoints (4.7 ps, section Timing in the flow
+and at sign-off) on top. The repair aims at +0.12 ns
+(``SETUP_SLACK_MARGIN``). A round is dropped when it leaves setup or hold
+below zero by more than 5 ps, but a round before the last may leave up to
+30 ps of hold (``ECO_HOLD_ALLOWANCE``) for the next one to repair: in
+release 1.4's first layout the partition's first round took setup from
+-0.040 to +0.114 ns and left -0.026 ns of hold at one SRAM address pin, whose
+routed wire came out faster than the repair's estimate, and the next round
+repaired it. A dropped round ends the rounds, since the next one would
+repeat it exactly.
 
 .. list-table::
    :header-rows: 1
@@ -905,8 +925,10 @@ the top's estimate gave +0.42 ns where extraction found -0.56 ns on the
 plane-store read multiplexer, whose weak gates drove up to 0.22 pF with slews
 of 2 ns, and in run 11 ``dmc_sw``'s port paths from ``in_line`` lost 0.4 ns
 the same way. The ECO round repaired both. The repair at the global route and
-in the ECO aims 0.05 ns past zero (``SETUP_SLACK_MARGIN``) and 0.1 ns past
-zero for hold, because IHP's SRAM inputs need hold margin.
+in the ECO aimed 0.05 ns past zero (``SETUP_SLACK_MARGIN``) up to release
+1.3, and 0.12 ns since, and 0.1 ns past zero for hold, because IHP's SRAM
+inputs need hold margin. The table above is of the closing run; release
+1.4's figures are in its release record.
 
 GDS
 ---
@@ -1202,6 +1224,12 @@ register on arrivals without wires, whose mean at the top is 1.67 ns against
 2.38 ns with them. ``flow/extract.tcl`` now reads the constraints again on
 the extracted wires, and the parasitics once more for their loads. The flow
 then stays within 10 ps of sign-off on all 400 endpoints.
+
+On release 1.4's own layouts and sign-off reports (run 41) the flow reads
+within 10 ps of sign-off on all 400 endpoints: median -0.6 ps at ``dmc_sw``
+(-2.3 to +1.2 ps) and -0.7 ps at the top (-2.2 to +0.7 ps). The router's
+own extraction would read them from -111.9 to +57.2 ps and from -200.9 to
++96.9 ps.
 
 The closing ECO rounds aim 10 ps above the release target of +0.100 ns
 (``ECO_SETUP_TARGET``), which covers the router's own timer (4.7 ps at most

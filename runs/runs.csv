@@ -214,3 +214,31 @@ run_40,dmc_sw,views_lib_slow,"make signoff (release run of 1.3 643a8c1, metal-on
 run_40,dmc_sw,views_lib_fast,"make signoff (release run of 1.3 643a8c1, metal-only change)",,,,,,,0:08.93,772
 run_40,dmc_sw,views_lib_typ,"make signoff (release run of 1.3 643a8c1, metal-only change)",,,,,,,0:09.80,772
 run_40,dmc_top,eco_metal,"make signoff (release run of 1.3 643a8c1, metal-only change)",0.054,0.000,0.136,,0,,0:33.99,1037
+run_41,dmc_sw,floorplan,make signoff (release run of 1.4 5f2148d),,,,,,2009562,0:01.50,177
+run_41,dmc_sw,pdn_sw,make signoff (release run of 1.4 5f2148d),,,,,,,0:00.58,138
+run_41,dmc_sw,place,make signoff (release run of 1.4 5f2148d),0.158,0.000,-0.638,0.0989,,2086461,0:53.50,1219
+run_41,dmc_sw,cts,make signoff (release run of 1.4 5f2148d),0.220,0.000,0.100,,,,1:22.31,1638
+run_41,dmc_sw,route,make signoff (release run of 1.4 5f2148d),0.308,0.000,0.089,,0,,1:35.98,1738
+run_41,dmc_sw,eco,make signoff (release run of 1.4 5f2148d),-0.040,-0.076,0.055,,,,1:02.69,750
+run_41,dmc_sw,eco_fix_1,make signoff (release run of 1.4 5f2148d),0.114,0.000,-0.026,,0,,1:23.09,1605
+run_41,dmc_sw,eco_1,make signoff (release run of 1.4 5f2148d),0.114,0.000,-0.026,,,,0:56.63,737
+run_41,dmc_sw,eco_fix_2,make signoff (release run of 1.4 5f2148d),0.118,0.000,0.108,,0,,1:19.84,1627
+run_41,dmc_sw,eco_2,make signoff (release run of 1.4 5f2148d),0.118,0.000,0.108,,,,0:59.03,740
+run_41,dmc_sw,eco_fix_3,make signoff (release run of 1.4 5f2148d),0.118,0.000,0.108,,0,,1:29.26,1600
+run_41,dmc_sw,eco_3,make signoff (release run of 1.4 5f2148d),0.118,0.000,0.108,,,,1:02.23,739
+run_41,dmc_sw,views_lef_slow,make signoff (release run of 1.4 5f2148d),,,,,,,0:01.60,428
+run_41,dmc_sw,views_lib_slow,make signoff (release run of 1.4 5f2148d),,,,,,,0:57.78,652
+run_41,dmc_sw,views_lib_fast,make signoff (release run of 1.4 5f2148d),,,,,,,1:06.32,661
+run_41,dmc_sw,views_lib_typ,make signoff (release run of 1.4 5f2148d),,,,,,,1:04.08,596
+run_41,dmc_top,floorplan,make signoff (release run of 1.4 5f2148d),,,,,,5076476,0:00.99,76
+run_41,dmc_top,pdn_top,make signoff (release run of 1.4 5f2148d),,,,,,,0:00.66,108
+run_41,dmc_top,place,make signoff (release run of 1.4 5f2148d),0.163,0.000,-0.602,0.0984,,5134535,0:31.34,487
+run_41,dmc_top,cts,make signoff (release run of 1.4 5f2148d),0.373,0.000,0.100,,,,0:18.13,550
+run_41,dmc_top,route,make signoff (release run of 1.4 5f2148d),-0.922,-6.068,0.080,,0,,2:44.73,1280
+run_41,dmc_top,eco,make signoff (release run of 1.4 5f2148d),-0.427,-1.924,0.079,,,,0:20.27,363
+run_41,dmc_top,eco_fix_1,make signoff (release run of 1.4 5f2148d),0.015,0.000,0.111,,0,,1:09.14,1117
+run_41,dmc_top,eco_1,make signoff (release run of 1.4 5f2148d),0.015,0.000,0.111,,,,0:18.79,369
+run_41,dmc_top,eco_fix_2,make signoff (release run of 1.4 5f2148d),0.278,0.000,0.108,,0,,0:56.10,1236
+run_41,dmc_top,eco_2,make signoff (release run of 1.4 5f2148d),0.278,0.000,0.108,,,,0:22.59,369
+run_41,dmc_top,eco_fix_3,make signoff (release run of 1.4 5f2148d),0.277,0.000,0.109,,0,,0:53.73,1231
+run_41,dmc_top,eco_3,make signoff (release run of 1.4 5f2148d),0.277,0.000,0.109,,,,0:23.19,369

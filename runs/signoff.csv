@@ -5,18 +5,18 @@ dmc_sw,bench_lane_throughput_pct,100
 dmc_sw,bench_latency_cycles,12
 dmc_sw,bench_peak_from_ns,450220
 dmc_sw,bench_peak_to_ns,469420
-dmc_sw,cell_area_um2,1.27754e+06
+dmc_sw,cell_area_um2,1.26102e+06
 dmc_sw,core_area_um2,3.23123e+06
 dmc_sw,die_area_um2,3.2568e+06
 dmc_sw,excepted_endpoints,0
 dmc_sw,exceptions,4
-dmc_sw,hold_slack_ns,0.102879
+dmc_sw,hold_slack_ns,0.113279
 dmc_sw,period_ns,8
-dmc_sw,power_mw,114.231
-dmc_sw,setup_slack_ns,0.019416
-dmc_sw,synth_cells,79113
-dmc_sw,timed_endpoints,28520
-dmc_sw,wire_length_um,5.75584e+06
+dmc_sw,power_mw,110.729
+dmc_sw,setup_slack_ns,0.117787
+dmc_sw,synth_cells,79537
+dmc_sw,timed_endpoints,28504
+dmc_sw,wire_length_um,5.3869e+06
 dmc_sw_eco,bench_idle_from_ns,989916
 dmc_sw_eco,bench_idle_to_ns,1.00592e+06
 dmc_sw_eco,bench_lane_throughput_pct,100
@@ -41,19 +41,19 @@ dmc_top,bench_lane_throughput_pct,100
 dmc_top,bench_latency_cycles,12
 dmc_top,bench_peak_from_ns,450220
 dmc_top,bench_peak_to_ns,469420
-dmc_top,cell_area_um2,428770
+dmc_top,cell_area_um2,429850
 dmc_top,core_area_um2,6.56741e+06
 dmc_top,die_area_um2,6.798e+06
-dmc_top,excepted_endpoints,8556
+dmc_top,excepted_endpoints,8566
 dmc_top,exceptions,33
-dmc_top,hold_slack_ns,0.121702
+dmc_top,hold_slack_ns,0.108469
 dmc_top,max_delays_ns,28
 dmc_top,period_ns,8
-dmc_top,power_mw,157.837
-dmc_top,setup_slack_ns,0.150457
-dmc_top,synth_cells,10117
-dmc_top,timed_endpoints,39736
-dmc_top,wire_length_um,3.22969e+06
+dmc_top,power_mw,153.84
+dmc_top,setup_slack_ns,0.277064
+dmc_top,synth_cells,10134
+dmc_top,timed_endpoints,39766
+dmc_top,wire_length_um,3.30671e+06
 dmc_top_eco,bench_idle_from_ns,989916
 dmc_top_eco,bench_idle_to_ns,1.00592e+06
 dmc_top_eco,bench_lane_throughput_pct,100
