@@ -17,7 +17,8 @@ eleven cases through the patched RTL, with a small testbench of
 rule, and through the model and the testbench as they stood. The review ran
 while the change was being mapped onto spare cells. It found no fault in the
 RTL change, so the mapping stood, and its rows give the faults in the model,
-the checks and the specification.
+the checks and the specification. The make targets named in those rows are
+those of release 1.3's commit (643a8c1).
 
 Release 1.4 changes no RTL. Its paths were read after synthesis, after
 placement and at sign-off, on its own layouts (run 41):

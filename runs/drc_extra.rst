@@ -388,3 +388,45 @@ by hand and equal those that ``make -n`` prints for them (with
 ``TOOL_THREADS=2`` for density). The stricter antenna deck ran on the top's
 GDS only, which holds the partition's layout, and not on the partition's GDS
 alone. The small test layout of the antenna deck is not part of the project.
+
+Release 1.4
+-----------
+
+Release 1.4 is laid out anew, so its GDS files are checked with the main
+targets: ``drc-extra`` at both levels with the off-grid table on the kit's
+SRAMs, ``antenna-strict`` and ``drc-density`` on the top. They ran with
+``make -j4 -k`` and ``TOOL_THREADS`` = 2 from another checkout at commit
+5f2148d, beside the release run, on the GDS files of a build of commit
+a78715c whose DEFs equal those of the release run (run 41) by SHA-256
+(``d4794003cdd26555`` and ``6722a97a5419cd74``). That checkout's make passed
+an absolute ``DRC_EXTRA_DIR``, which the deck's run folder took as relative,
+so the reports landed in a folder below the checkout and the density target
+failed at its closing ``grep`` after the deck had run; commit 4c7a299 gives
+the run folder as an absolute path. The counts below were read from those
+reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - GDS
+     - Run, time
+     - Result
+   * - ``dmc_sw``
+     - ``drc-extra``, 134 minutes
+     - no error in the drawing, the extra rules included; 7,168
+       ``metal1_pin_Offgrid`` markers, as in release 1.3
+   * - ``dmc_top``
+     - ``drc-extra``
+     - still running when this record was written
+   * - the kit's SRAM layouts alone
+     - off-grid table, 17 and 11 seconds
+     - 1,024 and 512 markers, as before
+   * - ``dmc_top``
+     - ``antenna-strict``, 70 minutes, 13 GB
+     - 0 items in 31 rules
+   * - ``dmc_top``
+     - ``drc-density``, 31 minutes
+     - Activ 31.90%, GatPoly 21.54%, Metal1 27.39%, Metal2 18.37%, Metal3
+       23.48%, Metal4 27.90%, Metal5 38.48%, TopMetal1 56.31%, TopMetal2 0%;
+       Activ and Metal1 to Metal4 below their minimum of 35%, TopMetal2
+       below 25%, as before, since fill is left to the chip
