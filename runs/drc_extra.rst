@@ -400,8 +400,9 @@ SRAMs, ``antenna-strict`` and ``drc-density`` on the top. They ran with
 a78715c whose DEFs equal those of the release run (run 41) by SHA-256
 (``d4794003cdd26555`` and ``6722a97a5419cd74``). That checkout's make passed
 an absolute ``DRC_EXTRA_DIR``, which the deck's run folder took as relative,
-so the reports landed in a folder below the checkout and the density target
-failed at its closing ``grep`` after the deck had run; commit 4c7a299 gives
+so the reports landed in a folder below the checkout, and the density target
+failed at its closing ``grep`` after the deck had run, so make ended with
+status 2; commit 4c7a299 gives
 the run folder as an absolute path. The counts below were read from those
 reports.
 
@@ -416,8 +417,9 @@ reports.
      - no error in the drawing, the extra rules included; 7,168
        ``metal1_pin_Offgrid`` markers, as in release 1.3
    * - ``dmc_top``
-     - ``drc-extra``
-     - still running when this record was written
+     - ``drc-extra``, 186 minutes
+     - no error in the drawing, the extra rules included; 18,432
+       ``metal1_pin_Offgrid`` markers, as in release 1.3
    * - the kit's SRAM layouts alone
      - off-grid table, 17 and 11 seconds
      - 1,024 and 512 markers, as before
@@ -430,3 +432,6 @@ reports.
        23.48%, Metal4 27.90%, Metal5 38.48%, TopMetal1 56.31%, TopMetal2 0%;
        Activ and Metal1 to Metal4 below their minimum of 35%, TopMetal2
        below 25%, as before, since fill is left to the chip
+
+The marker counts equal release 1.3's, whose markers were all found inside
+the kit's SRAM instances; this run's markers were not binned again.
