@@ -55,8 +55,9 @@ set_false_path -hold -from [get_ports {rst_pix_n rst_ring_n}]
 
 # load switch
 # pwr_sw_good comes from the external switch with no timing to either clock.
-# It only clears the fault reset synchronizer, whose output closes the clamps at
-# once, so its delay is bounded to one pixel period and not hold-timed.
+# It clears the fault reset synchronizer, whose output closes the clamps at
+# once, and feeds one plain two-flop synchronizer, so its delay is bounded to
+# one pixel period and not hold-timed.
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports pwr_sw_good]
 set_false_path -hold -from [get_ports pwr_sw_good]
 # pwr_sw_en drives the external switch, which answers in microseconds, so the

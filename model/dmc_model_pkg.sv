@@ -43,8 +43,8 @@ package dmc_model_pkg;
   localparam bit [7:0] REG_ZONE_GAIN = 8'h20;
   localparam bit [7:0] REG_DECAY = 8'h30;
   localparam bit [6:0] RING_NODE = 7'h01;
-  // metal revision in bits 7 to 4, stepped by every metal-only change
-  localparam bit [3:0] REVISION = 4'd1;
+  // revision of the function in bits 7 to 4
+  localparam bit [3:0] REVISION = 4'd2;
   localparam bit [15:0] ID_VALUE = 16'hDC00 + 16 * REVISION + LANES;
 
   localparam int ST_DOMAIN_ON = 0;

@@ -84,6 +84,12 @@ from = ["u_reg_ring.mailbox_*", "u_reg_ring.snapshot_frame_lines*", "u_reg_ring.
 reason = "ring mailbox and configuration snapshot, held while the acknowledge is high and taken by cfg_sync under the synchronized acknowledge"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["pwr_sw_good"]
+to = ["u_power_seq.u_pin_sync.meta"]
+reason = "the sequencer also watches the pin itself in SUPPLY through a two-flop synchronizer (sync_2ff), so that a good flag that falls again before the fault reset synchronizer has released ends the power-up"
+
+[[crossing]]
 scheme = "reset"
 from = ["pwr_sw_good"]
 reason = "the good flag of the external load switch clears the fault reset synchronizer (reset_sync) at once, which closes the clamps and selects the bypass, and its release is synchronized. The sequencer reads the synchronized fault reset through a second two-flop synchronizer"

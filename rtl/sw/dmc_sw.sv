@@ -205,6 +205,7 @@ module dmc_sw #(
     .gap_prefetch    (gap_prefetch),
     .stage1_valid    (stage1_valid),
     .stage1_fx       (stage1_column[3:0]),
+    .stage1_last     (stage1_last),
     .line_ready      (line_ready),
     .predict_lower   (predict_lower),
     .upper_match     (upper_match),

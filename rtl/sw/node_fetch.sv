@@ -14,6 +14,7 @@ module node_fetch #(
 
   input  logic                stage1_valid,
   input  logic [3:0]          stage1_fx,
+  input  logic                stage1_last,
   input  logic                line_ready,
 
   input  logic                predict_lower,
@@ -81,6 +82,7 @@ module node_fetch #(
   logic         prefetch_done;
   logic         prefetch_wait;
   logic         prefetch_clear;
+  logic         rows_held;
 
   // the lookup for the predicted line is registered, since only line gaps use it. busy takes the
   // current lookup, so that the clock keeps running for a row that has just been decoded. a load
@@ -132,7 +134,7 @@ module node_fetch #(
   end
 
   assign read_pair = line_start ? 7'd1 : line_read ? next_pair : 7'd0;
-  assign in_use = line_ready ? decode(upper_buffer) | (use_lower ? decode(lower_buffer) : 3'b000) : 3'b000;
+  assign in_use = rows_held ? decode(upper_buffer) | (use_lower ? decode(lower_buffer) : 3'b000) : 3'b000;
   assign fetch_busy = (gap_prefetch & ~prefetch_done & predict_now & planes_loaded) | (prefetch_done & ~window_ready);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -169,6 +171,19 @@ module node_fetch #(
       end else if (take_shift | take_fill) begin
         pending <= pending - 2'd1;
       end
+    end
+  end
+
+  // a line holds its buffers until its last column has left stage 1, not
+  // until the next line start, so that a load that ends in the gap finds
+  // all three free for rows 0 and 1
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rows_held <= 1'b0;
+    end else if (line_start) begin
+      rows_held <= line_ready_next;
+    end else if (stage1_valid & stage1_last) begin
+      rows_held <= 1'b0;
     end
   end
 

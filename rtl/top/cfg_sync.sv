@@ -26,6 +26,7 @@ module cfg_sync (
   input  logic         config_open,
   input  logic         take_open,
   output logic         take_pending,
+  output logic         snapshot_waiting,
   input  logic [6:0]   status,
   input  logic         path_corrected,
   output logic         ctrl_written,
@@ -56,6 +57,8 @@ module cfg_sync (
   logic        answer_now;
   logic        none_waiting;
   logic        clear_count;
+  logic        fresh;
+  logic        command;
   logic [15:0] notready;
 
   logic         take_set;
@@ -127,7 +130,21 @@ module cfg_sync (
     end
   end
 
+  assign snapshot_waiting = !none_waiting;
+
   // commands, one cycle each
+  // the first transfer after a reset may carry commands written before it,
+  // which the reset has cancelled, so its commands are dropped
+  assign command = take_mailbox & !fresh;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fresh <= 1'b1;
+    end else if (take_mailbox) begin
+      fresh <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ctrl_written <= 1'b0;
@@ -137,12 +154,12 @@ module cfg_sync (
       clear_count <= 1'b0;
       cfg_done <= 1'b0;
     end else begin
-      ctrl_written <= take_mailbox & mailbox_ctrl_written;
-      load <= take_mailbox & mailbox_load;
-      clear_error <= take_mailbox & mailbox_clear[0];
-      clear_count <= take_mailbox & mailbox_clear[1];
+      ctrl_written <= command & mailbox_ctrl_written;
+      load <= command & mailbox_load;
+      clear_error <= command & mailbox_clear[0];
+      clear_count <= command & mailbox_clear[1];
       cfg_done <= answer_now | (take_mailbox & copy);
-      if (take_mailbox & mailbox_ctrl_written) begin
+      if (command & mailbox_ctrl_written) begin
         ctrl_domain_req <= mailbox_domain_req;
       end
     end

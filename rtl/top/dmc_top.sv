@@ -104,6 +104,7 @@ module dmc_top #(
   logic                config_open;
   logic                take_open;
   logic                take_pending;
+  logic                snapshot_waiting;
 
   logic                domain_on;
   logic                corrected;
@@ -323,6 +324,7 @@ module dmc_top #(
     .pwr_delay(pwr_delay),
     .frame_lines(frame_lines),
     .take_pending(take_pending),
+    .snapshot_waiting(snapshot_waiting),
     .config_open(config_open),
     .take_open(take_open),
     .rows_ready(rows_ready),
@@ -368,6 +370,7 @@ module dmc_top #(
     .config_open(config_open),
     .take_open(take_open),
     .take_pending(take_pending),
+    .snapshot_waiting(snapshot_waiting),
     .status(status),
     .path_corrected(path_corrected),
     .ctrl_written(ctrl_written),

@@ -21,6 +21,7 @@ module power_seq #(
   input  logic [15:0] pwr_delay,
   input  logic [10:0] frame_lines,
   input  logic        take_pending,
+  input  logic        snapshot_waiting,
   output logic        config_open,
   output logic        take_open,
 
@@ -67,7 +68,11 @@ module power_seq #(
   /* verilator lint_on SYNCASYNCNET */
   logic                   domain_req;
   logic                   powered;
+  logic                   pin_good;
+  logic                   pin_seen;
   logic                   supply_lost;
+  logic                   supply_failed;
+  logic                   fault;
   logic [15:0]            settle_count;
   logic                   delay_done;
   logic                   pwr_en_q;
@@ -98,8 +103,20 @@ module power_seq #(
     .q(supply_good)
   );
 
+  // a high pulse of two edges or less never releases the fault reset, so
+  // SUPPLY also watches the pin through a plain synchronizer and takes a pin
+  // seen high and then low again as a failed supply
+  sync_2ff u_pin_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(pwr_sw_good),
+    .q(pin_good)
+  );
+
   assign powered = (state == SETTLE) | (state == RELEASE) | (state == ON) | (state == DRAIN);
   assign supply_lost = powered & !supply_good;
+  assign supply_failed = (state == SUPPLY) & pin_seen & !pin_good & !supply_good;
+  assign fault = supply_lost | supply_failed;
   assign delay_done = settle_count >= pwr_delay;
 
   // sequencer
@@ -107,12 +124,14 @@ module power_seq #(
     state_next = state;
     case (state)
       OFF: begin
-        if (domain_req) begin
+        if (domain_req & !snapshot_waiting) begin
           state_next = SUPPLY;
         end
       end
       SUPPLY: begin
-        if (supply_good) begin
+        if (supply_failed | !domain_req) begin
+          state_next = DOWN;
+        end else if (supply_good) begin
           state_next = SETTLE;
         end
       end
@@ -158,6 +177,7 @@ module power_seq #(
       settle_count <= '0;
       domain_req <= 1'b0;
       power_error <= 1'b0;
+      pin_seen <= 1'b0;
     end else begin
       state <= state_next;
       pwr_en_q <= state_next != OFF;
@@ -167,12 +187,13 @@ module power_seq #(
       end else if (settle_count != 16'hffff) begin
         settle_count <= settle_count + 16'd1;
       end
-      if (supply_lost) begin
+      pin_seen <= (state == SUPPLY) & (pin_seen | pin_good);
+      if (fault) begin
         domain_req <= 1'b0;
       end else if (ctrl_written) begin
         domain_req <= ctrl_domain_req;
       end
-      if (supply_lost) begin
+      if (fault) begin
         power_error <= 1'b1;
       end else if (clear_error) begin
         power_error <= 1'b0;
@@ -249,8 +270,10 @@ module power_seq #(
   end
 
   // transfers sent while the domain is off take the snapshot straight into
-  // both sets. the active set follows the pending set until the clamps open,
-  // and SETTLE waits for such a transfer still in flight.
+  // both sets. the active set follows the pending set until the clamps open.
+  // OFF waits for a snapshot that the last transfer left in the ring, since
+  // a power-down can pass DOWN and OFF within one transfer, and SETTLE waits
+  // for such a transfer still in flight.
   assign take_open = (state == OFF) | (state == DOWN);
   assign config_open = take_open | (state == SUPPLY) | (state == SETTLE);
 

@@ -32,8 +32,8 @@ module reg_ring #(
   output logic [127:0] snapshot_decay
 );
 
-  // metal revision in bits 7 to 4, stepped by every metal-only change
-  localparam logic [3:0] REVISION = 4'd1;
+  // revision of the function in bits 7 to 4
+  localparam logic [3:0] REVISION = 4'd2;
   localparam logic [15:0] ID = 16'hdc00 + {8'd0, REVISION, 4'd0} + 16'(LANES);
 
   logic        synced;
