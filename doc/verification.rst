@@ -38,22 +38,28 @@ stimulus and the phase and period of ``clk_ring`` (50 ns within 0.3%).
        during a power-up or power-down, a set committed with the domain off.
        A stream stopped after line 20 of a frame, then ``domain_req``
        cleared: ``pwr_sw_en`` falls exactly 4,110 cycles after the edge that
-       took the last pixel.
+       took the last pixel. Last, ``domain_req`` cleared while the power-up
+       waits for a supply that never comes good (``supply_abort``).
    * - ``+test=fault``
      - ``pwr_sw_good`` dropped a quarter cycle after an edge in a corrected
        line, and during a power-up, with the bypass checked from the next
        output cycle. A drop 0.05 to 1 ns before an edge, with the output
-       cycle of that edge left out of the comparison.
+       cycle of that edge left out of the comparison. Last, ``pwr_sw_good``
+       high over 1, 2, 3 and 10 rising edges during a power-up, then lost
+       (``supply_pulse``).
    * - ``+test=config``
      - Commits while the domain is off, ranges and slot tables changed in
        mid-frame, writes without a ``COMMIT``, commits in a burst around the
-       copy point.
+       copy point. Last, a ``PWR_DELAY`` committed during a power-down and
+       then a ``CTRL`` write, and the same with the domain off
+       (``down_commit``).
    * - ``+test=reload``
      - Power-up before the planes are loaded, ``LOAD`` during a corrected
        frame, a short load, a load past the end of the store, a frame of
-       1,080 short lines that reads every plane-store macro, and, last, a
-       ``LOAD`` between frames with a frame start 100 cycles after the last
-       word of the load.
+       1,080 short lines that reads every plane-store macro, a ``LOAD``
+       between frames with a frame start 100 cycles after the last word of
+       the load, and, last, ``STATUS.planes_valid`` read throughout the
+       frames after a reload (``planes_valid``).
    * - ``+test=ring``
      - Register map, writes to every address, frames for other nodes and of
        the wrong length, ``rst_ring_n`` in mid-frame and a frame in the first
@@ -64,7 +70,10 @@ stimulus and the phase and period of ``clk_ring`` (50 ns within 0.3%).
        ``CTRL`` write and a ``LOAD`` write. ``rst_pix_n`` of 40 cycles
        asserted in each of the 63 ``clk_pix`` cycles after a ``CTRL`` write.
        ``rst_pix_n`` alone in corrected video with a ring read across it, and
-       both resets at their minimum length, alone and together.
+       both resets at their minimum length, alone and together. Last,
+       ``LOAD``, ``CTRL`` and ``CLEAR`` written just before or during
+       ``rst_pix_n``, and a ``LOAD`` 30 ring cycles after its release
+       (``lost_commands``).
    * - ``+test=markers``
      - Early and long lines, short gaps, holes, stray markers, lines past
        ``FRAME_LINES``, early frame starts, frames cut short while node rows
@@ -88,6 +97,11 @@ stimulus and the phase and period of ``clk_ring`` (50 ns within 0.3%).
        patched copy of release 1.3 has it. There it also ends the
        ``markers`` run, after a power-down and a reload, since sign-off
        takes twelve runs at most.
+   * - ``+test=supply_pulse``, ``+test=supply_abort``,
+       ``+test=lost_commands``, ``+test=down_commit``,
+       ``+test=planes_valid``
+     - The directed tests of the port rules alone (section Directed tests at
+       the ports). Each also ends one of the twelve runs.
 
 Every run checks, besides the pixel data, the output markers of each cycle,
 zero data while ``pix_o_valid`` is low, the outputs during ``rst_pix_n``,
@@ -126,6 +140,9 @@ Resets
    * - In each cycle of a transfer between the clocks
      - ``resets``: ``rst_ring_n`` over a snapshot, a ``CTRL`` write and a
        ``LOAD`` write, and ``rst_pix_n`` over a ``CTRL`` write
+   * - Commands that ``rst_pix_n`` cancels
+     - ``resets`` (``run_lost_commands``: ``LOAD``, ``CTRL`` and ``CLEAR``
+       1 to 2 ring cycles before ``rst_pix_n``, ``CTRL`` during it)
    * - ``rst_ring_n`` held across a copy point
      - ``review`` (``run_review``)
 
@@ -561,14 +578,115 @@ On the RTL the release comes 70 cycles after the rise of ``pwr_sw_good``, the
 watched line reaches the partition from 5 cycles on, and the rule holds in all
 19 trials. The model fails in the 7 trials from 5 to 11 cycles, because it
 takes every line that starts fewer than 12 cycles after ``PWR_DELAY`` as
-missed by the partition. The model is locked, so this failure is a listed
-miss and a row of ``signoff/pending``. ``make bench-powerup-bad`` runs the
+missed by the partition. This failure is a listed miss and a row of
+``signoff/pending``. ``make bench-powerup-bad`` runs the
 sweep on a copy of ``frame_timing.sv`` that takes every slot as valid, and
 passes only when the sweep fails on the rule (8 trials, from 3 cycles before
 to 4 after). The sweep takes about 8 s.
 
-The specification's crossings table names a two-stage synchronizer for
-``pwr_sw_good``, while the RTL passes it through the reset synchronizer and
-then ``sync_2ff``, which puts the release 2 cycles later than a literal
-reading gives. The specification states no exact cycle, so this is recorded
-as a gap of the document, not a fault.
+Directed tests at the ports
+---------------------------
+
+Each of these tests ends one of the twelve runs and also runs alone by its
+plusarg. The rules are those of the interface document (sections Power
+switch, Resets, Configuration set and Requests that meet).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 42 32
+
+   * - Test
+     - Run
+     - Stimulus
+     - Required outcome
+   * - ``supply_pulse`` (``run_supply_pulse``)
+     - ``fault``
+     - With ``PWR_DELAY`` of 4 and the store loaded, a ``CTRL`` write starts
+       a power-up and ``pwr_sw_good`` rises 40 cycles after ``pwr_sw_en``.
+       It stays high over 1, 2, 3 or 10 rising ``clk_pix`` edges and then
+       low for good. It rises 0.1, 0.5 or 0.9 of a cycle after an edge and
+       falls 0.9, 0.5 or 0.1 of a cycle after the last edge that it spans
+       (12 trials).
+     - ``pwr_sw_en`` low 8 cycles after the fall, then ``STATUS`` with
+       ``power_error`` set and ``seq_busy`` and ``domain_on`` clear. After
+       a ``CLEAR`` a normal power-up reaches ON.
+   * - ``supply_abort`` (``run_supply_abort``)
+     - ``power``
+     - ``CTRL`` = 1 with ``pwr_sw_good`` held low, and ``CTRL`` = 0 5,000
+       cycles later.
+     - ``pwr_sw_en`` low within 16 ``clk_ring`` and 8 ``clk_pix`` cycles of
+       the edge at which the write takes effect. ``domain_on``, ``seq_busy``
+       and ``power_error`` clear. A new ``CTRL`` = 1 with a good supply
+       powers up and corrects a frame.
+   * - ``lost_commands`` (``run_lost_commands``)
+     - ``resets``
+     - ``LOAD`` written 1.2 and 1.8 ring cycles before ``rst_pix_n`` of 40
+       cycles, with a full load offered in every cycle from the release.
+       ``CTRL`` = 1 written 1.1 to 2 ring cycles before ``rst_pix_n`` (4
+       trials) and one whose ring frame ends during it. ``CLEAR`` = 3 written
+       likewise. A ``LOAD`` that takes effect 30 ring cycles after a release,
+       after 100 words without ``plane_last``.
+     - Word n of the load at address n, so that every pixel of the frame
+       after it fits the model, and ``plane_ready`` high through the load.
+       ``pwr_sw_en`` low for 2,000 cycles after each release while ``CTRL``
+       reads 0x0001. The late ``LOAD`` restarts the load from word 0.
+   * - ``down_commit`` (``run_down_commit``)
+     - ``config``
+     - Frames of 48 lines with ``PWR_DELAY`` of 20. ``CTRL`` = 0 in line 4,
+       then a new ``PWR_DELAY`` (3,000, 2,000 and 2,600 in three trials),
+       ``COMMIT`` and ``CTRL`` = 1 from line 36, 38 or 40. Then a
+       ``PWR_DELAY`` of 1,200 committed with the domain off, right before
+       ``CTRL`` = 1.
+     - ``STATUS`` read back to back after the new rise of ``pwr_sw_en``.
+       ``domain_on`` reads 0 until ``PWR_DELAY`` cycles after the supply was
+       good and 1 after it. The frame after each power-up is corrected.
+   * - ``planes_valid`` (``run_planes_valid``)
+     - ``reload``
+     - A ``LOAD`` after the last line of a corrected frame of 48 lines, and
+       one in the middle of line 10 of such a frame, each with a full load.
+       Then two frames of 48 lines, the first 3,000 cycles or more after the
+       load has ended.
+     - ``planes_valid`` 1 in every ``STATUS`` value taken 16 ring cycles or
+       more after the first frame start, and both frames corrected with the
+       new planes. For the ``LOAD`` in line 10, lines 0 to 10 corrected and
+       ``NOTREADY`` 37 higher.
+
+A ``STATUS`` value is taken when byte 2 of the read arrives, two ring cycles
+before the read ends, and may be 16 ring cycles old. The tests judge only
+values taken 16 ring cycles or more after the event that they check, so a
+value from the state before a power-down is never taken for the new one.
+
+The testbench and the model follow these rules as well:
+
+- A ``CTRL``, ``LOAD`` or ``CLEAR`` write whose frame ends during
+  ``rst_pix_n`` is lost, and the ``rst_pix_n`` sweep over a ``CTRL`` write
+  (``resets``) fails on any rise of ``pwr_sw_en`` after the release. The
+  interface leaves the outcome open for a write in the few ring cycles after
+  the release, so the stimulus refuses a write within 30 ring cycles of it.
+- After a power-down in whose power cycle a ``COMMIT`` was written,
+  ``pwr_sw_en`` may rise again up to 20 ring cycles after it fell, since OFF
+  waits for the snapshot. Otherwise the bound is 64 ``clk_pix`` cycles.
+- The model ends a power-up at a request to go off that can have arrived
+  before the sequencer saw the supply (no rise of ``pwr_sw_good``, or one at
+  most 8 cycles before the request), and requires ``pwr_sw_en`` to fall
+  within 32 cycles of the latest arrival of such a request when the supply
+  never came good.
+- ``STATUS.planes_valid`` is not judged while a ``LOAD`` waits for the next
+  line start, where the model takes it.
+
+Not covered:
+
+- A ``CLEAR`` written before ``rst_pix_n`` cannot be told apart at the
+  ports, because the reset itself clears ``power_error`` and ``NOTREADY``.
+  The trial runs, and its reads pass on release 1.4's RTL as well.
+- A command whose frame ends after the release of ``rst_pix_n`` and before
+  the first transfer has started is not driven.
+- The count of 11 corrected lines in the frame of the ``LOAD`` in line 10 has
+  not been seen to fail. Every fault tried that changes it also changes
+  pixels, which the model rejects first.
+- No test cuts a line short before a ``LOAD`` and keeps the stream idle
+  until the load has ended. By the RTL, such a line holds its node-row
+  buffers until the next line start, so row 1 of the next frame is decoded only after that
+  frame start and ``planes_valid`` is set a frame later.
+- ``STATUS.planes_valid`` between a ``LOAD`` and the next line start is not
+  judged (above).

@@ -28,6 +28,9 @@ package dmc_model_pkg;
   localparam int IDLE_FRAME_END = 4096;
   localparam int ON_SPREAD = 12;
   localparam int COPY_MARGIN = 40;
+  // from a rise of pwr_sw_good to the sequencer leaving SUPPLY, with margin
+  localparam int SUPPLY_SEEN = 8;
+  localparam int ABORT_BOUND = 32;
 
   // register map
   localparam bit [7:0] REG_ID = 8'h00;
@@ -391,6 +394,7 @@ package dmc_model_pkg;
     int settled_id = 0;
 
     power_t power = P_OFF;
+    int good_at = 0;
     int on_min = 0;
     int on_max = 0;
     bit down_pending = 0;
@@ -453,6 +457,7 @@ package dmc_model_pkg;
       set_id = -1;
       settled_id = -1;
       power = P_OFF;
+      good_at = NEVER;
       on_min = NEVER;
       on_max = NEVER;
       down_min = NEVER;
@@ -483,6 +488,7 @@ package dmc_model_pkg;
       down_pending = 0;
       down_taken = 0;
       bypass_from = NEVER;
+      good_at = NEVER;
       on_min = NEVER;
       on_max = NEVER;
       down_min = NEVER;
@@ -642,6 +648,7 @@ package dmc_model_pkg;
 
     function void power_good(int cycle);
       if (power != P_UP || on_min != NEVER) return;
+      good_at = cycle;
       on_min = cycle + int'(set.pwr_delay);
       on_max = on_min + ON_SPREAD;
     endfunction
@@ -651,6 +658,12 @@ package dmc_model_pkg;
       down_pending = 1;
       down_min = first;
       down_max = last;
+    endfunction
+
+    // A request to go off that may have arrived before the sequencer saw the
+    // supply ends the power-up at once.
+    function bit supply_waiting();
+      return power == P_UP && down_pending && (good_at == NEVER || good_at + SUPPLY_SEEN >= down_min);
     endfunction
 
     // pwr_sw_en fell after a request to go off. A corrected frame that has
@@ -664,7 +677,7 @@ package dmc_model_pkg;
         note = "pwr_sw_en fell while a corrected frame was running";
         return 0;
       end
-      if (cycle < on_min) begin
+      if (cycle < on_min && !supply_waiting()) begin
         note = $sformatf("pwr_sw_en fell at cycle %0d, before the power-up could end (%0d)", cycle, on_min);
         return 0;
       end
@@ -682,6 +695,7 @@ package dmc_model_pkg;
     function int off_deadline();
       int base;
       if (power == P_OFF || !down_pending) return NEVER;
+      if (good_at == NEVER) return down_max + ABORT_BOUND;
       if (corrected && frame_done == NEVER) return NEVER;
       base = bypass_from != NEVER ? bypass_from : down_max;
       if (corrected && frame_done > base) base = frame_done;
@@ -1073,7 +1087,9 @@ package dmc_model_pkg;
         case (what)
           ST_DOMAIN_ON: mine = histories[i].power == P_OFF ? 0 : (histories[i].corrected && !histories[i].down_pending) ? 1 : -1;
           ST_CORRECTED: mine = histories[i].corrected;
-          ST_PLANES_VALID: mine = histories[i].power == P_OFF ? 0 : histories[i].corrected ? int'(histories[i].planes_valid) : -1;
+          // a LOAD is taken at a line start here, so one that waits for a line leaves the bit open
+          ST_PLANES_VALID: mine = histories[i].power == P_OFF ? 0 : !histories[i].corrected ? -1 :
+                                  histories[i].loads_seen < env.loads.size() ? -1 : int'(histories[i].planes_valid);
           ST_SEQ_BUSY: mine = (histories[i].corrected && !histories[i].down_pending) ? 0 : -1;
           default: mine = -1;
         endcase

@@ -99,10 +99,12 @@ module dmc_tb;
 
   bit failed = 0;
   int diagnose = 0;
+  string trial_name = "";
 
   function automatic void fail(string message);
     if (failed) return;
     failed = 1;
+    if (trial_name != "") message = {message, "; trial: ", trial_name};
     $display("BENCH FAIL %s (at %0.1f ns, pixel cycle %0d, test %s, seed %0d)", message, $realtime, pix_edge, test, seed);
     $finish;
   endfunction
@@ -385,6 +387,8 @@ module dmc_tb;
   int last_fall_edge = 0;
   int last_good_edge = 0;
   int rises_seen = 0;
+  string rise_unexpected = "";
+  bit commit_while_up = 0;
 
   assign pwr_sw_good = switch_state & ~supply_fault;
 
@@ -409,10 +413,11 @@ module dmc_tb;
 
   always @(posedge pwr_sw_en) if (power_checks) begin
     if (pwr_sw_en !== 1'b1) fail("pwr_sw_en is unknown");
-    if (!rise_expected) fail("pwr_sw_en rose without a CTRL write that asks for the domain");
+    if (!rise_expected) fail({"pwr_sw_en rose without a CTRL write that asks for the domain", rise_unexpected});
     transfer_edge = ring_edge;
     rise_expected = 0;
     rise_optional = 0;
+    commit_while_up = 0;
     power_state = PW_UP;
     last_rise_edge = pix_edge;
     rises_seen++;
@@ -435,10 +440,12 @@ module dmc_tb;
       power_state = PW_OFF;
       post(EV_POWER_OFF, pix_edge, pix_edge, 0);
       say("pwr_sw_en fell after the request to go off");
+      // OFF waits one or two round trips of the transfer for a snapshot that
+      // a COMMIT left waiting in the ring
       if (rise_after_fall) begin
         rise_after_fall = 0;
         rise_expected = 1;
-        rise_deadline = pix_edge + 64;
+        rise_deadline = pix_edge + (commit_while_up ? ring_to_pix(2 * TRANSFER_RING + 8) : 64);
       end
     end else fail("pwr_sw_en fell without a request, a fault or a reset");
   end
@@ -550,6 +557,26 @@ module dmc_tb;
     status_set(ST_SEQ_BUSY, (power_state == PW_OFF && !rise_expected) ? 0 : models.agreed(ST_SEQ_BUSY), pix_edge);
   endfunction
 
+  // A STATUS value taken at least STATUS_LAG_RING ring cycles after
+  // planes_valid_from and before planes_valid_until must show planes_valid.
+  // The value is taken when byte 2 arrives, two ring cycles before the read
+  // ends.
+  localparam int STATUS_LAG_RING = 16;
+  int planes_valid_from = NEVER;
+  int planes_valid_until = NEVER;
+  int planes_valid_checked = 0;
+  string planes_valid_what = "";
+
+  function automatic void planes_valid_check(bit [15:0] value);
+    int taken = pix_edge - ring_to_pix(2);
+    if (planes_valid_from == NEVER || taken < planes_valid_from + ring_to_pix(STATUS_LAG_RING) || taken >= planes_valid_until) return;
+    status_bits_checked++;
+    planes_valid_checked++;
+    if (!value[ST_PLANES_VALID])
+      fail($sformatf("%s: STATUS reads %h, planes_valid 0 in a value taken %0d cycles after the frame start, expected 1 from %0d clk_ring cycles after it",
+                     planes_valid_what, value, taken - planes_valid_from, STATUS_LAG_RING));
+  endfunction
+
   function automatic void status_check(bit [15:0] value);
     int stale = ring_to_pix(STATUS_STALE_RING);
     if (value[15:8] != 0) fail($sformatf("STATUS reads %h, with bits above 7 set", value));
@@ -607,19 +634,45 @@ module dmc_tb;
     endcase
   endfunction
 
-  // ID: block code, metal revision in bits 7 to 4 and lane count
+  // ID: block code, revision of the function in bits 7 to 4 and lane count
   localparam bit [3:0] ID_REVISION = ID_VALUE[7:4];
 
   function automatic void check_id(bit [15:0] value, string what);
     if (value[7:4] != ID_REVISION)
-      fail($sformatf("%s: ID reads %h, metal revision %0d in bits 7 to 4, expected %0d", what, value, value[7:4], ID_REVISION));
+      fail($sformatf("%s: ID reads %h, function revision %0d in bits 7 to 4, expected %0d", what, value, value[7:4], ID_REVISION));
     if (value != ID_VALUE)
-      fail($sformatf("%s: ID reads %h, expected %h (metal revision %0d, %0d lanes)", what, value, ID_VALUE, ID_REVISION, LANES));
+      fail($sformatf("%s: ID reads %h, expected %h (function revision %0d, %0d lanes)", what, value, ID_VALUE, ID_REVISION, LANES));
+  endfunction
+
+  // A CTRL, LOAD or CLEAR write whose frame ends while rst_pix_n is asserted
+  // is lost. In the first cycles after the release it may be lost or not, so
+  // the stimulus keeps such writes COMMAND_RELEASE_RING cycles away from it.
+  localparam int COMMAND_RELEASE_RING = 30;
+  int pix_release_ring = 0;
+  real executed_at = 0.0;
+  int executed_edge = 0;
+
+  function automatic bit command_lost(bit [7:0] address);
+    if (address != REG_CTRL && address != REG_LOAD && address != REG_CLEAR) return 0;
+    if (rst_pix_n !== 1'b1) begin
+      say($sformatf("write to register %h during rst_pix_n, lost with it", address));
+      return 1;
+    end
+    if (ring_edge - pix_release_ring < COMMAND_RELEASE_RING)
+      fail($sformatf("stimulus: write to register %h %0d clk_ring cycles after the release of rst_pix_n, fewer than %0d",
+                     address, ring_edge - pix_release_ring, COMMAND_RELEASE_RING));
+    return 0;
   endfunction
 
   function automatic void execute_write(bit [7:0] address, bit [15:0] data);
     int first = pix_edge;
     int last = pix_edge + ring_to_pix(17) + 6;
+    executed_at = $realtime;
+    executed_edge = ring_edge;
+    if (command_lost(address)) begin
+      if (address == REG_CTRL) domain_request = data[0];
+      return;
+    end
     case (address)
       REG_CTRL: begin
         ctrl_edge = ring_edge;
@@ -644,6 +697,7 @@ module dmc_tb;
       end
       REG_COMMIT: begin
         bench_event item = new;
+        if (power_state != PW_OFF) commit_while_up = 1;
         if (power_state == PW_UP) begin
           commit_waiting = 1;
           commit_covered = 0;
@@ -691,7 +745,7 @@ module dmc_tb;
             fail($sformatf("read of register %h: byte %0d is %h, expected %h", address, index, node_out[index], replaced));
         end else if (!special && node_out[index] != node_bytes[index] && node_out[index] != replaced)
           fail($sformatf("read frame of %0d bytes: byte %0d left as %h, neither %h nor %h%s", count, index, node_out[index], node_bytes[index], replaced,
-                         address == REG_ID ? $sformatf(" (ID with metal revision %0d)", ID_REVISION) : ""));
+                         address == REG_ID ? $sformatf(" (ID with function revision %0d)", ID_REVISION) : ""));
       end else if (node_out[index] != node_bytes[index])
         fail($sformatf("ring byte %0d of a frame left as %h, expected %h unchanged", index, node_out[index], node_bytes[index]));
     end
@@ -700,7 +754,10 @@ module dmc_tb;
       else begin
         bit [15:0] read = {node_out[2], node_out[3]};
         ring_reads_checked++;
-        if (address == REG_STATUS) status_check(read);
+        if (address == REG_STATUS) begin
+          planes_valid_check(read);
+          status_check(read);
+        end
         if (address == REG_NOTREADY) begin
           notready_reads++;
           post(EV_NOTREADY_READ, pix_edge, pix_edge, int'(read));
@@ -848,6 +905,7 @@ module dmc_tb;
 
   always @(posedge rst_pix_n) begin
     if (power_checks) say($sformatf("rst_pix_n released after pixel edge %0d", pix_edge));
+    pix_release_ring = ring_edge;
     ready_grace_until = pix_edge + 6;
     for (int position = 0; position < 8; position++)
       if (status_value[position] >= 0 && status_since[position] < pix_edge + 3) status_since[position] = pix_edge + 3;
@@ -1995,35 +2053,28 @@ module dmc_tb;
     pix_cycles(ring_to_pix(24));
 
     say("rst_pix_n at its minimum length swept over the transfer of a CTRL write");
-    // A write that the pixel side took before the reset is undone by it. One
-    // still waiting in the ring is delivered after the release, and no write
-    // may power the domain up twice.
+    // A write that the pixel side took before the reset is undone by it, and
+    // one still waiting in the ring is lost with it, so a rise of pwr_sw_en
+    // after the release fails at once.
     begin
       int taken_early = 0;
-      int taken_late = 0;
       int lost = 0;
       for (int offset = 0; offset < ring_to_pix(10); offset++) begin
-        bit early;
         risen = rises_seen;
         ring_write(REG_CTRL, 16'h0001);
         pix_cycles(offset);
+        rise_unexpected = $sformatf(" (the CTRL write %0d clk_pix cycles before rst_pix_n must be lost with it)", offset);
         pix_reset(40);
-        early = rises_seen != risen;
-        if (!early) begin
-          rise_expected = 1;
-          rise_optional = 1;
-          rise_deadline = pix_edge + ring_to_pix(24);
-        end
+        if (rises_seen != risen) taken_early++;
+        else lost++;
         pix_cycles(ring_to_pix(30));
         if (rises_seen - risen > 1) fail("a CTRL write powered the domain up twice");
-        if (early) taken_early++;
-        else if (rises_seen != risen) taken_late++;
-        else lost++;
+        rise_unexpected = "";
         ring_write(REG_CTRL, 16'h0000);
         wait_power(PW_OFF, 20000);
       end
-      say($sformatf("CTRL write across rst_pix_n: %0d taken before, %0d delivered after, %0d lost", taken_early, taken_late, lost));
-      if (taken_early == 0 || taken_late + lost == 0) fail("the sweep of rst_pix_n did not cover the transfer of the CTRL write");
+      say($sformatf("CTRL write across rst_pix_n: %0d taken before, %0d lost", taken_early, lost));
+      if (taken_early == 0 || lost == 0) fail("the sweep of rst_pix_n did not cover the transfer of the CTRL write");
     end
 
     say("rst_ring_n swept over the transfer of a LOAD");
@@ -2989,6 +3040,419 @@ module dmc_tb;
     if (differing == 0) fail("frame start rule: no line tells the rule from a count carried across frame starts");
   endtask
 
+  // pwr_sw_good high over a number of rising clk_pix edges during a
+  // power-up, then low for good. It rises rise_at of a cycle after an edge
+  // and falls fall_at of a cycle after the last edge that it spans.
+  localparam int PULSE_END_CYCLES = 8;
+
+  task automatic supply_pulse(int edges, real rise_at, real fall_at);
+    bit [15:0] value;
+    int fell;
+    int good;
+    trial_name = $sformatf("pwr_sw_good high over %0d rising clk_pix edge%s during a power-up, from %0.2f of a cycle after an edge to %0.2f after the last",
+                           edges, edges == 1 ? "" : "s", rise_at, fall_at);
+    supply_fault = 1;
+    ring_write(REG_CTRL, 16'h0001);
+    wait_power(PW_UP, ring_to_pix(40) + 200);
+    pix_cycles(40);
+    #(rise_at * pix_period);
+    supply_fault = 0;
+    repeat (edges) @(posedge clk_pix);
+    #(fall_at * pix_period);
+    supply_fault = 1;
+    fell = pix_edge;
+    power_state = PW_FAULT;
+    fault_deadline = NEVER;
+    post(EV_FAULT, pix_edge, pix_edge, 0);
+    status_set(ST_POWER_ERROR, 1, pix_edge + 40);
+
+    #(PULSE_END_CYCLES * pix_period);
+    if (pwr_sw_en !== 1'b0) begin
+      wait_until(fell + ring_to_pix(STATUS_LAG_RING));
+      ring_read(REG_STATUS, value);
+      fail($sformatf("pwr_sw_en still high %0d clk_pix cycles after pwr_sw_good fell, expected low (STATUS %h)", PULSE_END_CYCLES, value));
+    end
+    wait_until(fell + PULSE_END_CYCLES + ring_to_pix(STATUS_LAG_RING));
+    ring_read(REG_STATUS, value);
+    if (!value[ST_POWER_ERROR] || value[ST_SEQ_BUSY] || value[ST_DOMAIN_ON])
+      fail($sformatf("STATUS reads %h once pwr_sw_en has fallen, expected power_error set, seq_busy and domain_on clear", value));
+
+    // the switch output must be off before the supply is let through again
+    while (switch_state !== 1'b0) @(posedge clk_pix);
+    supply_fault = 0;
+    ring_write(REG_CLEAR, 16'h0001);
+    pix_cycles(ring_to_pix(24));
+    expect_status(8'h20, 8'h00);
+    power_up(good);
+    wait_until(good + int'(work.pwr_delay) + ON_SPREAD + ring_to_pix(24));
+    expect_status(8'ha1, 8'h01);
+    power_down();
+    trial_name = "";
+  endtask
+
+  task automatic run_supply_pulse();
+    int widths[4] = '{1, 2, 3, 10};
+    real phases[3] = '{0.1, 0.5, 0.9};
+    config_t set = work;
+    set.pwr_delay = 16'd4;
+    program_set(set);
+    commit();
+    if (loads_completed == 0) load_planes(new_image(0), STORE_WORDS, 10, 1);
+    pix_cycles(ring_to_pix(24));
+    say("pwr_sw_good high over 1, 2, 3 and 10 rising clk_pix edges during a power-up, then lost");
+    foreach (widths[w])
+      foreach (phases[p])
+        supply_pulse(widths[w], phases[p] + 0.001 * real'(random.below(50)), phases[2 - p] + 0.001 * real'(random.below(50)));
+  endtask
+
+  // pwr_sw_en must fall within 16 clk_ring and 8 clk_pix cycles of the edge
+  // at which the CTRL write takes effect
+  task automatic run_supply_abort();
+    bit [15:0] value;
+    real deadline;
+    int good;
+    int prior;
+    if (loads_completed == 0) begin
+      program_set(random_set(48, 256));
+      commit();
+      load_planes(new_image(0), STORE_WORDS, 10, 1);
+    end
+
+    say("domain request cleared while the power-up waits for a supply that never comes good");
+    trial_name = "CTRL = 0 written 5,000 cycles into a power-up whose pwr_sw_good stays low";
+    supply_fault = 1;
+    ring_write(REG_CTRL, 16'h0001);
+    wait_power(PW_UP, ring_to_pix(40) + 200);
+    pix_cycles(5000);
+    ring_write(REG_CTRL, 16'h0000);
+    deadline = executed_at + 16.0 * ring_period + 8.0 * pix_period;
+    if (deadline > $realtime) #(deadline - $realtime);
+    if (pwr_sw_en !== 1'b0) begin
+      ring_read(REG_STATUS, value);
+      fail($sformatf("pwr_sw_en still high 16 clk_ring and 8 clk_pix cycles after the CTRL write took effect, expected low (STATUS %h)", value));
+    end
+    pix_cycles(ring_to_pix(STATUS_LAG_RING + 2));
+    ring_read(REG_STATUS, value);
+    if (value[ST_DOMAIN_ON] || value[ST_SEQ_BUSY] || value[ST_POWER_ERROR])
+      fail($sformatf("STATUS reads %h after the request ended the power-up, expected domain_on, seq_busy and power_error clear", value));
+
+    while (switch_state !== 1'b0) @(posedge clk_pix);
+    supply_fault = 0;
+    trial_name = "power-up with a good supply after one ended by the request";
+    power_up(good);
+    wait_until(corrected_from(good, int'(work.pwr_delay)));
+    expect_status(8'ha1, 8'h01);
+    prior = corrected_lines();
+    void'(add_frame(10, MIN_GAP, '{2}));
+    wait_plans();
+    expect_lines(prior, 10, "frame after the power-up");
+    power_down();
+    trial_name = "";
+  endtask
+
+  // rst_pix_n asserted lead ring cycles after the edge at which the last ring
+  // write took effect, and held for length clk_pix cycles. A load queued here
+  // is offered from the release on.
+  task automatic reset_after_write(real lead, int length, plane_image image = null);
+    if (executed_at + lead * ring_period > $realtime) #(executed_at + lead * ring_period - $realtime);
+    rst_pix_n = 0;
+    @(posedge clk_pix);
+    if (image != null) queue_load(image, STORE_WORDS, 0);
+    repeat (length - 1) @(posedge clk_pix);
+    #(0.5 + 0.001 * real'(random.below(int'(pix_period * 1000.0) - 1000)));
+    rst_pix_n = 1;
+  endtask
+
+  // power-up, one corrected frame of 48 lines and power-down, with lines 1
+  // to 47 short unless full is set
+  task automatic corrected_frame(bit full, string what);
+    int good;
+    int prior;
+    power_up(good);
+    wait_until(corrected_from(good, int'(work.pwr_delay)));
+    prior = corrected_lines();
+    if (full) void'(add_frame(48, MIN_GAP, '{6, 30}));
+    else void'(add_short_frame(48));
+    wait_plans();
+    expect_lines(prior, full ? 48 : 1, what);
+    power_down();
+  endtask
+
+  task automatic run_lost_commands();
+    real load_leads[2] = '{1.2, 1.8};
+    real ctrl_leads[4] = '{1.1, 1.4, 1.7, 1.95};
+    plane_image images[3];
+    config_t set = random_set(48, 64);
+    int loaded;
+    int count;
+    int asserted;
+    int waiting = 0;
+
+    foreach (images[k]) images[k] = new_image(0);
+    if (power_state != PW_OFF) power_down();
+    program_set(set);
+    commit();
+    load_planes(images[2], STORE_WORDS, 10, 1);
+    pix_cycles(ring_to_pix(24));
+
+    say("LOAD written 1 to 2 clk_ring cycles before rst_pix_n, then a full load from the release");
+    foreach (load_leads[t]) begin
+      real lead = load_leads[t] + 0.001 * real'(random.below(100));
+      trial_name = $sformatf("LOAD written %0.2f clk_ring cycles before rst_pix_n, then a load whose word n must land at address n", lead);
+      loaded = loads_completed;
+      ring_write(REG_LOAD, 16'h0000);
+      reset_after_write(lead, 40, images[t]);
+      wait_load(loaded);
+      pix_cycles(ring_to_pix(24));
+      expect_status(8'h04, 8'h04);
+      corrected_frame(t == 0, "frame after the load");
+    end
+
+    say("CTRL = 1 written 1 to 2 clk_ring cycles before rst_pix_n, and one whose frame ends during it");
+    foreach (ctrl_leads[t]) begin
+      real lead = ctrl_leads[t] + 0.001 * real'(random.below(40));
+      int risen = rises_seen;
+      trial_name = $sformatf("CTRL = 1 written %0.2f clk_ring cycles before rst_pix_n", lead);
+      rise_unexpected = " (a CTRL write from before rst_pix_n must be lost with it)";
+      ring_write(REG_CTRL, 16'h0001);
+      reset_after_write(lead, 40);
+      if (rises_seen == risen) waiting++;
+      say($sformatf("CTRL write %0.2f clk_ring cycles before rst_pix_n: %s", lead, rises_seen == risen ? "not taken before it" : "taken before it"));
+      pix_cycles(2000);
+      expect_register(REG_CTRL, 16'h0001);
+      rise_unexpected = "";
+      ring_write(REG_CTRL, 16'h0000);
+    end
+    if (waiting == 0) fail("stimulus: every CTRL write reached the pixel side before rst_pix_n");
+    trial_name = "CTRL = 1 whose ring frame ends while rst_pix_n is asserted";
+    rise_unexpected = " (a CTRL write during rst_pix_n must be lost with it)";
+    @(posedge clk_pix);
+    #(0.5 + 0.001 * real'(random.below(7000)));
+    rst_pix_n = 0;
+    asserted = pix_edge;
+    ring_write(REG_CTRL, 16'h0001);
+    while (pix_edge < asserted + 40) @(posedge clk_pix);
+    #(0.5 + 0.001 * real'(random.below(7000)));
+    rst_pix_n = 1;
+    pix_cycles(2000);
+    expect_register(REG_CTRL, 16'h0001);
+    rise_unexpected = "";
+    ring_write(REG_CTRL, 16'h0000);
+
+    // both effects of CLEAR are undone by the reset itself
+    trial_name = "CLEAR = 3 written 1 to 2 clk_ring cycles before rst_pix_n";
+    ring_write(REG_CLEAR, 16'h0003);
+    reset_after_write(1.0 + 0.001 * real'(random.below(1000)), 40);
+    pix_cycles(ring_to_pix(30));
+    expect_status(8'h20, 8'h00);
+    read_notready(count);
+    if (count != 0) fail($sformatf("NOTREADY reads %0d after rst_pix_n, expected 0", count));
+
+    // the 100 words before the LOAD carry no plane_last, so a LOAD that was
+    // not taken leaves the load at word 100
+    say("LOAD written 30 clk_ring cycles after the release of rst_pix_n");
+    trial_name = "LOAD written 30 clk_ring cycles after the release of rst_pix_n, with 100 words taken before it";
+    pix_reset(40);
+    pix_cycles(1);
+    queue_load(images[0], 100, 0);
+    last_queue[$] = 0;
+    while (ring_edge - pix_release_ring < COMMAND_RELEASE_RING - 4) @(posedge clk_ring);
+    ring_write(REG_LOAD, 16'h0000);
+    if (word_queue.size() > 0) fail("stimulus: the 100 words were not taken before the LOAD");
+    say($sformatf("LOAD took effect %0d clk_ring cycles after the release", executed_edge - pix_release_ring));
+    pix_cycles(ring_to_pix(24));
+    load_planes(images[1], STORE_WORDS, 10, 1);
+    corrected_frame(0, "frame after the load that the LOAD restarted");
+    trial_name = "";
+  endtask
+
+  // STATUS read back to back until delay cycles after good. A value taken
+  // STATUS_LAG_RING ring cycles or more after the domain went off at off_from
+  // must show domain_on 0 until then, and 1 once the sequencer can have
+  // reached ON.
+  task automatic expect_settle(int good, int delay, int off_from);
+    bit [15:0] value;
+    int reads = 0;
+    while (pix_edge < good + delay) begin
+      ring_read(REG_STATUS, value);
+      if (pix_edge - ring_to_pix(2) < off_from + ring_to_pix(STATUS_LAG_RING)) continue;
+      reads++;
+      if (value[ST_DOMAIN_ON] && pix_edge < good + delay)
+        fail($sformatf("STATUS reads %h, domain_on 1 %0d cycles after pwr_sw_good was good, expected 0 for PWR_DELAY = %0d cycles",
+                       value, pix_edge - good, delay));
+    end
+    wait_until(good + delay + ON_SPREAD + ring_to_pix(STATUS_LAG_RING + 2));
+    ring_read(REG_STATUS, value);
+    if (!value[ST_DOMAIN_ON])
+      fail($sformatf("STATUS reads %h, domain_on 0 %0d cycles after pwr_sw_good was good, expected 1 after PWR_DELAY = %0d cycles",
+                     value, pix_edge - good, delay));
+    say($sformatf("%0d STATUS reads with the clamps closed for PWR_DELAY = %0d", reads, delay));
+    if (reads == 0) fail("no STATUS read was taken with the clamps closed");
+  endtask
+
+  // Each trial frame asks for the domain to go off in line 4, and commits a
+  // new PWR_DELAY and asks for it to come on again after the copy point. The
+  // next trial frame comes once the domain is on again, so that each
+  // power-down ends at another phase of the transfer.
+  task automatic run_down_commit();
+    int delays[3] = '{3000, 2000, 2600};
+    int write_lines[3] = '{36, 38, 40};
+    config_t set = work;
+    int good;
+    int frame;
+    int prior;
+    int risen;
+    int limit;
+
+    if (power_state != PW_OFF) power_down();
+    set.frame_lines = 11'd48;
+    set.pwr_delay = 16'd20;
+    program_set(set);
+    commit();
+    if (loads_completed == 0) load_planes(new_image(0), STORE_WORDS, 10, 1);
+    pix_cycles(ring_to_pix(24));
+    power_up(good);
+    wait_until(corrected_from(good, 20));
+
+    say("PWR_DELAY committed during a power-down, after the copy point of the last frame, then CTRL = 1");
+    prior = corrected_lines();
+    frame = add_frame(48, MIN_GAP, '{5, 30});
+    foreach (delays[t]) begin
+      trial_name = $sformatf("COMMIT of PWR_DELAY = %0d in line %0d of the last frame before a power-down, followed by CTRL = 1",
+                             delays[t], write_lines[t]);
+      wait_line(frame, 4);
+      ring_write(REG_CTRL, 16'h0000);
+      wait_line(frame, write_lines[t]);
+      set.pwr_delay = 16'(delays[t]);
+      program_set(set);
+      commit();
+      risen = rises_seen;
+      ring_write(REG_CTRL, 16'h0001);
+      if (driven_frame != frame || driven_line > 42) fail($sformatf("stimulus: the writes after the copy point ran into line %0d", driven_line));
+      limit = pix_edge + 60000;
+      while (rises_seen == risen || pwr_sw_good !== 1'b1) begin
+        @(posedge clk_pix);
+        if (pix_edge > limit) fail("the domain did not go off and on again");
+      end
+      // pwr_sw_good can rise on this edge, before its own process has
+      // recorded it
+      @(negedge clk_pix);
+      good = last_good_edge;
+      say($sformatf("pwr_sw_en fell at edge %0d and rose at edge %0d", last_fall_edge, last_rise_edge));
+      fork
+        expect_settle(good, delays[t], last_fall_edge);
+        fillers_until(good + delays[t], good + delays[t]);
+      join
+      wait_plans();
+      wait_until(corrected_from(good, delays[t]));
+      frame = add_frame(48, MIN_GAP, '{-1});
+    end
+    wait_plans();
+    expect_lines(prior, 4 * 48, "frames before and after the power-downs");
+
+    say("PWR_DELAY of 1,200 committed while the domain is off, then CTRL = 1");
+    trial_name = "COMMIT of PWR_DELAY = 1200 while the domain is off, followed by CTRL = 1";
+    power_down();
+    set.pwr_delay = 16'd1200;
+    program_set(set);
+    commit();
+    power_up(good);
+    expect_settle(good, 1200, last_fall_edge);
+    trial_name = "";
+  endtask
+
+  // STATUS read back to back over the frames left in the plans, which must
+  // show planes_valid from the start of the given frame on
+  task automatic watch_planes_valid(int frame, string what);
+    bit reading = 1;
+    int checked = planes_valid_checked;
+    planes_valid_what = what;
+    fork
+      while (reading) begin
+        bit [15:0] value;
+        ring_read(REG_STATUS, value);
+      end
+      begin
+        wait_line(frame, 0);
+        planes_valid_from = driven_line_edge + 1;
+        wait_plans();
+        pix_cycles(LATENCY + 4);
+        planes_valid_until = pix_edge;
+        reading = 0;
+      end
+    join
+    planes_valid_from = NEVER;
+    planes_valid_until = NEVER;
+    say($sformatf("%0d STATUS reads checked for planes_valid", planes_valid_checked - checked));
+    if (planes_valid_checked - checked < 100)
+      fail($sformatf("%s: %0d STATUS reads checked for planes_valid, expected 100 or more", what, planes_valid_checked - checked));
+  endtask
+
+  task automatic run_planes_valid();
+    config_t set = work;
+    plane_image images[2];
+    int good;
+    int frame;
+    int first;
+    int prior;
+    int loaded;
+    int count_before;
+    int count_after;
+
+    images[0] = new_image(0);
+    images[1] = new_image(0);
+    if (power_state != PW_OFF) power_down();
+    set.frame_lines = 11'd48;
+    program_set(set);
+    commit();
+    if (loads_completed == 0) load_planes(images[1], STORE_WORDS, 10, 1);
+    pix_cycles(ring_to_pix(24));
+    power_up(good);
+    wait_until(corrected_from(good, int'(set.pwr_delay)));
+
+    say("LOAD after the last line of a corrected frame, then two frames 3,000 cycles after the load");
+    trial_name = "LOAD after the last line of a corrected frame";
+    prior = corrected_lines();
+    void'(add_frame(48, MIN_GAP, '{0, 20}));
+    wait_plans();
+    pix_cycles(LATENCY + 4);
+    ring_write(REG_LOAD, 16'h0000);
+    load_planes(images[0], STORE_WORDS, 20, 1);
+    wait_until(models.env.load_done + 3000 - 800);
+    first = add_frame(48, MIN_GAP, '{3, 25}, 800);
+    void'(add_frame(48, MIN_GAP, '{-1}));
+    watch_planes_valid(first, "first frame after a LOAD between frames");
+    expect_lines(prior, 3 * 48, "frames before and after the LOAD between frames");
+
+    say("LOAD in the middle of line 10 of a corrected frame, then two frames after the load");
+    trial_name = "LOAD in the middle of line 10 of a corrected frame";
+    prior = corrected_lines();
+    frame = add_frame(48, MIN_GAP, '{2});
+    wait_line(frame, 5);
+    read_notready(count_before);
+    wait_line(frame, 10);
+    wait_until(driven_line_edge + 200);
+    loaded = loads_completed;
+    ring_write(REG_LOAD, 16'h0000);
+    if (driven_frame != frame || driven_line != 10) fail($sformatf("stimulus: the LOAD took effect in line %0d", driven_line));
+    load_planes(images[1], STORE_WORDS, 20, 0);
+    wait_plans();
+    if (loads_completed == loaded) fail("stimulus: the load had not ended with the frame");
+    pix_cycles(LATENCY + 4);
+    if (corrected_lines() - prior != 11)
+      fail($sformatf("%0d corrected lines in the frame of the LOAD, expected 11, lines 0 to 10", corrected_lines() - prior));
+    pix_cycles(ring_to_pix(24));
+    read_notready(count_after);
+    if (count_after - count_before != 37)
+      fail($sformatf("NOTREADY went from %0d to %0d over the lines after the LOAD, expected 37 more, lines 11 to 47", count_before, count_after));
+    prior = corrected_lines();
+    first = add_frame(48, MIN_GAP, '{4}, 800);
+    void'(add_frame(48, MIN_GAP, '{-1}));
+    watch_planes_valid(first, "first frame after a load that a LOAD in line 10 started");
+    expect_lines(prior, 2 * 48, "frames after the load that a LOAD in line 10 started");
+    trial_name = "";
+  endtask
+
   task automatic run_workload();
     config_t set = reset_config();
     plane_image image = new_image(1);
@@ -3071,8 +3535,8 @@ module dmc_tb;
   end
 
   function automatic string selected();
-    string names[12] = '{"workload", "bypass", "power", "fault", "config", "reload", "ring", "resets", "markers", "review", "slot_frame",
-                         "frame_start"};
+    string names[17] = '{"workload", "bypass", "power", "fault", "config", "reload", "ring", "resets", "markers", "review", "slot_frame",
+                         "frame_start", "supply_pulse", "supply_abort", "lost_commands", "down_commit", "planes_valid"};
     foreach (names[k])
       if (contains(test, names[k])) return names[k];
     return "";
@@ -3098,6 +3562,7 @@ module dmc_tb;
     @(start_run);
     if (selected() == "power") begin
       run_power();
+      run_supply_abort();
       finish_run();
     end
   end
@@ -3106,6 +3571,7 @@ module dmc_tb;
     @(start_run);
     if (selected() == "fault") begin
       run_fault();
+      run_supply_pulse();
       finish_run();
     end
   end
@@ -3114,6 +3580,7 @@ module dmc_tb;
     @(start_run);
     if (selected() == "config") begin
       run_config();
+      run_down_commit();
       finish_run();
     end
   end
@@ -3122,6 +3589,7 @@ module dmc_tb;
     @(start_run);
     if (selected() == "reload") begin
       run_reload();
+      run_planes_valid();
       finish_run();
     end
   end
@@ -3138,6 +3606,7 @@ module dmc_tb;
     @(start_run);
     if (selected() == "resets") begin
       run_resets();
+      run_lost_commands();
       finish_run();
     end
   end
@@ -3174,6 +3643,48 @@ module dmc_tb;
     @(start_run);
     if (selected() == "frame_start") begin
       run_frame_start(0);
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(start_run);
+    if (selected() == "supply_pulse") begin
+      random_lines(20);
+      wait_plans();
+      run_supply_pulse();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(start_run);
+    if (selected() == "supply_abort") begin
+      run_supply_abort();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(start_run);
+    if (selected() == "lost_commands") begin
+      run_lost_commands();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(start_run);
+    if (selected() == "down_commit") begin
+      run_down_commit();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(start_run);
+    if (selected() == "planes_valid") begin
+      run_planes_valid();
       finish_run();
     end
   end
