@@ -59,6 +59,14 @@ set_output_delay {*}$ring -min 0.0 [get_ports {ring_o_*}]
 set_max_delay 20.0 -ignore_clock_latency -from [get_ports {rst_pix_n rst_ring_n}]
 set_false_path -hold -from [get_ports {rst_pix_n rst_ring_n}]
 
+# load switch
+# pwr_sw_good comes from the external switch with no timing to either clock.
+# Test mode holds the fault reset synchronizer released, so the pin reaches
+# only the plain two-flop synchronizer of the sequencer, and its delay is
+# bounded to one pixel period and not hold-timed, as in the functional mode.
+set_max_delay 8.0 -ignore_clock_latency -from [get_ports pwr_sw_good]
+set_false_path -hold -from [get_ports pwr_sw_good]
+
 # clock-domain crossings
 # The chains stay inside one clock, and the functional crossings between the
 # asynchronous clocks pass synchronizers or held words as in the functional

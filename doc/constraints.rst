@@ -77,8 +77,10 @@ Asynchronous ports
        synchronizers, and are held released during shift. Bounded to 20 ns,
        no hold.
    * - ``pwr_sw_good``
-     - Clears only the fault reset synchronizer. Bounded to 8.0 ns, no hold.
-     - Cut off by ``test_mode``, so no path
+     - Clears the fault reset synchronizer and feeds the sequencer's plain
+       two-flop synchronizer. Bounded to 8.0 ns, no hold.
+     - Feeds the plain synchronizer alone, since ``test_mode`` holds the
+       fault reset synchronizer released. Bounded to 8.0 ns, no hold.
    * - ``pwr_sw_en``
      - Driven by a flip-flop. Bounded to 8.0 ns, no hold.
      - Held high by ``test_mode``, so no path

@@ -87,7 +87,6 @@ reason = "ring mailbox and configuration snapshot, held while the acknowledge is
 scheme = "synchroniser"
 from = ["pwr_sw_good"]
 to = ["u_power_seq.u_pin_sync.meta"]
-gated_by = ["test_mode"]
 reason = "the sequencer also watches the pin itself in SUPPLY through a two-flop synchronizer (sync_2ff), so that a good flag that falls again before the fault reset synchronizer has released ends the power-up"
 
 [[crossing]]

@@ -109,7 +109,7 @@ module power_seq #(
   sync_2ff u_pin_sync (
     .clk(clk),
     .rst_n(rst_n),
-    .d(pwr_sw_good | test_mode),
+    .d(pwr_sw_good),
     .q(pin_good)
   );
 
