@@ -53,6 +53,19 @@ margin at the pixel clock. ``ID`` stays 0xDC15, since the function is
 unchanged (interface document, section Register map). The layouts hold new
 spare cells, and none of release 1.3's spare assignments carries over.
 
+Release 1.5 changes the function at five port rules, and ``ID`` reads the
+revision 2 (0xDC25 with five lanes). A supply that falls again in SUPPLY ends
+the power-up with ``STATUS.power_error`` set, clearing ``domain_req`` ends a
+power-up that still waits for the supply, a ``CTRL``, ``LOAD`` or ``CLEAR``
+in flight at ``rst_pix_n`` is lost with it, a power-up waits for a snapshot
+committed before its ``CTRL`` write, and a line frees its node-row buffers
+at its last column, so that ``STATUS.planes_valid`` is set at the first
+frame start after a reload (interface document, sections Power switch,
+Resets and Requests that meet). Both levels are laid out again from
+synthesis at release 1.4's outline, pins and pin order, with new spare
+cells. The hand-off views must be taken anew, and none of release 1.4's
+spare assignments carries over.
+
 Outline
 -------
 
@@ -516,9 +529,9 @@ synchronizer inside the block, and each acts on its own clock domain alone.
        cycle.
 
 ``clk_ring`` must run, and ``rst_ring_n`` must stay released, whenever the
-switched domain is on. The configuration copy that every frame makes at its
-copy point waits for a transfer with the ring node, and without it node row 0
-of the next frame is not decoded.
+switched domain is on. When the last transfer found a ``COMMIT`` waiting, the
+copy point of the running frame waits for a transfer with the ring node, and
+without one the frames that start after that copy point pass uncorrected.
 
 Power switch
 ------------
@@ -540,12 +553,14 @@ timing relation to a clock. Power-up and power-down are started by
      - low
      - closed
      - asserted
-     - ``CTRL`` write sets ``domain_req``
+     - ``CTRL`` write sets ``domain_req``, and no committed snapshot waits in
+       the ring
    * - Supply
      - high
      - closed
      - asserted
-     - ``pwr_sw_good`` high, after a two-flop synchronizer
+     - ``pwr_sw_good`` seen high. To Down at once if ``domain_req`` is
+       cleared or the pin falls again
    * - Settle
      - high
      - closed
@@ -572,12 +587,16 @@ timing relation to a clock. Power-up and power-down are started by
      - asserted
      - next cycle, to Off
 
-The clamps open no earlier than ``PWR_DELAY`` cycles after ``pwr_sw_good``
-has passed its synchronizer (two to three cycles after the pin), and later
-while a configuration transfer is in flight. They close one cycle before
-``pwr_sw_en`` falls. With the clamps closed every output of ``dmc_sw`` is
-held at 0 and the pixels pass uncorrected with the same 12-cycle latency. The
-chip must meet the following:
+``pwr_sw_good`` reaches the sequencer on two paths. The fault reset
+synchronizer (two stages, asserted at once by a fall of the pin) feeds a
+two-flop synchronizer (two more stages), so the sequencer sees a good supply
+four ``clk_pix`` edges after the pin rises. In Supply a plain two-flop
+synchronizer of the pin (two stages) also shows a pin that rose and fell
+again before the first path released. The clamps open after ``PWR_DELAY``
+more cycles, at the edge that the interface document gives (section Power
+switch). They close one cycle before ``pwr_sw_en`` falls. With the clamps
+closed every output of ``dmc_sw`` is held at 0 and the pixels pass uncorrected
+with the same 12-cycle latency. The chip must meet the following:
 
 - ``pwr_sw_good`` follows the supply itself. It rises only once VDD_SW is
   within range and falls as soon as it leaves it.
@@ -593,7 +612,9 @@ with an asynchronous set, so the next output cycle already comes from the
 bypass. The block then passes through Down to Off, drops ``pwr_sw_en`` and
 sets ``STATUS.power_error``, and it powers up again only after a new ``CTRL``
 write with ``domain_req`` set. A glitch on ``pwr_sw_good`` therefore costs the
-correction until software restarts it. A removal of VDD_SW while
+correction until software restarts it. A pin seen high and then low again in
+Supply ends the power-up in the same way, while a high pulse that spans no
+rising edge of ``clk_pix`` may go unseen. A removal of VDD_SW while
 ``pwr_sw_en`` is high is seen only as such a fault.
 
 UPF
@@ -716,9 +737,9 @@ Metal-only change
 -----------------
 
 Release 1.3 was made with a stage of its own, which stays in its commit
-(643a8c1) and is not part of release 1.4's flow, since its change lists name
-release 1.2's nets. A later metal-only change on release 1.4's layouts takes
-the stage from that commit. The change is written at each level as a short
+(643a8c1) and has not been part of the flow since release 1.4, since its
+change lists name release 1.2's nets. A later metal-only change on release
+1.5's layouts takes the stage from that commit. The change is written at each level as a short
 list of gates and moved pins on the nets of the released netlist
 (``eco/dmc_sw.change``, ``eco/dmc_top.change``), after the changed RTL has
 been reviewed and resynthesized. ``make eco-layout`` then runs
@@ -777,9 +798,11 @@ Pixel stream rules
 ------------------
 
 The source must keep the pixel stream rules of the interface document
-(section Pixel stream). A line that is to be corrected needs 2,880 / ``LANES``
-= 576 valid cycles, a gap of at least 24 invalid cycles before its
-``pix_i_line``, and a line count below ``FRAME_LINES``. The frame timing rule
+(section Pixel stream). A line that is to be corrected needs a gap of at
+least 24 invalid cycles before its ``pix_i_line`` and a line count below
+``FRAME_LINES``. Lines shorter than 2,880 / ``LANES`` = 576 valid cycles are
+corrected as long as line 0 and the last band with the blanking after it
+each last at least 194 cycles, as that section gives. The frame timing rule
 of that section's table (at least ``FRAME_LINES`` lines in the frame after a
 ``COMMIT``) is not enforced by the block and holds while the switched domain
 is on. Release 1.0 has a second rule, at least 6 idle cycles between the last

@@ -227,10 +227,11 @@ configuration and state: ``pix_o_valid``, ``pix_o_line``, ``pix_o_frame`` and
 cycles before. While ``pix_o_valid`` is low, ``pix_o_data`` is zero. While
 ``pix_o_valid`` is high, ``pix_o_data`` is either the input data unchanged (the
 bypass) or the corrected pixels. The source changes only on the output cycle
-that carries ``pix_o_frame``, except after a supply fault (section Power
-switch). The corrected path selects itself at a frame start once the switched
-domain is on and its node rows are ready, and the bypass is selected at a frame
-start after the ring asks for the domain to go off.
+that carries ``pix_o_frame``, except after a supply fault, and at a power-down
+that finds no frame running (section Power switch). The corrected path selects
+itself at a frame start once the switched domain is on and its node rows are
+ready, and the bypass is selected at a frame start after the ring asks for the
+domain to go off.
 
 A line that comes through the corrected path is corrected only if it is ready:
 
@@ -244,6 +245,18 @@ A line that comes through the corrected path is corrected only if it is ready:
 Any other line leaves unchanged (gain 1, offset 0, no slot correction), and
 ``NOTREADY`` counts it. The sustained rate is one pixel per lane in every cycle
 of a line, with lines of 2,880 / ``LANES`` cycles and 24-cycle gaps.
+
+Shorter lines are corrected as well, as long as the decoder keeps its two node
+rows ahead. It takes 189 cycles for a node row, and a frame start leaves only
+row 0 decoded. Every line's node rows are therefore decoded in time when two
+spans of the frame last at least 194 cycles each:
+
+- line 0, from its ``pix_i_line`` to that of line 1, and
+- the lines from line 16 x (L - 1) on, with the blanking after them, up to
+  the next frame start (L as in section Configuration set).
+
+Between these, any line with at least one valid cycle and its 24-cycle gap is
+covered, because a band of 16 lines then lasts at least 400 cycles.
 
 Every pixel of a line is corrected with the configuration set that was in
 force when the line started (section Configuration set), whatever the gap
@@ -372,7 +385,8 @@ after it arrived, so the ring is never stalled. A read whose node number is
 the address in byte 1. A write whose node number is ``RING_NODE`` leaves
 unchanged and takes effect in the cycle after the frame's idle cycle. A frame
 with more or fewer than four bytes is forwarded, and it is never executed as a
-write. Reads have no side effects.
+write. In a read to ``RING_NODE``, bytes 2 and 3 are replaced whatever the
+frame's length. Reads have no side effects.
 
 The release of ``rst_ring_n`` takes effect at the third ``clk_ring`` edge
 after it, through the reset synchronizer. From then on the node forwards
@@ -384,8 +398,8 @@ asserted ``ring_o_valid`` is low.
 Register map
 ~~~~~~~~~~~~
 
-Registers are 16 bits. Unused bits read 0. Addresses not listed read 0 and
-ignore writes.
+Registers are 16 bits. Unused bits read 0. Write-only registers read 0.
+Addresses not listed read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -398,7 +412,7 @@ ignore writes.
    * - 0x00
      - ``ID``
      - read
-     - 0xDC10 + ``LANES``
+     - 0xDC20 + ``LANES``
      - Block code, revision and lane count (see below)
    * - 0x01
      - ``CTRL``
@@ -495,6 +509,9 @@ ignore writes.
    * - 1.4 (base-layer revision of 1.3's function)
      - 1
      - 0xDC15
+   * - 1.5 (function of this release)
+     - 2
+     - 0xDC25
 
 ``STATUS`` bits:
 
@@ -506,7 +523,7 @@ ignore writes.
      - Meaning
    * - 0
      - ``domain_on``
-     - The sequencer is in its on state (clamps released, domain out of reset)
+     - The sequencer is in ON or DRAIN (clamps released, domain out of reset)
    * - 1
      - ``corrected``
      - The output selects the corrected path
@@ -518,10 +535,14 @@ ignore writes.
      - The decoder is in step with the frames and holds rows of the current load
    * - 4
      - ``commit_pending``
-     - A committed set has not yet been copied to the pixel clock domain
+     - A committed set has not yet been copied to the pixel clock domain.
+       After ``rst_pix_n``, while the pixel side takes the last snapshot
+       again, the bit is set for as long as the transfer that carries that
+       copy runs, and not during the reset.
    * - 5
      - ``power_error``
-     - ``pwr_sw_good`` fell while the domain was on (sticky)
+     - ``pwr_sw_good`` fell during a power-up or while the domain was on
+       (sticky, section Power switch)
    * - 6
      - ``supply_good``
      - ``pwr_sw_good`` as synchronized
@@ -537,8 +558,10 @@ Configuration set
 
 ``FRAME_LINES``, ``PLANE_RANGE``, ``PWR_DELAY``, ``ZONE_GAIN`` and ``DECAY``
 form the configuration set. A write changes only the ring's working copy,
-which reads back at once. A write to ``COMMIT`` takes a snapshot of the whole
-working set, and only snapshots reach the pixel clock domain, always whole:
+which reads back at once. ``FRAME_LINES`` and ``PLANE_RANGE`` read back as
+written, not as taken (48 to 1,080, a range of 3 as 2). A write to ``COMMIT``
+takes a snapshot of the whole working set, and only snapshots reach the pixel
+clock domain, always whole:
 
 - While the domain is off (sequencer states OFF and DOWN), a snapshot is in
   force at most 16 ``clk_ring`` cycles after the idle cycle that ends the
@@ -566,32 +589,98 @@ frame's idle cycle. Only a completed write changes the domain request. A
 ``COMMIT`` written before a ``CTRL`` write is in force before the power-up
 that the ``CTRL`` write starts.
 
+The transfer between the clock domains runs continuously. A step that has to
+wait for the next transfer (a transfer wait) waits at most 9 ``clk_ring``
+cycles plus 10 ``clk_pix`` cycles.
+
 Power switch
 ------------
 
-``pwr_sw_en`` goes high when a ``CTRL`` write sets ``domain_req`` while the
-domain is off. The block then waits for ``pwr_sw_good`` (through a
-synchronizer) and for ``PWR_DELAY`` cycles, releases the clamps with the
-domain still in reset, releases the domain's reset and starts its clock. The
-decoder fills node rows 0 and 1, and the corrected path is selected at the
-first frame start after that.
+``pwr_sw_en`` goes high when the transfer that carries a ``CTRL`` write setting
+``domain_req`` reaches the pixel clock domain while the domain is off. The
+sequencer leaves OFF only when the last transfer found no committed snapshot
+waiting in the ring. A power-down can pass DOWN and OFF within one transfer,
+and if that transfer found a snapshot waiting, the power-up waits in OFF for
+the next transfer, which takes it. ``pwr_sw_en`` then rises up to one transfer
+wait (section Configuration set) after the sequencer has entered OFF.
 
-When ``domain_req`` is cleared, the bypass is selected at the next frame start,
-or at once if no frame is running through the corrected path. A frame counts
-as ended once ``FRAME_LINES`` lines have started and the last of them has had
-2,880 / ``LANES`` valid cycles, or once 4,096 cycles have passed without a
-valid input pixel. Then the
-clamps close, the domain's reset and its clock stop are asserted and
-``pwr_sw_en`` goes low. A request that changes during a power-up or
-power-down is acted on once that sequence has ended.
+The sequencer sees ``pwr_sw_good`` through the fault reset synchronizer (two
+stages) and a two-flop synchronizer behind it, so a rise is seen at the fourth
+``clk_pix`` edge after it. ``PWR_DELAY`` cycles later the domain's clock
+gives one edge with its reset still asserted, and at the next edge the clamps
+open and the reset is released:
 
-If ``pwr_sw_good`` falls while the domain is on, the clamps close and the
-bypass is selected at once, without a synchronizer, so the next output cycle
-already comes from the bypass. A fall within the setup window of a
-``clk_pix`` edge can leave the data of that one output cycle mixed between
-the two sources. The block then asserts the domain's reset,
-stops its clock, drops ``pwr_sw_en`` and sets ``STATUS.power_error``. It powers
-up again only after a new ``CTRL`` write with ``domain_req`` set.
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Clamps open and domain reset released
+   * - ``pwr_sw_good`` rises while the sequencer is in SUPPLY
+     - At ``clk_pix`` edge D + 6 after the rise, counting the first edge after
+       it as edge 1
+   * - ``pwr_sw_good`` is still high when the sequencer enters SUPPLY (a
+       power-up requested during a power-down)
+     - At edge D + 2 after the edge that raises ``pwr_sw_en``
+
+D is ``PWR_DELAY``, or 1 where ``PWR_DELAY`` is 0. A rise within the setup
+window of an edge can add one edge. The release also waits for a transfer
+that began in DOWN or OFF to end, which can hold it until edge 23 after the
+one that raises ``pwr_sw_en``, so this matters only where ``PWR_DELAY`` is
+below 21. The input cycle that the ports take at the edge of the release is
+the first that ``dmc_sw`` counts, so the first line that it sees is the first
+whose ``pix_i_line`` is taken at that edge or later.
+
+The decoder then decodes node rows 0 and 1. With the planes loaded they are
+ready 381 cycles after the clamps open, and 383 cycles after the edge that
+takes the last word of a load that ends while the domain is on. A ``COMMIT``
+waiting in the ring adds up to one transfer wait for the configuration copy
+that comes first, and every frame start while row 0 is decoded restarts that
+row, adding up to 189 cycles. The first frame start taken after that point
+selects the corrected path, and its lines are corrected from line 0.
+
+When ``domain_req`` is cleared with the domain on, the bypass is selected at
+the next frame start, or at once if no frame is running through the corrected
+path. A frame counts as ended once ``FRAME_LINES`` lines have started and the
+latest line has had 2,880 / ``LANES`` valid cycles, or once 4,096 cycles have
+passed without a valid input pixel. Then the clamps close, the domain's reset
+and its clock stop are asserted, and ``pwr_sw_en`` goes low one cycle later.
+After the event that ends the corrected path, ``pwr_sw_en`` is low at these
+``clk_pix`` edges at the latest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - ``pwr_sw_en`` low
+   * - The transfer that carries the ``CTRL`` write, with no frame running
+     - 15 edges after the transfer reaches the pixel clock domain
+   * - A frame start
+     - 12 edges after the edge that takes ``pix_i_frame``
+   * - The end of the frame
+     - 14 edges after the edge that takes the last valid cycle of the
+       frame's latest line
+   * - 4,096 cycles without a valid input pixel
+     - 4,110 edges after the edge that takes the last valid cycle
+
+Clearing ``domain_req`` while the sequencer waits in SUPPLY for
+``pwr_sw_good`` ends the power-up at once. The sequencer passes DOWN to OFF,
+``pwr_sw_en`` goes low and ``STATUS.power_error`` stays clear. From SETTLE on,
+and during a power-down, a changed request is acted on once the running
+sequence has ended.
+
+If ``pwr_sw_good`` falls in SETTLE, RELEASE, ON or DRAIN, the clamps close and
+the bypass is selected at once, without a synchronizer, so the next output
+cycle already comes from the bypass. A fall within the setup window of a
+``clk_pix`` edge can leave the data of that one output cycle mixed between the
+two sources. The block then asserts the domain's reset, stops its clock, drops
+``pwr_sw_en`` and sets ``STATUS.power_error``. In SUPPLY the sequencer also
+watches the pin through a plain two-flop synchronizer, and a pin seen high and
+then low again there ends the power-up in the same way, through DOWN to OFF
+with ``STATUS.power_error`` set. A high pulse that spans no rising edge of
+``clk_pix`` may go unseen. In each of these states ``pwr_sw_en`` is low at the
+fourth ``clk_pix`` edge after the fall, or at the fifth if the fall meets the
+setup window of an edge. The block powers up again only after a new ``CTRL``
+write with ``domain_req`` set.
 
 Resets
 ------
@@ -612,12 +701,22 @@ Each reset acts on its own clock domain alone.
      - The domain is off, the planes count as not loaded, and the loader
        takes words from word 0. The configuration is reloaded from the ring's
        last snapshot. Pixels pass through the bypass from the third cycle.
+       A ``CTRL``, ``LOAD`` or ``CLEAR`` write that the pixel clock domain
+       has not taken when the reset is asserted is lost. So is one whose
+       frame's idle cycle comes up to the second ``clk_ring`` edge after the
+       release, and one at the third edge can be, depending on the phase of
+       the release. From the fourth edge on a write is carried. The ring's
+       registers keep the values written, so ``CTRL`` reads back as written
+       while the domain stays off.
    * - ``rst_ring_n``
      - 4 ``clk_ring`` cycles
      - ``ring_o_valid`` low, ring registers at reset values
      - The node waits for an idle cycle. The pixel clock domain keeps its
        configuration, its domain request and its state, and no configuration
-       is copied until a new ``COMMIT``.
+       is copied until a new ``COMMIT``. If the last transfer found a
+       ``COMMIT`` waiting, the next copy point waits for the ring, so while
+       ``rst_ring_n`` is held or ``clk_ring`` is stopped, the frames that
+       start after that copy point pass uncorrected.
 
 Both resets are asserted asynchronously and released through a synchronizer.
 Neither port takes a transfer while the logic behind it is in reset.
@@ -650,11 +749,26 @@ Requests that meet
        being copied. It never takes part of one.
    * - ``rst_pix_n`` during a plane load
      - The load is lost. After release the loader starts again from word 0.
+   * - ``rst_pix_n`` with a ``CTRL``, ``LOAD`` or ``CLEAR`` write in flight
+     - The command is lost unless the pixel clock domain took it before the
+       reset (section Resets gives the window after the release). A lost
+       ``CTRL`` leaves the domain off with ``CTRL`` reading as written, so
+       software writes it again. A lost ``LOAD`` or ``CLEAR`` has no effect
+       beyond that of the reset itself, which restarts the load from word 0
+       and clears ``NOTREADY`` and ``STATUS.power_error``.
+   * - ``rst_pix_n`` with a ``COMMIT`` in flight
+     - The snapshot is kept in the ring, and the pixel side takes it as the
+       last snapshot after the release.
    * - ``LOAD`` while the corrected path runs
      - From the next line on, lines pass uncorrected (and are counted) until
        the new load ends with ``plane_last`` and node row 0 of a frame has been
-       decoded from it. Corrected lines start again at that frame start. No
-       line uses rows of both loads.
+       decoded from it. Corrected lines start again at that frame start, and
+       ``STATUS.planes_valid`` is set at the first frame start after rows 0
+       and 1 are ready (section Power switch). No line uses rows of both
+       loads. A line still running when the load ends (one paused across the
+       load) keeps the old load's rows to its last column, or to the next
+       line start if it does not go on, and rows 0 and 1 of the new load are
+       decoded only after that.
    * - ``pix_i_line`` before the previous line's last pixel
      - The new line starts. It is corrected only if the 24-cycle gap rule
        holds.
@@ -666,8 +780,15 @@ Requests that meet
        line 0, so no frame mixes two configuration sets.
    * - More than ``FRAME_LINES`` lines in a frame
      - Lines at and after ``FRAME_LINES`` pass uncorrected and are counted.
+       Once a power-down has selected the bypass, they pass it uncounted.
+   * - ``domain_req`` cleared while the sequencer waits for ``pwr_sw_good``
+       (SUPPLY)
+     - The power-up ends at once with the domain off, ``pwr_sw_en`` low and
+       ``STATUS.power_error`` clear.
    * - ``domain_req`` set during a power-down, or cleared during a power-up
+       from SETTLE on
      - The running sequence ends first, then the new request is followed.
-   * - ``pwr_sw_good`` falling during a power-up
+   * - ``pwr_sw_good`` falling during a power-up, in SUPPLY after it was seen
+       high or later
      - The power-up ends at once with the domain off and
        ``STATUS.power_error`` set.

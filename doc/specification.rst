@@ -9,8 +9,7 @@ lost during the slot. The block runs at 125 MHz in IHP SG13G2 and has two power
 domains: the always-on top and the switched partition ``dmc_sw``. The ports,
 the register ring and the order of events that meet are given in the interface
 document. This document gives the arithmetic, the memory formats, the pipeline
-and the structure that the layout follows. It describes release 1.4, whose
-function is that of release 1.3.
+and the structure that the layout follows. It describes release 1.5.
 
 Pixel arithmetic
 ----------------
@@ -61,12 +60,14 @@ Z[z] and the decay value K[r] (8-bit unsigned register values):
     out_c = clamp(a_c + d, 0, 1023)
 
 and otherwise out_c = a_c. The same d is added to all three colors. The
-gray level g of every line that passes ``dmc_sw`` is stored as the
-line's pre-slot gray level, before the slot correction. Storing g in
-place of the gray level of the output saves a second gray sum at the end of
-the pipeline, and the two differ only in the 16 rows after a slot, which are
-never the last row before the next slot unless slots come less than 16 rows
-apart.
+gray level g that ``dmc_sw`` forms for every line that passes it is stored as
+the line's pre-slot gray level, before the slot correction, whichever source
+the output selects. A line that ``dmc_sw`` corrects while the output takes the
+bypass (a frame that started just before the rows were ready) stores the g of
+its corrected a_c. Storing g in place of the gray level of the output saves a
+second gray sum at the end of the pipeline, and the two differ only in the 16
+rows after a slot, which are never the last row before the next slot unless
+slots come less than 16 rows apart.
 
 A line that is not ready (interface document, section Pixel stream) leaves
 with out_c = p_c. Its gray level is still stored.
@@ -206,8 +207,14 @@ decoder asks for the configuration copy as at the copy point, so that a set
 committed before a ``LOAD`` applies to the first frame of the new load. A
 ``LOAD`` command or a reset of the pixel domain makes every decoded row
 invalid. Once the new load has ended the decoder decodes rows 0 and 1 of the
-next frame and reports them ready, and ``STATUS.planes_valid`` is set at the
-next frame start. While the store is not loaded the decoder reads nothing.
+next frame and reports them ready, within the time given in the interface
+document (section Power switch), and ``STATUS.planes_valid`` is set at the
+first frame start after that. A line holds its two buffers until its last
+column (2,880 / ``LANES`` valid cycles) has passed stage 1, or until the next
+line start if it is cut short, so a load that ends in the gap between lines
+finds all three buffers free. A line still running when the load ends keeps
+its buffers, with the old load's rows, to its last column, and the decoder
+waits for them. While the store is not loaded the decoder reads nothing.
 
 The loader and the decoder can meet on a plane-store macro only in the few
 cycles after a ``LOAD`` command, while reads that were already issued
@@ -296,7 +303,11 @@ Crossings between the clocks:
    * - ``pwr_sw_good``
      - outside
      - ``power_seq``
-     - Two-flop synchronizer, and a reset-type path for the fault clamp
+     - ``reset_sync`` ``u_fault_sync`` (two stages, asserted at once by a
+       fall, which also clears the clamp and source flops), then ``sync_2ff``
+       ``u_good_sync`` (two more stages), so that a good supply is seen four
+       ``clk_pix`` edges after the pin rises. SUPPLY also watches the pin
+       through ``sync_2ff`` ``u_pin_sync`` (two stages).
 
 The transfer runs continuously, one round trip in about six ``clk_ring``
 cycles. The pixel side raises its request together with its status and two
@@ -309,16 +320,23 @@ written, flags for ``LOAD`` and ``CLEAR`` commands, the snapshot with a flag if
 one is delivered, a flag that a committed snapshot is waiting and a flag that
 the ring has held no snapshot since its reset. Command flags move into the
 mailbox when it is loaded, so a command taken by the pixel side runs exactly
-once and any other is lost with a reset. A ``COMMIT`` is snapshotted only
-while the ring sees no request, which delays it by at most three ``clk_ring``
-cycles, and the next write to the working set needs at least five.
+once, and one still held by the ring node is lost with a ring reset. The
+pixel side drops the commands of the first transfer after its own reset,
+since they were written before or during that reset. With ``rst_pix_n`` a
+command is therefore lost unless the pixel side took it before the reset, or
+the ring node executed it after loading the mailbox of that first transfer.
+A ``COMMIT`` is snapshotted only while the ring sees no request, which delays
+it by at most three ``clk_ring`` cycles, and the next write to the working set
+needs at least five.
 
 The mailbox registers have no reset. They are filled once after a ring reset,
 without any flag, so they are never unknown and never deliver reset values.
 After ``rst_pix_n`` the pixel side asks for the last snapshot until one
 arrives or the ring reports that it holds none. A copy point is answered at
-once when the last transfer found nothing committed, so a ring held in reset
-never stalls the decoder.
+once when the last transfer found nothing committed. When the last transfer
+found a ``COMMIT`` waiting, the copy point waits for the ring, so while
+``rst_ring_n`` is held or ``clk_ring`` is stopped, the frames that start
+after the next copy point pass uncorrected.
 
 Power domains and sequencing
 ----------------------------
@@ -345,19 +363,21 @@ describes both domains, the isolation strategy and the power states.
      - 1
      - 0
      - closed
-     - ``domain_req`` set
+     - ``domain_req`` set, and the last transfer found no committed snapshot
+       waiting (``snapshot_waiting`` low)
    * - SUPPLY
      - 1
      - 1
      - 0
      - closed
-     - synchronized ``pwr_sw_good`` high
+     - ``supply_good`` high, to SETTLE. ``domain_req`` cleared, or the pin
+       seen high and then low again, to DOWN at once
    * - SETTLE
      - 1
      - 1
      - 0
      - closed
-     - ``PWR_DELAY`` cycles
+     - ``PWR_DELAY`` cycles, and no transfer with the take flag running
    * - RELEASE
      - 1
      - 1
@@ -391,7 +411,10 @@ The fall of ``pwr_sw_good`` in SETTLE, RELEASE, ON or DRAIN sets ``iso_en``
 and the bypass select at once, through a flip-flop pair with an asynchronous
 set and a synchronized release, because a synchronizer would let three or four
 cycles of a collapsing supply reach the outputs and the plane-store requests.
-The sequencer then passes through DOWN to OFF and records the error.
+The sequencer then passes through DOWN to OFF and records the error. A pulse
+that ends before ``u_fault_sync`` has released never reaches ``supply_good``,
+so SUPPLY also watches ``u_pin_sync`` and takes a pin seen high and then low
+again as a failed supply, with the same error.
 
 Test
 ----
