@@ -44,15 +44,15 @@ dmc_top,bench_peak_to_ns,469420
 dmc_top,cell_area_um2,425789
 dmc_top,core_area_um2,6.56741e+06
 dmc_top,die_area_um2,6.798e+06
-dmc_top,excepted_endpoints,8562
-dmc_top,exceptions,33
+dmc_top,excepted_endpoints,8566
+dmc_top,exceptions,35
 dmc_top,hold_slack_ns,0.139312
 dmc_top,max_delays_ns,28
 dmc_top,period_ns,8
 dmc_top,power_mw,158.647
 dmc_top,setup_slack_ns,0.128172
 dmc_top,synth_cells,10144
-dmc_top,timed_endpoints,39753
+dmc_top,timed_endpoints,39755
 dmc_top,wire_length_um,3.37353e+06
 dmc_top_eco,bench_idle_from_ns,989916
 dmc_top_eco,bench_idle_to_ns,1.00592e+06
