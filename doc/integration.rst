@@ -820,10 +820,10 @@ snapshot is in force at once.
 Open items and limits
 ---------------------
 
-The release runs of releases 1.0 to 1.4 (``runs/release_run.rst``,
+The release runs of releases 1.0 to 1.5 (``runs/release_run.rst``,
 ``runs/release_run_1_1.rst``, ``runs/release_run_1_2.rst``,
-``runs/release_run_1_3.rst``, ``runs/release_run_1_4.rst``) signed off both
-levels with the release bars.
+``runs/release_run_1_3.rst``, ``runs/release_run_1_4.rst``,
+``runs/release_run_1_5.rst``) signed off both levels with the release bars.
 The limits that remain:
 
 - The handed-over constraints count the port budgets from one register per
@@ -840,7 +840,9 @@ The limits that remain:
   corners. On release 1.4's views (run 41) it lies within 0.3 ps at the slow
   corner and 19.1 and 28.5 ps later for ``clk_pix`` at the typical and fast
   corners, where the register picked at the slow corner arrives that much
-  later than the mean.
+  later than the mean. On release 1.5's views (run 42) it lies within
+  0.4 ps at the slow corner, 10.9 and 14.5 ps later for ``clk_pix`` and 12.8
+  and 18.8 ps earlier for ``clk_ring`` at the typical and fast corners.
 - The IR drop figures assume the supplies at the taps above. Other feed
   points on the straps have not been analysed.
 - A fall of ``pwr_sw_good`` within the setup window of a ``clk_pix`` edge can

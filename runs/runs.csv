@@ -242,3 +242,25 @@ run_41,dmc_top,eco_fix_2,make signoff (release run of 1.4 5f2148d),0.278,0.000,0
 run_41,dmc_top,eco_2,make signoff (release run of 1.4 5f2148d),0.278,0.000,0.108,,,,0:22.59,369
 run_41,dmc_top,eco_fix_3,make signoff (release run of 1.4 5f2148d),0.277,0.000,0.109,,0,,0:53.73,1231
 run_41,dmc_top,eco_3,make signoff (release run of 1.4 5f2148d),0.277,0.000,0.109,,,,0:23.19,369
+run_42,dmc_sw,floorplan,make (release run of 1.5 on the layouts of a55156f and 9982017),,,,,,2008390,0:01.64,172
+run_42,dmc_sw,pdn_sw,make (release run of 1.5 on the layouts of a55156f and 9982017),,,,,,,0:00.92,142
+run_42,dmc_sw,place,make (release run of 1.5 on the layouts of a55156f and 9982017),0.010,0.000,-0.559,0.0986,,2113665,1:27.14,1215
+run_42,dmc_sw,cts,make (release run of 1.5 on the layouts of a55156f and 9982017),0.152,0.000,0.100,,,,1:02.36,1656
+run_42,dmc_sw,route,make (release run of 1.5 on the layouts of a55156f and 9982017),0.214,0.000,0.080,,0,,1:44.78,1731
+run_42,dmc_sw,eco,make (release run of 1.5 on the layouts of a55156f and 9982017),-0.232,-2.439,0.063,,,,1:20.78,761
+run_42,dmc_sw,eco_fix_1,make (release run of 1.5 on the layouts of a55156f and 9982017),0.114,0.000,0.104,,0,,1:48.32,1677
+run_42,dmc_sw,eco_1,make (release run of 1.5 on the layouts of a55156f and 9982017),0.114,0.000,0.104,,,,1:18.59,765
+run_42,dmc_sw,eco_fix_2,make (release run of 1.5 on the layouts of a55156f and 9982017),0.120,0.000,0.105,,0,,1:32.81,1611
+run_42,dmc_sw,eco_2,make (release run of 1.5 on the layouts of a55156f and 9982017),0.120,0.000,0.105,,,,1:55.35,765
+run_42,dmc_sw,views_lef_slow,make (release run of 1.5 on the layouts of a55156f and 9982017),,,,,,,0:01.50,443
+run_42,dmc_sw,views_lib_slow,make (release run of 1.5 on the layouts of a55156f and 9982017),,,,,,,1:29.57,623
+run_42,dmc_sw,views_lib_fast,make (release run of 1.5 on the layouts of a55156f and 9982017),,,,,,,1:45.81,619
+run_42,dmc_sw,views_lib_typ,make (release run of 1.5 on the layouts of a55156f and 9982017),,,,,,,1:33.16,616
+run_42,dmc_top,floorplan,make (release run of 1.5 on the layouts of a55156f and 9982017),,,,,,5076563,0:01.09,77
+run_42,dmc_top,pdn_top,make (release run of 1.5 on the layouts of a55156f and 9982017),,,,,,,0:00.90,108
+run_42,dmc_top,place,make (release run of 1.5 on the layouts of a55156f and 9982017),0.655,0.000,-0.549,0.0998,,5135023,0:35.94,485
+run_42,dmc_top,cts,make (release run of 1.5 on the layouts of a55156f and 9982017),0.408,0.000,0.102,,,,0:17.16,508
+run_42,dmc_top,route,make (release run of 1.5 on the layouts of a55156f and 9982017),-0.000,-0.000,0.100,,0,,2:48.65,1276
+run_42,dmc_top,eco,make (release run of 1.5 on the layouts of a55156f and 9982017),-0.623,-0.789,0.083,,,,0:34.34,368
+run_42,dmc_top,eco_fix_1,make (release run of 1.5 on the layouts of a55156f and 9982017),0.127,0.000,0.122,,0,,1:33.32,1136
+run_42,dmc_top,eco_1,make (release run of 1.5 on the layouts of a55156f and 9982017),0.127,0.000,0.122,,,,0:31.81,362
