@@ -88,25 +88,73 @@ proc spare_neighbour {flops clock root x y} {
 }
 
 
+# A cluster's cells stand in rows upward and to the right of its centre
+# (below), in a footprint as wide as a row's fill and as tall as its rows,
+# with the flip-flops of every clock. A centre leaves that footprint clear of
+# every keep-out and of the core's edge; where it did not, the legalizer
+# spread a cluster along the one row left below an SRAM's halo.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set footprint_width 0
+set footprint_rows 1
+set offset 0
+set inputs 0
+foreach {master_name count} $::env(SPARE_MIX) {
+  set master [[ord::get_db] findMaster $master_name]
+  set copies [expr {$master_name eq $spare_flop ? $count * [llength $::env(SPARE_CLOCKS)] : $count}]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT"
+        && [$mterm getName] ni {CLK RESET_B SCE SCD}} {
+      incr inputs $copies
+    }
+  }
+  for {set index 0} {$index < $copies} {incr index} {
+    set offset [expr {$offset + [$master getWidth]}]
+    set footprint_width [expr {max($footprint_width, $offset)}]
+    if {$offset > 24 * $dbu} {
+      set offset 0
+      incr footprint_rows
+    }
+  }
+}
+set tie_width [[[ord::get_db] findMaster [lindex $::env(SPARE_TIE) 0]] getWidth]
+set offset [expr {$offset + ($inputs + $::env(SPARE_TIE_FANOUT) - 1) / $::env(SPARE_TIE_FANOUT) * $tie_width}]
+set footprint_width [expr {max($footprint_width, $offset) / double($dbu)}]
+set footprint_height [expr {$footprint_rows * $row_height / double($dbu)}]
+# an SRAM's capture registers take the rows beside its halo on the side of
+# its read pins (place.tcl), which a cluster would share with them
+set capture_band [expr {3 * $row_height / double($dbu)}]
+puts [format "spares: a cluster takes %.1f by %.1f um, kept %.1f um clear of an SRAM's halo" \
+  $footprint_width $footprint_height $capture_band]
+
 # logic cells and keep-outs for the planner: macros with their halo, and at
-# the top the partition with its halo and a channel beyond it
+# the top the partition with its halo and a channel beyond it, each widened
+# by the footprint; the core's edge with it
 set plan_input $::env(BUILD_DIR)/spares_input.txt
 set file [open $plan_input w]
 set logic 0
 set halo [lindex $::env(MACRO_PLACE_HALO) 0]
+set core [$block getCoreArea]
+set core_box [list [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
+  [expr {[$core xMax] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
+lassign $core_box core_left core_bottom core_right core_top
+puts $file [format "keepout %.2f %.2f %.2f %.2f" [expr {$core_right - $footprint_width}] [expr {$core_bottom - 1}] \
+  [expr {$core_right + 1}] [expr {$core_top + 1}]]
+puts $file [format "keepout %.2f %.2f %.2f %.2f" [expr {$core_left - 1}] [expr {$core_top - $footprint_height}] \
+  [expr {$core_right + 1}] [expr {$core_top + 1}]]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set box [$inst getBBox]
   if {[$master isBlock]} {
-    if {[info exists ::env(PARTITION_INSTANCE)] && [$inst getName] eq $::env(PARTITION_INSTANCE)} {
+    set partition [expr {[info exists ::env(PARTITION_INSTANCE)] && [$inst getName] eq $::env(PARTITION_INSTANCE)}]
+    if {$partition} {
       puts $file [format "exclude %.2f %.2f %.2f %.2f" [expr {[$box xMin] / double($dbu)}] \
         [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
     }
-    set margin [expr {[$inst getName] eq [expr {[info exists ::env(PARTITION_INSTANCE)] ? $::env(PARTITION_INSTANCE) : ""}]
-      ? $::env(PARTITION_HALO) + $::env(SPARE_GAP) : $halo}]
-    puts $file [format "keepout %.2f %.2f %.2f %.2f" [expr {[$box xMin] / double($dbu) - $margin}] \
-      [expr {[$box yMin] / double($dbu) - $margin}] [expr {[$box xMax] / double($dbu) + $margin}] \
-      [expr {[$box yMax] / double($dbu) + $margin}]]
+    set margin [expr {$partition ? $::env(PARTITION_HALO) + $::env(SPARE_GAP) : $halo}]
+    set band [expr {$partition ? 0.0 : $capture_band}]
+    puts $file [format "keepout %.2f %.2f %.2f %.2f" [expr {[$box xMin] / double($dbu) - $margin - $footprint_width}] \
+      [expr {[$box yMin] / double($dbu) - $margin - $band - $footprint_height}] \
+      [expr {[$box xMax] / double($dbu) + $margin}] [expr {[$box yMax] / double($dbu) + $margin + $band}]]
     continue
   }
   if {[$master getType] ne "CORE" || [string match sg13g2_fill* [$master getName]]
@@ -200,7 +248,6 @@ proc cluster_clocks {flops x y reach} {
 
 lassign $::env(SPARE_TIE) tie_name tie_pin
 set tie_master [[ord::get_db] findMaster $tie_name]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set cluster 0
 set made 0
 set tied 0
