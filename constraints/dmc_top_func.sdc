@@ -53,6 +53,10 @@ set_false_path -hold -from [get_ports {rst_pix_n rst_ring_n}]
 # It clears the fault reset synchronizer, whose output closes the clamps at
 # once, and feeds one plain two-flop synchronizer, so its delay is bounded to
 # one pixel period and not hold-timed.
+# The input delay of 0 on clk_pix only gives the synchronizer's first flop a
+# clocked start, without which the timer counts its D pin unconstrained; the
+# bound below replaces the clock's setup check on every path from the pin.
+set_input_delay 0.0 -clock clk_pix [get_ports pwr_sw_good]
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports pwr_sw_good]
 set_false_path -hold -from [get_ports pwr_sw_good]
 # pwr_sw_en drives the external switch, which answers in microseconds, so the

@@ -64,6 +64,10 @@ set_false_path -hold -from [get_ports {rst_pix_n rst_ring_n}]
 # Test mode holds the fault reset synchronizer released, so the pin reaches
 # only the plain two-flop synchronizer of the sequencer, and its delay is
 # bounded to one pixel period and not hold-timed, as in the functional mode.
+# The input delay of 0 on clk_pix only gives the synchronizer's first flop a
+# clocked start, without which the timer counts its D pin unconstrained; the
+# bound below replaces the clock's setup check on every path from the pin.
+set_input_delay 0.0 -clock clk_pix [get_ports pwr_sw_good]
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports pwr_sw_good]
 set_false_path -hold -from [get_ports pwr_sw_good]
 

@@ -78,9 +78,13 @@ Asynchronous ports
        no hold.
    * - ``pwr_sw_good``
      - Clears the fault reset synchronizer and feeds the sequencer's plain
-       two-flop synchronizer. Bounded to 8.0 ns, no hold.
+       two-flop synchronizer. Bounded to 8.0 ns, no hold. An input delay of
+       0 on ``clk_pix`` gives the synchronizer's first flip-flop a clocked
+       start, without which the timer counts its D pin unconstrained; the
+       bound replaces the clock's setup check.
      - Feeds the plain synchronizer alone, since ``test_mode`` holds the
-       fault reset synchronizer released. Bounded to 8.0 ns, no hold.
+       fault reset synchronizer released. Bounded to 8.0 ns, no hold, with
+       the same input delay.
    * - ``pwr_sw_en``
      - Driven by a flip-flop. Bounded to 8.0 ns, no hold.
      - Held high by ``test_mode``, so no path

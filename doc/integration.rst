@@ -388,8 +388,11 @@ requirement. Every input is driven by ``sg13g2_buf_4`` and every output sees
 The other ports have no budget against a clock. ``rst_pix_n``, ``rst_ring_n``
 and ``pwr_sw_good`` are bounded to 8.0 ns from the port, and ``pwr_sw_en`` to
 8.0 ns from its flip-flop, without a hold check, in the functional and
-domain-off modes. In shift the resets are bounded to 20 ns, and the switch
-ports have no path. ``scan_en`` and ``test_mode`` are held constant by case
+domain-off modes. ``pwr_sw_good`` also has an input delay of 0 on
+``clk_pix``, which only gives its synchronizer a clocked start: the bound
+replaces the setup check. In shift the resets are bounded to 20 ns,
+``pwr_sw_good`` keeps its bound and input delay, and ``pwr_sw_en``, held high
+by ``test_mode``, has no path. ``scan_en`` and ``test_mode`` are held constant by case
 analysis in every mode.
 
 Supplies
