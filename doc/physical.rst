@@ -605,12 +605,15 @@ clock buffer in the top's channel north of the east column ended 262 and
 outside the keep-outs that brings the most points not yet covered within its
 aim, until all are covered, then adds places at the points farthest from the
 rest up to the planned count. A cluster's cells stand in rows upward and to
-the right of its place, so a place is taken only where that footprint (the
-width of a row's fill and the height of its rows) stays clear of every
-keep-out, of the core's edge and, beside an SRAM, of the three rows past its
-halo that its capture registers take. In release 1.5's ``dmc_sw`` (run 42)
-three clusters planned in the one row left below the halo of the top SRAM
-row were spread by legalization along it, one over 68.6 um.
+the right of its place, in a footprint of a row's fill by its rows (33.6 by
+11.3 um in ``dmc_sw``). That footprint is moved, by the least distance, out of
+every macro's halo, of the three rows beyond an SRAM's halo on the side of
+its read pins, where its capture registers stand, and into the core. In
+release 1.5's ``dmc_sw`` (run 42) three clusters planned in the one row left
+below the halo of the top SRAM row were spread by legalization along it, one
+over 68.6 um. Keeping such places out of the planner instead moved 20
+clusters into the channel between the two upper SRAM rows, and global
+routing there left overflow and 1.07 ns of setup missed.
 
 - ``dmc_sw`` makes its clusters after the first global placement, so that
   timing-driven placement spreads the logic round them, with an aim of

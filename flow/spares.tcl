@@ -88,73 +88,25 @@ proc spare_neighbour {flops clock root x y} {
 }
 
 
-# A cluster's cells stand in rows upward and to the right of its centre
-# (below), in a footprint as wide as a row's fill and as tall as its rows,
-# with the flip-flops of every clock. A centre leaves that footprint clear of
-# every keep-out and of the core's edge; where it did not, the legalizer
-# spread a cluster along the one row left below an SRAM's halo.
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set footprint_width 0
-set footprint_rows 1
-set offset 0
-set inputs 0
-foreach {master_name count} $::env(SPARE_MIX) {
-  set master [[ord::get_db] findMaster $master_name]
-  set copies [expr {$master_name eq $spare_flop ? $count * [llength $::env(SPARE_CLOCKS)] : $count}]
-  foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT"
-        && [$mterm getName] ni {CLK RESET_B SCE SCD}} {
-      incr inputs $copies
-    }
-  }
-  for {set index 0} {$index < $copies} {incr index} {
-    set offset [expr {$offset + [$master getWidth]}]
-    set footprint_width [expr {max($footprint_width, $offset)}]
-    if {$offset > 24 * $dbu} {
-      set offset 0
-      incr footprint_rows
-    }
-  }
-}
-set tie_width [[[ord::get_db] findMaster [lindex $::env(SPARE_TIE) 0]] getWidth]
-set offset [expr {$offset + ($inputs + $::env(SPARE_TIE_FANOUT) - 1) / $::env(SPARE_TIE_FANOUT) * $tie_width}]
-set footprint_width [expr {max($footprint_width, $offset) / double($dbu)}]
-set footprint_height [expr {$footprint_rows * $row_height / double($dbu)}]
-# an SRAM's capture registers take the rows beside its halo on the side of
-# its read pins (place.tcl), which a cluster would share with them
-set capture_band [expr {3 * $row_height / double($dbu)}]
-puts [format "spares: a cluster takes %.1f by %.1f um, kept %.1f um clear of an SRAM's halo" \
-  $footprint_width $footprint_height $capture_band]
-
 # logic cells and keep-outs for the planner: macros with their halo, and at
-# the top the partition with its halo and a channel beyond it, each widened
-# by the footprint; the core's edge with it
+# the top the partition with its halo and a channel beyond it
 set plan_input $::env(BUILD_DIR)/spares_input.txt
 set file [open $plan_input w]
 set logic 0
 set halo [lindex $::env(MACRO_PLACE_HALO) 0]
-set core [$block getCoreArea]
-set core_box [list [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
-  [expr {[$core xMax] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
-lassign $core_box core_left core_bottom core_right core_top
-puts $file [format "keepout %.2f %.2f %.2f %.2f" [expr {$core_right - $footprint_width}] [expr {$core_bottom - 1}] \
-  [expr {$core_right + 1}] [expr {$core_top + 1}]]
-puts $file [format "keepout %.2f %.2f %.2f %.2f" [expr {$core_left - 1}] [expr {$core_top - $footprint_height}] \
-  [expr {$core_right + 1}] [expr {$core_top + 1}]]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set box [$inst getBBox]
   if {[$master isBlock]} {
-    set partition [expr {[info exists ::env(PARTITION_INSTANCE)] && [$inst getName] eq $::env(PARTITION_INSTANCE)}]
-    if {$partition} {
+    if {[info exists ::env(PARTITION_INSTANCE)] && [$inst getName] eq $::env(PARTITION_INSTANCE)} {
       puts $file [format "exclude %.2f %.2f %.2f %.2f" [expr {[$box xMin] / double($dbu)}] \
         [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
     }
-    set margin [expr {$partition ? $::env(PARTITION_HALO) + $::env(SPARE_GAP) : $halo}]
-    set band [expr {$partition ? 0.0 : $capture_band}]
-    puts $file [format "keepout %.2f %.2f %.2f %.2f" [expr {[$box xMin] / double($dbu) - $margin - $footprint_width}] \
-      [expr {[$box yMin] / double($dbu) - $margin - $band - $footprint_height}] \
-      [expr {[$box xMax] / double($dbu) + $margin}] [expr {[$box yMax] / double($dbu) + $margin + $band}]]
+    set margin [expr {[$inst getName] eq [expr {[info exists ::env(PARTITION_INSTANCE)] ? $::env(PARTITION_INSTANCE) : ""}]
+      ? $::env(PARTITION_HALO) + $::env(SPARE_GAP) : $halo}]
+    puts $file [format "keepout %.2f %.2f %.2f %.2f" [expr {[$box xMin] / double($dbu) - $margin}] \
+      [expr {[$box yMin] / double($dbu) - $margin}] [expr {[$box xMax] / double($dbu) + $margin}] \
+      [expr {[$box yMax] / double($dbu) + $margin}]]
     continue
   }
   if {[$master getType] ne "CORE" || [string match sg13g2_fill* [$master getName]]
@@ -248,6 +200,108 @@ proc cluster_clocks {flops x y reach} {
 
 lassign $::env(SPARE_TIE) tie_name tie_pin
 set tie_master [[ord::get_db] findMaster $tie_name]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+# A cluster's cells stand in rows upward and to the right of its place (below),
+# in a footprint as wide as a row's fill and as tall as its rows. Where that
+# footprint met a keep-out, the legalizer spread the cluster along the rows
+# left free: in release 1.5's dmc_sw (run 42) three clusters planned in the one
+# row below the halo of the top SRAM row, which the capture registers share,
+# spanned up to 68.6 um. So the footprint is moved, by the least distance, out
+# of each macro's halo, of the three rows beyond it on the side of an SRAM's
+# read pins, which its capture registers take (place.tcl), and into the core.
+set footprint_width 0
+set footprint_rows 1
+set offset 0
+set inputs 0
+foreach {master_name count} $::env(SPARE_MIX) {
+  set master [[ord::get_db] findMaster $master_name]
+  set copies [expr {$master_name eq $spare_flop ? $count * [llength $::env(SPARE_CLOCKS)] : $count}]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT"
+        && [$mterm getName] ni {CLK RESET_B SCE SCD}} {
+      incr inputs $copies
+    }
+  }
+  for {set index 0} {$index < $copies} {incr index} {
+    set offset [expr {$offset + [$master getWidth]}]
+    set footprint_width [expr {max($footprint_width, $offset)}]
+    if {$offset > 24 * $dbu} {
+      set offset 0
+      incr footprint_rows
+    }
+  }
+}
+set offset [expr {$offset + ($inputs + $::env(SPARE_TIE_FANOUT) - 1) / $::env(SPARE_TIE_FANOUT) * [$tie_master getWidth]}]
+set footprint_width [expr {max($footprint_width, $offset)}]
+set footprint_height [expr {$footprint_rows * $row_height}]
+set band [expr {3 * $row_height}]
+set core [$block getCoreArea]
+set cluster_keepouts {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set partition [expr {[info exists ::env(PARTITION_INSTANCE)] && [$inst getName] eq $::env(PARTITION_INSTANCE)}]
+  set margin [expr {round(($partition ? $::env(PARTITION_HALO) + $::env(SPARE_GAP) : $halo) * $dbu)}]
+  set below $margin
+  set above $margin
+  foreach iterm [$inst getITerms] {
+    if {[string match A_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      set pin [$iterm getBBox]
+      if {[$pin yMin] - [$box yMin] < [$box yMax] - [$pin yMax]} {
+        set below [expr {$margin + $band}]
+      } else {
+        set above [expr {$margin + $band}]
+      }
+    }
+  }
+  lappend cluster_keepouts [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $below}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $above}]]
+}
+
+# a place on a row: the nearest, or the next one down or up
+proc footprint_row {y way} {
+  global core row_height
+  set rows [expr {($y - [$core yMin]) / double($row_height)}]
+  set rows [expr {$way eq "down" ? floor($rows) : ($way eq "up" ? ceil($rows) : round($rows))}]
+  return [expr {[$core yMin] + int($rows) * $row_height}]
+}
+# the footprint's lower left corner clear of the keep-outs and in the core
+proc footprint_place {x y} {
+  global footprint_width footprint_height cluster_keepouts core
+  set y [footprint_row $y nearest]
+  for {set round 0} {$round < 8} {incr round} {
+    set x [expr {max([$core xMin], min($x, [$core xMax] - $footprint_width))}]
+    set y [footprint_row [expr {max([$core yMin], min($y, [$core yMax] - $footprint_height))}] down]
+    set hit ""
+    foreach keepout $cluster_keepouts {
+      lassign $keepout left bottom right top
+      if {$x < $right && $x + $footprint_width > $left && $y < $top && $y + $footprint_height > $bottom} {
+        set hit $keepout
+        break
+      }
+    }
+    if {$hit eq ""} {
+      return [list $x $y]
+    }
+    lassign $hit left bottom right top
+    set moves {}
+    foreach {mx my} [list [expr {$left - $footprint_width}] $y $right $y $x [expr {$bottom - $footprint_height}] $x $top] {
+      if {$mx >= [$core xMin] && $mx + $footprint_width <= [$core xMax]
+          && $my >= [$core yMin] && $my + $footprint_height <= [$core yMax]} {
+        lappend moves [list [expr {abs($mx - $x) + abs($my - $y)}] $mx $my]
+      }
+    }
+    if {$moves eq {}} {
+      break
+    }
+    lassign [lindex [lsort -real -index 0 $moves] 0] distance x moved
+    set y [footprint_row $moved [expr {$moved < $y ? "down" : "up"}]]
+  }
+  error "spares: no place clear of the keep-outs for a cluster near [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]"
+}
 set cluster 0
 set made 0
 set tied 0
@@ -257,9 +311,8 @@ foreach centre $centres {
   set clocks [cluster_clocks $flops $cx $cy $::env(SPARE_REACH)]
   set tag [format "%s_%02d" $prefix $cluster]
 
-  # cells side by side in two rows from the centre, for the legalizer
-  set x [expr {round($cx * $dbu)}]
-  set y [expr {round($cy * $dbu)}]
+  # cells side by side in rows from the centre, for the legalizer
+  lassign [footprint_place [expr {round($cx * $dbu)}] [expr {round($cy * $dbu)}]] x y
   set offset 0
   set row 0
   set inputs {}
@@ -325,8 +378,8 @@ foreach centre $centres {
     $net setDoNotTouch 1
     incr made
   }
-  puts [format "spares: %s at %.1f %.1f, flip-flops on %s, %d inputs on %d ties" $tag $cx $cy [join $clocks " and "] \
-    [llength $inputs] $ties]
+  puts [format "spares: %s at %.1f %.1f (cells from %.1f %.1f), flip-flops on %s, %d inputs on %d ties" $tag $cx $cy \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [join $clocks " and "] [llength $inputs] $ties]
   incr cluster
 }
 puts "spares: $cluster clusters, $made cells, $tied inputs tied, for $logic logic cells"
