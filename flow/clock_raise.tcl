@@ -42,6 +42,7 @@ set buffer_master [[ord::get_db] findMaster $::env(CLOCK_RAISE_BUFFER)]
 set raise_count 0
 set serial 0
 set inserted 0
+set raised {}
 dict for {driver sinks} $leaves {
   set earliest [raise_earliest $sinks]
   if {$earliest >= $floor} {
@@ -63,13 +64,46 @@ dict for {driver sinks} $leaves {
     $input connect $net
     $buffer setLocation {*}[$driver getLocation]
     $buffer setPlacementStatus PLACED
+    lappend raised [list $buffer $driver]
     set earliest [raise_earliest $sinks]
   }
-  if {$earliest < $floor} {
+}
+
+# A buffer only raises its leaf if it stands beside the driver. Where the rows
+# round the driver are full, the legalizer took it far off: in dmc_sw one
+# landed 174 um away, across an SRAM, and its wires made that SRAM's clock
+# 0.85 ns later, a hold miss of 0.27 ns. Such a buffer is taken out again.
+set dropped 0
+if {$raise_apply && $raised ne {}} {
+  detailed_placement
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  foreach item [lreverse $raised] {
+    lassign $item buffer driver
+    lassign [$buffer getLocation] bx by
+    lassign [$driver getLocation] dx dy
+    if {(abs($bx - $dx) + abs($by - $dy)) / double($dbu) <= $::env(CLOCK_RAISE_REACH)} {
+      continue
+    }
+    set above [[$buffer findITerm A] getNet]
+    set net [[$buffer findITerm X] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] ne $buffer} {
+        $iterm disconnect
+        $iterm connect $above
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    incr dropped
+    incr inserted -1
+  }
+}
+dict for {driver sinks} $leaves {
+  if {[raise_earliest $sinks] < $floor} {
     incr raise_count
   }
 }
-puts [format "clock raise: latest sink %.3f ns, floor %.3f ns, %d buffers inserted, %d leaf drivers still early" \
-  $latest $floor $inserted $raise_count]
+puts [format "clock raise: latest sink %.3f ns, floor %.3f ns, %d buffers inserted, %d taken out again, %d leaf drivers still early" \
+  $latest $floor $inserted $dropped $raise_count]
 set_timing_derate -early [expr {1.0 - $::env(TIMING_DERATE)}]
 set_timing_derate -late [expr {1.0 + $::env(TIMING_DERATE)}]

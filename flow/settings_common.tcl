@@ -41,6 +41,8 @@ set ::env(CLOCK_ROUTE_STRETCH) 1.1
 set ::env(CLOCK_ROUTE_SLACK) 20
 set ::env(CLOCK_RAISE_BUFFER) sg13g2_buf_4
 set ::env(CLOCK_RAISE_MAX) 3
+# farthest that a raise buffer may stand from the leaf driver it delays, in um
+set ::env(CLOCK_RAISE_REACH) 25
 set ::env(MIN_CLOCK_ROUTING_LAYER) Metal4
 set ::env(HOLD_SLACK_MARGIN) 0.1
 
