@@ -448,7 +448,11 @@ a correlation of 0.19 between estimated and routed arrival
   again and for sign-off's heavier extraction. A buffer beside its driver
   adds no wire, so the arrival that the timer gives while the buffer is
   inserted holds once the net is routed again, which a move of a sink or a
-  gate to another net does not.
+  gate to another net does not. The buffers are legalized at once, and one
+  that stands more than 25 um from its driver (``CLOCK_RAISE_REACH``) is
+  taken out again: on release 1.6's ``dmc_sw`` the legalizer took one 174
+  um away, across an SRAM row, and its wires made that SRAM's clock 0.85 ns
+  later, a hold miss of 0.27 ns.
 
 ``make clock-report`` times both final netlists flat in the static timer at
 the slow corner, on the sign-off's wires and without derates, and writes the
