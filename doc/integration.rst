@@ -66,6 +66,17 @@ synthesis at release 1.4's outline, pins and pin order, with new spare
 cells. The hand-off views must be taken anew, and none of release 1.4's
 spare assignments carries over.
 
+Release 1.6 is a base-layer revision with release 1.5's function, and
+``ID`` stays 0xDC25. Both levels are laid out again from release 1.5's
+netlists at its outline, pins and pin order. The spare clusters stand clear
+of the SRAM halos and of the rows of the SRAMs' capture registers, where
+one of release 1.5's clusters in ``dmc_sw`` had been spread over 68.6 um;
+the closing ECO takes out a clock raise buffer that cannot stand beside its
+driver; and ``pwr_sw_good`` has an input delay of 0 on ``clk_pix`` beside its
+bound (section Port budgets), which changes no timed path. The hand-off
+views must be taken anew, and none of release 1.5's spare assignments
+carries over.
+
 Outline
 -------
 
@@ -845,14 +856,17 @@ The limits that remain:
   corners, where the register picked at the slow corner arrives that much
   later than the mean. On release 1.5's views (run 42) it lies within
   0.4 ps at the slow corner, 10.9 and 14.5 ps later for ``clk_pix`` and 12.8
-  and 18.8 ps earlier for ``clk_ring`` at the typical and fast corners.
+  and 18.8 ps earlier for ``clk_ring`` at the typical and fast corners. On
+  release 1.6's views (run 43) it lies within 0.2 ps at the slow corner, and
+  9.1 and 15.9 ps earlier for ``clk_pix`` and 8.4 and 14.5 ps earlier for
+  ``clk_ring`` at the typical and fast corners.
 - The IR drop figures assume the supplies at the taps above. Other feed
   points on the straps have not been analysed.
 - A fall of ``pwr_sw_good`` within the setup window of a ``clk_pix`` edge can
   mix the data of one output cycle between the corrected path and the bypass.
-- The timing model differs from flat timing by up to 12 ps, on the
-  partition's scan ports (the release run's views at the slow corner), and
-  the read-back allows 30 ps.
+- The timing model differs from flat timing by up to 12 ps, on the late
+  fall of ``scan_out[15]`` (release 1.6's views at the slow corner; 5 and 4
+  ps at the typical and fast corners), and the read-back allows 30 ps.
 - The pixel stream must keep the frame-timing rule of the interface document
   (section Pixel stream), which the block does not enforce, and for release
   1.0 the second rule that release 1.1 drops.

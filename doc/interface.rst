@@ -509,7 +509,10 @@ Addresses not listed read 0 and ignore writes.
    * - 1.4 (base-layer revision of 1.3's function)
      - 1
      - 0xDC15
-   * - 1.5 (function of this release)
+   * - 1.5
+     - 2
+     - 0xDC25
+   * - 1.6 (base-layer revision of 1.5's function, this release)
      - 2
      - 0xDC25
 

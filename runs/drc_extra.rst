@@ -435,3 +435,17 @@ reports.
 
 The marker counts equal release 1.3's, whose markers were all found inside
 the kit's SRAM instances; this run's markers were not binned again.
+
+dmc_sw of release 1.6
+---------------------
+
+GDS of release 1.6's final layout (run 43), with the kit's deck as ``make
+drc-extra-dmc_sw`` runs it (two tables at a time, without density), started
+by hand on a copy of the GDS beside the release run: 862 rules, 40,479,136
+polygons, 11,609 s on a loaded machine. No rule found an error in the
+drawing. ``metal1_pin_Offgrid`` flagged 7,168 zero-length edge pairs, as on
+release 1.0's layout: 1,024 in the ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+cell and 6,144 in ``dmc_sw``, every one of them inside the twelve
+``RM_IHPSG13_1P_256x32_c2_bm_bist`` instances (marker points binned into
+the instances' outlines from the final DEF). The top's GDS was not run for
+release 1.6.
