@@ -264,3 +264,31 @@ run_42,dmc_top,route,make (release run of 1.5 on the layouts of a55156f and 9982
 run_42,dmc_top,eco,make (release run of 1.5 on the layouts of a55156f and 9982017),-0.623,-0.789,0.083,,,,0:34.34,368
 run_42,dmc_top,eco_fix_1,make (release run of 1.5 on the layouts of a55156f and 9982017),0.127,0.000,0.122,,0,,1:33.32,1136
 run_42,dmc_top,eco_1,make (release run of 1.5 on the layouts of a55156f and 9982017),0.127,0.000,0.122,,,,0:31.81,362
+run_43,dmc_sw,floorplan,make (release run of 1.6 on the layouts of 880361e),,,,,,2008390,0:02.72,171
+run_43,dmc_sw,pdn_sw,make (release run of 1.6 on the layouts of 880361e),,,,,,,0:01.49,141
+run_43,dmc_sw,place,make (release run of 1.6 on the layouts of 880361e),0.138,0.000,-0.613,0.0993,,2095031,1:48.56,1262
+run_43,dmc_sw,cts,make (release run of 1.6 on the layouts of 880361e),0.164,0.000,0.100,,,,1:26.98,1638
+run_43,dmc_sw,route,make (release run of 1.6 on the layouts of 880361e),-0.358,-3.979,0.100,,0,,3:05.98,1772
+run_43,dmc_sw,eco,make (release run of 1.6 on the layouts of 880361e),-0.208,-1.868,0.069,,,,1:02.50,726
+run_43,dmc_sw,eco_fix_1,make (release run of 1.6 on the layouts of 880361e),0.122,0.000,0.099,,0,,2:21.35,1738
+run_43,dmc_sw,eco_1,make (release run of 1.6 on the layouts of 880361e),0.122,0.000,0.099,,,,1:21.23,729
+run_43,dmc_sw,eco_fix_2,make (release run of 1.6 on the layouts of 880361e),0.123,0.000,0.100,,0,,2:22.20,1635
+run_43,dmc_sw,eco_2,make (release run of 1.6 on the layouts of 880361e),0.123,0.000,0.100,,,,1:33.42,725
+run_43,dmc_sw,eco_fix_3,make (release run of 1.6 on the layouts of 880361e),0.123,0.000,0.100,,0,,1:52.99,1704
+run_43,dmc_sw,eco_3,make (release run of 1.6 on the layouts of 880361e),0.123,0.000,0.100,,,,0:53.70,722
+run_43,dmc_sw,views_lef_slow,make (release run of 1.6 on the layouts of 880361e),,,,,,,0:00.68,423
+run_43,dmc_sw,views_lib_slow,make (release run of 1.6 on the layouts of 880361e),,,,,,,0:47.97,577
+run_43,dmc_sw,views_lib_fast,make (release run of 1.6 on the layouts of 880361e),,,,,,,1:12.95,577
+run_43,dmc_sw,views_lib_typ,make (release run of 1.6 on the layouts of 880361e),,,,,,,1:24.51,576
+run_43,dmc_top,floorplan,make (release run of 1.6 on the layouts of 880361e),,,,,,5076563,0:00.99,77
+run_43,dmc_top,pdn_top,make (release run of 1.6 on the layouts of 880361e),,,,,,,0:00.76,108
+run_43,dmc_top,place,make (release run of 1.6 on the layouts of 880361e),0.657,0.000,-0.625,0.0992,,5132465,0:44.00,479
+run_43,dmc_top,cts,make (release run of 1.6 on the layouts of 880361e),0.514,0.000,0.100,,,,0:23.18,514
+run_43,dmc_top,route,make (release run of 1.6 on the layouts of 880361e),-0.470,-25.644,0.101,,0,,3:21.63,1192
+run_43,dmc_top,eco,make (release run of 1.6 on the layouts of 880361e),-1.769,-6.397,0.024,,,,0:33.66,389
+run_43,dmc_top,eco_fix_1,make (release run of 1.6 on the layouts of 880361e),0.035,0.000,0.086,,0,,1:58.83,1059
+run_43,dmc_top,eco_1,make (release run of 1.6 on the layouts of 880361e),0.035,0.000,0.086,,,,0:31.15,389
+run_43,dmc_top,eco_fix_2,make (release run of 1.6 on the layouts of 880361e),0.090,0.000,0.087,,0,,1:34.31,1162
+run_43,dmc_top,eco_2,make (release run of 1.6 on the layouts of 880361e),0.090,0.000,0.087,,,,0:30.70,391
+run_43,dmc_top,eco_fix_3,make (release run of 1.6 on the layouts of 880361e),0.158,0.000,0.087,,0,,1:08.26,1193
+run_43,dmc_top,eco_3,make (release run of 1.6 on the layouts of 880361e),0.158,0.000,0.087,,,,0:29.99,401
