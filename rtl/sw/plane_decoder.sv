@@ -228,7 +228,11 @@ module plane_decoder (
       if (row_end) begin
         running <= 1'b0;
         first_row <= 1'b0;
-        if (row == 7'd1) begin
+        // a frame start needs row 0 alone, since row 1 is decoded during
+        // line 0, so the rows are ready once row 0 of a load is decoded: the
+        // sequencer then sets STATUS.planes_valid at the same frame start at
+        // which the lanes start to correct, whatever buffers a line holds
+        if (row == 7'd0) begin
           rows_ready <= 1'b1;
         end
         if (!next_frame && row == last_row) begin
