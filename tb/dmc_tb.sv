@@ -3388,7 +3388,71 @@ module dmc_tb;
       fail($sformatf("%s: %0d STATUS reads checked for planes_valid, expected 100 or more", what, planes_valid_checked - checked));
   endtask
 
+  // Line 47 has only cut valid cycles and no input follows it. Such a line
+  // keeps its node-row buffers until the next line start, which here is the
+  // first frame start after the load.
+  task automatic reload_after_cut_line(plane_image image, int cut);
+    string what = $sformatf("LOAD after line 47 cut short to %0d of %0d valid cycles", cut, LINE_CYCLES);
+    int frame;
+    int first;
+    int prior;
+
+    say(what);
+    trial_name = what;
+    prior = corrected_lines();
+    frame = frames_planned++;
+    for (int number = 0; number < 48; number++)
+      void'(add_line(frame, number, number == 0, number == 12, number == 47 ? cut : LINE_CYCLES, number == 0 ? 800 : MIN_GAP));
+    wait_plans();
+    pix_cycles(100);
+    ring_write(REG_LOAD, 16'h0000);
+    load_planes(image, STORE_WORDS, 0, 1);
+    expect_lines(prior, 47, {what, ", lines 0 to 46 before the LOAD"});
+
+    wait_until(models.env.load_done + 3000);
+    prior = corrected_lines();
+    first = add_frame(48, MIN_GAP, '{7, 30}, 800);
+    void'(add_frame(48, MIN_GAP, '{-1}));
+    watch_planes_valid(first, {"first frame after a ", what});
+    expect_lines(prior, 2 * 48, {"frames after a ", what});
+  endtask
+
+  // Without stalls the held word is taken at the second edge after it is
+  // queued, so the frame start comes exactly distance cycles after the edge
+  // that takes the last word. The frame before the LOAD ends on a full line.
+  task automatic reload_frame_start(plane_image image, int distance);
+    string what = $sformatf("LOAD between frames, frame start %0d cycles after the last word", distance);
+    int frame;
+    int prior;
+
+    say(what);
+    trial_name = what;
+    wait_plans();
+    pix_cycles(LATENCY + 4);
+    prior = corrected_lines();
+    ring_write(REG_LOAD, 16'h0000);
+    load_held_back(image, 10);
+    @(negedge clk_pix);
+    stall_percent = 0;
+    word_queue.push_back(held_word);
+    last_queue.push_back(1);
+    frame = add_frame(48, MIN_GAP, '{9}, distance);
+    fork
+      watch_planes_valid(frame, what);
+      begin
+        wait_load(held_loads);
+        wait_line(frame, 0);
+        if (driven_frame != frame || driven_line_edge - models.env.load_done != distance)
+          fail($sformatf("stimulus: frame start %0d cycles after the last word of the load, expected %0d",
+                         driven_line_edge - models.env.load_done, distance));
+      end
+    join
+    expect_lines(prior, 47, what);
+  endtask
+
   task automatic run_planes_valid();
+    int cuts[3] = '{1, 9, 300};
+    int distances[4] = '{250, 275, 305, 330};
     config_t set = work;
     plane_image images[2];
     int good;
@@ -3450,6 +3514,12 @@ module dmc_tb;
     void'(add_frame(48, MIN_GAP, '{-1}));
     watch_planes_valid(first, "first frame after a load that a LOAD in line 10 started");
     expect_lines(prior, 2 * 48, "frames after the load that a LOAD in line 10 started");
+
+    foreach (cuts[t]) reload_after_cut_line(images[t % 2], cuts[t]);
+
+    // rows 0 and 1 of the new load are decoded 194 and 383 cycles after the
+    // edge that takes its last word, and each frame start falls between them
+    foreach (distances[t]) reload_frame_start(images[(t + 1) % 2], distances[t]);
     trial_name = "";
   endtask
 
