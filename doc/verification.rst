@@ -59,7 +59,8 @@ stimulus and the phase and period of ``clk_ring`` (50 ns within 0.3%).
        1,080 short lines that reads every plane-store macro, a ``LOAD``
        between frames with a frame start 100 cycles after the last word of
        the load, and, last, ``STATUS.planes_valid`` read throughout the
-       frames after a reload (``planes_valid``).
+       frames after a reload, also after a last line cut short and with a
+       frame start between node rows 0 and 1 of the load (``planes_valid``).
    * - ``+test=ring``
      - Register map, writes to every address, frames for other nodes and of
        the wrong length, ``rst_ring_n`` in mid-frame and a frame in the first
@@ -645,16 +646,31 @@ switch, Resets, Configuration set and Requests that meet).
      - A ``LOAD`` after the last line of a corrected frame of 48 lines, and
        one in the middle of line 10 of such a frame, each with a full load.
        Then two frames of 48 lines, the first 3,000 cycles or more after the
-       load has ended.
+       load has ended. Next, three corrected frames whose line 47 is cut
+       short to 1, 9 and 300 valid cycles with no input after it. A
+       ``LOAD`` follows 100 cycles after the last valid cycle, with a load
+       without stalls, and two frames of 48 lines start 3,800 cycles after
+       the last word. Last, four ``LOAD`` commands after a full last line,
+       each followed by a frame start 250, 275, 305 and 330 cycles after the
+       edge that takes the last word of the load.
      - ``planes_valid`` 1 in every ``STATUS`` value taken 16 ring cycles or
        more after the first frame start, and both frames corrected with the
        new planes. For the ``LOAD`` in line 10, lines 0 to 10 corrected and
-       ``NOTREADY`` 37 higher.
+       ``NOTREADY`` 37 higher. After a line cut short, lines 0 to 46 of its
+       frame and all 96 lines after the load corrected. For a frame start
+       250 to 330 cycles after the load, at least 47 of its 48 lines
+       corrected.
 
 A ``STATUS`` value is taken when byte 2 of the read arrives, two ring cycles
 before the read ends, and may be 16 ring cycles old. The tests judge only
 values taken 16 ring cycles or more after the event that they check, so a
 value from the state before a power-down is never taken for the new one.
+
+The trials after a line cut short and with a frame start 250 to 330 cycles
+after a load fail on the RTL of commit 650d377, where the decoder reported
+its rows ready only after node row 1. There the frame is corrected in full
+while ``planes_valid`` reads 0, first in a value taken 105 to 138 cycles
+after its start.
 
 The testbench and the model follow these rules as well:
 
@@ -684,9 +700,5 @@ Not covered:
 - The count of 11 corrected lines in the frame of the ``LOAD`` in line 10 has
   not been seen to fail. Every fault tried that changes it also changes
   pixels, which the model rejects first.
-- No test cuts a line short before a ``LOAD`` and keeps the stream idle
-  until the load has ended. By the RTL, such a line holds its node-row
-  buffers until the next line start, so row 1 of the next frame is decoded only after that
-  frame start and ``planes_valid`` is set a frame later.
 - ``STATUS.planes_valid`` between a ``LOAD`` and the next line start is not
   judged (above).
