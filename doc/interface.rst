@@ -660,10 +660,10 @@ After the event that ends the corrected path, ``pwr_sw_en`` is low at these
    * - A frame start
      - 12 edges after the edge that takes ``pix_i_frame``
    * - The end of the frame
-     - 14 edges after the edge that takes the last valid cycle of the
+     - 15 edges after the edge that takes the last valid cycle of the
        frame's latest line
    * - 4,096 cycles without a valid input pixel
-     - 4,110 edges after the edge that takes the last valid cycle
+     - 4,111 edges after the edge that takes the last valid cycle
 
 Clearing ``domain_req`` while the sequencer waits in SUPPLY for
 ``pwr_sw_good`` ends the power-up at once. The sequencer passes DOWN to OFF,
