@@ -77,8 +77,8 @@ the locked testbench.
      - high
      - RELEASE gives the partition one clock edge under reset, and the
        clamps open and ``rst_sw_n`` is released at the edge that leaves it,
-       so every output still holds its reset value until the next edge. The corrected path is taken at the first frame start after the
-       rows are ready.
+       so every output still holds its reset value until the next edge. The corrected path is taken at the first frame start after
+       node row 0 is ready.
      - Testbench run ``power`` (power-up, row fill and the first corrected
        frame against the reference model).
    * - In scan shift, data passing through the flip-flops of ``power_seq``
@@ -196,9 +196,10 @@ the locked testbench.
    * - After a plane reload the first corrected frame uses node row 0 from
        the old load with node row 1 from the new one.
      - medium
-     - A ``LOAD`` makes every decoded row invalid, and rows 0 and 1 are
-       decoded from the new load before the frame start at which
-       ``STATUS.planes_valid`` is set. No line uses rows of two loads.
+     - A ``LOAD`` makes every decoded row invalid, and row 0 is decoded
+       from the new load before the frame start at which the lanes start to
+       correct and ``STATUS.planes_valid`` is set. No line uses rows of two
+       loads.
      - Testbench run ``reload`` (``LOAD`` during a corrected frame).
    * - The first slot after power-up is corrected with pre-slot gray levels
        that the SRAM held at power-up, since no line had been written there.

@@ -59,9 +59,8 @@ the power-up with ``STATUS.power_error`` set, clearing ``domain_req`` ends a
 power-up that still waits for the supply, a ``CTRL``, ``LOAD`` or ``CLEAR``
 in flight at ``rst_pix_n`` is lost with it, a power-up waits for a snapshot
 committed before its ``CTRL`` write, and a line frees its node-row buffers
-at its last column, so that ``STATUS.planes_valid`` is set at the first
-frame start after a reload (interface document, sections Power switch,
-Resets and Requests that meet). Both levels are laid out again from
+at its last column (interface document, sections Power switch, Resets and
+Requests that meet). Both levels are laid out again from
 synthesis at release 1.4's outline, pins and pin order, with new spare
 cells. The hand-off views must be taken anew, and none of release 1.4's
 spare assignments carries over.
@@ -75,6 +74,17 @@ the closing ECO takes out a clock raise buffer that cannot stand beside its
 driver; and ``pwr_sw_good`` has an input delay of 0 on ``clk_pix`` beside its
 bound (section Port budgets), which changes no timed path. The hand-off
 views must be taken anew, and none of release 1.5's spare assignments
+carries over.
+
+Release 1.7 changes the function at one port rule, and ``ID`` reads the
+revision 3 (0xDC35 with five lanes). The decoder reports its rows ready once
+node row 0 of a load is decoded, so ``STATUS.planes_valid`` is set at the
+frame start at which the lanes start to correct after a load, whatever line
+came before the ``LOAD``, and a power-up selects the corrected path at the
+first frame start after row 0 (interface document, sections Power switch
+and Requests that meet). Both levels are laid out again from synthesis at
+release 1.6's outline, pins and pin order, with new spare cells. The hand-off
+views must be taken anew, and none of release 1.6's spare assignments
 carries over.
 
 Outline

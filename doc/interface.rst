@@ -229,8 +229,8 @@ cycles before. While ``pix_o_valid`` is low, ``pix_o_data`` is zero. While
 bypass) or the corrected pixels. The source changes only on the output cycle
 that carries ``pix_o_frame``, except after a supply fault, and at a power-down
 that finds no frame running (section Power switch). The corrected path selects
-itself at a frame start once the switched domain is on and its node rows are
-ready, and the bypass is selected at a frame start after the ring asks for the
+itself at a frame start once the switched domain is on and node row 0 is
+decoded, and the bypass is selected at a frame start after the ring asks for the
 domain to go off.
 
 A line that comes through the corrected path is corrected only if it is ready:
@@ -512,9 +512,12 @@ Addresses not listed read 0 and ignore writes.
    * - 1.5
      - 2
      - 0xDC25
-   * - 1.6 (base-layer revision of 1.5's function, this release)
+   * - 1.6 (base-layer revision of 1.5's function)
      - 2
      - 0xDC25
+   * - 1.7 (this release)
+     - 3
+     - 0xDC35
 
 ``STATUS`` bits:
 
@@ -535,7 +538,9 @@ Addresses not listed read 0 and ignore writes.
      - The plane store holds a complete load
    * - 3
      - ``planes_valid``
-     - The decoder is in step with the frames and holds rows of the current load
+     - The decoder is in step with the frames and holds rows of the current
+       load. Set at the frame start at which the lanes start to correct after
+       a power-up or a load (section Power switch)
    * - 4
      - ``commit_pending``
      - A committed set has not yet been copied to the pixel clock domain.
@@ -633,13 +638,16 @@ below 21. The input cycle that the ports take at the edge of the release is
 the first that ``dmc_sw`` counts, so the first line that it sees is the first
 whose ``pix_i_line`` is taken at that edge or later.
 
-The decoder then decodes node rows 0 and 1. With the planes loaded they are
-ready 381 cycles after the clamps open, and 383 cycles after the edge that
-takes the last word of a load that ends while the domain is on. A ``COMMIT``
-waiting in the ring adds up to one transfer wait for the configuration copy
-that comes first, and every frame start while row 0 is decoded restarts that
-row, adding up to 189 cycles. The first frame start taken after that point
-selects the corrected path, and its lines are corrected from line 0.
+The decoder then decodes node row 0, which is all that a frame start needs,
+since row 1 is decoded during line 0 (section Pixel stream). With the planes
+loaded row 0 is ready 192 cycles after the clamps open, and 194 cycles
+after the edge that takes the last word of a load that ends while the domain
+is on. A ``COMMIT`` waiting in the ring adds up to one transfer wait for the
+configuration copy that comes first, and every frame start while row 0 is
+decoded restarts that row, adding up to 189 cycles. The first frame start
+taken after that point selects the corrected path and sets
+``STATUS.planes_valid``, and its lines are corrected as after any other frame
+start.
 
 When ``domain_req`` is cleared with the domain on, the bypass is selected at
 the next frame start, or at once if no frame is running through the corrected
@@ -765,13 +773,13 @@ Requests that meet
    * - ``LOAD`` while the corrected path runs
      - From the next line on, lines pass uncorrected (and are counted) until
        the new load ends with ``plane_last`` and node row 0 of a frame has been
-       decoded from it. Corrected lines start again at that frame start, and
-       ``STATUS.planes_valid`` is set at the first frame start after rows 0
-       and 1 are ready (section Power switch). No line uses rows of both
-       loads. A line still running when the load ends (one paused across the
-       load) keeps the old load's rows to its last column, or to the next
-       line start if it does not go on, and rows 0 and 1 of the new load are
-       decoded only after that.
+       decoded from it. Corrected lines start again at the first frame start
+       after that, and ``STATUS.planes_valid`` is set at the same frame start
+       (section Power switch). No line uses rows of both loads. A line still
+       running when the load ends (one paused across the load) keeps the old
+       load's rows to its last column, or to the next line start if it does
+       not go on. Row 0 of the new load is decoded into the buffer that such
+       a line leaves free, and row 1 only after the line has freed its own.
    * - ``pix_i_line`` before the previous line's last pixel
      - The new line starts. It is corrected only if the 24-cycle gap rule
        holds.

@@ -206,15 +206,17 @@ Before it decodes node row 0 after the domain's reset or after a load, the
 decoder asks for the configuration copy as at the copy point, so that a set
 committed before a ``LOAD`` applies to the first frame of the new load. A
 ``LOAD`` command or a reset of the pixel domain makes every decoded row
-invalid. Once the new load has ended the decoder decodes rows 0 and 1 of the
-next frame and reports them ready, within the time given in the interface
-document (section Power switch), and ``STATUS.planes_valid`` is set at the
-first frame start after that. A line holds its two buffers until its last
-column (2,880 / ``LANES`` valid cycles) has passed stage 1, or until the next
-line start if it is cut short, so a load that ends in the gap between lines
-finds all three buffers free. A line still running when the load ends keeps
-its buffers, with the old load's rows, to its last column, and the decoder
-waits for them. While the store is not loaded the decoder reads nothing.
+invalid. Once the new load has ended the decoder decodes row 0 of the next
+frame and reports the rows ready, within the time given in the interface
+document (section Power switch), because a frame start needs row 0 alone.
+The corrected path is selected after a power-up, and ``STATUS.planes_valid``
+is set, at the first frame start after that, which is the frame start at
+which the lanes start to correct. A line holds its two buffers until its
+last column (2,880 / ``LANES`` valid cycles) has passed stage 1, or until the
+next line start if it is cut short. A line still running when the load ends
+keeps its buffers, with the old load's rows, to its last column, so the
+decoder puts row 0 into the third buffer and waits for them with row 1. While
+the store is not loaded the decoder reads nothing.
 
 The loader and the decoder can meet on a plane-store macro only in the few
 cycles after a ``LOAD`` command, while reads that were already issued
@@ -510,8 +512,8 @@ Partition boundary
    * - ``rows_ready``
      - out
      - 1
-     - The decoder holds rows of the current load and is in step, or holds
-       rows 0 and 1 of the next frame
+     - Node row 0 of the current load has been decoded, so a frame start
+       finds the decoder in step
    * - ``line_skip``
      - out
      - 1
