@@ -5,7 +5,7 @@ dmc_sw,bench_lane_throughput_pct,100
 dmc_sw,bench_latency_cycles,12
 dmc_sw,bench_peak_from_ns,450220
 dmc_sw,bench_peak_to_ns,469420
-dmc_sw,cell_area_um2,1.27639e+06
+dmc_sw,cell_area_um2,1.27368e+06
 dmc_sw,core_area_um2,3.23123e+06
 dmc_sw,die_area_um2,3.2568e+06
 dmc_sw,excepted_endpoints,0
@@ -16,7 +16,7 @@ dmc_sw,power_mw,115.079
 dmc_sw,setup_slack_ns,0.122384
 dmc_sw,synth_cells,78912
 dmc_sw,timed_endpoints,28550
-dmc_sw,wire_length_um,5.56943e+06
+dmc_sw,wire_length_um,5.59011e+06
 dmc_sw_eco,bench_idle_from_ns,989916
 dmc_sw_eco,bench_idle_to_ns,1.00592e+06
 dmc_sw_eco,bench_lane_throughput_pct,100
@@ -41,7 +41,7 @@ dmc_top,bench_lane_throughput_pct,100
 dmc_top,bench_latency_cycles,12
 dmc_top,bench_peak_from_ns,450220
 dmc_top,bench_peak_to_ns,469420
-dmc_top,cell_area_um2,433154
+dmc_top,cell_area_um2,436369
 dmc_top,core_area_um2,6.56741e+06
 dmc_top,die_area_um2,6.798e+06
 dmc_top,excepted_endpoints,8568
@@ -53,7 +53,7 @@ dmc_top,power_mw,158.012
 dmc_top,setup_slack_ns,0.15572
 dmc_top,synth_cells,10144
 dmc_top,timed_endpoints,39761
-dmc_top,wire_length_um,3.26006e+06
+dmc_top,wire_length_um,3.13325e+06
 dmc_top_eco,bench_idle_from_ns,989916
 dmc_top_eco,bench_idle_to_ns,1.00592e+06
 dmc_top_eco,bench_lane_throughput_pct,100
