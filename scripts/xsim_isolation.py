@@ -320,7 +320,7 @@ def main():
     parser.add_argument("--frames", type=int, default=1, help="full frames, closed by the next frame's first line")
     parser.add_argument("--frame-lines", type=int, default=48, help="lines of a frame and the FRAME_LINES value")
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--revision", type=int, default=0, help="metal revision that ID reads in bits 7 to 4")
+    parser.add_argument("--revision", type=int, default=0, help="revision of the function that ID reads in bits 7 to 4")
     parser.add_argument("--timeout", type=int, default=900, help="seconds")
     options = parser.parse_args()
 
