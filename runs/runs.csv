@@ -292,3 +292,27 @@ run_43,dmc_top,eco_fix_2,make (release run of 1.6 on the layouts of 880361e),0.0
 run_43,dmc_top,eco_2,make (release run of 1.6 on the layouts of 880361e),0.090,0.000,0.087,,,,0:30.70,391
 run_43,dmc_top,eco_fix_3,make (release run of 1.6 on the layouts of 880361e),0.158,0.000,0.087,,0,,1:08.26,1193
 run_43,dmc_top,eco_3,make (release run of 1.6 on the layouts of 880361e),0.158,0.000,0.087,,,,0:29.99,401
+run_44,dmc_sw,floorplan,make (release run of 1.7 on the layouts of 8261228),,,,,,2008056,0:02.19,170
+run_44,dmc_sw,pdn_sw,make (release run of 1.7 on the layouts of 8261228),,,,,,,0:01.07,142
+run_44,dmc_sw,place,make (release run of 1.7 on the layouts of 8261228),-0.113,-0.800,-0.547,0.0991,,2094000,1:36.64,1263
+run_44,dmc_sw,cts,make (release run of 1.7 on the layouts of 8261228),0.196,0.000,0.100,,,,1:18.09,1638
+run_44,dmc_sw,route,make (release run of 1.7 on the layouts of 8261228),-1.846,-130.601,-0.001,,0,,4:29.43,1895
+run_44,dmc_sw,eco,make (release run of 1.7 on the layouts of 8261228),-0.598,-15.664,0.047,,,,1:30.89,740
+run_44,dmc_sw,eco_fix_1,make (release run of 1.7 on the layouts of 8261228),0.119,0.000,0.115,,0,,3:04.56,1968
+run_44,dmc_sw,eco_1,make (release run of 1.7 on the layouts of 8261228),0.119,0.000,0.115,,,,1:20.77,729
+run_44,dmc_sw,eco_fix_2,make (release run of 1.7 on the layouts of 8261228),0.120,0.000,0.126,,0,,2:52.24,1827
+run_44,dmc_sw,eco_2,make (release run of 1.7 on the layouts of 8261228),0.120,0.000,0.126,,,,1:28.23,723
+run_44,dmc_sw,views_lef_slow,make (release run of 1.7 on the layouts of 8261228),,,,,,,0:01.48,424
+run_44,dmc_sw,views_lib_slow,make (release run of 1.7 on the layouts of 8261228),,,,,,,1:27.07,577
+run_44,dmc_sw,views_lib_fast,make (release run of 1.7 on the layouts of 8261228),,,,,,,1:25.54,581
+run_44,dmc_sw,views_lib_typ,make (release run of 1.7 on the layouts of 8261228),,,,,,,1:17.41,576
+run_44,dmc_top,floorplan,make (release run of 1.7 on the layouts of 8261228),,,,,,5076696,0:01.25,77
+run_44,dmc_top,pdn_top,make (release run of 1.7 on the layouts of 8261228),,,,,,,0:00.72,108
+run_44,dmc_top,place,make (release run of 1.7 on the layouts of 8261228),0.249,0.000,-0.620,0.0986,,5133922,0:49.04,515
+run_44,dmc_top,cts,make (release run of 1.7 on the layouts of 8261228),0.576,0.000,0.100,,,,0:41.83,605
+run_44,dmc_top,route,make (release run of 1.7 on the layouts of 8261228),0.210,0.000,0.101,,0,,2:18.80,1148
+run_44,dmc_top,eco,make (release run of 1.7 on the layouts of 8261228),-0.293,-0.613,0.012,,,,0:25.72,379
+run_44,dmc_top,eco_fix_1,make (release run of 1.7 on the layouts of 8261228),0.120,0.000,0.094,,0,,1:08.99,979
+run_44,dmc_top,eco_1,make (release run of 1.7 on the layouts of 8261228),0.120,0.000,0.094,,,,0:29.23,384
+run_44,dmc_top,eco_fix_2,make (release run of 1.7 on the layouts of 8261228),0.126,0.000,0.132,,0,,1:17.00,1008
+run_44,dmc_top,eco_2,make (release run of 1.7 on the layouts of 8261228),0.126,0.000,0.132,,,,0:35.50,390
