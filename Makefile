@@ -208,6 +208,6 @@ equiv-final-bad: $(TOP_PNR)/6_final.v $(TOP_RTL) tools/equiv.sh
 	rm -rf $(EQUIV_BAD_DIR)/src
 	mkdir -p $(EQUIV_BAD_DIR)/src
 	cp --parents $(TOP_RTL) $(EQUIV_BAD_DIR)/src
-	sed -i 's/REVISION = 4.d3;/REVISION = 4'"'"'d4;/' $(EQUIV_BAD_DIR)/src/rtl/top/reg_ring.sv
-	grep -q "REVISION = 4'd4;" $(EQUIV_BAD_DIR)/src/rtl/top/reg_ring.sv
+	sed -i 's/REVISION = 4.d4;/REVISION = 4'"'"'d5;/' $(EQUIV_BAD_DIR)/src/rtl/top/reg_ring.sv
+	grep -q "REVISION = 4'd5;" $(EQUIV_BAD_DIR)/src/rtl/top/reg_ring.sv
 	$(call equiv_differs,dmc_top,$(TOP_PNR)/6_final.v,$(EQUIV_BAD_DIR)/dmc_top,'clk_pix'$(COMMA) 'clk_ring',$(EQUIV_BAD_RTL))

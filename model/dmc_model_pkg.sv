@@ -47,7 +47,7 @@ package dmc_model_pkg;
   localparam bit [7:0] REG_DECAY = 8'h30;
   localparam bit [6:0] RING_NODE = 7'h01;
   // revision of the function in bits 7 to 4
-  localparam bit [3:0] REVISION = 4'd3;
+  localparam bit [3:0] REVISION = 4'd4;
   localparam bit [15:0] ID_VALUE = 16'hDC00 + 16 * REVISION + LANES;
 
   localparam int ST_DOMAIN_ON = 0;

@@ -30,7 +30,7 @@ check-xreset: $(XRESET_NETLISTS)
 	$(CHECK_RUN) scripts/xsim_reset.py --out $(CHECKS_DIR)/xreset/netlist $(XRESET_NETLISTS)
 
 # the revision that ID reads in the netlists
-ISOLATION_REVISION ?= 3
+ISOLATION_REVISION ?= 4
 
 check-isolation: $(ISOLATION_NETLISTS)
 	$(CHECK_RUN) scripts/xsim_isolation.py --revision $(ISOLATION_REVISION) --out $(CHECKS_DIR)/isolation/netlist \

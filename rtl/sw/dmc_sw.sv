@@ -58,6 +58,7 @@ module dmc_sw #(
   logic [6:0]          predict_row;
   logic                predict_lower;
   logic                window_ready;
+  logic                frame_ready;
   logic                slot_valid;
 
   logic                free_any;
@@ -110,6 +111,7 @@ module dmc_sw #(
     .zone_gain       (zone_gain),
     .decay           (decay),
     .window_ready    (window_ready),
+    .frame_ready     (frame_ready),
     .slot_valid      (slot_valid),
     .line_start      (line_start),
     .frame_start     (frame_start),
@@ -156,6 +158,7 @@ module dmc_sw #(
     .ps_rd_addr    (ps_rd_addr),
     .cfg_req       (cfg_req),
     .rows_ready    (rows_ready),
+    .frame_ready   (frame_ready),
     .claim         (claim),
     .claim_row     (claim_row),
     .claim_next    (claim_next),

@@ -13,6 +13,7 @@ module frame_timing #(
   input  logic [127:0]        zone_gain,
   input  logic [127:0]        decay,
   input  logic                window_ready,
+  input  logic                frame_ready,
   input  logic                slot_valid,
 
   output logic                line_start,
@@ -88,7 +89,9 @@ module frame_timing #(
   assign gap_prefetch = gap >= GAP_PREFETCH;
   assign gap_trigger = gap == GAP_PREFETCH;
   assign gap_busy = in_valid | (gap < 5'd23);
-  assign line_ready_next = window_ready & (gap == GAP_FULL) & (in_frame == predict_frame);
+  // line 0 of a frame is corrected only when the sequencer took its frame
+  // start with rows_ready high
+  assign line_ready_next = window_ready & (gap == GAP_FULL) & (in_frame == predict_frame) & (frame_ready | ~in_frame);
 
   assign next_column = stage1_column + STEP;
   assign stage1_inside = stage1_column != LINE_END;

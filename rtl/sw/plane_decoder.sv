@@ -14,6 +14,7 @@ module plane_decoder (
   output logic [12:0] ps_rd_addr,
   output logic        cfg_req,
   output logic        rows_ready,
+  output logic        frame_ready,
 
   output logic        claim,
   output logic [6:0]  claim_row,
@@ -36,6 +37,7 @@ module plane_decoder (
   logic              first_word;
   logic              row_end;
   logic              first_row;
+  logic [2:0]        row0_wait;
 
   logic              need_copy;
   logic              running;
@@ -73,10 +75,10 @@ module plane_decoder (
   end
   assign wanted = next_frame | (row <= last_row);
 
-  // an early frame start finds the decoder short of the copy point. a frame start before row 0
-  // of a new load is decoded also restarts that row, and for the next frame, so that the running
-  // frame never takes rows of the new load
-  assign resync = frame_start & ~need_copy & (~next_frame | first_row);
+  // an early frame start finds the decoder short of the copy point. a frame start that the
+  // sequencer took while rows_ready was low restarts row 0 of a new load, and for the next frame,
+  // so that the running frame never takes rows of the new load
+  assign resync = frame_start & ~need_copy & (~next_frame | first_row | ~frame_ready);
 
   assign claim = planes_loaded & ~frame_start & ~need_copy & ~running & (in_flight == 3'd0) & wanted & free_any;
   assign claim_row = row;
@@ -91,7 +93,8 @@ module plane_decoder (
   assign write_enable = running & code_valid;
   assign write_node = code_node;
 
-  assign decoder_busy = running | (in_flight != 3'd0) | (planes_loaded & (need_copy | (wanted & free_any)));
+  assign decoder_busy = running | (in_flight != 3'd0) | (planes_loaded & (need_copy | (wanted & free_any))) |
+                        (row0_wait != 3'd0) | (rows_ready ^ frame_ready);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -113,6 +116,7 @@ module plane_decoder (
       first_row <= 1'b1;
       row <= '0;
       rows_ready <= 1'b0;
+      row0_wait <= '0;
       read_active <= 1'b0;
       read_restart <= 1'b1;
       read_count <= '0;
@@ -136,6 +140,7 @@ module plane_decoder (
       first_row <= 1'b1;
       row <= '0;
       rows_ready <= 1'b0;
+      row0_wait <= '0;
       read_active <= 1'b0;
       read_restart <= 1'b1;
       ps_rd_req <= 1'b0;
@@ -144,6 +149,10 @@ module plane_decoder (
       node_active <= 1'b0;
       code_valid <= 1'b0;
     end else if (resync) begin
+      if (next_frame) begin
+        rows_ready <= 1'b0;
+        row0_wait <= '0;
+      end
       running <= 1'b0;
       row <= '0;
       read_active <= 1'b0;
@@ -225,16 +234,19 @@ module plane_decoder (
         code_node <= node_count;
       end
 
+      // a frame start needs row 0 alone, since row 1 is decoded during line 0.
+      // the window of line 0 is read from row 0 in the three edges after the
+      // lookup that follows its decode, so rows_ready rises at the third edge
+      // after row 0 of a load is decoded, and a frame start taken after that
+      // finds line 0's window ready
+      row0_wait <= {row0_wait[1:0], row_end & (row == 7'd0) & ~rows_ready};
+      if (row0_wait[2]) begin
+        rows_ready <= 1'b1;
+      end
+
       if (row_end) begin
         running <= 1'b0;
         first_row <= 1'b0;
-        // a frame start needs row 0 alone, since row 1 is decoded during
-        // line 0, so the rows are ready once row 0 of a load is decoded: the
-        // sequencer then sets STATUS.planes_valid at the same frame start at
-        // which the lanes start to correct, whatever buffers a line holds
-        if (row == 7'd0) begin
-          rows_ready <= 1'b1;
-        end
         if (!next_frame && row == last_row) begin
           need_copy <= 1'b1;
           next_frame <= 1'b1;
@@ -245,6 +257,21 @@ module plane_decoder (
           row <= row + 7'd1;
         end
       end
+    end
+  end
+
+  // the sequencer takes a frame start from the ports, one edge before this
+  // partition takes it from stage 0, so it reads rows_ready as it stood one
+  // edge earlier. frame_ready is that value: the decoder and line 0 of the
+  // frame follow it, so that the lanes start to correct at the frame start at
+  // which the sequencer sets STATUS.planes_valid and, after a power-up,
+  // selects the corrected path. decoder_busy keeps the clock for the edge
+  // that copies it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_ready <= 1'b0;
+    end else begin
+      frame_ready <= rows_ready;
     end
   end
 

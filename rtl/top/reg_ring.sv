@@ -33,7 +33,7 @@ module reg_ring #(
 );
 
   // revision of the function in bits 7 to 4
-  localparam logic [3:0] REVISION = 4'd3;
+  localparam logic [3:0] REVISION = 4'd4;
   localparam logic [15:0] ID = 16'hdc00 + {8'd0, REVISION, 4'd0} + 16'(LANES);
 
   logic        synced;
