@@ -230,7 +230,7 @@ bypass) or the corrected pixels. The source changes only on the output cycle
 that carries ``pix_o_frame``, except after a supply fault, and at a power-down
 that finds no frame running (section Power switch). The corrected path selects
 itself at a frame start once the switched domain is on and node row 0 is
-decoded, and the bypass is selected at a frame start after the ring asks for the
+decoded and ready (section Power switch), and the bypass is selected at a frame start after the ring asks for the
 domain to go off.
 
 A line that comes through the corrected path is corrected only if it is ready:
@@ -515,9 +515,12 @@ Addresses not listed read 0 and ignore writes.
    * - 1.6 (base-layer revision of 1.5's function)
      - 2
      - 0xDC25
-   * - 1.7 (this release)
+   * - 1.7 (candidate, superseded by 1.8)
      - 3
      - 0xDC35
+   * - 1.8 (this release)
+     - 4
+     - 0xDC45
 
 ``STATUS`` bits:
 
@@ -540,7 +543,8 @@ Addresses not listed read 0 and ignore writes.
      - ``planes_valid``
      - The decoder is in step with the frames and holds rows of the current
        load. Set at the frame start at which the lanes start to correct after
-       a power-up or a load (section Power switch)
+       a power-up or a load, and 0 through any first frame after these whose
+       lines are not corrected (section Power switch)
    * - 4
      - ``commit_pending``
      - A committed set has not yet been copied to the pixel clock domain.
@@ -639,15 +643,28 @@ the first that ``dmc_sw`` counts, so the first line that it sees is the first
 whose ``pix_i_line`` is taken at that edge or later.
 
 The decoder then decodes node row 0, which is all that a frame start needs,
-since row 1 is decoded during line 0 (section Pixel stream). With the planes
-loaded row 0 is ready 192 cycles after the clamps open, and 194 cycles
-after the edge that takes the last word of a load that ends while the domain
-is on. A ``COMMIT`` waiting in the ring adds up to one transfer wait for the
-configuration copy that comes first, and every frame start while row 0 is
-decoded restarts that row, adding up to 189 cycles. The first frame start
-taken after that point selects the corrected path and sets
-``STATUS.planes_valid``, and its lines are corrected as after any other frame
-start.
+since row 1 is decoded during line 0 (section Pixel stream), and reads line
+0's first node pair from it. With the planes loaded, rows and line 0 are ready
+for a frame start whose ``pix_i_frame`` is taken at the 196th ``clk_pix``
+edge after the clamps open or later, and, for a load that ends while the
+domain is on, at the 198th edge after the edge that takes the last word or
+later. A ``COMMIT`` waiting in the ring adds up to one transfer wait for the
+configuration copy that comes first. Every frame start taken before that
+point restarts row 0, and the point then comes again once row 0 has been
+decoded anew and its first pair read.
+
+The first frame start taken at or after that point selects the corrected
+path after a power-up and sets ``STATUS.planes_valid``, and its lines are
+corrected from line 0 on, as after any other frame start. A frame start taken
+before that point takes the bypass after a power-up; after a load it passes
+the corrected path with every line of its frame unchanged and counted by
+``NOTREADY``. In both cases ``STATUS.planes_valid`` reads 0 through that
+frame. So through the first frame after a power-up or a load,
+``STATUS.planes_valid`` reads 1 exactly when the frame's lines are corrected.
+Its line 0 still leaves unchanged where the rules of section Pixel stream say
+so for any frame: a gap under 24 idle cycles before the frame start, or node
+rows not decoded in time, as after a frame start that comes before
+``FRAME_LINES`` lines of the previous frame.
 
 When ``domain_req`` is cleared with the domain on, the bypass is selected at
 the next frame start, or at once if no frame is running through the corrected
@@ -773,8 +790,9 @@ Requests that meet
    * - ``LOAD`` while the corrected path runs
      - From the next line on, lines pass uncorrected (and are counted) until
        the new load ends with ``plane_last`` and node row 0 of a frame has been
-       decoded from it. Corrected lines start again at the first frame start
-       after that, and ``STATUS.planes_valid`` is set at the same frame start
+       decoded from it. Corrected lines start again, from line 0, at the first
+       frame start taken 198 or more edges after the edge that takes the last
+       word, and ``STATUS.planes_valid`` is set at the same frame start
        (section Power switch). No line uses rows of both loads. A line still
        running when the load ends (one paused across the load) keeps the old
        load's rows to its last column, or to the next line start if it does

@@ -207,11 +207,18 @@ decoder asks for the configuration copy as at the copy point, so that a set
 committed before a ``LOAD`` applies to the first frame of the new load. A
 ``LOAD`` command or a reset of the pixel domain makes every decoded row
 invalid. Once the new load has ended the decoder decodes row 0 of the next
-frame and reports the rows ready, within the time given in the interface
-document (section Power switch), because a frame start needs row 0 alone.
-The corrected path is selected after a power-up, and ``STATUS.planes_valid``
-is set, at the first frame start after that, which is the frame start at
-which the lanes start to correct. A line holds its two buffers until its
+frame, because a frame start needs row 0 alone, and reports the rows ready
+at the third edge after that, once line 0's first node pair can be read
+(interface document, section Power switch). The sequencer takes a frame
+start from the ports, one edge before the partition takes it from stage 0,
+so it reads ``rows_ready`` one edge older than the partition could. The
+partition keeps that older value and judges each frame start by it: a frame
+start that the sequencer took with ``rows_ready`` low restarts row 0 and
+passes its line 0 unchanged, and one taken with ``rows_ready`` high finds
+the decoder in step and line 0's nodes read. The corrected path is selected
+after a power-up, and ``STATUS.planes_valid`` is set, at the first frame
+start taken with ``rows_ready`` high, which is the frame start at which the
+lanes start to correct, from line 0 on. A line holds its two buffers until its
 last column (2,880 / ``LANES`` valid cycles) has passed stage 1, or until the
 next line start if it is cut short. A line still running when the load ends
 keeps its buffers, with the old load's rows, to its last column, so the
@@ -512,8 +519,9 @@ Partition boundary
    * - ``rows_ready``
      - out
      - 1
-     - Node row 0 of the current load has been decoded, so a frame start
-       finds the decoder in step
+     - Node row 0 of the current load has been decoded and line 0's first
+       node pair can be read from it: high from the third edge after row 0 is
+       decoded, until a load or a frame start taken while it was low
    * - ``line_skip``
      - out
      - 1
