@@ -113,6 +113,16 @@ module dmc_tb;
     $display("[%0.1f ns] %s", $realtime, message);
   endfunction
 
+  // A trial that judges a whole frame holds the faults of the model, STATUS
+  // and NOTREADY until its own verdict is printed, and fails on the first.
+  bit holding = 0;
+  string held = "";
+
+  function automatic void fault(string message);
+    if (!holding) fail(message);
+    else if (held == "") held = $sformatf("%s (at %0.1f ns, pixel cycle %0d)", message, $realtime, pix_edge);
+  endfunction
+
   // clocks
 
 
@@ -567,6 +577,11 @@ module dmc_tb;
   int planes_valid_checked = 0;
   string planes_valid_what = "";
 
+  // STATUS values and the pixel cycles at which they were taken
+  bit status_logging = 0;
+  int status_taken[$];
+  bit [15:0] status_values[$];
+
   function automatic void planes_valid_check(bit [15:0] value);
     int taken = pix_edge - ring_to_pix(2);
     if (planes_valid_from == NEVER || taken < planes_valid_from + ring_to_pix(STATUS_LAG_RING) || taken >= planes_valid_until) return;
@@ -584,7 +599,7 @@ module dmc_tb;
       if (status_value[position] >= 0 && pix_edge - status_since[position] >= stale) begin
         status_bits_checked++;
         if (value[position] != status_value[position][0])
-          fail($sformatf("STATUS bit %0d reads %0d, expected %0d (STATUS %h)", position, value[position], status_value[position], value));
+          fault($sformatf("STATUS bit %0d reads %0d, expected %0d (STATUS %h)", position, value[position], status_value[position], value));
       end
   endfunction
 
@@ -651,6 +666,7 @@ module dmc_tb;
   int pix_release_ring = 0;
   real executed_at = 0.0;
   int executed_edge = 0;
+  int executed_pix = 0;
 
   function automatic bit command_lost(bit [7:0] address);
     if (address != REG_CTRL && address != REG_LOAD && address != REG_CLEAR) return 0;
@@ -669,6 +685,7 @@ module dmc_tb;
     int last = pix_edge + ring_to_pix(17) + 6;
     executed_at = $realtime;
     executed_edge = ring_edge;
+    executed_pix = pix_edge;
     if (command_lost(address)) begin
       if (address == REG_CTRL) domain_request = data[0];
       return;
@@ -757,6 +774,10 @@ module dmc_tb;
         if (address == REG_STATUS) begin
           planes_valid_check(read);
           status_check(read);
+          if (status_logging) begin
+            status_taken.push_back(pix_edge - ring_to_pix(2));
+            status_values.push_back(read);
+          end
         end
         if (address == REG_NOTREADY) begin
           notready_reads++;
@@ -1048,7 +1069,7 @@ module dmc_tb;
         EV_FAULT: models.fault(item.first);
         EV_NOTREADY_READ: if (rst_pix_n === 1'b1 && pix_since_release > 2 * ring_to_pix(20)) begin
           int window = ring_to_pix(24) + LINE_CYCLES + 64;
-          if (!models.notready_read(item.value, item.first, window)) fail(models.last_note);
+          if (!models.notready_read(item.value, item.first, window)) fault(models.last_note);
         end
         default: ;
       endcase
@@ -1223,17 +1244,19 @@ module dmc_tb;
                            models.histories[0].explain(models.histories[0].predicted_x[source % 16] + lane, input_data[slot][PIXEL_BITS*lane +: PIXEL_BITS]));
               if (diagnose == 0) fail("diagnosis ended");
             end else if (!models.observe(source, pix_o_data)) begin
-              for (int lane = 0; lane < LANES; lane++)
-                $display("  lane %0d: input %h output %h expected %h", lane, input_data[slot][PIXEL_BITS*lane +: PIXEL_BITS],
-                         pix_o_data[PIXEL_BITS*lane +: PIXEL_BITS], expected[PIXEL_BITS*lane +: PIXEL_BITS]);
-              for (int k = 1; k < count && k < 6; k++)
-                $display("  or %h from %s", models.histories[k].prediction[source % 16], models.histories[k].describe());
-              for (int k = 0; k < count && k < 6; k++)
-                if (models.histories[k].predicted_x[source % 16] >= 0)
-                  for (int lane = 0; lane < LANES; lane++)
-                    $display("  history %0d lane %0d: %s", k, lane, models.histories[k].explain(models.histories[k].predicted_x[source % 16] + lane,
-                             input_data[slot][PIXEL_BITS*lane +: PIXEL_BITS]));
-              fail($sformatf("pixel data of input cycle %0d fits none of %0d histories; first: %s", source, count, where));
+              if (held == "") begin
+                for (int lane = 0; lane < LANES; lane++)
+                  $display("  lane %0d: input %h output %h expected %h", lane, input_data[slot][PIXEL_BITS*lane +: PIXEL_BITS],
+                           pix_o_data[PIXEL_BITS*lane +: PIXEL_BITS], expected[PIXEL_BITS*lane +: PIXEL_BITS]);
+                for (int k = 1; k < count && k < 6; k++)
+                  $display("  or %h from %s", models.histories[k].prediction[source % 16], models.histories[k].describe());
+                for (int k = 0; k < count && k < 6; k++)
+                  if (models.histories[k].predicted_x[source % 16] >= 0)
+                    for (int lane = 0; lane < LANES; lane++)
+                      $display("  history %0d lane %0d: %s", k, lane, models.histories[k].explain(models.histories[k].predicted_x[source % 16] + lane,
+                               input_data[slot][PIXEL_BITS*lane +: PIXEL_BITS]));
+              end
+              fault($sformatf("pixel data of input cycle %0d fits none of %0d histories; first: %s", source, count, where));
             end else if (source >= watched_first && source <= watched_last) watched_checked++;
           end
         end
@@ -3523,6 +3546,262 @@ module dmc_tb;
     trial_name = "";
   endtask
 
+  // first frame after a reload or a power-up, its start swept cycle by cycle
+
+  function automatic string line_list(bit changed[$]);
+    string text = "";
+    int count = 0;
+    int first = -1;
+    for (int index = 0; index <= changed.size(); index++) begin
+      bit on = index < changed.size() && changed[index];
+      if (on) count++;
+      if (on && first < 0) first = index;
+      if (!on && first >= 0) begin
+        if (text != "") text = {text, ","};
+        text = {text, first == index - 1 ? $sformatf("%0d", first) : $sformatf("%0d-%0d", first, index - 1)};
+        first = -1;
+      end
+    end
+    if (count == 0) return "none";
+    if (count == changed.size()) return $sformatf("all %0d", count);
+    return text;
+  endfunction
+
+  // A frame of 48 full lines whose pix_i_frame is taken at edge start, with
+  // STATUS read back to back through it. The frame must be corrected in
+  // full with planes_valid 1, or left unchanged in full with planes_valid 0,
+  // as corrected says, and NOTREADY must grow by notready_added.
+  task automatic watch_first_frame(string what, int start, bit corrected, int notready_before, int notready_added);
+    bit reading = 1;
+    bit changed[$];
+    int frame;
+    int count = 0;
+    int zeros = 0;
+    int ones = 0;
+    int notready_after;
+    string seen;
+    string verdict = "";
+
+    @(negedge clk_pix);
+    while (pix_edge < start - 2) @(negedge clk_pix);
+    if (pix_edge != start - 2 || plans.size() > 0 || driving != null || pix_edge - last_pixel_edge < 2 * MIN_GAP)
+      fail($sformatf("stimulus: no frame start can be taken at edge %0d (now edge %0d, last pixel at edge %0d)", start, pix_edge, last_pixel_edge));
+    holding = 1;
+    held = "";
+    records.delete();
+    model_lines.delete();
+    status_taken.delete();
+    status_values.delete();
+    recording = 1;
+    status_logging = 1;
+    frame = add_frame(48, MIN_GAP, '{-1}, 0);
+    fork
+      while (reading) begin
+        bit [15:0] value;
+        ring_read(REG_STATUS, value);
+      end
+      begin
+        wait_line(frame, 0);
+        if (driven_frame != frame || driven_line_edge + 1 != start)
+          fail($sformatf("stimulus: frame start taken at edge %0d, expected %0d", driven_line_edge + 1, start));
+        wait_plans();
+        pix_cycles(LATENCY + 4);
+        reading = 0;
+      end
+    join
+    recording = 0;
+    status_logging = 0;
+    pix_cycles(ring_to_pix(STATUS_LAG_RING + 8));
+    read_notready(notready_after);
+
+    if (records.size() != 48 || !records[0].frame)
+      fail($sformatf("%s: %0d output lines recorded from the frame start, expected 48", what, records.size()));
+    foreach (records[index]) begin
+      bit differs = 0;
+      if (records[index].pixels_out.size() != LINE_CYCLES)
+        fail($sformatf("%s: output line %0d has %0d valid cycles, expected %0d", what, index, records[index].pixels_out.size(), LINE_CYCLES));
+      for (int cycle = 0; cycle < records[index].pixels_out.size(); cycle++)
+        if (records[index].pixels_out[cycle] != records[index].pixels_in[cycle]) differs = 1;
+      changed.push_back(differs);
+      if (differs) count++;
+    end
+    foreach (status_taken[index])
+      if (status_taken[index] >= start + ring_to_pix(STATUS_LAG_RING)) begin
+        if (status_values[index][ST_PLANES_VALID]) ones++;
+        else zeros++;
+      end
+    if (zeros > 0 && ones > 0) seen = $sformatf("0 in %0d reads and 1 in %0d", zeros, ones);
+    else seen = $sformatf("%0d in all %0d reads", ones > 0, zeros + ones);
+    say($sformatf("%s: lines corrected %s, planes_valid %s, NOTREADY %0s%0d", what, line_list(changed), seen,
+                  notready_after >= notready_before ? "+" : "", notready_after - notready_before));
+
+    if (zeros + ones < 100) verdict = $sformatf("%0d STATUS reads taken in the frame, expected 100 or more", zeros + ones);
+    else if (ones > 0 && count < 48) begin
+      bit unchanged[$];
+      foreach (changed[index]) unchanged.push_back(!changed[index]);
+      verdict = $sformatf("planes_valid 1 in %0d reads while these lines leave unchanged: %s", ones, line_list(unchanged));
+    end else if (zeros > 0 && count > 0) verdict = $sformatf("planes_valid 0 in %0d reads while these lines are corrected: %s", zeros, line_list(changed));
+    else if (corrected && (count < 48 || zeros > 0))
+      verdict = $sformatf("lines corrected %s with planes_valid %s, expected all 48 with planes_valid 1", line_list(changed), seen);
+    else if (!corrected && (count > 0 || ones > 0))
+      verdict = $sformatf("lines corrected %s with planes_valid %s, expected none with planes_valid 0", line_list(changed), seen);
+    else if (notready_after - notready_before != notready_added)
+      verdict = $sformatf("NOTREADY went from %0d to %0d, expected %0d more", notready_before, notready_after, notready_added);
+    holding = 0;
+    if (verdict != "" && held != "") say({"the model also fails: ", held});
+    if (verdict != "") fail({"first frame rule: ", what, ": ", verdict});
+    if (held != "") fail(held);
+  endtask
+
+  // Line 47 of the frame before the LOAD is whole, cut short, or paused
+  // until after the load, and no input follows it. The load has no stalls,
+  // and the frame start is taken k edges after the edge that takes its last
+  // word. From 198 edges on the frame must be corrected, and before that it
+  // passes unchanged with all its lines counted.
+  task automatic reload_first_frame(plane_image image, int k, int variant, int cut);
+    string line47;
+    string what;
+    line_plan plan;
+    int frame;
+    int prior;
+    int notready_before;
+    int last_valid;
+    int written;
+    int loaded;
+    int last_word;
+    int pause = random.between(500, 560);
+
+    case (variant)
+      0: line47 = "whole";
+      1: line47 = $sformatf("cut to %0d cycles", cut);
+      default: line47 = $sformatf("paused after %0d cycles", pause);
+    endcase
+    trial_name = $sformatf("frame start %0d edges after the last word of a load, line 47 before the LOAD %s", k, line47);
+    prior = corrected_lines();
+    frame = frames_planned++;
+    for (int number = 0; number < 48; number++) begin
+      plan = add_line(frame, number, number == 0, 0, number == 47 && variant == 1 ? cut : LINE_CYCLES, number == 0 ? 800 : MIN_GAP);
+      if (number == 47 && variant == 2) begin
+        plan.hole_at = pause;
+        plan.hole = NEVER;
+      end
+    end
+    wait_line(frame, 2);
+    read_notready(notready_before);
+    wait_line(frame, 47);
+    @(negedge clk_pix);
+    while (pix_i_valid === 1'b1) @(negedge clk_pix);
+    last_valid = pix_edge;
+
+    pix_cycles(random.between(0, 160));
+    ring_write(REG_LOAD, 16'h0000);
+    written = executed_pix - last_valid;
+    if (corrected_lines() - prior < 47)
+      fail($sformatf("%0d corrected lines in the frame before the LOAD, expected 47 or more", corrected_lines() - prior));
+    @(negedge clk_pix);
+    while (plane_ready !== 1'b1) @(negedge clk_pix);
+    loaded = loads_completed;
+    queue_load(image, STORE_WORDS, 0);
+    @(negedge clk_pix);
+    while (!(word_queue.size() == 1 && plane_valid === 1'b1 && plane_last === 1'b1 && plane_ready === 1'b1)) @(negedge clk_pix);
+    last_word = pix_edge + 1;
+    wait_load(loaded);
+    if (models.env.load_done != last_word - 1) fail($sformatf("stimulus: the last word was taken at edge %0d, expected %0d", models.env.load_done + 1, last_word));
+
+    if (variant == 2) begin
+      @(negedge clk_pix);
+      while (pix_edge < last_word + random.between(1, 60)) @(negedge clk_pix);
+      if (driving == null || driving.frame_id != frame || driving.number != 47 || drive_index != pause)
+        fail("stimulus: line 47 was not paused across the load");
+      drive_hole = 0;
+    end
+
+    what = $sformatf("reload k=%0d, line 47 %s, LOAD %0d cycles after its last pixel", k, line47, written);
+    watch_first_frame(what, last_word + k, k >= 198, notready_before, k >= 198 ? 0 : 48);
+    trial_name = "";
+  endtask
+
+  // The supply comes good 40 cycles after pwr_sw_en, a third of a cycle
+  // after an edge, and the clamps open at edge PWR_DELAY + 6 after that.
+  // From 196 edges on the frame must take the corrected path, and before
+  // that the bypass.
+  task automatic power_first_frame(int k, int delay);
+    config_t set = work;
+    string what = $sformatf("power-up k=%0d, PWR_DELAY %0d", k, delay);
+    int rise;
+    int good;
+    int notready_before;
+
+    trial_name = $sformatf("frame start %0d edges after the clamps open, PWR_DELAY %0d", k, delay);
+    set.pwr_delay = 16'(delay);
+    program_set(set);
+    commit();
+    pix_cycles(ring_to_pix(40));
+    read_notready(notready_before);
+    while (switch_state !== 1'b0) @(posedge clk_pix);
+    supply_fault = 1;
+    ring_write(REG_CTRL, 16'h0001);
+    wait_power(PW_UP, ring_to_pix(40) + 200);
+    rise = last_rise_edge;
+    @(negedge clk_pix);
+    while (pix_edge < rise + 39) @(negedge clk_pix);
+    @(posedge clk_pix);
+    #(pix_period / 3.0);
+    supply_fault = 0;
+    good = rise + 40;
+    @(negedge clk_pix);
+    if (last_good_edge != good) fail($sformatf("stimulus: pwr_sw_good rose after edge %0d, expected %0d", last_good_edge, good));
+
+    watch_first_frame(what, good + delay + 6 + k, k >= 196, notready_before, 0);
+    power_down();
+    trial_name = "";
+  endtask
+
+  // +sweep_k and +sweep_case (reload or power) run one trial alone
+  task automatic run_first_frame();
+    config_t set = work;
+    plane_image images[2];
+    int sweep_k = -1;
+    string sweep_case = "";
+    int good;
+    int cuts = 0;
+
+    void'($value$plusargs("sweep_k=%d", sweep_k));
+    void'($value$plusargs("sweep_case=%s", sweep_case));
+    images[0] = new_image(0);
+    images[1] = new_image(0);
+    if (power_state != PW_OFF) power_down();
+    set.frame_lines = 11'd48;
+    set.pwr_delay = 16'd24;
+    program_set(set);
+    commit();
+    if (loads_completed == 0) load_planes(images[1], STORE_WORDS, 10, 1);
+    pix_cycles(ring_to_pix(24));
+
+    if (sweep_case != "power") begin
+      say("first frame after a reload, its start swept from 184 to 202 edges after the last word of the load");
+      power_up(good);
+      wait_until(corrected_from(good, int'(set.pwr_delay)));
+      for (int k = 184; k <= 202; k++) begin
+        int variant = (k - 184) % 3;
+        int cut = 0;
+        if (sweep_k >= 0 && k != sweep_k) continue;
+        if (variant == 1) begin
+          cut = cuts == 0 ? 1 : cuts == 1 ? LINE_CYCLES - 17 : random.between(2, LINE_CYCLES - 18);
+          cuts++;
+        end
+        reload_first_frame(images[k % 2], k, variant, cut);
+      end
+      power_down();
+    end
+
+    if (sweep_case != "reload") begin
+      say("first frame after a power-up, its start swept from 182 to 200 edges after the clamps open");
+      for (int k = 182; k <= 200; k++)
+        if (sweep_k < 0 || k == sweep_k) power_first_frame(k, 1 + (7 * (k - 182)) % 40);
+    end
+  endtask
+
   task automatic run_workload();
     config_t set = reset_config();
     plane_image image = new_image(1);
@@ -3605,8 +3884,9 @@ module dmc_tb;
   end
 
   function automatic string selected();
-    string names[17] = '{"workload", "bypass", "power", "fault", "config", "reload", "ring", "resets", "markers", "review", "slot_frame",
-                         "frame_start", "supply_pulse", "supply_abort", "lost_commands", "down_commit", "planes_valid"};
+    string names[18] = '{"workload", "bypass", "power", "fault", "config", "reload", "ring", "resets", "markers", "review", "slot_frame",
+                         "frame_start", "supply_pulse", "supply_abort", "lost_commands", "down_commit", "planes_valid",
+                         "first_frame"};
     foreach (names[k])
       if (contains(test, names[k])) return names[k];
     return "";
@@ -3660,6 +3940,7 @@ module dmc_tb;
     if (selected() == "reload") begin
       run_reload();
       run_planes_valid();
+      run_first_frame();
       finish_run();
     end
   end
@@ -3755,6 +4036,14 @@ module dmc_tb;
     @(start_run);
     if (selected() == "planes_valid") begin
       run_planes_valid();
+      finish_run();
+    end
+  end
+
+  initial begin
+    @(start_run);
+    if (selected() == "first_frame") begin
+      run_first_frame();
       finish_run();
     end
   end
