@@ -19,9 +19,9 @@ package dmc_model_pkg;
 
   // Bounds that the specification does not state as numbers, in clk_pix
   // cycles. Two node rows are decoded within line 0 of a frame (576 cycles at
-  // five lanes), so rows 0 and 1 after power-up or a load take well under
-  // DECODE_BOUND, and the not-ready lines of an early frame end within
-  // EARLY_FRAME_BOUND of its start.
+  // five lanes), so row 0 decoded anew after a frame start that came too early
+  // takes well under DECODE_BOUND, and the not-ready lines of an early frame
+  // end within EARLY_FRAME_BOUND of its start.
   localparam int DECODE_BOUND = 1500;
   localparam int EARLY_FRAME_BOUND = 1500;
   localparam int DRAIN_BOUND = 3000;
@@ -31,6 +31,14 @@ package dmc_model_pkg;
   // from a rise of pwr_sw_good to the sequencer leaving SUPPLY, with margin
   localparam int SUPPLY_SEEN = 8;
   localparam int ABORT_BOUND = 32;
+
+  // A frame start finds row 0 and line 0's nodes ready from edge 196 after the
+  // clamps open, or edge 198 after the edge that takes the last word of a load
+  // that ends while the domain is on. A COMMIT waiting in the ring adds up to
+  // one transfer wait, 9 clk_ring and 10 clk_pix cycles at 20 and 125 MHz.
+  localparam int READY_AFTER_OPEN = 196;
+  localparam int READY_AFTER_LOAD = 198;
+  localparam int TRANSFER_WAIT = 68;
 
   // register map
   localparam bit [7:0] REG_ID = 8'h00;
@@ -406,6 +414,9 @@ package dmc_model_pkg;
 
     bit planes_valid = 0;
     int loads_seen = 0;
+    int request_at = 0;
+    int restart_at = 0;
+    int load_set_id = 0;
 
     bit in_frame = 0;
     int line_count = 0;
@@ -466,6 +477,9 @@ package dmc_model_pkg;
       idle_run = NEVER;
       rows_since_slot = SLOT_ROWS;
       loads_seen = env.loads.size();
+      request_at = NEVER;
+      restart_at = NEVER;
+      load_set_id = NEVER;
       clears_done = env.clears.size();
       history_time.push_back(0);
       history_low.push_back(0);
@@ -496,18 +510,75 @@ package dmc_model_pkg;
       early_pending = 0;
       seen_any = 0;
       seen_lines = 0;
+      restart_at = NEVER;
+      load_set_id = NEVER;
+    endfunction
+
+    // Edges at which the clamps can open: D + 6 after a rise of pwr_sw_good
+    // in SUPPLY, or D + 2 after the rise of pwr_sw_en if the supply was good
+    // then, held up to edge 23 by a transfer. A rise in the setup window adds
+    // an edge, and the testbench's switch rises exactly at an edge, so its
+    // recorded edge may be one short.
+    function int open_first();
+      int delay = set.pwr_delay == 0 ? 1 : int'(set.pwr_delay);
+      if (good_at == NEVER) return NEVER;
+      if (good_at == request_at) return request_at + delay + 2;
+      return good_at + delay + 5;
+    endfunction
+
+    function int open_last();
+      int delay = set.pwr_delay == 0 ? 1 : int'(set.pwr_delay);
+      int last;
+      if (good_at == NEVER) return NEVER;
+      last = good_at == request_at ? request_at + delay + 3 : good_at + delay + 7;
+      return last > request_at + 23 ? last : request_at + 23;
+    endfunction
+
+    // Cycles that a COMMIT waiting in the ring adds. A history sets the
+    // snapshot of a LOAD in force before the load ends, so the set it had
+    // when it took the LOAD counts as well. A snapshot lost to a ring reset
+    // can hold the copy until the ring answers, so no bound is taken then.
+    function int commit_wait(int cycle);
+      int wait_cycles = 0;
+      int since = load_set_id < set_id ? load_set_id : set_id;
+      foreach (env.snapshots[k])
+        if (env.snapshots[k].id > since && env.snapshots[k].arrive_min <= cycle) begin
+          if (env.snapshots[k].drop != NEVER) return DECODE_BOUND;
+          wait_cycles = TRANSFER_WAIT;
+        end
+      return wait_cycles;
+    endfunction
+
+    // first frame-start cycle that finds the rows ready, for clamps that open
+    // at the given edge
+    function int ready_at(int open);
+      if (env.load_done == NEVER) return NEVER;
+      if (env.load_done + 1 > open) return env.load_done + READY_AFTER_LOAD;
+      return open + READY_AFTER_OPEN - 1;
     endfunction
 
     function int c_allowed_from();
-      if (env.load_done == NEVER || on_min == NEVER) return NEVER;
-      return on_min > env.load_done ? on_min : env.load_done;
+      int first = NEVER;
+      if (env.load_done == NEVER || good_at == NEVER) return NEVER;
+      for (int open = open_first(); open <= open_last(); open++)
+        if (ready_at(open) < first) first = ready_at(open);
+      return first;
     endfunction
 
-    function int c_required_from();
-      int base;
-      if (env.load_done == NEVER || on_max == NEVER) return NEVER;
-      base = on_max > env.load_done ? on_max : env.load_done;
-      return base + DECODE_BOUND;
+    function int c_required_from(int cycle);
+      int last = 0;
+      if (env.load_done == NEVER || good_at == NEVER) return NEVER;
+      for (int open = open_first(); open <= open_last(); open++)
+        if (ready_at(open) > last) last = ready_at(open);
+      last += commit_wait(cycle);
+      if (restart_at != NEVER && restart_at + DECODE_BOUND > last) last = restart_at + DECODE_BOUND;
+      return last;
+    endfunction
+
+    function int load_required_from(int cycle);
+      int last = env.load_done + READY_AFTER_LOAD + commit_wait(cycle);
+      if (restart_at != NEVER && restart_at + DECODE_BOUND > last) last = restart_at + DECODE_BOUND;
+      return last;
     endfunction
 
     // A frame that starts before the last one reached FRAME_LINES passes
@@ -543,7 +614,7 @@ package dmc_model_pkg;
           if (!frame) options_list.push_back(corrected);
           else if (!corrected) begin
             bit allowed = power != P_OFF && cycle >= c_allowed_from() && cycle <= down_max && !down_taken;
-            bit required = allowed && cycle >= c_required_from() && cycle < down_min;
+            bit required = allowed && cycle >= c_required_from(cycle) && cycle < down_min;
             if (required) options_list.push_back(1);
             else begin
               options_list.push_back(0);
@@ -559,8 +630,8 @@ package dmc_model_pkg;
         end
         3: begin
           if (frame && corrected && !planes_valid) begin
-            if (env.load_done == NEVER || cycle < env.load_done) options_list.push_back(0);
-            else if (cycle >= env.load_done + DECODE_BOUND) options_list.push_back(1);
+            if (env.load_done == NEVER || cycle < env.load_done + READY_AFTER_LOAD) options_list.push_back(0);
+            else if (cycle >= load_required_from(cycle)) options_list.push_back(1);
             else begin
               options_list.push_back(0);
               options_list.push_back(1);
@@ -589,6 +660,8 @@ package dmc_model_pkg;
         1: if (value) begin
           loads_seen++;
           planes_valid = 0;
+          restart_at = NEVER;
+          load_set_id = set_id;
         end
         2: begin
           if (frame && value && !corrected) begin
@@ -596,15 +669,23 @@ package dmc_model_pkg;
             planes_valid = 1;
             early_pending = 0;
             switched = 1;
+            restart_at = NEVER;
+          end else if (frame && !value && !corrected && power != P_OFF && good_at != NEVER && env.load_done != NEVER &&
+                       cycle >= open_first() - 1 && cycle > env.load_done) begin
+            // a frame start before the point restarts row 0
+            restart_at = cycle;
           end else if (frame && !value && corrected) begin
             corrected = 0;
             down_taken = 1;
             bypass_from = cycle;
           end
         end
-        3: if (frame && corrected && value && !planes_valid) begin
-          planes_valid = 1;
-          early_pending = 0;
+        3: if (frame && corrected && !planes_valid) begin
+          if (value) begin
+            planes_valid = 1;
+            early_pending = 0;
+            restart_at = NEVER;
+          end else if (env.load_done != NEVER && cycle > env.load_done) restart_at = cycle;
         end
         4: begin
           bit applies = early_applies(cycle, frame);
@@ -641,6 +722,7 @@ package dmc_model_pkg;
       settled_id = env.last_snapshot(cycle);
       loads_seen = env.loads.size();
       domain_reset();
+      request_at = cycle;
       power = P_UP;
       frame_done = NEVER;
       return 1;
@@ -918,7 +1000,7 @@ package dmc_model_pkg;
     // state that decides every later output, for merging equal histories
     function bit same_as(dmc_model other);
       if (set_id != other.set_id || power != other.power || corrected != other.corrected) return 0;
-      if (planes_valid != other.planes_valid || loads_seen != other.loads_seen) return 0;
+      if (planes_valid != other.planes_valid || loads_seen != other.loads_seen || restart_at != other.restart_at) return 0;
       if (on_min != other.on_min || down_pending != other.down_pending || down_taken != other.down_taken) return 0;
       if (early_pending != other.early_pending || line_ready != other.line_ready) return 0;
       if (line_count != other.line_count || rows_since_slot != other.rows_since_slot) return 0;
