@@ -58,9 +58,11 @@ stimulus and the phase and period of ``clk_ring`` (50 ns within 0.3%).
        frame, a short load, a load past the end of the store, a frame of
        1,080 short lines that reads every plane-store macro, a ``LOAD``
        between frames with a frame start 100 cycles after the last word of
-       the load, and, last, ``STATUS.planes_valid`` read throughout the
-       frames after a reload, also after a last line cut short and with a
-       frame start between node rows 0 and 1 of the load (``planes_valid``).
+       the load, ``STATUS.planes_valid`` read throughout the frames after a
+       reload, also after a last line cut short and with a frame start
+       between node rows 0 and 1 of the load (``planes_valid``), and, last,
+       the first frame after a reload and after a power-up with its start
+       swept edge by edge (``first_frame``).
    * - ``+test=ring``
      - Register map, writes to every address, frames for other nodes and of
        the wrong length, ``rst_ring_n`` in mid-frame and a frame in the first
@@ -100,9 +102,9 @@ stimulus and the phase and period of ``clk_ring`` (50 ns within 0.3%).
        takes twelve runs at most.
    * - ``+test=supply_pulse``, ``+test=supply_abort``,
        ``+test=lost_commands``, ``+test=down_commit``,
-       ``+test=planes_valid``
+       ``+test=planes_valid``, ``+test=first_frame``
      - The directed tests of the port rules alone (section Directed tests at
-       the ports). Each also ends one of the twelve runs.
+       the ports). Each also runs at the end of one of the twelve runs.
 
 Every run checks, besides the pixel data, the output markers of each cycle,
 zero data while ``pix_o_valid`` is low, the outputs during ``rst_pix_n``,
@@ -588,8 +590,8 @@ to 4 after). The sweep takes about 8 s.
 Directed tests at the ports
 ---------------------------
 
-Each of these tests ends one of the twelve runs and also runs alone by its
-plusarg. The rules are those of the interface document (sections Power
+Each of these tests runs at the end of one of the twelve runs and also
+alone by its plusarg. The rules are those of the interface document (sections Power
 switch, Resets, Configuration set and Requests that meet).
 
 .. list-table::
@@ -660,6 +662,26 @@ switch, Resets, Configuration set and Requests that meet).
        frame and all 96 lines after the load corrected. For a frame start
        250 to 330 cycles after the load, at least 47 of its 48 lines
        corrected.
+   * - ``first_frame`` (``run_first_frame``)
+     - ``reload``
+     - Frames of 48 full lines with ``FRAME_LINES`` of 48 and no ``COMMIT``
+       waiting. For a reload, a corrected frame 800 idle cycles after the
+       last, whose line 47 is whole, cut short or paused, in turn. ``LOAD``
+       30 to 200 cycles after its last valid cycle, a full load without
+       stalls from the rise of ``plane_ready``, and a frame whose
+       ``pix_i_frame`` is taken k = 184 to 202 edges after the edge that
+       takes the last word (19 trials). For a power-up, ``PWR_DELAY`` of 1 to
+       40 committed with the domain off, ``pwr_sw_good`` rising 40 cycles
+       after ``pwr_sw_en`` and a third of a cycle after an edge, and a frame
+       taken k = 182 to 200 edges after the clamps open (19 trials).
+       ``STATUS`` read back to back through the frame, ``NOTREADY`` before
+       and after.
+     - After a reload, for k of 198 or more all 48 lines corrected,
+       ``planes_valid`` 1 and ``NOTREADY`` unchanged, and below that no line
+       corrected, ``planes_valid`` 0 and ``NOTREADY`` 48 higher. After a
+       power-up, for k of 196 or more the corrected path with all 48 lines
+       corrected and ``planes_valid`` 1, and below that the bypass with
+       ``planes_valid`` 0. ``NOTREADY`` unchanged in both.
 
 A ``STATUS`` value is taken when byte 2 of the read arrives, two ring cycles
 before the read ends, and may be 16 ring cycles old. The tests judge only
@@ -671,6 +693,116 @@ after a load fail on the RTL of commit 650d377, where the decoder reported
 its rows ready only after node row 1. There the frame is corrected in full
 while ``planes_valid`` reads 0, first in a value taken 105 to 138 cycles
 after its start.
+
+First frame after a reload or a power-up
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``first_frame`` checks the point from which a frame start finds node row 0
+and line 0's nodes ready (interface document, section Power switch). An
+output line counts as corrected when any of its pixels differs from its
+input, and every output cycle is also compared with the model, as in any
+other run. The test judges the ``planes_valid`` values taken 16 ring cycles
+or more after the frame start, about 760 in each frame. A trial fails when
+``planes_valid`` reads 1 while a line of its frame leaves unchanged, when it
+reads 0 while a line is corrected, or when the lines, the values or the
+change of ``NOTREADY`` differ from the outcome in the table above. The faults
+that the model, ``STATUS`` and ``NOTREADY`` show during a trial are held
+until the trial has printed its line (k, the variant, the corrected lines,
+the ``planes_valid`` values and the change of ``NOTREADY``), and the run then
+fails on the first of them. ``+sweep_case=reload`` or ``+sweep_case=power``
+with ``+sweep_k=K`` runs one trial alone.
+
+The reload trials take the variants of line 47 in turn from k = 184: whole,
+cut short (to 1 and 559 valid cycles, then to lengths drawn between them),
+and paused after 500 to 560 valid cycles and finished 1 to 60 cycles after
+the last word of the load. The power-up trials take ``PWR_DELAY`` = 1 +
+(7 (k - 182) modulo 40), from 1 to 40.
+
+The change of ``NOTREADY`` follows from the interface document (sections
+Pixel stream and Requests that meet). Every line of the frame before the
+``LOAD`` is ready when it starts, the cut line 47 included, and a line paused
+across the load keeps the old load's rows to its last column, so none of
+them is counted. The ``LOAD`` leaves lines unchanged from the next line
+start, which is the trial's frame start. A frame taken before the point then
+passes the corrected path with its 48 lines counted. After a power-up such
+a frame passes the bypass, which counts no line.
+
+Each trial was run alone on a copy with ``plane_decoder.sv``,
+``frame_timing.sv``, ``dmc_sw.sv`` and ``reg_ring.sv`` of commit 1de6694
+(release 1.7, revision 3) and the model at revision 3, through a design file
+made by ``scripts/bench_design.py --replace``. The present RTL passes the
+whole test in one run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Trials
+     - RTL of commit 1de6694
+     - RTL of release 1.8
+   * - Reload, k = 184 to 193
+     - No line corrected, ``planes_valid`` 0, ``NOTREADY`` +48
+     - The same
+   * - Reload, k = 194
+     - Lines 1 to 47 corrected, ``planes_valid`` 0, ``NOTREADY`` +1 (fails)
+     - No line corrected, ``planes_valid`` 0, ``NOTREADY`` +48
+   * - Reload, k = 195 to 197
+     - Lines 1 to 47 corrected, ``planes_valid`` 1, ``NOTREADY`` +1 (fails)
+     - No line corrected, ``planes_valid`` 0, ``NOTREADY`` +48
+   * - Reload, k = 198 to 202
+     - All 48 lines corrected, ``planes_valid`` 1, ``NOTREADY`` +0
+     - The same
+   * - Power-up, k = 182 to 192
+     - Bypass, ``planes_valid`` 0
+     - The same
+   * - Power-up, k = 193 to 195
+     - Corrected path, lines 1 to 47 corrected, ``planes_valid`` 1,
+       ``NOTREADY`` +1 (fails)
+     - Bypass, ``planes_valid`` 0
+   * - Power-up, k = 196 to 200
+     - All 48 lines corrected, ``planes_valid`` 1
+     - The same
+
+The whole test on the copy stops at its trial with k = 194, where the model
+also rejects line 1::
+
+    BENCH FAIL first frame rule: reload k=194, line 47 cut to 131 cycles,
+    LOAD 123 cycles after its last pixel: planes_valid 0 in 764 reads while
+    these lines are corrected: 1-47; trial: frame start 194 edges after the
+    last word of a load, line 47 before the LOAD cut to 131 cycles (at
+    5688442.4 ns, pixel cycle 711055, test first_frame, seed 1)
+
+The model follows the same figures. Up to release 1.7 it let the first frame
+start after a load go either way from the last word to 1,500 cycles
+(``DECODE_BOUND``) later, and after a power-up from ``PWR_DELAY`` cycles after
+the good supply to ``DECODE_BOUND`` after that. It now leaves a frame taken
+fewer than 198 edges after the edge that takes the last word unchanged, with
+its lines counted and ``planes_valid`` 0, and corrects one taken from 198
+edges on. After a power-up it selects the corrected path from edge 196 after
+the clamps open, and never earlier. The window that stays open is the one
+that the interface document gives. The clamps open at edge D + 6 after the
+rise of ``pwr_sw_good``, or D + 2 after the rise of ``pwr_sw_en`` when the
+supply was already good, an edge later for a rise in the setup window, and
+up to edge 23 after ``pwr_sw_en`` for a transfer. The model also takes one
+edge earlier, because the testbench's switch rises exactly at an edge. A
+``COMMIT`` waiting in the ring adds one transfer wait (68 cycles), and a
+snapshot lost to a ring reset keeps the bound of ``DECODE_BOUND``. A frame
+start before the point restarts row 0, and since the document gives no
+figure for the new point, the next frame start may go either way until
+``DECODE_BOUND`` after it. On a copy of ``plane_decoder.sv`` whose row 0
+waits one edge longer before the rows count as ready, the reload trial with
+k = 198 fails on the rule and on the model, while the model of release 1.7
+accepts the unchanged frame. The twelve runs pass with the new model.
+``make bench-powerup`` fails as before on the listed miss of section
+Power-up line, in the 7 trials from 5 to 11 cycles, which the change does
+not touch.
+
+The test adds 1.78 million ``clk_pix`` cycles to ``reload``, whose simulated
+time grows from 6.1 to 20.4 ms. With the project's simulator ``make bench``
+took 5 min 43 s before the test and 6 min 34 s with it. In sign-off's
+simulator the twelve runs take 90 s together, against 63 s before, and
+``reload`` alone takes 46 s, against 17 s. Both totals are over the 40 s that
+sign-off asks for.
 
 The testbench and the model follow these rules as well:
 
@@ -702,3 +834,9 @@ Not covered:
   pixels, which the model rejects first.
 - ``STATUS.planes_valid`` between a ``LOAD`` and the next line start is not
   judged (above).
+- ``RING_NODE`` other than 7'h01. The testbench instantiates ``dmc_top`` with
+  its default parameters, as sign-off requires, so ``first_frame`` reaches
+  the node at 0x01 in every trial.
+- The point after a frame start that came before it. The interface document
+  gives no figure for it, and ``first_frame`` places no frame start between
+  the load or the power-up and its trial frame.
