@@ -43,27 +43,129 @@ set raise_count 0
 set serial 0
 set inserted 0
 set raised {}
+
+proc raise_insert {block master input serial_name} {
+  upvar $serial_name serial
+  while {[$block findInst "clock_raise_buffer_$serial"] ne "NULL"} {
+    incr serial
+  }
+  set buffer [odb::dbInst_create $block $master "clock_raise_buffer_$serial"]
+  set net [odb::dbNet_create $block "clock_raise_net_$serial"]
+  $net setSigType CLOCK
+  set above [$input getNet]
+  $input disconnect
+  [$buffer findITerm A] connect $above
+  [$buffer findITerm X] connect $net
+  $input connect $net
+  $buffer setLocation {*}[[$input getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Where a few branches come out late, raising every early leaf driver took
+# thousands of buffers in dmc_sw and left global routing overflowed. A tree
+# buffer or clock gate whose whole subtree is early is therefore raised first,
+# as one, from the root down, as far as its latest sink stays within the
+# clock's latest. A subtree with a load that is neither a tree cell nor a
+# sink (the partition's clock pin at the top) is left to the balance step.
+set ::raise_sinks [dict create]
+foreach iterm [clock_sinks $block] {
+  dict set ::raise_sinks [[$iterm getInst] getName]/[[$iterm getMTerm] getName] 1
+}
+set ::raise_memo [dict create]
+proc raise_subtree {net} {
+  set name [$net getName]
+  if {[dict exists $::raise_memo $name]} {
+    return [dict get $::raise_memo $name]
+  }
+  set found {}
+  set fixed 0
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal]} {
+      continue
+    }
+    set inst [$load getInst]
+    set key [$inst getName]/[[$load getMTerm] getName]
+    set output "NULL"
+    foreach pin {X GCLK} {
+      set candidate [$inst findITerm $pin]
+      if {$candidate ne "NULL" && [$candidate getNet] ne "NULL" && [[$candidate getNet] getSigType] eq "CLOCK"} {
+        set output $candidate
+      }
+    }
+    if {[dict exists $::raise_sinks $key]} {
+      lappend found $load
+    }
+    if {$output ne "NULL"} {
+      lassign [raise_subtree [$output getNet]] below below_fixed
+      lappend found {*}$below
+      set fixed [expr {$fixed || $below_fixed}]
+    } elseif {![dict exists $::raise_sinks $key]} {
+      set fixed 1
+    }
+  }
+  dict set ::raise_memo $name [list $found $fixed]
+  return [list $found $fixed]
+}
+proc raise_span {sinks} {
+  set earliest 1e9
+  set last 0.0
+  foreach iterm $sinks {
+    set arrival [pin_arrival $iterm]
+    set earliest [expr {min($earliest, $arrival)}]
+    set last [expr {max($last, $arrival)}]
+  }
+  return [list $earliest $last]
+}
+if {$raise_apply} {
+  set nodes {}
+  foreach net [$block getNets] {
+    set driver [driver_of $net]
+    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    set input [tree_input $inst]
+    if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    lappend nodes [list [pin_arrival $input] $inst $net]
+  }
+  foreach item [lsort -real -index 0 $nodes] {
+    lassign $item arrival inst net
+    lassign [raise_subtree $net] sinks fixed
+    if {$fixed || $sinks eq {}} {
+      continue
+    }
+    lassign [raise_span $sinks] earliest last
+    for {set count 0} {$count < $::env(CLOCK_RAISE_MAX) && $earliest < $floor && $last < $latest} {incr count} {
+      set buffer [raise_insert $block $buffer_master [tree_input $inst] serial]
+      lassign [raise_span $sinks] earliest last
+      if {$last > $latest} {
+        set input [tree_input $inst]
+        set above [[$buffer findITerm A] getNet]
+        set below [[$buffer findITerm X] getNet]
+        $input disconnect
+        $input connect $above
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $below
+        lassign [raise_span $sinks] earliest last
+        break
+      }
+      incr inserted
+      lappend raised [list $buffer $inst]
+    }
+  }
+}
+
 dict for {driver sinks} $leaves {
   set earliest [raise_earliest $sinks]
   if {$earliest >= $floor} {
     continue
   }
-  set input [tree_input $driver]
   for {set count 0} {$raise_apply && $count < $::env(CLOCK_RAISE_MAX) && $earliest < $floor} {incr count} {
-    while {[$block findInst "clock_raise_buffer_$serial"] ne "NULL"} {
-      incr serial
-    }
-    set buffer [odb::dbInst_create $block $buffer_master "clock_raise_buffer_$serial"]
-    set net [odb::dbNet_create $block "clock_raise_net_$serial"]
+    set buffer [raise_insert $block $buffer_master [tree_input $driver] serial]
     incr inserted
-    $net setSigType CLOCK
-    set above [$input getNet]
-    $input disconnect
-    [$buffer findITerm A] connect $above
-    [$buffer findITerm X] connect $net
-    $input connect $net
-    $buffer setLocation {*}[$driver getLocation]
-    $buffer setPlacementStatus PLACED
     lappend raised [list $buffer $driver]
     set earliest [raise_earliest $sinks]
   }

@@ -38,6 +38,20 @@ if {[info exists ::env(PARTITION_VIEWS)]} {
   source $::env(FLOW_DIR)/balance.tcl
   set block [ord::get_db_block]
 }
+# The clock tree's cells stay where they are while new cells are legalized,
+# so that the routed tree keeps its wires: in dmc_sw a trunk net that a moved
+# leaf buffer had the router take again came out 0.32 ns later.
+set clock_cells {}
+foreach net [$block getNets] {
+  set driver [driver_of $net]
+  if {[$net getSigType] eq "CLOCK" && $driver ne "NULL" && [[$driver getInst] getPlacementStatus] eq "PLACED"} {
+    lappend clock_cells [$driver getInst]
+  }
+}
+foreach inst $clock_cells {
+  $inst setPlacementStatus LOCKED
+}
+
 set raise_apply 1
 source $::env(FLOW_DIR)/clock_raise.tcl
 set block [ord::get_db_block]
@@ -141,6 +155,9 @@ source $::env(FLOW_DIR)/clock_routing.tcl
 global_route -end_incremental
 repair_antennas $::env(ANTENNA_DIODE) -iterations 5 -ratio_margin $::env(ANTENNA_MARGIN)
 detailed_placement
+foreach inst $clock_cells {
+  $inst setPlacementStatus PLACED
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 puts "eco: $rerouted nets routed again"
@@ -169,15 +186,20 @@ set hold [sta::worst_slack -min]
 puts "setup [format %.3f $setup] tns [format %.3f [sta::total_negative_slack -max]] hold [format %.3f $hold]"
 
 # A round that leaves slack worse than it found it is dropped, and the
-# database before it stands. A round before the last may leave a small hold
+# database before it stands. Setup counts as worse once it falls below the
+# flow's target from above it: in dmc_sw a third round that took out one
+# slew miss took setup from +0.146 to +0.066 ns. A round before the last may leave a small hold
 # miss, which the next round's hold repair takes: on the partition a round
 # gained 0.14 ns of setup and left 26 ps of hold at one SRAM address pin,
 # where the routed wire came out faster than the repair's estimate. A dropped
 # round would only repeat itself, so no further round follows it.
 set margin 0.005
 set hold_margin [expr {$::env(ECO_ROUND) < $::env(ECO_ROUNDS) ? $::env(ECO_HOLD_ALLOWANCE) : $margin}]
-if {$setup < min($setup_before, 0.0) - $margin || $hold < min($hold_before, 0.0) - $hold_margin} {
+if {$setup < min($setup_before, $::env(ECO_SETUP_TARGET)) - $margin || $hold < min($hold_before, 0.0) - $hold_margin} {
   puts [format "eco: round dropped, setup %.3f to %.3f ns, hold %.3f to %.3f ns" $setup_before $setup $hold_before $hold]
+  report_checks -path_delay min -group_path_count 20 -format end > $::env(BUILD_DIR)/eco_dropped_hold.rpt
+  report_checks -path_delay min -fields {slew capacitance input_pin} -format full_clock_expanded -digits 3 \
+    >> $::env(BUILD_DIR)/eco_dropped_hold.rpt
   file delete {*}[glob $::env(BUILD_DIR)/eco_candidate*]
   close [open $::env(BUILD_DIR)/eco_dropped w]
 } else {

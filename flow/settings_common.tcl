@@ -52,7 +52,12 @@ set ::env(HOLD_SLACK_MARGIN) 0.1
 # the flow and at sign-off)
 set ::env(ECO_SETUP_TARGET) 0.11
 set ::env(ECO_HOLD_TARGET) 0.06
-set ::env(ECO_HOLD_ALLOWANCE) 0.03
+# A round before the last may leave a hold miss up to this, since the next
+# round repairs hold on extracted wires. In dmc_sw a round that raised whole
+# subtrees took setup from -0.736 to +0.118 ns and left -0.156 ns of hold on
+# scan inputs and SRAM enables, where the routed raise came out later than
+# the repair's estimate.
+set ::env(ECO_HOLD_ALLOWANCE) 0.2
 
 # routing
 set ::env(MIN_ROUTING_LAYER) Metal2
