@@ -87,6 +87,17 @@ release 1.6's outline, pins and pin order, with new spare cells. The hand-off
 views must be taken anew, and none of release 1.6's spare assignments
 carries over.
 
+Release 1.8 changes the function at the same port rule, and ``ID`` reads the
+revision 4 (0xDC45 with five lanes). The first frame after a power-up or a
+load is corrected from line 0 on, with ``STATUS.planes_valid`` set, once its
+frame start is taken at the 196th ``clk_pix`` edge after the clamps open or
+the 198th after the edge that takes a load's last word, or later. An earlier
+frame start passes its whole frame unchanged with ``STATUS.planes_valid`` at
+0 (interface document, sections Power switch and Requests that meet). Both
+levels are laid out again from synthesis at release 1.6's outline, pins and
+pin order, with new spare cells. The hand-off views must be taken anew, and
+none of release 1.7's spare assignments carries over.
+
 Outline
 -------
 
