@@ -5,18 +5,18 @@ dmc_sw,bench_lane_throughput_pct,100
 dmc_sw,bench_latency_cycles,12
 dmc_sw,bench_peak_from_ns,450220
 dmc_sw,bench_peak_to_ns,469420
-dmc_sw,cell_area_um2,1.27368e+06
+dmc_sw,cell_area_um2,1.29181e+06
 dmc_sw,core_area_um2,3.23123e+06
 dmc_sw,die_area_um2,3.2568e+06
 dmc_sw,excepted_endpoints,0
 dmc_sw,exceptions,4
-dmc_sw,hold_slack_ns,0.100297
+dmc_sw,hold_slack_ns,0.09712
 dmc_sw,period_ns,8
-dmc_sw,power_mw,115.079
-dmc_sw,setup_slack_ns,0.122384
-dmc_sw,synth_cells,78912
-dmc_sw,timed_endpoints,28550
-dmc_sw,wire_length_um,5.59011e+06
+dmc_sw,power_mw,114.155
+dmc_sw,setup_slack_ns,0.146551
+dmc_sw,synth_cells,80165
+dmc_sw,timed_endpoints,28606
+dmc_sw,wire_length_um,5.6325e+06
 dmc_sw_eco,bench_idle_from_ns,989916
 dmc_sw_eco,bench_idle_to_ns,1.00592e+06
 dmc_sw_eco,bench_lane_throughput_pct,100
