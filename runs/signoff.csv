@@ -41,19 +41,19 @@ dmc_top,bench_lane_throughput_pct,100
 dmc_top,bench_latency_cycles,12
 dmc_top,bench_peak_from_ns,450220
 dmc_top,bench_peak_to_ns,469420
-dmc_top,cell_area_um2,436369
+dmc_top,cell_area_um2,437089
 dmc_top,core_area_um2,6.56741e+06
 dmc_top,die_area_um2,6.798e+06
-dmc_top,excepted_endpoints,8578
+dmc_top,excepted_endpoints,8570
 dmc_top,exceptions,35
-dmc_top,hold_slack_ns,0.10814
+dmc_top,hold_slack_ns,0.14038
 dmc_top,max_delays_ns,28
 dmc_top,period_ns,8
 dmc_top,power_mw,158.012
-dmc_top,setup_slack_ns,0.15572
-dmc_top,synth_cells,10144
-dmc_top,timed_endpoints,39791
-dmc_top,wire_length_um,3.13325e+06
+dmc_top,setup_slack_ns,0.169676
+dmc_top,synth_cells,10121
+dmc_top,timed_endpoints,39767
+dmc_top,wire_length_um,3.26596e+06
 dmc_top_eco,bench_idle_from_ns,989916
 dmc_top_eco,bench_idle_to_ns,1.00592e+06
 dmc_top_eco,bench_lane_throughput_pct,100
