@@ -76,16 +76,12 @@ bound (section Port budgets), which changes no timed path. The hand-off
 views must be taken anew, and none of release 1.5's spare assignments
 carries over.
 
-Release 1.7 changes the function at one port rule, and ``ID`` reads the
-revision 3 (0xDC35 with five lanes). The decoder reports its rows ready once
-node row 0 of a load is decoded, so ``STATUS.planes_valid`` is set at the
-frame start at which the lanes start to correct after a load, whatever line
-came before the ``LOAD``, and a power-up selects the corrected path at the
-first frame start after row 0 (interface document, sections Power switch
-and Requests that meet). Both levels are laid out again from synthesis at
-release 1.6's outline, pins and pin order, with new spare cells. The hand-off
-views must be taken anew, and none of release 1.6's spare assignments
-carries over.
+Release 1.7, a candidate that was not signed off at the top, changed the
+same port rule and reads the revision 3 (0xDC35 with five lanes). Its
+decoder reported its rows ready once node row 0 of a load was decoded, but a
+frame start taken at that edge, or in the three edges after it, was
+corrected with ``STATUS.planes_valid`` at 0 or with line 0 unchanged.
+Release 1.8 replaces it.
 
 Release 1.8 changes the function at the same port rule, and ``ID`` reads the
 revision 4 (0xDC45 with five lanes). The first frame after a power-up or a

@@ -316,3 +316,29 @@ run_44,dmc_top,eco_fix_1,make (release run of 1.7 on the layouts of 8261228),0.1
 run_44,dmc_top,eco_1,make (release run of 1.7 on the layouts of 8261228),0.120,0.000,0.094,,,,0:29.23,384
 run_44,dmc_top,eco_fix_2,make (release run of 1.7 on the layouts of 8261228),0.126,0.000,0.132,,0,,1:17.00,1008
 run_44,dmc_top,eco_2,make (release run of 1.7 on the layouts of 8261228),0.126,0.000,0.132,,,,0:35.50,390
+run_45,dmc_sw,floorplan,make (release run of 1.8 on the RTL of 6bf71b0 and the ECO of 19b66d6),,,,,,2015373,0:01.65,173
+run_45,dmc_sw,pdn_sw,make (release run of 1.8 on the RTL of 6bf71b0 and the ECO of 19b66d6),,,,,,,0:00.97,141
+run_45,dmc_sw,place,make (release run of 1.8 on the RTL of 6bf71b0 and the ECO of 19b66d6),0.197,0.000,-0.614,0.0995,,2097885,1:29.95,1265
+run_45,dmc_sw,cts,make (release run of 1.8 on the RTL of 6bf71b0 and the ECO of 19b66d6),0.256,0.000,0.100,,,,1:03.85,1642
+run_45,dmc_sw,route,make (release run of 1.8 on the RTL of 6bf71b0 and the ECO of 19b66d6),-0.549,-1.870,0.063,,0,,5:14.69,2121
+run_45,dmc_sw,eco,make (release run of 1.8 on the RTL of 6bf71b0 and the ECO of 19b66d6),-0.700,-3.768,-0.030,,,,1:02.03,726
+run_45,dmc_sw,eco_fix_1,make (release run of 1.8 on the RTL of 6bf71b0 and the ECO of 19b66d6),0.130,0.000,0.077,,0,,4:45.93,2108
+run_45,dmc_sw,eco_1,make (release run of 1.8 on the RTL of 6bf71b0 and the ECO of 19b66d6),0.130,0.000,0.077,,,,1:14.51,730
+run_45,dmc_sw,eco_fix_2,make (release run of 1.8 on the RTL of 6bf71b0 and the ECO of 19b66d6),0.146,0.000,0.097,,0,,4:21.56,2111
+run_45,dmc_sw,eco_2,make (release run of 1.8 on the RTL of 6bf71b0 and the ECO of 19b66d6),0.146,0.000,0.097,,,,1:20.94,732
+run_45,dmc_sw,eco_fix_3,make (release run of 1.8 on the RTL of 6bf71b0 and the ECO of 19b66d6),0.066,0.000,0.070,,0,,3:50.90,1929
+run_45,dmc_sw,eco_3,make (release run of 1.8 on the RTL of 6bf71b0 and the ECO of 19b66d6),0.146,0.000,0.097,,,,1:02.26,699
+run_45,dmc_sw,views_lef_slow,make (release run of 1.8 on the RTL of 6bf71b0 and the ECO of 19b66d6),,,,,,,0:01.36,432
+run_45,dmc_sw,views_lib_slow,make (release run of 1.8 on the RTL of 6bf71b0 and the ECO of 19b66d6),,,,,,,1:31.79,642
+run_45,dmc_sw,views_lib_fast,make (release run of 1.8 on the RTL of 6bf71b0 and the ECO of 19b66d6),,,,,,,1:31.68,650
+run_45,dmc_sw,views_lib_typ,make (release run of 1.8 on the RTL of 6bf71b0 and the ECO of 19b66d6),,,,,,,1:32.56,648
+run_45,dmc_top,floorplan,make (release run of 1.8 on the RTL of 6bf71b0 and the ECO of 19b66d6),,,,,,5076447,0:01.23,77
+run_45,dmc_top,pdn_top,make (release run of 1.8 on the RTL of 6bf71b0 and the ECO of 19b66d6),,,,,,,0:00.67,108
+run_45,dmc_top,place,make (release run of 1.8 on the RTL of 6bf71b0 and the ECO of 19b66d6),0.656,0.000,-0.626,0.0988,,5135497,0:48.79,489
+run_45,dmc_top,cts,make (release run of 1.8 on the RTL of 6bf71b0 and the ECO of 19b66d6),0.399,0.000,0.101,,,,0:16.39,545
+run_45,dmc_top,route,make (release run of 1.8 on the RTL of 6bf71b0 and the ECO of 19b66d6),-0.863,-2.085,0.100,,0,,3:06.32,1290
+run_45,dmc_top,eco,make (release run of 1.8 on the RTL of 6bf71b0 and the ECO of 19b66d6),-0.733,-1.655,0.033,,,,0:20.51,400
+run_45,dmc_top,eco_fix_1,make (release run of 1.8 on the RTL of 6bf71b0 and the ECO of 19b66d6),0.057,0.000,0.136,,0,,1:38.51,1333
+run_45,dmc_top,eco_1,make (release run of 1.8 on the RTL of 6bf71b0 and the ECO of 19b66d6),0.057,0.000,0.136,,,,0:20.59,412
+run_45,dmc_top,eco_fix_2,make (release run of 1.8 on the RTL of 6bf71b0 and the ECO of 19b66d6),0.170,0.000,0.140,,0,,1:09.73,1105
+run_45,dmc_top,eco_2,make (release run of 1.8 on the RTL of 6bf71b0 and the ECO of 19b66d6),0.170,0.000,0.140,,,,0:26.09,441
