@@ -438,10 +438,17 @@ a correlation of 0.19 between estimated and routed arrival
 - Clock nets are routed first and held to 1.1 times their span plus 20 um
   (``CLOCK_ROUTE_STRETCH``, ``CLOCK_ROUTE_SLACK``), in the route stage and
   in every ECO round.
-- The ECO stage evens out the routed tree on extracted wires. Every leaf
-  driver whose earliest sink lies more than ``CLOCK_SPREAD`` before the
-  clock's latest sink gets up to three ``sg13g2_buf_4`` beside it, ahead of
-  its input. ``CLOCK_SPREAD`` is 0.35 ns in ``dmc_sw`` and 0.45 ns at the
+- The ECO stage evens out the routed tree on extracted wires. A tree
+  buffer or clock gate whose whole subtree is early is raised first, as
+  one, from the root down: it gets up to three ``sg13g2_buf_4`` beside it,
+  ahead of its input, while the subtree's latest sink stays within the
+  clock's latest. Then every leaf driver whose earliest sink still lies more
+  than ``CLOCK_SPREAD`` before the clock's latest sink gets up to three
+  beside it. A subtree with a load that is neither a tree cell nor a sink
+  (the partition's clock pin at the top) is left to the top's balance step.
+  Where one branch comes out late, as behind the SRAM array of release
+  1.8's ``dmc_sw``, raising the leaf drivers alone took 3,915 buffers and
+  overflowed the round's global route; raising subtrees took 21. ``CLOCK_SPREAD`` is 0.35 ns in ``dmc_sw`` and 0.45 ns at the
   top, where the latest sink includes the partition's (its pin arrival plus
   the latest register arrival of its views). The two values leave 0.15 ns
   of the 0.6 ns target for the growth of the top's own nets once routed
@@ -452,7 +459,10 @@ a correlation of 0.19 between estimated and routed arrival
   that stands more than 25 um from its driver (``CLOCK_RAISE_REACH``) is
   taken out again: on release 1.6's ``dmc_sw`` the legalizer took one 174
   um away, across an SRAM row, and its wires made that SRAM's clock 0.85 ns
-  later, a hold miss of 0.27 ns.
+  later, a hold miss of 0.27 ns. The tree's own cells are locked while a
+  round's new cells are legalized, so that the routed tree keeps its wires:
+  a leaf buffer that moved had the router take a trunk net of release 1.8's
+  ``dmc_sw`` again, 0.32 ns later.
 
 ``make clock-report`` times both final netlists flat in the static timer at
 the slow corner, on the sign-off's wires and without derates, and writes the
@@ -905,13 +915,17 @@ Release 1.4 stops the rounds once the flow reads +0.110 ns of setup
 the release targets of +0.100 and +0.050 ns with the flow's largest residual
 against sign-off on its worst endpoints (4.7 ps, section Timing in the flow
 and at sign-off) on top. The repair aims at +0.12 ns
-(``SETUP_SLACK_MARGIN``). A round is dropped when it leaves setup or hold
-below zero by more than 5 ps, but a round before the last may leave up to
-30 ps of hold (``ECO_HOLD_ALLOWANCE``) for the next one to repair: in
-release 1.4's first layout the partition's first round took setup from
--0.040 to +0.114 ns and left -0.026 ns of hold at one SRAM address pin, whose
-routed wire came out faster than the repair's estimate, and the next round
-repaired it. A dropped round ends the rounds, since the next one would
+(``SETUP_SLACK_MARGIN``). A round is dropped when it leaves hold below
+zero by more than 5 ps, or setup more than 5 ps below the lower of its
+starting slack and ``ECO_SETUP_TARGET``. A round before the last may leave
+up to 0.2 ns of hold (``ECO_HOLD_ALLOWANCE``) for the next one to repair on
+extracted wires: in release 1.4's first layout the partition's first round
+took setup from -0.040 to +0.114 ns and left -0.026 ns of hold at one SRAM
+address pin, and in a trial of release 1.8 a round that raised whole
+subtrees took setup from -0.736 to +0.118 ns and left -0.156 ns of hold on
+scan inputs and SRAM enables. In release 1.8's ``dmc_sw`` a third round,
+started for one slew near its limit, took setup from +0.146 to +0.066 ns and
+was dropped. A dropped round ends the rounds, since the next one would
 repeat it exactly.
 
 .. list-table::

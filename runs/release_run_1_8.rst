@@ -116,7 +116,10 @@ Run 45
    ``bench-powerup-bad``), each with its faulty cases, and ``make views``,
    ``views-check-bad``, ``equiv-final``, ``equiv-final-bad`` and
    ``layout-images`` on these layouts, with ``scripts/spare_list.py
-   --rst`` for ``doc/spare_cells.rst``.
+   --rst`` for ``doc/spare_cells.rst``. All passed: flat setup +0.146 ns
+   in every mode and hold +0.097 ns, idle power 9.7%, IR over both levels at
+   1.25 times peak at most 1.42% (typical) and 1.41% (fast), fast-corner
+   power 194.69 mW with the partition and 140.09 mW for ``dmc_sw``.
 
 .. list-table::
    :header-rows: 1
